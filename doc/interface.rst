@@ -77,16 +77,16 @@ A host beat carries the new data of one 64-byte beat of a chunk. The line
 key is ``{stripe, chunk}``, 30 bits, with the stripe in the upper 24 bits.
 ``host_meta`` is laid out as the following table gives.
 
-==========  =====  ===========================================================
-Bits        Field  Description
-==========  =====  ===========================================================
-[23:0]      stripe Stripe index
-[29:24]     chunk  Beat within a 4 KiB chunk
-[37:30]     disk   Data disk index, 0 to 254 (255 is rejected, section 5.2)
-[53:38]     tag    Write tag. The host numbers its beats in increasing order
-                   modulo 2^16
-[63:54]     --     Reserved, ignored
-==========  =====  ===========================================================
+==========  ======  ==========================================================
+Bits        Field   Description
+==========  ======  ==========================================================
+[23:0]      stripe  Stripe index
+[29:24]     chunk   Beat within a 4 KiB chunk
+[37:30]     disk    Data disk index, 0 to 254 (255 is rejected, section 5.2)
+[53:38]     tag     Write tag. The host numbers its beats in increasing order
+                    modulo 2^16
+[63:54]     --      Reserved, ignored
+==========  ======  ==========================================================
 
 3.2 Read return beat
 --------------------
@@ -205,8 +205,10 @@ order: the head host beat and the head old-data beat form a delta when their
 tags, disks and chunks are equal. The delta is dispatched to the command
 queue of its slice, and the slice folds it into a line. With one host beat and
 one old-data beat each cycle, the block takes one host beat each cycle,
-76.8 GB/s, provided that the old data of a host beat arrives within 12 cycles
-of the host beat and the write port is ready.
+76.8 GB/s, provided that lines average two deltas, that the old data of a host
+beat arrives after the host beat is accepted and within 12 cycles of it, and
+that the write port is ready. When every beat evicts a line, the write port
+carries two beats for each host beat and the rate halves.
 
 Evicted lines are numbered in the order in which the log appender takes them,
 starting from the record number register and wrapping modulo 2^31. A record
@@ -256,9 +258,11 @@ beats may come between them. The old P beat is registered when it is
 accepted, and its lookup goes to the key's slice ahead of every queued delta.
 The lookup takes the line as it is at that moment and invalidates it. Deltas
 that the slice has not yet folded at that moment start a new line, and so
-appear in a later record or a later merge. Every delta that was accepted
-before the old P beat by more than 40 cycles is in the new parity or in a log
-record, never in neither.
+appear in a later record or a later merge. Every delta is in exactly one new
+parity beat or one log record. When ``host_ready``, ``wr_ready`` and the
+staging buffer have not held traffic back in the 40 cycles before the old P
+beat, every delta whose host beat was accepted more than 40 cycles before the
+old P beat is in this merge's new parity or in an earlier record.
 
 New P leaves on the write port with the key, the hit flag and the newest
 record number of the key's bucket. Every record that holds an earlier delta
@@ -292,15 +296,18 @@ kind 3                                  Discarded, ORDER_ERR
 
 Writing 1 to CTRL.FLUSH writes every valid line of every slice to the log as a
 record with the flushed status bit set, and invalidates it. ``host_ready`` is
-low while the flush runs. CTRL.FLUSH reads 1 until the last flushed record has
-been numbered, and then FLUSH_DONE is raised.
+low from the write until the flush ends. The flush commands start once every
+accepted host beat has been paired, so software writes CTRL.FLUSH only when
+the controller has no old data outstanding. The flush pauses while the log
+space rule of section 5.5 holds it. CTRL.FLUSH reads 1 until the last flushed
+record has been numbered, and then FLUSH_DONE is raised.
 
 5.5 Log space
 -------------
 
 The free records of the log ring are ``LOG_SIZE - ((next - tail) mod 2^31)``.
-``host_ready`` is low, and LOG_FULL is raised, while fewer than 256 records
-are free. 256 covers every record that beats already accepted can still
+While fewer than 256 records are free, ``host_ready`` is low, no flush
+command is dispatched to a slice, and LOG_FULL is raised. 256 covers every record that beats already accepted can still
 produce, so they always drain and merges can still free the ring. Merges are
 accepted while the log is full.
 
@@ -311,28 +318,33 @@ Each clock domain has its own reset, asserted asynchronously and released
 synchronously. The outcome of a reset of one domain alone is given in the
 following table.
 
-================  ===========================================================
-Event             Outcome
-================  ===========================================================
-``rst_n`` low     ``host_ready`` and ``rd_ready`` fall in the same cycle.
-                  Every cached line, queued beat, pipeline entry, staged
-                  record and credit is dropped. Core registers return to their
-                  reset values. ``wr_valid`` is low from the next cycle.
-``rst_n`` high    The log index is cleared, which takes 2048 cycles.
-                  ``host_ready`` and ``rd_ready`` stay low meanwhile.
-after the clear   ``rd_ready`` rises. ``host_ready`` stays low until software
-                  sets CTRL.HOST_EN, and every read return beat is discarded
-                  (UNMATCHED for old data, no count for parity beats) until
-                  then. Software sets HOST_EN once the controller has no read
-                  outstanding from before the reset
-APB reset alone   The APB bridge is cleared. An access in progress is dropped
-                  without effect. Core registers and traffic are not disturbed
-APB access during The access completes with ``apb_pslverr`` high, reads 0, and
-core reset        has no effect
-================  ===========================================================
+===================  ========================================================
+Event                Outcome
+===================  ========================================================
+``rst_n`` low        ``host_ready`` and ``rd_ready`` fall in the same cycle.
+                     Every cached line, queued beat, pipeline entry, staged
+                     record and credit is dropped. Core registers return to
+                     their reset values. ``wr_valid`` is low from the next
+                     cycle.
+``rst_n`` high       The log index is cleared, which takes 2048 cycles.
+                     ``host_ready`` and ``rd_ready`` stay low meanwhile.
+after the clear      ``rd_ready`` rises. ``host_ready`` stays low until
+                     software sets CTRL.HOST_EN, and every read return beat is
+                     discarded (UNMATCHED for old data, no count for parity
+                     beats) until then. Software sets HOST_EN once the
+                     controller has no read outstanding from before the reset
+APB reset alone      The APB bridge is cleared. An access in progress is
+                     dropped without effect. Core registers and traffic are not
+                     disturbed
+APB access, core in  The access completes with ``apb_pslverr`` high, reads 0,
+reset                and has no effect
+===================  ========================================================
 
 A host beat presented in the first cycle in which ``host_ready`` is high is
-accepted and processed normally. An APB access in the first cycle after
+accepted and processed normally. The APB side learns of a core reset through
+a synchronizer, so an access that starts within 8 ``apb_pclk`` cycles of an
+edge of ``rst_n`` may complete either way, with an error response and no
+effect or normally. An APB access in the first cycle after
 ``apb_presetn`` rises, or after ``rst_n`` rises, completes normally, and reads
 the reset values.
 
@@ -403,7 +415,9 @@ next line write in each slice selected by bits [3:0] flips bit 0 (single) or
 bits 0 and 1 (double) of P word 0 as stored. With bit 12 or 13 set, the next
 log index write flips bit 0 or bits 0 and 1 of the stored entry. Each bit
 clears itself once it has been applied. The error shows at the next read of
-that line or entry.
+that line or entry that comes at least 4 cycles after the write. A command to
+the same line within 4 cycles takes the line from the pipeline's bypass and
+writes it back clean, so the error is then never reported.
 
 8 Ordering rules
 ================
@@ -418,8 +432,9 @@ Case                                   Outcome
 Two deltas to one line, back to back   Both are folded. Accepted every cycle
 Delta and merge lookup on one key      The delta is in this merge's new
                                        parity or in a later record or merge.
-                                       Free within 40 cycles of the old P
-                                       beat, fixed outside
+                                       Free for a delta not yet folded when
+                                       the lookup reaches the slice
+                                       (section 5.3)
 Eviction and merge of one key          If the eviction's delta was folded
                                        before the lookup, its record is the
                                        reported newest record or older than it
@@ -431,7 +446,9 @@ Staging full                           The appender stops taking lines. The
 ``wr_ready`` low                       The beat on the port is held. Work
                                        backs up as for staging full
 Order of records on the write port     Free, each record's halves adjacent
-Delta dispatched during a flush        Not possible: ``host_ready`` is low
+Delta dispatched during a flush        Not possible: the flush starts once
+                                       the host queue is empty, and
+                                       ``host_ready`` is low until it ends
 APB access during core reset           Error response, no effect
 Core reset in mid-traffic              Section 6
 Access after a reset or the index      Section 6
