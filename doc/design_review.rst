@@ -1,0 +1,146 @@
+.. ===========================================================================
+.. design_review.rst    Results of the design reviews of the plan
+.. ===========================================================================
+
+======================================
+Parity-delta write cache design review
+======================================
+
+1 Reviews
+=========
+
+The plan of the parity-delta write cache was reviewed twice before design
+work, each time from the requirements and the plan alone. The first review
+worked concrete cases through ordinary operation, limits and mode changes,
+and budgets, and gave ten findings (R1 to R10). The second gave six cases
+(S1 to S6). Every finding held for the plan, and each was fixed in the
+specification. The tables give the failing case, its severity, the fix and
+the test or run that covers it. Bench runs are named by their test name,
+and flow runs by level and stage.
+
+2 First review
+==============
+
+The findings of the first review are listed in the following table.
+
+====  ========  ====================================  ======================================  ========================
+ID    Severity  Failing case                          Fix                                     Covered by
+====  ========  ====================================  ======================================  ========================
+R1    High      A full-stripe write over two data     The line-out bus carries a whole line   workload (write_gbps at
+                disks into a warm cache sends 64      a cycle. The appender takes one record  least 76.8),
+                evicting misses and then 64 hits to   a cycle, straight to the write port     backpressure
+                one slice. With a half-line line-out  when it is free and into staging
+                bus and half-line staging writes the  otherwise, and records may leave out
+                64 victims need 128 bus cycles, and   of number order. A line-out slot is
+                the 128 beats take about 184 cycles   free again in the cycle of its grant,
+                (53 GB/s).                            so one slice can evict a line every
+                                                      cycle.
+R2    High      Old P arrives in the first idle       The lookup goes to a one-entry slot in  merge (old P after a
+                cycle after a run of evicting         the slice and overtakes queued and      64-miss run and with a
+                misses. Its lookup waits behind       stalled deltas at C1 with a line-out    staging backlog, latency
+                misses stalled at the tag stage and   slot of its own. The arbiter grants     assertion on every
+                victims on the line-out bus, and new  its slice first, and new parity goes    merge)
+                P behind staged records, which gives  ahead of records. The path takes 14
+                16 to 54 cycles.                      cycles against 15 (S6 gives the
+                                                      acceptance rule).
+R3    High      After an odd number of accesses both  A four-phase request and acknowledge.   reset (each domain
+                toggles of the APB toggle handshake   Each reset is synchronized into the     alone, after odd and
+                are 1. A core reset alone clears the  other domain and holds both halves of   even access counts, in
+                core toggle and the last access is    the crossing in reset.                  mid-traffic, access in
+                replayed. An APB reset alone clears                                           the first cycle after
+                the request toggle and the core sees                                          the reset)
+                a new request.
+R4    High      With synchronous resets the ready     host_ready and rd_ready fall in the     reset (core reset in
+                outputs stay high one edge after      cycle in which rst_n is asserted. Host  mid-traffic with stale
+                rst_n falls, and the controller       beats carry a 16-bit write tag, and     old data, swapped old
+                still returns old data for beats      old-data beats carry tag, disk and      data)
+                accepted before the reset. In a       chunk. A mismatch is discarded,
+                full-stripe write consecutive beats   counted and raises the interrupt.
+                share a key, so old data of disk 5
+                pairs with new data of disk 6
+                unnoticed.
+R5    Medium    16-bit record numbers wrap in 109 us  31-bit record numbers in the log P      log (record number
+                at one record every two cycles, so a  half and the previous record in the Q   preset near the wrap,
+                bucket left alone reports a number    half, a log tail register, and idle     tail moved, every
+                that now belongs to another bucket.   index cycles that remove entries older  reported record checked)
+                                                      than the tail.
+R6    Medium    g = 2 has order 255 over 0x11D, so    Disk indices are 0 to 254. A beat with  disks (disks 0, 1, 254
+                g^255 = g^0 and a delta for disk 255  disk 255 is not folded, is counted in   and 255)
+                folds into Q as one for disk 0.       DISK_ERR_COUNT and raises the
+                                                      interrupt.
+R7    Medium    A first synthesis of 72,000 or        Only 4 and 8 split a beat evenly, and   sameline (back-to-back
+                75,000 cells at 8 lanes, with a rule  only 8 takes a beat to one line every   beats to one line),
+                that picks the lane count nearest to  cycle. LANES stays 8 unless a slice     first slice synthesis
+                65,000 cells, picks 7 lanes. A beat   outgrows one sign-off level, and the
+                then takes two cycles and a stream    estimate is corrected instead.
+                to one stripe slows down.             Datapath registers carry no reset.
+R8    Medium    Four 64x256 macros hold the P and Q   A flop FIFO beside the staging macros   log (metadata of every
+                data of 64 records and nothing more,  holds key, status, record number and    record checked), top
+                and each record also needs its key,   previous record of each staged record,  placement
+                status and chain fields, which had    counted in the estimate of the top.
+                no place.
+R9    High      Four staging and two index macros in  The staging macros stand in a stack of  top placement and global
+                one south row take 173.7 um of the    two beside each index macro, pins       route, congestion map
+                centre width and leave too little     facing outward, and 35 um in front of   read before detailed
+                room to bring out their pins and      every slice pin edge stay free of       routing
+                those of the south slices.            macros.
+R10   Medium    The 166 APB, interrupt and scan       12 um channels, with the west ports on  floorplan check script
+                ports enter through the west          M2, M4 and M6 at every other track,     (pin sides), top global
+                channel, and an 8 um mouth at 18      374 places of which 166 are used.       route
+                places a micron holds 145.
+====  ========  ====================================  ======================================  ========================
+
+3 Second review
+===============
+
+The cases of the second review are listed in the following table.
+
+====  ========  ====================================  ======================================  ========================
+ID    Severity  Failing case                          Fix                                     Covered by
+====  ========  ====================================  ======================================  ========================
+S1    High      At full rate the log grows by one     A LOG_SIZE register. While fewer than   log (log-full part),
+                128-byte record every two cycles and  256 records are free, host_ready is     flush, backpressure
+                fills a 16 GiB ring in about 0.22 s.  low and no flush is dispatched. 256
+                The appender then overwrites live     covers every record that accepted
+                records, or a lowered wr_ready holds  beats can still produce, and merges
+                back the new parity that would free   are still accepted.
+                the ring and the block hangs.
+S2    High      All four ways of a set are valid.     A new line starts from zero and its     sameline (hits on ways
+                Commands hit ways 0, 1 and 2, and a   own delta. The victim's data comes      0, 1 and 2, then a miss
+                miss then evicts way 0 before the     from the fold bypass, the newest of     evicting way 0), model
+                fold of the first hit is written. A   the four newest folds to that line      check of the slice
+                forward that also matches the         address, else from the macro.           pipeline
+                allocation skips the victim, so its
+                last delta is lost with valid ECC.
+S3    High      A controller returns a chunk as 64    The old Q beat of the same key must be  merge, disks (order
+                old P beats and then 64 old Q beats.  the next parity beat after old P, with  violations)
+                Each lookup returns both              old-data beats allowed between them.
+                accumulators and clears the line,     Old Q without an open merge or of
+                and the Q accumulator has nowhere to  another key, old P while a merge is
+                wait. Waiting for old Q blocks the    open, and kind 3 are discarded and
+                port and hangs the block.             counted in ORDER_ERR_COUNT.
+S4    High      A delta evicts key A in C1, and a     The line-out queue keeps victims and    sameline (eviction just
+                lookup of A misses one cycle later.   responses in order, and the arbiter     before a merge of the
+                The victim waits for a record number  grants the slice with an open lookup    same key), model check
+                while the merge reads the index, so   first, so its earlier evictions are     of the line-out protocol
+                new P reports a chain without the     numbered before the response. The
+                delta although it was dispatched      index read of the merge takes the
+                first.                                updates in flight.
+S5    High      A host beat is accepted and the core  CTRL.HOST_EN resets to 0. After the     reset
+                alone is reset while its old data     index clear rd_ready rises and every
+                waits at the read port. The           read return beat is discarded until
+                restarted host sends the same tag,    software sets HOST_EN, once the
+                disk and chunk for another stripe,    controller has no read outstanding
+                the stale old data pairs with it,     from before the reset. host_ready
+                and a wrong delta is folded.          stays low until then.
+S6    High      Accepting old P only when its         Every old P beat is registered on       merge (latency assertion
+                slice's command queue is empty makes  arrival, so rd_ready depends only on    on every merge), timing
+                rd_ready depend on rd_meta in the     registered state. Its lookup overtakes  of rd_ready at top
+                same cycle, which leaves 58 ps of     queued and stalled deltas at C1, where  sign-off
+                the period after both port budgets    merge order is defined, and the deltas
+                and the uncertainty. Registering the  it overtakes start a new line.
+                beat first starts the 15 cycles
+                early, and deltas entering the slice
+                meanwhile push the latency to about
+                18.
+====  ========  ====================================  ======================================  ========================
