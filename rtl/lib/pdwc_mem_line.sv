@@ -1,0 +1,28 @@
+// ---------------------------------------------------------------------------
+// pdwc_mem_line.sv    Line register file wrapper, 128 x 64
+// ---------------------------------------------------------------------------
+
+module pdwc_mem_line (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  // whole-word writes only
+  fakeregfile_128x64 u_macro (
+    .rdata_out (read_data),
+    .raddr_in  (read_address),
+    .ren_in    (read_enable),
+    .wdata_in  (write_data),
+    .waddr_in  (write_address),
+    .wen_in    (write_enable),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .wclk      (clk)
+  );
+
+endmodule
