@@ -1,3 +1,6 @@
+# ---------------------------------------------------------------------------
+# pdwc.def    Top floorplan that breaks each target once
+# ---------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,3 +1,6 @@
+# ---------------------------------------------------------------------------
+# pdwc_slice.lef    Small slice abstract for the floorplan case
+# ---------------------------------------------------------------------------
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

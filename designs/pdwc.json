@@ -1,0 +1,28 @@
+{
+  "top": "pdwc",
+  "files": ["rtl/lib/*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk",      "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "apb_pclk", "period_ns": 10.0,  "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "apb_presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "pdwc_tb",
+    "files": ["tb/pdwc_tb_*.sv", "tb/pdwc_tb.sv"],
+    "inc": [],
+    "data": null,
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=merge", "+test=reset", "+test=pairing", "+test=log", "+test=ecc", "+test=sameline", "+test=flush", "+test=backpressure", "+test=random"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pdwc_model.py",
+  "macros": ["fakeram7_64x256", "fakeram7_2048x39", "fakeregfile_128x64", "fakeregfile_32x46", "pdwc_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/pdwc_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,125 @@
+# ---------------------------------------------------------------------------
+# top.mk    Build targets of the top level
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Slice views
+# ===========================================================================
+
+# The top reads the slice as a block: its LEF abstract and Liberty of each
+# corner.  Before the slice is routed, pdwc-slice-abstract writes them from
+# its latest saved stage, and SLICE_VIEWS=$(BUILD)/pdwc/slice_abstract
+# points the top at that set.
+export SLICE_VIEWS ?= $(BUILD)/pdwc_slice/views
+
+SLICE_VIEW_FILES = $(SLICE_VIEWS)/pdwc_slice.lef \
+                   $(foreach corner,SS TT FF,$(SLICE_VIEWS)/pdwc_slice_$(corner).lib)
+
+# ===========================================================================
+# Level
+# ===========================================================================
+
+pdwc_RTL             := $(RTL_LIB) $(RTL_TOP)
+pdwc_SDC             := constraints/pdwc_func.sdc
+pdwc_FLOW            := flow/top
+pdwc_FLOW_SDC        := flow/top/pdwc.sdc
+pdwc_MACROS          := fakeram7_64x256 fakeram7_2048x39
+pdwc_VIEW_CORNERS    :=
+pdwc_SYNTH_FILES      = $(SLICE_VIEW_FILES)
+pdwc_floorplan_FILES  = constraints/pdwc_func.sdc flow/top/floorplan.tcl flow/top/pins.tcl \
+                        flow/top/pdn.tcl flow/top/fastroute.tcl flow/common/tapcell.tcl \
+                        flow/common/scan_swap.tcl $(SLICE_VIEW_FILES)
+pdwc_place_FILES      =
+pdwc_cts_FILES        = flow/top/clock.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl \
+                        constraints/pdwc_func.sdc
+pdwc_grt_FILES        = flow/top/global_route.tcl
+pdwc_route_FILES      =
+pdwc_final_FILES      = flow/top/final_report.tcl
+
+$(call level_rules,pdwc)
+
+# The slice is a macro of the top, read from its views
+pdwc_MACRO_LIBS = $(foreach m,$(pdwc_MACROS),$(call macro_lib,$(m))) $(SLICE_VIEWS)/pdwc_slice_SS.lib
+pdwc_MACRO_LEFS = $(foreach m,$(pdwc_MACROS),$(call macro_lef,$(m))) $(SLICE_VIEWS)/pdwc_slice.lef
+
+# ===========================================================================
+# Early slice abstract
+# ===========================================================================
+
+# LEF and Liberty of each corner from the slice's latest saved stage, each
+# corner in a session of its own
+SLICE_ABSTRACT_STAGE ?= 4_cts
+SLICE_ABSTRACT_DB    ?= $(pdwc_slice_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb
+SLICE_ABSTRACT        = $(BUILD)/pdwc/slice_abstract
+
+.PHONY: pdwc-slice-abstract
+pdwc-slice-abstract:
+	mkdir -p $(SLICE_ABSTRACT)
+	$(foreach corner,SS TT FF,\
+	  ABSTRACT_CORNER=$(corner) FLOW_HOME=$(FLOW_HOME) ABSTRACT_DB=$(SLICE_ABSTRACT_DB) \
+	  ABSTRACT_OUT=$(SLICE_ABSTRACT) ABSTRACT_SDC=$(pdwc_slice_SDC) \
+	  LIBS='$(call corner_libs,$(corner)) $(pdwc_slice_MACRO_LIBS)' \
+	  $(call pnr_session,flow/top/slice_abstract.tcl,$(SLICE_ABSTRACT)/$(corner).log) ;)
+
+# ===========================================================================
+# Layout checks
+# ===========================================================================
+
+# Floorplan and scan targets of each level, held against its placed DEF and
+# its flow settings
+CHECK_LEFS_COMMON = $(TECH_LEF) $(CELL_LEFS)
+
+.PHONY: check-floorplan-top check-floorplan-slice check-floorplan-fails
+check-floorplan-top: pdwc-place
+	$(call odb_to_def,$(pdwc_RESULTS)/3_place.odb,$(BUILD)/pdwc/placed.def)
+	CHECK_LEVEL=pdwc CHECK_DEF=$(BUILD)/pdwc/placed.def \
+	  CHECK_LEFS='$(CHECK_LEFS_COMMON) $(pdwc_MACRO_LEFS)' \
+	  $(foreach name,MAX_ROUTING_LAYER TOP_CHANNEL_UM TOP_KEEPOUT_UM,\
+	    $(name)='$(shell sed -n 's/^export $(name) *= *//p' flow/top/config.mk | tail -1)') \
+	  $(call pnr_session,scripts/check_floorplan.tcl,$(BUILD)/pdwc/check_floorplan.log)
+	grep -E '^(PASS|FAIL|FLOORPLAN)' $(BUILD)/pdwc/check_floorplan.log
+
+check-floorplan-slice: pdwc_slice-place
+	$(call odb_to_def,$(pdwc_slice_RESULTS)/3_place.odb,$(BUILD)/pdwc_slice/placed.def)
+	CHECK_LEVEL=pdwc_slice CHECK_DEF=$(BUILD)/pdwc_slice/placed.def \
+	  CHECK_LEFS='$(CHECK_LEFS_COMMON) $(pdwc_slice_MACRO_LEFS)' \
+	  MAX_ROUTING_LAYER='$(shell cat flow/slice/*.mk | sed -n 's/^export MAX_ROUTING_LAYER *= *//p' | tail -1)' \
+	  $(call pnr_session,scripts/check_floorplan.tcl,$(BUILD)/pdwc_slice/check_floorplan.log)
+	grep -E '^(PASS|FAIL|FLOORPLAN)' $(BUILD)/pdwc_slice/check_floorplan.log
+
+# A floorplan with a wide channel, a turned macro, a slice in the wrong
+# orientation, a macro in a keep-out and misplaced ports must fail each of
+# those targets.
+FLOORPLAN_BAD = tests/cases/floorplan_bad
+check-floorplan-fails:
+	mkdir -p $(BUILD)/checks
+	if ( CHECK_LEVEL=pdwc CHECK_DEF=$(FLOORPLAN_BAD)/pdwc.def \
+	       CHECK_LEFS='$(CHECK_LEFS_COMMON) $(FLOORPLAN_BAD)/pdwc_slice.lef $(pdwc_MACRO_LEFS:$(SLICE_VIEWS)/pdwc_slice.lef=)' \
+	       MAX_ROUTING_LAYER=M7 TOP_CHANNEL_UM=20 TOP_KEEPOUT_UM=35 \
+	       $(call pnr_session,scripts/check_floorplan.tcl,$(BUILD)/checks/floorplan_bad.log) ); then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	for target in settings/channel macros/orientation slices/u_slice2 channels/west \
+	              keepouts/pin_edges centre/u_stage_q_hi pins/sides scan/chains; do \
+	  grep -q "^FAIL $$target:" $(BUILD)/checks/floorplan_bad.log \
+	    || { echo "check_floorplan missed $$target"; exit 1; }; \
+	done
+	echo "check_floorplan failed the bad floorplan as expected"
+
+# ===========================================================================
+# Bumps
+# ===========================================================================
+
+# Sign-off's supply points follow the M9 straps of the floorplan
+.PHONY: pdwc-bumps
+pdwc-bumps: pdwc-floorplan
+	$(call odb_to_def,$(pdwc_RESULTS)/2_floorplan.odb,$(BUILD)/pdwc/floorplan.def)
+	python3 flow/top/bumps.py $(BUILD)/pdwc/floorplan.def signoff/pdwc_bumps.toml
+
+# ===========================================================================
+# Cells of the top
+# ===========================================================================
+
+# The reset synchronizers clear asynchronously, so the top, unlike the slice,
+# may use the kit's flop with clear.
+$(BUILD)/pdwc/stamps/%: DONT_USE_CELLS := $(filter-out DFFASRHQN%,$(DONT_USE_CELLS))
