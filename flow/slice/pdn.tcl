@@ -1,0 +1,38 @@
+# ---------------------------------------------------------------------------
+# pdn.tcl    Slice power grid
+# ---------------------------------------------------------------------------
+
+# Rails on M1 and M2 along the rows, straps on M5 over the whole slice, the
+# macros included, and straps on M6 that are the supply pins of the slice.
+# The top joins the M6 straps from its M7 straps.
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ===========================================================================
+# Core grid
+# ===========================================================================
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6 -starts_with POWER
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+  -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET) -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
+  -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET) -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ===========================================================================
+# Macros
+# ===========================================================================
+
+# The register files have their supply pins on M4, crossed by the M5 straps
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
