@@ -1,0 +1,211 @@
+.. ===========================================================================
+.. verification.rst    Testbench and test plan of pdwc
+.. ===========================================================================
+
+===========================================
+Parity-delta write cache verification plan
+===========================================
+
+1 Testbench
+===========
+
+The top-level testbench ``pdwc_tb`` instantiates the design once as ``dut``
+and drives only its ports. It plays the host, the DRAM cache controller and
+the APB master, and checks every beat that leaves the design against a
+reference model written from the interface description alone. No signal
+inside the design is read.
+
+The bench is built from the files in the following table.
+
+=========================  ==================================================
+File                       Contents
+=========================  ==================================================
+``pdwc_tb.sv``             Top module, clocks, ``dut`` and the run sequence
+``pdwc_tb_if.sv``          Port bundle used by the classes
+``pdwc_tb_common_pkg.sv``  Beat formats, register map, address functions,
+                           GF(2^8) scaling
+``pdwc_tb_model_pkg.sv``   Reference model and scoreboard
+``pdwc_tb_port_pkg.sv``    Host driver, controller model, APB master, monitor
+``pdwc_tb_test_pkg.sv``    Directed and random tests
+=========================  ==================================================
+
+The core clock period is taken from ``+period_ns`` (0.833 ns by default) and
+``apb_pclk`` runs at 10 ns. Every run resets both domains, waits for STATUS
+bit 0 to clear, checks the reset value of every register, sets
+IRQ_ENABLE to 0xFF and CTRL.HOST_EN, and then runs its test. It ends with one
+merge from an idle port, a flush of every line, a check of all counters,
+RECORD_COUNT, MERGE_COUNT, STATUS, IRQ_STATUS and ``irq``, and the final
+checks of the model. The last line is ``BENCH PASS`` only when no check
+failed. A failed check prints ``BENCH FAIL`` and raises ``$error``. A
+watchdog ends a run after 40,000 core cycles.
+
+The controller model returns old data in order, 1 to 11 cycles after the host
+beat was accepted, and returns old P and old Q beats to start merges. It
+drives ``wr_ready`` high, randomly low, or low for a set time. Design outputs
+reach the bench classes through copies taken at the falling clock edge,
+because one of the simulators never settles when a design output drives a
+virtual interface member. Bench inputs change only at rising edges and core
+resets are asserted 0.3 periods after a rising edge, so the copies equal the
+values at the next rising edge.
+
+2 Reference model
+=================
+
+The model pairs host and old-data beats by the rules of section 5.2 of the
+interface description and forms each delta, with Q scaled by g^disk over
+GF(2^8) with the polynomial 0x11D. It then checks every output as the
+following table gives.
+
+=======================  ====================================================
+Check                    Rule
+=======================  ====================================================
+Conservation             Every log record and every merge hit holds the XOR
+                         of a run of consecutive deltas of its key, in P and
+                         in Q. The runs of one key do not overlap, and at the
+                         end of a test (after the final flush) they cover
+                         every delta. A line with the uncorrectable bit may
+                         differ in bits 1 and 0 of P word 0.
+Merge placement          Records of one key hold older deltas than records
+                         numbered after them. A merge holds no delta whose
+                         host beat came after old P, and, when no port or the
+                         staging buffer held traffic back in the 40 cycles
+                         before old P, leaves no delta accepted more than 40
+                         cycles before old P to a later output. A miss is
+                         placed between outputs of its key.
+Cache model              Allocation (lowest invalid way, else the tree
+                         pseudo-LRU), hits, lookups and flushes are replayed
+                         in fold order. Every eviction and flushed line is
+                         matched to a record with the same deltas and the
+                         right flushed bit, and every hit flag to the model.
+                         A set is left unchecked from a lookup whose order
+                         against another miss in its set is free.
+Record numbers           Unique, consecutive from REC_NEXT modulo 2^31, and
+                         equal in count to RECORD_COUNT.
+Previous record          The previous record of the bucket, named when it
+                         stayed live since it was numbered, not named when it
+                         is older than the tail. The tail values possible in
+                         the numbering window of a record are all tried.
+Newest record            A record of the key's bucket, no older than any
+                         record of the key before the lookup or any record of
+                         the bucket that left before old P, and valid when
+                         such a record is live.
+Log ring                 No record numbered more than LOG_SIZE past the tail.
+                         ``host_ready`` low while fewer than 256 records are
+                         free.
+Write port format        Q half always the next beat after its P half, unused
+                         bits 0, keys and hit flags of new P and new Q equal,
+                         new parity equal to old parity on a miss, new Q only
+                         after old Q, a held beat unchanged.
+Parity order             Order errors counted as the model counts them, and
+                         the next old P accepted only after new Q left.
+Merge latency            New P valid at most 15 cycles, counted with
+                         ``wr_ready`` high, after old P, for every merge where
+                         the staging buffer provably has room (below).
+Resets                   Ready outputs low at every edge with ``rst_n`` low,
+                         ``wr_valid`` low from the second edge, ``rd_ready``
+                         low during the 2048-cycle clear, ``host_ready`` and
+                         ``wr_valid`` low until HOST_EN.
+Registers and interrupt  Counters equal to the model, IRQ_STATUS equal to the
+                         events seen, ``irq`` equal to IRQ_STATUS AND
+                         IRQ_ENABLE, PSLVERR and 0 outside the map.
+=======================  ====================================================
+
+A record can be held in the design only if a delta missed since the design
+was last seen empty (32 quiet cycles). A delta can miss only if its key is
+new since then, or its set took a possible miss or its key was merged after
+the key's last delta. The number of such deltas, plus unpaired host beats,
+less the records that left, bounds the staged and pending records. The
+latency bound is asserted when that number is at most 48, so that at least 16
+of the 64 staging entries are free. Other merges are checked for data and
+order, and their largest latency is printed for information.
+
+3 Runs
+======
+
+The sign-off runs the bench once for each of the following plusargs, with
+``+period_ns`` added. Every run reaches all four slices. The review findings
+are those of the Parity-delta write cache design review, and the ordering
+rules those of section 8 of the interface description.
+
+==============================  ============================================  ===========================
+Run                             What it checks                                Covers
+==============================  ============================================  ===========================
+``+test=workload``              One host beat a cycle, full-stripe writes     R1, R7, R8. Two deltas to
+                                over two disks into a warm cache (64          one line, order of records
+                                evicting misses, then 64 hits), 36 stripes.   on the write port
+                                Prints ``FIGURE write_gbps`` over 4,096
+                                beats after 1,152 beats of warm-up. Gives
+                                the activity for power.
+``+test=merge``                 Old P right after 64 evicting misses in       R2, S3, S6. Delta and merge
+                                each slice, old P with 40 staged records      lookup on one key
+                                behind a held write port, merges in
+                                traffic, two merges back to back, a key
+                                merged twice, an unwritten key, every row
+                                of the parity order table, STATUS bit 3.
+``+test=reset``                 Core reset in traffic after an odd and an     R3, R4, S5. Core reset in
+                                even APB access count, with stale old data    mid-traffic, access after a
+                                and an open merge, PSLVERR during reset, an   reset or the index clear,
+                                access in the first APB cycle after each      APB access during core
+                                release and after the clear, APB reset        reset
+                                alone after an odd and an even count, APB
+                                reset in the setup phase of a write.
+``+test=pairing``               Disks 0, 1, 254 and 255, each row of the      R4, R6
+                                pairing table including swapped old data,
+                                counters, write-1-to-clear, counter clear,
+                                ``irq``, addresses outside the map.
+``+test=log``                   REC_NEXT 456 records below the 2^31 wrap,     R5, R8, S1. Two records in
+                                LOG_SIZE 400, log full with merges still      one bucket
+                                taken, the tail moved forward four times,
+                                reused buckets whose records fell behind
+                                the tail.
+``+test=ecc``                   ERR_INJECT single and double on a line of     Section 7.2 of the
+                                one slice, on two slices at once, on an       interface description
+                                evicted line, and on the log index; status
+                                bits in new Q and the record, counters,
+                                interrupt.
+``+test=sameline``              Bursts to one line every cycle, four ways     R7, S2, S4. Two deltas to
+                                of one set in turn then misses that evict a   one line, eviction and
+                                line still in the pipeline, a delta and a     merge of one key, two
+                                lookup a few cycles apart, an eviction just   records in one bucket
+                                before a merge of the victim, two records
+                                in one bucket.
+``+test=flush``                 Flush of 12 partial stripes with host beats   S1. Delta dispatched during
+                                offered during it, FLUSH_DONE, merges of      a flush
+                                flushed keys (all miss), a flush of four
+                                lines, a flush of an empty cache.
+``+test=backpressure``          Random ``wr_ready``, read gaps, host gaps     Staging full, ``wr_ready``
+                                and latencies 1 to 11, the write port held    low
+                                for 400 cycles until ``host_ready`` falls.
+``+test=random +seed=1`` to     400 hot keys, random disks (1% disk 255),     All rules of section 8
+``+test=random +seed=3``        lost, wrong and stale old data, merges, a
+                                flush, random port timing.
+==============================  ============================================  ===========================
+
+4 Checks seen to fail
+=====================
+
+Each class of check was run against outputs corrupted on purpose, by a
+wrapper that stood between the bench and an unchanged copy of the design.
+The runs and the first message of each are listed in the following table.
+
+=========================================  ===============  ====================================================
+Corruption                                 Run              First message
+=========================================  ===============  ====================================================
+One bit of a record's P half               random           P half is not the XOR of consecutive deltas
+One bit of a record's Q half               random           Q half differs from the scaled deltas
+One bit of a record's key                  random           delta is in no record and no merge
+Record number changed                      random           record number used twice
+Previous valid inverted                    random           names record 0 as previous, but it is the first
+Flushed bit set on an eviction             random           flushed bit but no flush was started
+Corrected bit set without injection        random           status 001 with no injected error
+Newest valid inverted                      random           reports newest record 0, of another bucket
+Hit flag of new P inverted                 random           hit 0 in new P, 1 in new Q
+One bit of new P                           random           new P XOR old P is not the XOR of consecutive deltas
+One record not shown to the bench          random           RECORD_COUNT differs, deltas in no record
+New P held back 11 cycles                  sameline         new P valid 25 cycles after old P
+``host_ready`` high during reset           reset            host_ready is high at an edge where rst_n is low
+``host_ready`` high before HOST_EN         sameline         host_ready is high before CTRL.HOST_EN was set
+No PSLVERR during core reset               reset            write completed without PSLVERR
+UNMATCHED_COUNT read off by one            pairing          register 028 reads 1
+``irq`` stuck low                          pairing          irq is 0 with IRQ_STATUS 01
+=========================================  ===============  ====================================================

@@ -1,0 +1,1369 @@
+// ---------------------------------------------------------------------------
+// pdwc_tb_test_pkg.sv    Directed and random tests of pdwc
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+package pdwc_tb_test_pkg;
+
+  import pdwc_tb_common_pkg::*;
+  import pdwc_tb_model_pkg::*;
+  import pdwc_tb_port_pkg::*;
+
+  class pdwc_tb_test;
+
+    localparam real APB_PERIOD_NS = 10.0;
+    localparam int  RESET_SETTLE  = 9;
+
+    virtual pdwc_tb_if  vif;
+    pdwc_tb_host_driver host;
+    pdwc_tb_controller  ctrl;
+    pdwc_tb_apb_master  apb;
+    pdwc_tb_monitor     mon;
+
+    real         period_ns;
+    string       test_name;
+    logic [31:0] irq_enable;
+    logic [7:0]  irq_extra;
+    int          ecc_corr_min;
+    int          ecc_corr_max;
+    int          ecc_uncorr_min;
+    int          ecc_uncorr_max;
+    int          apb_count_base;
+
+    function new(virtual pdwc_tb_if vif, pdwc_tb_host_driver host, pdwc_tb_controller ctrl,
+                 pdwc_tb_apb_master apb, pdwc_tb_monitor mon, real period_ns, string test_name);
+      this.vif       = vif;
+      this.host      = host;
+      this.ctrl      = ctrl;
+      this.apb       = apb;
+      this.mon       = mon;
+      this.period_ns = period_ns;
+      this.test_name = test_name;
+      irq_enable     = '0;
+      irq_extra      = '0;
+      ecc_corr_min   = 0;
+      ecc_corr_max   = 0;
+      ecc_uncorr_min = 0;
+      ecc_uncorr_max = 0;
+      apb_count_base = 0;
+    endfunction
+
+    function void fail(input string message);
+      score.fail(message);
+    endfunction
+
+    function void phase(input string name);
+      $display("INFO cycle %0d: %s", mon.cycle, name);
+    endfunction
+
+    // =========================================================================
+    // Small helpers
+    // =========================================================================
+
+    task wait_cycles(input int count);
+      repeat (count) @(posedge vif.clk);
+    endtask
+
+    task wait_quiet(input int needed = 40, input int limit = 30000);
+      int waited;
+      waited = 0;
+      repeat (2) @(posedge vif.clk);
+      while (mon.quiet_cycles < needed) begin
+        @(posedge vif.clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("the design did not go quiet within %0d cycles", limit));
+          break;
+        end
+      end
+    endtask
+
+    task wait_host_taken(input int limit = 30000);
+      int waited;
+      waited = 0;
+      while (host.backlog() != 0) begin
+        @(posedge vif.clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("host beats still waiting after %0d cycles", limit));
+          break;
+        end
+      end
+    endtask
+
+    task wait_merges(input int count, input int limit = 5000);
+      int waited;
+      waited = 0;
+      while (score.merges_total < count) begin
+        @(posedge vif.clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("merge %0d did not complete within %0d cycles", count, limit));
+          break;
+        end
+      end
+    endtask
+
+    function logic [23:0] random_stripe(input int slice);
+      return stripe_in_slice(24'($urandom()), 2'(slice));
+    endfunction
+
+    function logic [7:0] random_disk();
+      return 8'($urandom_range(254, 0));
+    endfunction
+
+    // Both disks of one stripe, 64 beats each
+    task full_stripe(input logic [23:0] stripe, input logic [7:0] disk_a, input logic [7:0] disk_b,
+                     input int chunks = 64);
+      for (int c = 0; c < chunks; c++)
+        host.push(make_key(stripe, 6'(c)), disk_a);
+      for (int c = 0; c < chunks; c++)
+        host.push(make_key(stripe, 6'(c)), disk_b);
+    endtask
+
+    task merge_key(input logic [29:0] key, input int q_delay = 2);
+      ctrl.send_parity(RD_OLD_P, key, random_line(), 0);
+      ctrl.send_parity(RD_OLD_Q, key, random_line(), longint'(q_delay));
+    endtask
+
+    // =========================================================================
+    // Register access with the bookkeeping of the scoreboard
+    // =========================================================================
+
+    task reg_write(input logic [11:0] address, input logic [31:0] data, input bit start_now = 0);
+      longint t_early;
+      t_early = mon.cycle;
+      if (address == REG_CTRL && data[CTRL_HOST_EN]) begin
+        score.host_enable();
+        mon.host_enable_known = 1;
+      end
+      apb.write(address, data, start_now);
+      case (address)
+        REG_LOG_TAIL:        score.tail_write(data[30:0], t_early, mon.cycle);
+        REG_LOG_SIZE:        score.size_write(data[30:0], t_early, mon.cycle);
+        REG_REC_NEXT:        score.rec_next_write(data[30:0]);
+        REG_IRQ_STATUS: begin
+          score.irq_cleared(data[7:0]);
+          irq_extra &= ~data[7:0];
+        end
+        REG_IRQ_ENABLE:      irq_enable = data;
+        REG_DISK_ERR_COUNT,
+        REG_PAIR_ERR_COUNT,
+        REG_UNMATCHED_COUNT,
+        REG_ORDER_ERR_COUNT: score.counter_cleared(address);
+        default: ;
+      endcase
+    endtask
+
+    task reg_read(input logic [11:0] address, output logic [31:0] data, input bit start_now = 0);
+      apb.read(address, data, start_now);
+    endtask
+
+    task reg_expect(input logic [11:0] address, input logic [31:0] expected,
+                    input logic [31:0] mask = 32'hFFFF_FFFF, input string what = "");
+      apb.expect_value(address, expected, mask, what);
+    endtask
+
+    function logic [7:0] irq_expected();
+      return score.irq_seen | irq_extra;
+    endfunction
+
+    // IRQ_STATUS against the events seen, and the pin against it
+    task check_irq(input string where);
+      logic [31:0] status;
+      reg_read(REG_IRQ_STATUS, status);
+      if (status[7:0] != irq_expected())
+        fail($sformatf("IRQ_STATUS reads %h %s, expected %h", status[7:0], where, irq_expected()));
+      repeat (3) @(posedge vif.apb_pclk);
+      if (vif.irq != |(status[7:0] & irq_enable[7:0]))
+        fail($sformatf("irq is %0d %s with IRQ_STATUS %h and IRQ_ENABLE %h", vif.irq, where, status[7:0],
+                       irq_enable[7:0]));
+    endtask
+
+    task clear_irq(input logic [7:0] mask);
+      reg_write(REG_IRQ_STATUS, {24'd0, mask});
+      check_irq("after the write-1-to-clear");
+    endtask
+
+    task check_counters(input string where);
+      logic [31:0] value;
+      reg_expect(REG_DISK_ERR_COUNT, score.expected_disk_err, 32'hFFFF_FFFF, where);
+      reg_expect(REG_PAIR_ERR_COUNT, score.expected_pair_err, 32'hFFFF_FFFF, where);
+      reg_expect(REG_UNMATCHED_COUNT, score.expected_unmatched, 32'hFFFF_FFFF, where);
+      reg_expect(REG_ORDER_ERR_COUNT, score.expected_order_err, 32'hFFFF_FFFF, where);
+      reg_read(REG_ECC_CORR_COUNT, value);
+      if (value < ecc_corr_min || value > ecc_corr_max)
+        fail($sformatf("ECC_CORR_COUNT reads %0d %s, expected %0d to %0d", value, where, ecc_corr_min, ecc_corr_max));
+      reg_read(REG_ECC_UNCORR_COUNT, value);
+      if (value < ecc_uncorr_min || value > ecc_uncorr_max)
+        fail($sformatf("ECC_UNCORR_COUNT reads %0d %s, expected %0d to %0d", value, where, ecc_uncorr_min,
+                       ecc_uncorr_max));
+    endtask
+
+    // =========================================================================
+    // Resets, index clear and start of traffic
+    // =========================================================================
+
+    task core_reset_assert(input bit mid_cycle);
+      @(posedge vif.clk);
+      if (mid_cycle)
+        #(period_ns * 0.3);
+      vif.rst_n = 1'b0;
+      score.core_reset();
+      mon.host_enable_known = 0;
+      mon.flush_watch       = 0;
+      mon.log_watch         = 0;
+      apb_count_base        = apb.accesses;
+      irq_extra             = 8'h00;
+      irq_enable            = 32'd0;
+      ecc_corr_min          = 0;
+      ecc_corr_max          = 0;
+      ecc_uncorr_min        = 0;
+      ecc_uncorr_max        = 0;
+    endtask
+
+    task core_reset_release();
+      @(posedge vif.clk);
+      vif.rst_n <= 1'b1;
+      mon.release_cycle = mon.cycle;
+    endtask
+
+    task apb_reset_assert();
+      @(posedge vif.apb_pclk);
+      #(APB_PERIOD_NS * 0.4);
+      vif.apb_presetn = 1'b0;
+      apb_count_base = apb.accesses;
+    endtask
+
+    // Ends at the rising edge where apb_presetn is released
+    task apb_reset_release();
+      @(posedge vif.apb_pclk);
+      vif.apb_presetn <= 1'b1;
+    endtask
+
+    // An access within 8 apb_pclk cycles of an edge of rst_n may be answered
+    // either way, so it must read the reset value or 0 with PSLVERR
+    task read_near_reset(input logic [11:0] address, input logic [31:0] expected, input string what,
+                         input bit start_now = 0);
+      logic [31:0] data;
+      bit          error;
+      bit          dropped;
+      apb.access(0, address, '0, data, error, dropped, start_now);
+      if (dropped)
+        fail($sformatf("APB read of %h was dropped (%s)", address, what));
+      else if (error && data != '0)
+        fail($sformatf("APB read of %h with PSLVERR reads %h, not 0 (%s)", address, data, what));
+      else if (!error && data != expected)
+        fail($sformatf("register %h reads %h %s, expected %h", address, data, what, expected));
+    endtask
+
+    task wait_index_clear(input bit expect_running = 1);
+      logic [31:0] status;
+      int          polls;
+      reg_read(REG_STATUS, status);
+      if (expect_running && !status[STATUS_CLEARING])
+        fail("STATUS does not show the index clear right after the core reset");
+      polls = 0;
+      while (status[STATUS_CLEARING]) begin
+        reg_read(REG_STATUS, status, 1);
+        polls++;
+        if (polls > 1000) begin
+          fail("the index clear did not end");
+          break;
+        end
+      end
+      if (mon.cycle - mon.release_cycle < longint'(INDEX_CLEAR_CYCLES))
+        fail($sformatf("the index clear ended %0d cycles after rst_n rose", mon.cycle - mon.release_cycle));
+    endtask
+
+    task check_reset_registers(input string where);
+      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, where);
+      reg_expect(REG_CTRL, 32'd0, 32'hFFFF_FFFF, where);
+      reg_expect(REG_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, where);
+      reg_expect(REG_IRQ_ENABLE, 32'd0, 32'hFFFF_FFFF, where);
+      reg_expect(REG_LOG_TAIL, 32'd0, 32'h7FFF_FFFF, where);
+      reg_expect(REG_LOG_SIZE, LOG_SIZE_RESET, 32'h7FFF_FFFF, where);
+      reg_expect(REG_REC_NEXT, 32'd0, 32'h7FFF_FFFF, where);
+      reg_expect(REG_DISK_ERR_COUNT, 32'd0, 32'hFFFF_FFFF, where);
+      reg_expect(REG_PAIR_ERR_COUNT, 32'd0, 32'hFFFF_FFFF, where);
+      reg_expect(REG_UNMATCHED_COUNT, 32'd0, 32'hFFFF_FFFF, where);
+      reg_expect(REG_ECC_CORR_COUNT, 32'd0, 32'hFFFF_FFFF, where);
+      reg_expect(REG_ECC_UNCORR_COUNT, 32'd0, 32'hFFFF_FFFF, where);
+      reg_expect(REG_ORDER_ERR_COUNT, 32'd0, 32'hFFFF_FFFF, where);
+      reg_expect(REG_RECORD_COUNT, 32'd0, 32'hFFFF_FFFF, where);
+      reg_expect(REG_MERGE_COUNT, 32'd0, 32'hFFFF_FFFF, where);
+      reg_expect(REG_ERR_INJECT, 32'd0, 32'hFFFF_FFFF, where);
+    endtask
+
+    task enable_host();
+      reg_write(REG_IRQ_ENABLE, 32'h0000_00FF);
+      reg_write(REG_CTRL, 32'd1 << CTRL_HOST_EN);
+    endtask
+
+    task start_up();
+      vif.rst_n       = 1'b1;
+      vif.apb_presetn = 1'b1;
+      #1;
+      vif.rst_n       = 1'b0;
+      vif.apb_presetn = 1'b0;
+      repeat (4) @(posedge vif.clk);
+      mon.checks_on = 1;
+      repeat (4) @(posedge vif.apb_pclk);
+      apb_reset_release();
+      core_reset_release();
+      repeat (RESET_SETTLE) @(posedge vif.apb_pclk);
+      wait_index_clear(1);
+      check_reset_registers("after the first reset");
+      enable_host();
+    endtask
+
+    // =========================================================================
+    // Flush and end of test
+    // =========================================================================
+
+    task run_flush(input bit offer_beats = 0);
+      logic [31:0] control;
+      logic [31:0] status;
+      longint      read_start;
+      int          polls;
+      wait_quiet(48);
+      phase("Flush");
+      score.flush_started();
+      reg_write(REG_CTRL, (32'd1 << CTRL_HOST_EN) | (32'd1 << CTRL_FLUSH));
+      mon.flush_ready_cycle = -1;
+      mon.flush_watch       = 1;
+      if (offer_beats)
+        for (int i = 0; i < 8; i++)
+          host.push(make_key(random_stripe(i % 4), 6'(i)), random_disk());
+      polls = 0;
+      forever begin
+        read_start = mon.cycle;
+        reg_read(REG_STATUS, status);
+        reg_read(REG_CTRL, control);
+        if (control[CTRL_FLUSH] && !status[STATUS_FLUSHING])
+          fail("CTRL.FLUSH reads 1 but STATUS does not show the flush");
+        if (!control[CTRL_FLUSH])
+          break;
+        if (mon.flush_ready_cycle >= 0 && mon.flush_ready_cycle < read_start)
+          fail($sformatf("host_ready was high at cycle %0d while the flush ran", mon.flush_ready_cycle));
+        polls++;
+        if (polls > 500) begin
+          fail("CTRL.FLUSH did not clear");
+          break;
+        end
+      end
+      mon.flush_watch = 0;
+      score.flush_finished();
+      irq_extra[IRQ_FLUSH_DONE] = 1'b1;
+      wait_quiet(40);
+    endtask
+
+    task finish_test();
+      real gbps;
+
+      wait_host_taken();
+      wait_quiet(40);
+
+      // One merge from an idle port, so that every run times at least one
+      merge_key(score.last_key());
+      wait_merges(score.merges_total + 1);
+      run_flush();
+      wait_quiet(40);
+
+      check_counters("at the end of the test");
+      reg_expect(REG_RECORD_COUNT, 32'(score.records_since_reset), 32'hFFFF_FFFF, " at the end of the test");
+      reg_expect(REG_MERGE_COUNT, 32'(score.merges_since_reset), 32'hFFFF_FFFF, " at the end of the test");
+      reg_expect(REG_STATUS, 32'd0, 32'h0000_000F, " at the end of the test");
+      reg_expect(REG_CTRL, 32'd1, 32'h0000_0003, " at the end of the test");
+      reg_expect(REG_ERR_INJECT, 32'd0, 32'h0000_3300, " at the end of the test");
+      check_irq("at the end of the test");
+      clear_irq(8'hFF);
+
+      score.epoch_end(1);
+
+      for (int s = 0; s < 4; s++)
+        if (score.slice_deltas[s] == 0 || score.slice_outputs[s] == 0)
+          fail($sformatf("the test did not reach slice %0d (%0d deltas, %0d outputs)", s, score.slice_deltas[s],
+                         score.slice_outputs[s]));
+
+      $display("INFO test %s: %0d cycles, %0d host beats, %0d deltas, %0d records, %0d merges (%0d timed), %0d epochs",
+               test_name, mon.cycle, mon.host_accepts, score.deltas_total, score.records_total, score.merges_total,
+               score.qualified_merges, score.epochs);
+      $display("INFO checked: %0d records predicted by the cache model, %0d hit flags, %0d previous-record fields, %0d newest-record fields",
+               score.predicted_outputs, score.hit_checks, score.chain_checks, score.newest_checks);
+      $display("INFO previous records: %0d live and named, %0d older than the tail and dropped",
+               score.chain_live, score.chain_dead);
+      if (mon.window_last_cycle > 0) begin
+        gbps = real'(mon.window_last_beat - mon.window_first_beat + 1) * 64.0 /
+               (real'(mon.window_last_cycle - mon.window_first_cycle + 1) * period_ns);
+        $display("INFO write window: %0d beats in %0d cycles", mon.window_last_beat - mon.window_first_beat + 1,
+                 mon.window_last_cycle - mon.window_first_cycle + 1);
+        $display("FIGURE write_gbps %.2f", gbps);
+      end
+      if (score.merges_total > 0) begin
+        if (score.largest_other_latency > 0)
+          $display("INFO largest latency of merges issued with a full staging buffer possible: %0d cycles",
+                   score.largest_other_latency);
+        $display("FIGURE merge_latency_cycles %0d", score.largest_latency);
+      end
+    endtask
+
+    // =========================================================================
+    // Test 1: sustained full-stripe writes
+    // =========================================================================
+
+    task test_workload();
+      logic [23:0] stripes[$];
+      logic [23:0] stripe;
+      int          merges;
+
+      ctrl.latency_min = 6;
+      ctrl.latency_max = 6;
+
+      // Warm cache: two stripes in each slice
+      phase("Warm cache, two stripes in each slice");
+      for (int i = 0; i < 8; i++) begin
+        stripe = random_stripe(i % 4);
+        stripes.push_back(stripe);
+        full_stripe(stripe, random_disk(), random_disk());
+      end
+
+      // Steady window after one more stripe
+      phase("Steady window after one more stripe");
+      mon.window_first_beat = mon.host_accepts + 8 * 128 + 128 + 1;
+      mon.window_last_beat  = mon.window_first_beat + 4096 - 1;
+      for (int i = 0; i < 36; i++) begin
+        stripe = random_stripe(i % 4);
+        stripes.push_back(stripe);
+        full_stripe(stripe, random_disk(), random_disk());
+      end
+      wait_host_taken();
+      wait_quiet(40);
+
+      // A few merges on keys of recent stripes, cached or evicted
+      phase("A few merges on keys of recent stripes, cached or evicted");
+      merges = score.merges_total;
+      for (int i = 0; i < 8; i++) begin
+        stripe = stripes[stripes.size() - 1 - 3 * i];
+        merge_key(make_key(stripe, 6'($urandom_range(63, 0))));
+        merges++;
+        wait_merges(merges);
+        wait_quiet(40);
+      end
+    endtask
+
+    // =========================================================================
+    // Test 2: merges behind miss runs and a staging backlog, parity order
+    // =========================================================================
+
+    task test_merge();
+      logic [23:0] first[4];
+      logic [23:0] stripe;
+      logic [29:0] key;
+      logic [29:0] other;
+      logic [31:0] status;
+      int          merges;
+
+      ctrl.latency_min = 3;
+      ctrl.latency_max = 9;
+
+      // Fill every slice
+      phase("Fill every slice");
+      for (int s = 0; s < 4; s++) begin
+        first[s] = random_stripe(s);
+        full_stripe(first[s], random_disk(), random_disk());
+        full_stripe(random_stripe(s), random_disk(), random_disk());
+      end
+      wait_host_taken();
+      wait_quiet(40);
+
+      // Old P right after a run of 64 evicting misses
+      phase("Old P right after a run of 64 evicting misses");
+      merges = score.merges_total;
+      for (int s = 0; s < 4; s++) begin
+        stripe = random_stripe(s);
+        for (int c = 0; c < 64; c++)
+          host.push(make_key(stripe, 6'(c)), random_disk());
+        wait_host_taken();
+        key = (s % 2 == 0) ? make_key(stripe, 6'd63) : make_key(first[s], 6'(s));
+        merge_key(key, 3);
+        merges++;
+        wait_merges(merges);
+        for (int c = 0; c < 64; c++)
+          host.push(make_key(stripe, 6'(c)), random_disk());
+        wait_host_taken();
+        wait_quiet(40);
+      end
+
+      // Old P with a staging backlog behind a held write port
+      phase("Old P with a staging backlog behind a held write port");
+      for (int s = 0; s < 4; s++) begin
+        stripe = random_stripe(s);
+        ctrl.write_hold_low = 1;
+        for (int c = 0; c < 40; c++)
+          host.push(make_key(stripe, 6'(c)), random_disk());
+        wait_host_taken();
+        wait_cycles(12);
+        merge_key(make_key(stripe, 6'(2 + s)), 4);
+        merges++;
+        wait_cycles(20);
+        ctrl.write_hold_low = 0;
+        if (s >= 2)
+          ctrl.write_ready_percent = 60;
+        wait_merges(merges);
+        ctrl.write_ready_percent = 100;
+        wait_quiet(40);
+      end
+
+      // Merges with traffic flowing and old data between old P and old Q
+      phase("Merges with traffic flowing and old data between old P and old Q");
+      for (int s = 0; s < 4; s++)
+        full_stripe(random_stripe(s), random_disk(), random_disk(), 32);
+      for (int i = 0; i < 6; i++) begin
+        wait_cycles(10);
+        merge_key(make_key(first[i % 4], 6'(10 + i)), 6);
+        merges++;
+        wait_merges(merges);
+      end
+      wait_host_taken();
+      wait_quiet(40);
+
+      // Two merges back to back: the second old P waits for the first new Q
+      phase("Two merges back to back");
+      merge_key(make_key(first[2], 6'd40));
+      merge_key(make_key(first[3], 6'd41));
+      merges += 2;
+      wait_merges(merges);
+      wait_quiet(40);
+
+      // A key merged twice, and a key never written
+      phase("A key merged twice, and a key never written");
+      key = make_key(first[1], 6'd20);
+      host.push(key, 8'd7);
+      wait_host_taken();
+      wait_cycles(60);
+      merge_key(key);
+      merge_key(key);
+      merge_key(make_key(random_stripe(3), 6'd5));
+      merges += 3;
+      wait_merges(merges);
+      wait_quiet(40);
+
+      // Parity beats out of order
+      phase("Parity beats out of order");
+      key   = make_key(first[0], 6'd33);
+      other = make_key(first[2], 6'd34);
+      ctrl.send_parity(RD_OLD_Q, key, random_line());
+      ctrl.send_raw({30'h0, RD_RESERVED}, random_line());
+      ctrl.send_parity(RD_OLD_P, key, random_line());
+      ctrl.send_parity(RD_OLD_P, other, random_line(), 2);
+      ctrl.send_parity(RD_OLD_Q, key, random_line(), 2);
+      ctrl.send_parity(RD_OLD_P, other, random_line(), 2);
+      ctrl.send_parity(RD_OLD_Q, key, random_line(), 2);
+      ctrl.send_parity(RD_OLD_Q, other, random_line(), 2);
+      merges += 2;
+      wait_merges(merges);
+      wait_quiet(40);
+      if (score.expected_order_err != 4)
+        fail($sformatf("bench: the parity order sequence gave %0d order errors, not 4", score.expected_order_err));
+      reg_expect(REG_ORDER_ERR_COUNT, 32'd4, 32'hFFFF_FFFF, " after the parity order sequence");
+      check_irq("after the parity order sequence");
+
+      // STATUS shows an open merge
+      phase("STATUS shows an open merge");
+      ctrl.send_parity(RD_OLD_P, key, random_line());
+      wait_cycles(40);
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_MERGE_OPEN])
+        fail("STATUS does not show the open merge");
+      ctrl.send_parity(RD_OLD_Q, key, random_line());
+      merges++;
+      wait_merges(merges);
+      wait_quiet(40);
+      reg_expect(REG_STATUS, 32'd0, 32'h0000_0008, " after the merge closed");
+    endtask
+
+    // =========================================================================
+    // Test 3: resets of either domain in mid-traffic
+    // =========================================================================
+
+    task traffic_burst(input int stripes);
+      for (int i = 0; i < stripes; i++)
+        full_stripe(random_stripe(i % 4), random_disk(), random_disk(), 32);
+    endtask
+
+    task make_apb_parity(input bit odd);
+      logic [31:0] unused;
+      if (((apb.accesses - apb_count_base) % 2 == 1) != odd)
+        reg_read(REG_ID, unused);
+    endtask
+
+    task core_reset_in_traffic(input bit odd, input string label);
+      logic [29:0] key;
+
+      traffic_burst(16);
+      wait_cycles(60);
+      key = make_key(random_stripe(1), 6'd9);
+      merge_key(key, 60);
+      reg_write(REG_IRQ_ENABLE, 32'h0000_00A5);
+      reg_write(REG_LOG_TAIL, 32'd0);
+      make_apb_parity(odd);
+      repeat (RESET_SETTLE) @(posedge vif.apb_pclk);
+      if (!vif.host_valid || ctrl.backlog() == 0)
+        fail($sformatf("bench: no traffic in flight at the core reset %s", label));
+
+      // Asserted between edges, with beats offered on both ports. Accesses
+      // that start more than 8 apb_pclk cycles from either edge get PSLVERR.
+      phase({"Core reset in traffic ", label});
+      core_reset_assert(1);
+      repeat (RESET_SETTLE) @(posedge vif.apb_pclk);
+      apb.expect_error(1, REG_IRQ_ENABLE, 32'h0000_00FF, {"write during core reset ", label});
+      apb.expect_error(0, REG_ID, 32'd0, {"read during core reset ", label});
+      repeat (RESET_SETTLE) @(posedge vif.apb_pclk);
+      core_reset_release();
+
+      // First APB cycle after the release reads the reset value
+      phase("Access in the first APB cycle after the core reset");
+      @(posedge vif.apb_pclk);
+      read_near_reset(REG_IRQ_ENABLE, 32'd0, {"in the first access after the core reset ", label}, 1);
+      repeat (RESET_SETTLE) @(posedge vif.apb_pclk);
+      check_reset_registers({"during the index clear ", label});
+      wait_index_clear(1);
+
+      // Stale old data comes back after the clear and is discarded
+      phase("Stale old data comes back after the clear and is discarded");
+      while (ctrl.backlog() != 0)
+        @(posedge vif.clk);
+      wait_cycles(20);
+      if (score.expected_unmatched == 0)
+        fail($sformatf("bench: no stale old data was returned after the core reset %s", label));
+      reg_expect(REG_UNMATCHED_COUNT, score.expected_unmatched, 32'hFFFF_FFFF, {" after the clear ", label});
+      reg_expect(REG_ORDER_ERR_COUNT, 32'd0, 32'hFFFF_FFFF, {" after the clear ", label});
+      enable_host();
+      wait_host_taken();
+    endtask
+
+    task apb_reset_in_traffic(input bit odd, input string label);
+      logic [31:0] value;
+      phase({"APB reset in traffic ", label});
+      traffic_burst(8);
+      wait_cycles(60);
+      reg_write(REG_IRQ_ENABLE, 32'h0000_00F7);
+      make_apb_parity(odd);
+      apb_reset_assert();
+      repeat (3) @(posedge vif.apb_pclk);
+      apb_reset_release();
+      reg_read(REG_IRQ_ENABLE, value, 1);
+      if (value != 32'h0000_00F7)
+        fail($sformatf("IRQ_ENABLE reads %h in the first access after the APB reset %s, expected f7", value, label));
+      reg_write(REG_IRQ_ENABLE, 32'h0000_00FF);
+      reg_expect(REG_CTRL, 32'd1, 32'hFFFF_FFFF, {" after the APB reset ", label});
+      wait_host_taken();
+      wait_quiet(40);
+      check_counters({"after the APB reset ", label});
+    endtask
+
+    task test_reset();
+      logic [31:0] value;
+      bit          error;
+      bit          dropped;
+
+      ctrl.latency_min = 8;
+      ctrl.latency_max = 11;
+
+      traffic_burst(4);
+      wait_host_taken();
+      wait_quiet(40);
+
+      core_reset_in_traffic(1, "after an odd access count");
+      apb_reset_in_traffic(1, "after an odd access count");
+      apb_reset_in_traffic(0, "after an even access count");
+
+      // APB reset in the setup phase of a write: the write has no effect
+      phase("APB reset in the setup phase of a write");
+      fork
+        apb.access(1, REG_IRQ_ENABLE, 32'h0000_000F, value, error, dropped);
+        begin
+          @(posedge vif.apb_pclk);
+          #(APB_PERIOD_NS * 0.3);
+          vif.apb_presetn = 1'b0;
+        end
+      join
+      if (!dropped)
+        fail("bench: the APB write under reset was not cut off");
+      repeat (2) @(posedge vif.apb_pclk);
+      apb_reset_release();
+      reg_read(REG_IRQ_ENABLE, value, 1);
+      if (value != 32'h0000_00FF)
+        fail($sformatf("IRQ_ENABLE reads %h after a write cut off by the APB reset, expected ff", value));
+
+      core_reset_in_traffic(0, "after an even access count");
+      traffic_burst(4);
+    endtask
+
+    // =========================================================================
+    // Test 4: disks 0, 1, 254 and 255 and the pairing rules
+    // =========================================================================
+
+    task pairing_case(input string label, input int pair_err, input int unmatched, input int disk_err);
+      int pair_before;
+      int unmatched_before;
+      int disk_before;
+      pair_before      = score.expected_pair_err;
+      unmatched_before = score.expected_unmatched;
+      disk_before      = score.expected_disk_err;
+      wait_host_taken();
+      wait_quiet(40);
+      if (score.expected_pair_err - pair_before != pair_err ||
+          score.expected_unmatched - unmatched_before != unmatched ||
+          score.expected_disk_err - disk_before != disk_err)
+        fail($sformatf("bench: case %s gave %0d pair, %0d unmatched, %0d disk errors", label,
+                       score.expected_pair_err - pair_before, score.expected_unmatched - unmatched_before,
+                       score.expected_disk_err - disk_before));
+      check_counters({"after ", label});
+      check_irq({"after ", label});
+    endtask
+
+    task test_pairing();
+      logic [29:0] key;
+      logic [23:0] stripe;
+      logic [15:0] old_tag;
+
+      ctrl.latency_min = 2;
+      ctrl.latency_max = 7;
+
+      // Disks 0, 1 and 254 on one line, in every slice
+      phase("Disks 0, 1 and 254 on one line, in every slice");
+      for (int s = 0; s < 4; s++) begin
+        stripe = random_stripe(s);
+        for (int c = 0; c < 8; c++) begin
+          host.push(make_key(stripe, 6'(c)), 8'd0);
+          host.push(make_key(stripe, 6'(c)), 8'd1);
+          host.push(make_key(stripe, 6'(c)), 8'd254);
+        end
+        full_stripe(random_stripe(s), 8'd254, 8'd0, 16);
+      end
+      pairing_case("disks 0, 1 and 254", 0, 0, 0);
+
+      // Disk 255 is discarded
+      phase("Disk 255 is discarded");
+      for (int s = 0; s < 4; s++) begin
+        stripe = random_stripe(s);
+        host.push(make_key(stripe, 6'd1), 8'd3);
+        host.push(make_key(stripe, 6'd1), 8'd255);
+        host.push(make_key(stripe, 6'd2), 8'd255);
+      end
+      pairing_case("disk 255", 0, 0, 8);
+      clear_irq(8'h01);
+      reg_write(REG_DISK_ERR_COUNT, 32'd0);
+      check_counters("after clearing DISK_ERR_COUNT");
+
+      // Same tag, other disk or chunk
+      phase("Same tag, other disk or chunk");
+      host.push(make_key(random_stripe(0), 6'd4), 8'd9, FAULT_DISK);
+      host.push(make_key(random_stripe(1), 6'd4), 8'd9);
+      host.push(make_key(random_stripe(2), 6'd5), 8'd10, FAULT_CHUNK);
+      host.push(make_key(random_stripe(3), 6'd5), 8'd10);
+      pairing_case("disk or chunk mismatch", 2, 0, 0);
+
+      // Lost old data: the host beat is discarded
+      phase("Lost old data discards the host beat");
+      host.push(make_key(random_stripe(1), 6'd6), 8'd11, FAULT_SKIP);
+      host.push(make_key(random_stripe(2), 6'd6), 8'd12);
+      pairing_case("lost old data", 1, 0, 0);
+
+      // Stale old data ahead of the right beat
+      phase("Stale old data ahead of the right beat");
+      host.push(make_key(random_stripe(3), 6'd7), 8'd13, FAULT_STALE);
+      host.push(make_key(random_stripe(0), 6'd7), 8'd14);
+      pairing_case("stale old data", 0, 1, 0);
+
+      // Old data with the host queue empty
+      phase("Old data with the host queue empty");
+      old_tag = host.next_tag - 16'd50;
+      ctrl.send_raw(old_data_meta(old_tag, 8'd4, 6'd4), random_line());
+      pairing_case("old data with no host beat", 0, 1, 0);
+
+      // Old data returned in swapped order
+      phase("Old data returned in swapped order");
+      key = make_key(random_stripe(2), 6'd8);
+      host.push(key, 8'd20, FAULT_SWAP);
+      host.push(make_key(random_stripe(1), 6'd8), 8'd21);
+      host.push(make_key(random_stripe(0), 6'd8), 8'd22);
+      pairing_case("swapped old data", 1, 1, 0);
+
+      clear_irq(8'hFF);
+      for (int s = 0; s < 4; s++)
+        full_stripe(random_stripe(s), random_disk(), random_disk(), 16);
+      merge_key(key);
+      wait_quiet(40);
+
+      // Address outside the map
+      phase("Address outside the map");
+      apb.expect_error(0, 12'h044, 32'd0, "read outside the register map");
+      apb.expect_error(1, 12'h100, 32'hFFFF_FFFF, "write outside the register map");
+      apb.expect_error(0, 12'h006, 32'd0, "read of an unaligned address");
+    endtask
+
+    // =========================================================================
+    // Test 5: record numbers across the wrap, log tail and log full
+    // =========================================================================
+
+    task move_tail(input int behind);
+      logic [30:0] tail;
+      // The tail only moves forward, as the controller frees the ring
+      tail = score.next_number_seen() - 31'(behind);
+      if (score.ord(tail) < score.ord(mon.log_watch_tail))
+        tail = mon.log_watch_tail;
+      mon.log_watch = 0;
+      reg_write(REG_LOG_TAIL, {1'b0, tail});
+      mon.log_watch_tail = tail;
+      wait_cycles(8);
+      mon.log_watch = 1;
+    endtask
+
+    task wait_log_full(input string label);
+      logic [31:0] status;
+      int          waited;
+      waited = 0;
+      while (!(vif.host_valid && !vif.host_ready && mon.log_full_edges > 100)) begin
+        @(posedge vif.clk);
+        waited++;
+        if (waited > 12000) begin
+          fail($sformatf("bench: the log did not fill (%s)", label));
+          return;
+        end
+      end
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_LOG_FULL])
+        fail($sformatf("STATUS does not show log full while the host is held (%s)", label));
+      irq_extra[IRQ_LOG_FULL] = 1'b1;
+    endtask
+
+    task test_log();
+      logic [30:0] base;
+      logic [23:0] stripe;
+      logic [23:0] reused[$];
+      int          merges;
+
+      ctrl.latency_min = 3;
+      ctrl.latency_max = 8;
+
+      base = 31'h7FFF_FF00 - 31'd200;
+      reg_write(REG_REC_NEXT, {1'b0, base});
+      reg_write(REG_LOG_TAIL, {1'b0, base});
+      reg_write(REG_LOG_SIZE, 32'd400);
+      reg_expect(REG_REC_NEXT, {1'b0, base});
+      mon.log_watch_tail = base;
+      mon.log_watch_size = 31'd400;
+      for (int i = 0; i < 4; i++)
+        mon.next_seen_history[i] = base;
+      mon.log_full_edges = 0;
+      mon.log_watch      = 1;
+
+      // Fill the ring
+      phase("Fill the ring");
+      for (int i = 0; i < 14; i++) begin
+        stripe = random_stripe(i % 4);
+        if (i < 4)
+          reused.push_back(stripe);
+        full_stripe(stripe, random_disk(), random_disk());
+      end
+      wait_log_full("first fill");
+
+      // Merges are still taken
+      phase("Merges are still taken");
+      merges = score.merges_total;
+      for (int i = 0; i < 2; i++) begin
+        merge_key(make_key(reused[i], 6'(3 + i)));
+        merges++;
+        wait_merges(merges);
+      end
+
+      // Moving the tail releases the host, several times across the wrap
+      phase("Moving the tail releases the host, several times across the wrap");
+      for (int round = 0; round < 4; round++) begin
+        mon.log_full_edges = 0;
+        move_tail(120);
+        for (int i = 0; i < 4; i++)
+          full_stripe(random_stripe(i), random_disk(), random_disk());
+        if (round == 1)
+          foreach (reused[i])
+            full_stripe(reused[i], random_disk(), random_disk(), 16);
+        wait_log_full($sformatf("round %0d", round));
+      end
+
+      // Tail close to next: old entries are no longer live
+      phase("Tail close to the next record number");
+      move_tail(10);
+      foreach (reused[i])
+        full_stripe(reused[i] ^ 24'h001001, random_disk(), random_disk(), 8);
+      foreach (reused[i]) begin
+        merge_key(make_key(reused[i], 6'd40));
+        merges++;
+        wait_merges(merges, 20000);
+      end
+      mon.log_watch = 0;
+      reg_write(REG_LOG_SIZE, 32'h7FFF_FFFF);
+      wait_host_taken();
+      wait_quiet(40);
+    endtask
+
+    // =========================================================================
+    // Test 6: error injection in lines and in the log index
+    // =========================================================================
+
+    task wait_inject_applied(input string label);
+      logic [31:0] value;
+      reg_read(REG_ERR_INJECT, value);
+      if ((value & 32'h0000_3300) != 32'd0)
+        fail($sformatf("ERR_INJECT reads %h after the injection %s was applied", value, label));
+    endtask
+
+    task expect_last_merge(input bit hit, input logic [2:0] status, input string label);
+      int m;
+      m = score.merge_count() - 1;
+      if (m < 0 || !score.merge_done(m)) begin
+        fail($sformatf("bench: no merge completed for %s", label));
+        return;
+      end
+      if (score.merge_hit(m) != hit || score.merge_status(m) != status)
+        fail($sformatf("merge for %s: hit %0d status %b, expected hit %0d status %b", label, score.merge_hit(m),
+                       score.merge_status(m), hit, status));
+    endtask
+
+    task test_ecc();
+      logic [29:0] key;
+      logic [29:0] fill[4];
+      logic [29:0] victim;
+      logic [29:0] partner;
+      logic [31:0] value;
+      int          merges;
+      int          records;
+      bit          found;
+
+      ctrl.latency_min = 2;
+      ctrl.latency_max = 6;
+      for (int s = 0; s < 4; s++)
+        full_stripe(random_stripe(s), random_disk(), random_disk(), 8);
+      wait_host_taken();
+      wait_quiet(40);
+      merges = score.merges_total;
+
+      // Single error in slice 1: corrected on the next read, reported by the merge
+      phase("Single error in slice 1");
+      key = key_in_set(24'($urandom()), 2'd1, 5'd3, 1'b0);
+      reg_write(REG_ERR_INJECT, (32'd1 << INJECT_SINGLE) | 32'h2);
+      score.line_injected(4'b0010);
+      host.push(key, 8'd3);
+      wait_quiet(40);
+      wait_inject_applied("single, slice 1");
+      host.push(key, 8'd4);
+      wait_quiet(40);
+      merge_key(key);
+      merges++;
+      wait_merges(merges);
+      wait_quiet(40);
+      expect_last_merge(1, 3'b001, "a single error");
+      ecc_corr_min = 1;
+      ecc_corr_max = 1;
+      irq_extra[IRQ_ECC_CORR] = 1'b1;
+      check_counters("after a single error");
+      check_irq("after a single error");
+
+      // Double error in slice 2: detected, data used as read
+      phase("Double error in slice 2");
+      key = key_in_set(24'($urandom()), 2'd2, 5'd7, 1'b1);
+      reg_write(REG_ERR_INJECT, (32'd1 << INJECT_DOUBLE) | 32'h4);
+      score.line_injected(4'b0100);
+      host.push(key, 8'd5);
+      wait_quiet(40);
+      wait_inject_applied("double, slice 2");
+      merge_key(key);
+      merges++;
+      wait_merges(merges);
+      wait_quiet(40);
+      expect_last_merge(1, 3'b010, "a double error");
+      ecc_uncorr_min = 1;
+      ecc_uncorr_max = 1;
+      irq_extra[IRQ_ECC_UNCORR] = 1'b1;
+      check_counters("after a double error");
+      check_irq("after a double error");
+
+      // Single error in slice 3, reported by the eviction record. The flush
+      // empties the set, so that four more misses evict the first line.
+      phase("Single error in slice 3, reported by the eviction record");
+      run_flush(0);
+      victim = key_in_set(24'($urandom()), 2'd3, 5'd11, 1'b0);
+      reg_write(REG_ERR_INJECT, (32'd1 << INJECT_SINGLE) | 32'h8);
+      score.line_injected(4'b1000);
+      host.push(victim, 8'd6);
+      wait_quiet(40);
+      for (int w = 0; w < 4; w++) begin
+        fill[w] = key_in_set(24'($urandom()), 2'd3, 5'd11, 1'(w % 2));
+        host.push(fill[w], 8'(7 + w));
+        wait_quiet(40);
+      end
+      found = 0;
+      for (int r = 0; r < score.record_count(); r++)
+        if (score.record_key(r) == victim) begin
+          found = 1;
+          if (score.record_status(r) != 3'b001)
+            fail($sformatf("record of key %h evicted after a single error has status %b, expected 001", victim,
+                           score.record_status(r)));
+        end
+      if (!found)
+        fail($sformatf("key %h was not evicted by four misses in its set", victim));
+      ecc_corr_min = 2;
+      ecc_corr_max = 2;
+      check_counters("after a single error in an evicted line");
+
+      // Single errors in two slices at once
+      phase("Single errors in two slices at once");
+      key     = key_in_set(24'($urandom()), 2'd0, 5'd20, 1'b0);
+      partner = key_in_set(24'($urandom()), 2'd1, 5'd21, 1'b0);
+      reg_write(REG_ERR_INJECT, (32'd1 << INJECT_SINGLE) | 32'h3);
+      score.line_injected(4'b0011);
+      host.push(key, 8'd30);
+      host.push(partner, 8'd31);
+      wait_quiet(40);
+      wait_inject_applied("single, slices 0 and 1");
+      host.push(key, 8'd32);
+      host.push(partner, 8'd33);
+      wait_quiet(40);
+      ecc_corr_min = 4;
+      ecc_corr_max = 4;
+      check_counters("after single errors in two slices");
+
+      // Single error in the log index: the entry still names the right record
+      phase("Single error in the log index");
+      run_flush(0);
+      victim  = key_in_set(24'($urandom()), 2'd2, 5'd25, 1'b0);
+      partner = make_key(stripe_of(victim), chunk_of(victim) ^ 6'h20);
+      host.push(victim, 8'd40);
+      host.push(partner, 8'd41);
+      for (int w = 0; w < 2; w++)
+        host.push(key_in_set(24'($urandom()), 2'd2, 5'd25, 1'(w)), 8'(42 + w));
+      wait_quiet(40);
+      reg_write(REG_ERR_INJECT, 32'd1 << INJECT_INDEX_SINGLE);
+      records = score.record_count();
+      host.push(key_in_set(24'($urandom()), 2'd2, 5'd25, 1'b1), 8'd44);
+      wait_quiet(40);
+      if (score.record_count() != records + 1 || score.record_key(records) != victim)
+        fail("bench: the index error case did not evict the expected line");
+      wait_inject_applied("index single");
+      merge_key(partner);
+      merges++;
+      wait_merges(merges);
+      wait_quiet(40);
+      ecc_corr_min = 5;
+      ecc_corr_max = 32'hFFFF;
+      check_counters("after a single error in the log index");
+
+      // Double error in the log index; later chain checks of the run are skipped
+      phase("Double error in the log index");
+      run_flush(0);
+      score.index_double_injected();
+      reg_write(REG_ERR_INJECT, 32'd1 << INJECT_INDEX_DOUBLE);
+      victim = key_in_set(24'($urandom()), 2'd0, 5'd9, 1'b0);
+      for (int w = 0; w < 5; w++)
+        host.push((w == 0) ? victim : key_in_set(24'($urandom()), 2'd0, 5'd9, 1'(w % 2)), 8'(50 + w));
+      wait_quiet(40);
+      wait_inject_applied("index double");
+      merge_key(make_key(stripe_of(victim), chunk_of(victim) ^ 6'h20));
+      merges++;
+      wait_merges(merges);
+      wait_quiet(40);
+      ecc_uncorr_min = 2;
+      ecc_uncorr_max = 32'hFFFF;
+      check_counters("after a double error in the log index");
+      check_irq("after the index errors");
+    endtask
+
+    // =========================================================================
+    // Test 7: same-line bursts, way rotation and near collisions
+    // =========================================================================
+
+    task test_sameline();
+      logic [29:0] key;
+      logic [29:0] ways[6];
+      logic [23:0] stripe;
+      int          merges;
+      int          order[4];
+      int          swap;
+      int          pick;
+
+      ctrl.latency_min = 2;
+      ctrl.latency_max = 10;
+      merges = score.merges_total;
+
+      // One line every cycle
+      phase("One line every cycle");
+      for (int s = 0; s < 4; s++) begin
+        key = key_in_set(24'($urandom()), 2'(s), 5'(s), 1'b0);
+        wait_quiet(40);
+        mon.stall_edges = 0;
+        for (int i = 0; i < ((s == 0) ? 160 : 48); i++)
+          host.push(key, random_disk());
+        mon.stall_watch = 1;
+        wait_host_taken();
+        mon.stall_watch = 0;
+        if (mon.stall_edges != 0)
+          fail($sformatf("a burst to one line in slice %0d was held for %0d cycles", s, mon.stall_edges));
+        merge_key(key);
+        merges++;
+        wait_merges(merges);
+      end
+
+      // Four ways of one set in turn, then misses that evict a line still in the pipeline
+      phase("Four ways of one set in turn, then misses that evict a line still in the pipeline");
+      for (int s = 0; s < 4; s++) begin
+        for (int w = 0; w < 6; w++)
+          ways[w] = key_in_set(24'($urandom()), 2'(s), 5'(8 + s), 1'(w % 2));
+        for (int w = 0; w < 4; w++)
+          order[w] = w;
+        for (int round = 0; round < 6; round++) begin
+          for (int w = 3; w > 0; w--) begin
+            pick        = $urandom_range(w, 0);
+            swap        = order[w];
+            order[w]    = order[pick];
+            order[pick] = swap;
+          end
+          for (int w = 0; w < 4; w++)
+            host.push(ways[order[w]], random_disk());
+        end
+        host.push(ways[4], random_disk());
+        for (int i = 0; i < 24; i++)
+          host.push(ways[i % 6], random_disk());
+        wait_host_taken();
+      end
+      wait_quiet(40);
+
+      // A delta and a merge lookup on one key a few cycles apart
+      phase("A delta and a merge lookup on one key a few cycles apart");
+      for (int s = 0; s < 4; s++) begin
+        key = key_in_set(24'($urandom()), 2'(s), 5'(16 + s), 1'b0);
+        host.push(key, random_disk());
+        host.push(key, random_disk());
+        wait_host_taken();
+        wait_cycles(s);
+        merge_key(key);
+        merges++;
+        wait_merges(merges);
+        wait_quiet(40);
+      end
+
+      // An eviction just before a merge of the same key
+      phase("An eviction just before a merge of the same key");
+      for (int s = 0; s < 4; s++) begin
+        for (int w = 0; w < 5; w++)
+          ways[w] = key_in_set(24'($urandom()), 2'(s), 5'(24 + s), 1'(w % 2));
+        for (int w = 0; w < 4; w++)
+          host.push(ways[w], random_disk());
+        wait_quiet(40);
+        host.push(ways[4], random_disk());
+        wait_host_taken();
+        wait_cycles(2 * s);
+        merge_key(ways[0]);
+        merges++;
+        wait_merges(merges);
+        wait_quiet(40);
+      end
+
+      // Two records in one bucket: chunks c and c+32 of one stripe share a set
+      phase("Two records in one bucket");
+      for (int s = 0; s < 4; s++) begin
+        key    = key_in_set(24'($urandom()), 2'(s), 5'(4 + s), 1'b0);
+        stripe = stripe_of(key);
+        ways[0] = key;
+        ways[1] = make_key(stripe, chunk_of(key) ^ 6'h20);
+        for (int w = 2; w < 6; w++)
+          ways[w] = key_in_set(24'($urandom()), 2'(s), 5'(4 + s), 1'(w % 2));
+        for (int w = 0; w < 6; w++)
+          host.push(ways[w], random_disk());
+        wait_quiet(40);
+        merge_key(make_key(stripe, 6'd63));
+        merges++;
+        wait_merges(merges);
+      end
+      wait_quiet(40);
+    endtask
+
+    // =========================================================================
+    // Test 8: flush of every valid line
+    // =========================================================================
+
+    task test_flush();
+      logic [23:0] stripes[$];
+      logic [23:0] stripe;
+      int          merges;
+      int          records;
+
+      ctrl.latency_min = 2;
+      ctrl.latency_max = 8;
+      merges = score.merges_total;
+
+      for (int i = 0; i < 12; i++) begin
+        stripe = random_stripe(i % 4);
+        stripes.push_back(stripe);
+        full_stripe(stripe, random_disk(), random_disk(), 24);
+      end
+      wait_host_taken();
+      run_flush(1);
+
+      // Every flushed key now misses
+      phase("Every flushed key now misses");
+      for (int i = 0; i < 4; i++) begin
+        merge_key(make_key(stripes[i], 6'(i)));
+        merges++;
+        wait_merges(merges);
+      end
+      wait_host_taken();
+      wait_quiet(40);
+
+      // A flush of a few lines, then of an empty cache
+      phase("A flush of a few lines, then of an empty cache");
+      for (int s = 0; s < 4; s++)
+        host.push(make_key(random_stripe(s), 6'd1), random_disk());
+      wait_host_taken();
+      run_flush(0);
+      records = score.record_count();
+      run_flush(0);
+      if (score.record_count() != records)
+        fail("a flush of an empty cache wrote records");
+      check_irq("after the flushes");
+      clear_irq(8'h80);
+      for (int s = 0; s < 4; s++)
+        full_stripe(random_stripe(s), random_disk(), random_disk(), 8);
+    endtask
+
+    // =========================================================================
+    // Test 9: write port back-pressure, random gaps and latencies
+    // =========================================================================
+
+    task test_backpressure();
+      logic [23:0] stripes[$];
+      logic [23:0] stripe;
+
+      ctrl.latency_min             = 1;
+      ctrl.latency_max             = 11;
+      ctrl.read_gap_percent        = 20;
+      ctrl.write_ready_percent     = 75;
+      ctrl.write_low_burst_permille = 5;
+      ctrl.write_low_burst_max     = 60;
+      host.gap_percent             = 15;
+
+      for (int i = 0; i < 16; i++) begin
+        stripe = random_stripe($urandom_range(3, 0));
+        stripes.push_back(stripe);
+        full_stripe(stripe, random_disk(), random_disk(), 32);
+        if (i % 4 == 3) begin
+          while (host.backlog() > 40)
+            @(posedge vif.clk);
+          merge_key(make_key(stripes[$urandom_range(i, 0)], 6'($urandom_range(31, 0))), $urandom_range(8, 0));
+          wait_merges(score.merges_total + 1);
+        end
+      end
+      wait_host_taken();
+
+      // Staging full: the host is held, nothing is lost
+      phase("Staging full behind a held write port");
+      ctrl.write_hold_low = 1;
+      mon.backlog_ready_low_edges = 0;
+      mon.backlog_watch = 1;
+      for (int i = 0; i < 4; i++)
+        full_stripe(random_stripe(i), random_disk(), random_disk());
+      wait_cycles(400);
+      mon.backlog_watch = 0;
+      if (mon.backlog_ready_low_edges == 0)
+        fail("host_ready never fell with the write port held for 400 cycles");
+      ctrl.write_hold_low = 0;
+      wait_host_taken();
+
+      for (int i = 0; i < 8; i++) begin
+        stripe = random_stripe(i % 4);
+        full_stripe(stripe, random_disk(), random_disk(), 16);
+        while (host.backlog() > 20)
+          @(posedge vif.clk);
+        merge_key(make_key(stripe, 6'($urandom_range(15, 0))), $urandom_range(8, 0));
+        wait_merges(score.merges_total + 1);
+      end
+      wait_host_taken();
+      ctrl.write_ready_percent     = 100;
+      ctrl.write_low_burst_permille = 0;
+      ctrl.read_gap_percent        = 0;
+      host.gap_percent             = 0;
+    endtask
+
+    // =========================================================================
+    // Tests 10 and on: random mix
+    // =========================================================================
+
+    task test_random();
+      logic [29:0] pool[$];
+      logic [29:0] key;
+      fault_t      fault;
+      int          roll;
+
+      ctrl.latency_min              = $urandom_range(4, 1);
+      ctrl.latency_max              = $urandom_range(11, 5);
+      ctrl.read_gap_percent         = $urandom_range(20, 0);
+      ctrl.write_ready_percent      = $urandom_range(100, 70);
+      ctrl.write_low_burst_permille = $urandom_range(4, 0);
+      ctrl.write_low_burst_max      = 40;
+      host.gap_percent              = $urandom_range(25, 0);
+
+      for (int i = 0; i < 400; i++)
+        pool.push_back(make_key(random_stripe(i % 4), 6'($urandom_range(63, 0))));
+      for (int i = 0; i < 3000; i++) begin
+        roll = $urandom_range(999, 0);
+        key  = pool[$urandom_range(pool.size() - 1, 0)];
+        if (roll < 5)
+          fault = FAULT_SKIP;
+        else if (roll < 10)
+          fault = FAULT_DISK;
+        else if (roll < 14)
+          fault = FAULT_STALE;
+        else
+          fault = FAULT_NONE;
+        host.push(key, (roll >= 990) ? 8'd255 : random_disk(), fault);
+        if (roll >= 500 && roll < 520)
+          pool[$urandom_range(pool.size() - 1, 0)] = make_key(random_stripe(roll % 4), 6'($urandom_range(63, 0)));
+        if (i % 150 == 149) begin
+          merge_key(pool[$urandom_range(pool.size() - 1, 0)], $urandom_range(10, 0));
+          while (host.backlog() > 100)
+            @(posedge vif.clk);
+        end
+        if (i == 1500) begin
+          wait_host_taken();
+          run_flush(1);
+        end
+      end
+    endtask
+
+    // =========================================================================
+    // Whole run
+    // =========================================================================
+
+    task run();
+      start_up();
+      case (test_name)
+        "workload":     test_workload();
+        "merge":        test_merge();
+        "reset":        test_reset();
+        "pairing":      test_pairing();
+        "log":          test_log();
+        "ecc":          test_ecc();
+        "sameline":     test_sameline();
+        "flush":        test_flush();
+        "backpressure": test_backpressure();
+        "random":       test_random();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_test();
+    endtask
+
+  endclass
+
+endpackage
