@@ -1,6 +1,6 @@
 {
   "top": "pdwc",
-  "files": ["rtl/lib/*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
+  "files": ["rtl/lib/*.sv", "rtl/slice/pdwc_slice_ecc_pkg.sv", "rtl/slice/pdwc_slice.sv", "rtl/slice/pdwc_slice_command.sv", "rtl/slice/pdwc_slice_ecc_check.sv", "rtl/slice/pdwc_slice_ecc_encode.sv", "rtl/slice/pdwc_slice_fifo.sv", "rtl/slice/pdwc_slice_gf_power.sv", "rtl/slice/pdwc_slice_gf_scale.sv", "rtl/slice/pdwc_slice_lane.sv", "rtl/slice/pdwc_slice_lineout.sv", "rtl/slice/pdwc_slice_pipeline.sv", "rtl/slice/pdwc_slice_tag.sv", "rtl/top/*.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk",      "period_ns": 0.833, "target_ns": 0.833},
@@ -16,7 +16,7 @@
     "inc": [],
     "data": null,
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=merge", "+test=reset", "+test=pairing", "+test=log", "+test=ecc", "+test=sameline", "+test=flush", "+test=backpressure", "+test=random"]
+    "plusargs": ["+test=workload", "+test=merge", "+test=reset", "+test=pairing", "+test=log", "+test=ecc", "+test=sameline", "+test=flush", "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "model/pdwc_model.py",

@@ -291,7 +291,7 @@ module pdwc_slice #(
       .emit_c4        (emit_c4),
       .flip_c5        (FIRST ? flip_c5 : 2'b00),
       .flip_c6        (FIRST ? flip_c6 : 2'b00),
-      .line_grant     (line_grant),
+      .out_credit     (out_credit),
       .out_p          (out_p[BITS*lane +: BITS]),
       .out_q          (out_q[BITS*lane +: BITS]),
       .read_p         (read_p[BITS*lane +: BITS]),

@@ -25,8 +25,13 @@ module pdwc_slice_ecc_check (
   assign corrected = data ^ flip;
 
   // Every column has odd weight, so an odd syndrome is taken as one error and
-  // an even one as two. Three or more errors are not told apart.
-  assign error_single = ^syndrome;
-  assign error_double = (|syndrome) & ~(^syndrome);
+  // an even one as two. Three or more errors are not told apart. The parity
+  // of the syndrome equals that of the whole stored word, which is taken
+  // instead because its tree is one level shallower.
+  logic parity;
+
+  assign parity       = ^{check, data};
+  assign error_single = parity;
+  assign error_double = (|syndrome) & ~parity;
 
 endmodule

@@ -27,7 +27,7 @@ module pdwc_slice_lane #(
   input  logic [1:0]          flip_c6,
 
   // line out
-  input  logic                line_grant,
+  input  logic                out_credit,
   output logic [64*WORDS-1:0] out_p,
   output logic [64*WORDS-1:0] out_q,
 
@@ -102,19 +102,15 @@ module pdwc_slice_lane #(
   // Command data and delta queue
   // ===========================================================================
 
-  logic            command_clk;
   logic [BITS-1:0] command_held;
   logic [BITS-1:0] delta_head;
 
-  pdwc_clock_gate u_command_gate (
-    .clk         (clk),
-    .enable      (command_load),
-    .test_enable (scan_en),
-    .gated_clk   (command_clk)
-  );
-
-  always_ff @(posedge command_clk) begin
-    command_held <= command_data;
+  // The input register is not clock-gated, so that it takes the clock at the
+  // time that the port budgets assume.
+  always_ff @(posedge clk) begin
+    if (command_load) begin
+      command_held <= command_data;
+    end
   end
 
   // The data of a delta waits here until its command reaches C2. Nine entries
@@ -299,8 +295,24 @@ module pdwc_slice_lane #(
   assign new_p = ({BITS{keep_c5}} & old_p) ^ delta_p_c5;
   assign new_q = ({BITS{keep_c5}} & old_q) ^ delta_q_c5;
 
+  // check bytes of the new line
+  logic [8*WORDS-1:0] check_p_c5;
+  logic [8*WORDS-1:0] check_q_c5;
+
+  for (genvar word = 0; word < WORDS; word++) begin : gen_encode
+    pdwc_slice_ecc_encode u_encode_p (
+      .data  (new_p[64*word +: 64]),
+      .check (check_p_c5[8*word +: 8])
+    );
+
+    pdwc_slice_ecc_encode u_encode_q (
+      .data  (new_q[64*word +: 64]),
+      .check (check_q_c5[8*word +: 8])
+    );
+  end
+
   // ===========================================================================
-  // C6: line register, check bytes and write history
+  // C6: line register and write history
   // ===========================================================================
 
   logic line_c6_clk;
@@ -316,20 +328,10 @@ module pdwc_slice_lane #(
   );
 
   always_ff @(posedge line_c6_clk) begin
-    line_p_c6 <= new_p;
-    line_q_c6 <= new_q;
-  end
-
-  for (genvar word = 0; word < WORDS; word++) begin : gen_encode
-    pdwc_slice_ecc_encode u_encode_p (
-      .data  (line_p_c6[64*word +: 64]),
-      .check (write_check_p[8*word +: 8])
-    );
-
-    pdwc_slice_ecc_encode u_encode_q (
-      .data  (line_q_c6[64*word +: 64]),
-      .check (write_check_q[8*word +: 8])
-    );
+    line_p_c6     <= new_p;
+    line_q_c6     <= new_q;
+    write_check_p <= check_p_c5;
+    write_check_q <= check_q_c5;
   end
 
   // injected errors are stored, the check bytes cover the true data
@@ -376,8 +378,34 @@ module pdwc_slice_lane #(
   // Line-out queue and output register
   // ===========================================================================
 
-  logic              out_clk;
+  logic [3:0]        lines_held;
+  logic              line_ready;
+  logic              line_grant;
   logic [2*BITS-1:0] line_head;
+
+  // Each lane counts its own queue, so that a grant on the pin meets only a
+  // local register before the output enables. The grant selects the next
+  // count last, because it arrives late from the port.
+  logic [3:0] lines_kept;
+  logic [3:0] lines_popped;
+  logic       ready_kept;
+  logic       ready_popped;
+
+  assign line_grant   = out_credit && line_ready;
+  assign lines_kept   = lines_held + 4'(emit_c5);
+  assign lines_popped = lines_kept - 4'd1;
+  assign ready_kept   = lines_held != 4'd0 || emit_c5;
+  assign ready_popped = lines_held > 4'd1 || (lines_held == 4'd1 && emit_c5);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lines_held <= 4'd0;
+      line_ready <= 1'b0;
+    end else begin
+      lines_held <= line_grant ? lines_popped : lines_kept;
+      line_ready <= line_grant ? ready_popped : ready_kept;
+    end
+  end
 
   pdwc_slice_fifo #(
     .WIDTH (2 * BITS),
@@ -392,16 +420,13 @@ module pdwc_slice_lane #(
     .head_data (line_head)
   );
 
-  pdwc_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (line_grant),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_p <= line_head[BITS-1:0];
-    out_q <= line_head[2*BITS-1:BITS];
+  // The output register is not clock-gated, so that it takes the clock at
+  // the time that the port budgets assume.
+  always_ff @(posedge clk) begin
+    if (line_grant) begin
+      out_p <= line_head[BITS-1:0];
+      out_q <= line_head[2*BITS-1:BITS];
+    end
   end
 
 endmodule

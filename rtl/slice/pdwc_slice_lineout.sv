@@ -42,15 +42,21 @@ module pdwc_slice_lineout (
     .head_data ({head_kind, head_key, head_status})
   );
 
-  // A grant of an empty queue is ignored.
-  assign line_grant = out_credit && sts_lines != 4'd0;
+  // A grant of an empty queue is ignored. The grant selects the next count
+  // last, because it arrives late from the port.
+  logic [3:0] lines_kept;
+  logic [3:0] lines_popped;
+
+  assign line_grant   = out_credit && sts_lines != 4'd0;
+  assign lines_kept   = sts_lines + 4'(line_push);
+  assign lines_popped = lines_kept - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sts_lines <= 4'd0;
       out_valid <= 1'b0;
     end else begin
-      sts_lines <= sts_lines + 4'(line_push) - 4'(line_grant);
+      sts_lines <= line_grant ? lines_popped : lines_kept;
       out_valid <= line_grant;
     end
   end

@@ -121,12 +121,14 @@ module pdwc_slice_pipeline (
   end
 
   // ===========================================================================
-  // C4: bypass select
+  // C3: bypass select
   // ===========================================================================
 
   // The C4 command read the macro at the end of C2. The four writes after
-  // that read are the C5, C6, W1 and W2 commands now, and the C6 register and
-  // the last three writes once it reaches C5. The newest match wins.
+  // that read are the C5, C6, W1 and W2 commands at C4, and the C6 register
+  // and the last three writes once it reaches C5. The newest match wins. The
+  // select is decoded a stage early, while those writes are at C4, C5, C6 and
+  // W1, so that every lane takes it from a register.
   logic        c5_valid;
   logic        c5_read;
   logic        c5_write;
@@ -145,45 +147,58 @@ module pdwc_slice_pipeline (
   logic        w1_valid;
   logic [6:0]  w1_line;
   logic [1:0]  w1_inject;
-  logic        w2_valid;
-  logic [6:0]  w2_line;
   logic [1:0]  w2_inject;
 
-  logic [1:0]  c5_inject;
+  logic        match_c4;
   logic        match_c5;
   logic        match_c6;
   logic        match_w1;
-  logic        match_w2;
-  logic [1:0]  bypass_inject;
+  logic [4:0]  select_c3;
 
-  assign match_c5 = c5_write && c5_line == c4_line;
-  assign match_c6 = c6_write && c6_line == c4_line;
-  assign match_w1 = w1_valid && w1_line == c4_line;
-  assign match_w2 = w2_valid && w2_line == c4_line;
+  assign match_c4 = c4_write && c4_line == c3_line;
+  assign match_c5 = c5_write && c5_line == c3_line;
+  assign match_c6 = c6_write && c6_line == c3_line;
+  assign match_w1 = w1_valid && w1_line == c3_line;
 
   always_comb begin
-    select_c4     = 5'b00000;
-    bypass_inject = 2'b00;
-    if (c4_read) begin
-      if (match_c5) begin
-        select_c4     = 5'b00010;
-        bypass_inject = c5_inject;
+    select_c3 = 5'b00000;
+    if (c3_read) begin
+      if (match_c4) begin
+        select_c3 = 5'b00010;
+      end else if (match_c5) begin
+        select_c3 = 5'b00100;
       end else if (match_c6) begin
-        select_c4     = 5'b00100;
-        bypass_inject = c6_inject;
+        select_c3 = 5'b01000;
       end else if (match_w1) begin
-        select_c4     = 5'b01000;
-        bypass_inject = w1_inject;
-      end else if (match_w2) begin
-        select_c4     = 5'b10000;
-        bypass_inject = w2_inject;
+        select_c3 = 5'b10000;
       end else begin
-        select_c4     = 5'b00001;
+        select_c3 = 5'b00001;
       end
     end
   end
 
-  assign keep_c4  = c4_write && !c4_alloc;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_c4 <= 5'b00000;
+      keep_c4   <= 1'b0;
+    end else begin
+      select_c4 <= select_c3;
+      keep_c4   <= c3_write && !c3_alloc;
+    end
+  end
+
+  // ===========================================================================
+  // C4: injected errors of the bypassed line
+  // ===========================================================================
+
+  logic [1:0]  c5_inject;
+  logic [1:0]  bypass_inject;
+
+  assign bypass_inject = ({2{select_c4[1]}} & c5_inject)
+                       | ({2{select_c4[2]}} & c6_inject)
+                       | ({2{select_c4[3]}} & w1_inject)
+                       | ({2{select_c4[4]}} & w2_inject);
+
   assign write_c4 = c4_write;
   assign emit_c4  = c4_emit;
 
@@ -290,14 +305,12 @@ module pdwc_slice_pipeline (
       c6_inject <= 2'b00;
       w1_valid  <= 1'b0;
       w1_inject <= 2'b00;
-      w2_valid  <= 1'b0;
       w2_inject <= 2'b00;
     end else begin
       c6_write  <= c5_write;
       c6_inject <= c5_inject;
       w1_valid  <= c6_write;
       w1_inject <= c6_inject;
-      w2_valid  <= w1_valid;
       w2_inject <= w1_inject;
     end
   end
@@ -308,9 +321,6 @@ module pdwc_slice_pipeline (
     end
     if (c6_write) begin
       w1_line <= c6_line;
-    end
-    if (w1_valid) begin
-      w2_line <= w1_line;
     end
   end
 
