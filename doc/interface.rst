@@ -414,10 +414,10 @@ ERR_INJECT tests the SEC-DED codes from the ports. With bit 8 or 9 set, the
 next line write in each slice selected by bits [3:0] flips bit 0 (single) or
 bits 0 and 1 (double) of P word 0 as stored. With bit 12 or 13 set, the next
 log index write flips bit 0 or bits 0 and 1 of the stored entry. Each bit
-clears itself once it has been applied. The error shows at the next read of
-that line or entry that comes at least 4 cycles after the write. A command to
-the same line within 4 cycles takes the line from the pipeline's bypass and
-writes it back clean, so the error is then never reported.
+clears itself once it has been applied. A line error shows at the next read
+of that line, also when that read takes the line from the pipeline's bypass
+rather than from the macro. An index error shows at the next read of that
+entry that comes at least 4 cycles after the write.
 
 8 Ordering rules
 ================

@@ -1,0 +1,564 @@
+// ---------------------------------------------------------------------------
+// pdwc_log_index.sv    Newest record of each log bucket
+// ---------------------------------------------------------------------------
+
+module pdwc_log_index (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // record lookup and update, one a cycle
+  input  logic             record_request,
+  input  logic [11:0]      record_bucket,
+  input  logic [30:0]      record_number,
+  output logic             result_valid,
+  output logic             result_prev_valid,
+  output logic [30:0]      result_prev_number,
+
+  // newest record of the merge's bucket
+  input  logic             newest_start,
+  input  logic [11:0]      newest_bucket,
+  input  logic             newest_stop,
+  output logic             newest_resolved,
+  output logic             newest_valid,
+  output logic [30:0]      newest_number,
+
+  // configuration and status
+  input  logic [30:0]      next_number,
+  input  logic [30:0]      log_tail,
+  input  logic             inject_single,
+  input  logic             inject_double,
+  output logic             inject_done,
+  output logic             clear_running,
+  output logic [3:0]       index_used,
+  output logic [1:0]       corrected_count,
+  output logic [1:0]       uncorrectable_count,
+
+  // memories
+  output logic [1:0]       mem_enable,
+  output logic [1:0]       mem_write,
+  output logic [1:0][10:0] mem_address,
+  output logic [1:0][38:0] mem_write_data,
+  input  logic [1:0][38:0] mem_read_data
+);
+
+  localparam int ENTRIES = 8;
+
+  localparam logic [1:0] OWNER_NONE   = 2'd0;
+  localparam logic [1:0] OWNER_RECORD = 2'd1;
+  localparam logic [1:0] OWNER_NEWEST = 2'd2;
+  localparam logic [1:0] OWNER_SWEEP  = 2'd3;
+
+  localparam logic [1:0] SWEEP_IDLE  = 2'd0;
+  localparam logic [1:0] SWEEP_READ  = 2'd1;
+  localparam logic [1:0] SWEEP_WRITE = 2'd2;
+
+  // ===========================================================================
+  // Entry code: 32 bits {valid, number} and 7 SEC-DED check bits
+  // ===========================================================================
+
+  // Hamming position of each data bit; check bit c covers the positions
+  // with bit c set, and bit 38 makes the parity of the word even.
+  localparam int POSITION [32] = '{
+     3,  5,  6,  7,  9, 10, 11, 12, 13, 14, 15, 17, 18, 19, 20, 21,
+    22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 33, 34, 35, 36, 37, 38
+  };
+
+  function automatic logic [5:0] hamming(input logic [31:0] data);
+    logic [5:0] check;
+    check = '0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      for (int check_index = 0; check_index < 6; check_index++) begin
+        if (((POSITION[bit_index] >> check_index) & 1) == 1) begin
+          check[check_index] = check[check_index] ^ data[bit_index];
+        end
+      end
+    end
+    return check;
+  endfunction
+
+  function automatic logic [38:0] encode(input logic [31:0] data);
+    logic [5:0] check;
+    check = hamming(data);
+    return {^{data, check}, check, data};
+  endfunction
+
+  // result: {uncorrectable, corrected, data}
+  function automatic logic [33:0] decode(input logic [38:0] word);
+    logic [5:0]  syndrome;
+    logic        odd;
+    logic [31:0] data;
+    syndrome = hamming(word[31:0]) ^ word[37:32];
+    odd      = ^word;
+    data     = word[31:0];
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (odd && syndrome == 6'(POSITION[bit_index])) begin
+        data[bit_index] = !data[bit_index];
+      end
+    end
+    return {!odd && syndrome != 6'd0, odd, data};
+  endfunction
+
+  // A record is live when it lies in the ring from the tail to the number
+  // given as the newest.
+  function automatic logic live(input logic [30:0] number, input logic [30:0] tail,
+                                input logic [30:0] newest);
+    logic above_tail;
+    logic below_newest;
+    above_tail   = number >= tail;
+    below_newest = number <= newest;
+    return tail <= newest ? above_tail && below_newest : above_tail || below_newest;
+  endfunction
+
+  // ===========================================================================
+  // Pending updates
+  // ===========================================================================
+
+  logic [ENTRIES-1:0]        pending_valid;
+  logic [ENTRIES-1:0][11:0]  pending_bucket;
+  logic [ENTRIES-1:0][30:0]  pending_number;
+  logic [ENTRIES-1:0]        record_match;
+  logic                      record_hit;
+  logic [30:0]               hit_number;
+  logic [ENTRIES-1:0]        allocate;
+  logic [ENTRIES-1:0]        drained;
+  logic [ENTRIES-1:0]        pending_next;
+  logic [3:0]                pending_count;
+  logic [1:0]                record_read;
+
+  always_comb begin
+    record_match = '0;
+    hit_number   = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      record_match[entry] = pending_valid[entry] && pending_bucket[entry] == record_bucket;
+      hit_number          = hit_number | (pending_number[entry] & {31{record_match[entry]}});
+    end
+  end
+
+  assign record_hit = record_match != '0;
+
+  always_comb begin
+    allocate = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!pending_valid[entry]) begin
+        allocate        = '0;
+        allocate[entry] = record_request && !record_hit;
+      end
+    end
+  end
+
+  assign record_read[0] = record_request && !record_hit && !record_bucket[0];
+  assign record_read[1] = record_request && !record_hit && record_bucket[0];
+
+  // an entry updated in the cycle of its drain stays for the newer number
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      pending_next[entry] = allocate[entry]
+                         || (pending_valid[entry] && !(drained[entry] && !(record_request && record_match[entry])));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= '0;
+    end else begin
+      pending_valid <= pending_next;
+    end
+  end
+
+  // entries in use, to reserve one for each line on its way
+  always_comb begin
+    pending_count = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      pending_count = pending_count + 4'(pending_valid[entry]);
+    end
+  end
+
+  assign index_used = pending_count;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (allocate[entry]) begin
+        pending_bucket[entry] <= record_bucket;
+      end
+      if (allocate[entry] || (record_request && record_match[entry])) begin
+        pending_number[entry] <= record_number;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Newest record of the merge's bucket
+  // ===========================================================================
+
+  logic                trk_active;
+  logic [11:0]         trk_bucket;
+  logic                trk_need_read;
+  logic                trk_overridden;
+  logic [ENTRIES-1:0]  trk_match;
+  logic [30:0]         trk_match_number;
+  logic                trk_override;
+  logic [1:0]          newest_read;
+
+  always_comb begin
+    trk_match        = '0;
+    trk_match_number = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      trk_match[entry] = pending_valid[entry] && pending_bucket[entry] == trk_bucket;
+      trk_match_number = trk_match_number | (pending_number[entry] & {31{trk_match[entry]}});
+    end
+  end
+
+  // a record of the bucket numbered at or after the start is the newest
+  assign trk_override = record_request
+                     && (newest_start ? record_bucket == newest_bucket
+                                      : trk_active && record_bucket == trk_bucket);
+
+  assign newest_read[0] = trk_need_read && trk_match == '0 && !trk_bucket[0] && !record_read[0];
+  assign newest_read[1] = trk_need_read && trk_match == '0 && trk_bucket[0] && !record_read[1];
+
+  // ===========================================================================
+  // Sweep of entries older than the tail
+  // ===========================================================================
+
+  logic [1:0]  sweep_state;
+  logic [11:0] sweep_bucket;
+  logic        sweep_conflict;
+  logic [1:0]  sweep_read;
+  logic [1:0]  sweep_write;
+  logic        sweep_dead;
+  logic        sweep_result;
+  logic [ENTRIES-1:0] sweep_same;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      sweep_same[entry] = pending_bucket[entry] == sweep_bucket;
+    end
+  end
+
+  // ===========================================================================
+  // Memory ports
+  // ===========================================================================
+
+  logic                     clear_active;
+  logic [10:0]              clear_address;
+  logic [1:0]               drain;
+  logic [1:0][ENTRIES-1:0]  drain_select;
+  logic [1:0][38:0]         write_word;
+  logic [1:0]               inject_here;
+  logic [1:0]               busy_high;
+
+  for (genvar macro = 0; macro < 2; macro++) begin : gen_port
+    logic [ENTRIES-1:0] candidates;
+    logic [11:0]        drain_bucket;
+    logic [30:0]        drain_number;
+
+    always_comb begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        candidates[entry] = pending_valid[entry] && pending_bucket[entry][0] == 1'(macro);
+      end
+      drain_select[macro] = '0;
+      for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+        if (candidates[entry]) begin
+          drain_select[macro]        = '0;
+          drain_select[macro][entry] = 1'b1;
+        end
+      end
+      drain_bucket = '0;
+      drain_number = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        drain_bucket = drain_bucket | (pending_bucket[entry] & {12{drain_select[macro][entry]}});
+        drain_number = drain_number | (pending_number[entry] & {31{drain_select[macro][entry]}});
+      end
+    end
+
+    assign busy_high[macro]   = clear_active || record_read[macro] || newest_read[macro];
+    assign drain[macro]       = candidates != '0 && !busy_high[macro];
+    assign sweep_read[macro]  = sweep_state == SWEEP_IDLE && !clear_active && sweep_bucket[0] == 1'(macro)
+                             && !busy_high[macro] && candidates == '0 && newest_read == 2'd0;
+    assign sweep_write[macro] = sweep_state == SWEEP_WRITE && !sweep_conflict && sweep_bucket[0] == 1'(macro)
+                             && !busy_high[macro] && candidates == '0;
+
+    assign write_word[macro] = drain[macro] ? encode({1'b1, drain_number}) : 39'd0;
+
+    always_comb begin
+      mem_enable[macro] = clear_active || record_read[macro] || newest_read[macro]
+                       || drain[macro] || sweep_read[macro] || sweep_write[macro];
+      mem_write[macro]  = clear_active || drain[macro] || sweep_write[macro];
+      if (clear_active) begin
+        mem_address[macro] = clear_address;
+      end else if (record_read[macro]) begin
+        mem_address[macro] = record_bucket[11:1];
+      end else if (newest_read[macro]) begin
+        mem_address[macro] = trk_bucket[11:1];
+      end else if (drain[macro]) begin
+        mem_address[macro] = drain_bucket[11:1];
+      end else begin
+        mem_address[macro] = sweep_bucket[11:1];
+      end
+      mem_write_data[macro] = clear_active ? 39'd0
+                            : write_word[macro] ^ {37'd0, inject_here[macro] && inject_double,
+                                                   inject_here[macro]};
+    end
+  end
+
+  assign drained = (drain_select[0] & {ENTRIES{drain[0]}}) | (drain_select[1] & {ENTRIES{drain[1]}});
+
+  // the flip goes to the first write after the request, macro 0 first
+  assign inject_here[0] = (inject_single || inject_double) && !clear_active && (drain[0] || sweep_write[0]);
+  assign inject_here[1] = (inject_single || inject_double) && !clear_active && (drain[1] || sweep_write[1])
+                       && !inject_here[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_done <= 1'b0;
+    end else begin
+      inject_done <= inject_here != 2'd0;
+    end
+  end
+
+  // ===========================================================================
+  // Clear after reset
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_active  <= 1'b1;
+      clear_address <= 11'd0;
+    end else if (clear_active) begin
+      clear_address <= clear_address + 11'd1;
+      if (clear_address == 11'd2047) begin
+        clear_active <= 1'b0;
+      end
+    end
+  end
+
+  assign clear_running = clear_active;
+
+  // ===========================================================================
+  // Read pipeline
+  // ===========================================================================
+
+  logic [1:0][1:0]  owner;
+  logic [1:0][1:0]  decoded_owner;
+  logic [1:0][31:0] decoded_data;
+  logic [1:0]       decoded_corrected;
+  logic [1:0]       decoded_uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner         <= '0;
+      decoded_owner <= '0;
+    end else begin
+      for (int macro = 0; macro < 2; macro++) begin
+        if (record_read[macro]) begin
+          owner[macro] <= OWNER_RECORD;
+        end else if (newest_read[macro]) begin
+          owner[macro] <= OWNER_NEWEST;
+        end else if (sweep_read[macro]) begin
+          owner[macro] <= OWNER_SWEEP;
+        end else begin
+          owner[macro] <= OWNER_NONE;
+        end
+      end
+      decoded_owner <= owner;
+    end
+  end
+
+  for (genvar macro = 0; macro < 2; macro++) begin : gen_decode
+    logic [33:0] checked;
+
+    assign checked = decode(mem_read_data[macro]);
+
+    always_ff @(posedge clk) begin
+      if (owner[macro] != OWNER_NONE) begin
+        decoded_data[macro]          <= checked[31:0];
+        decoded_corrected[macro]     <= checked[32];
+        decoded_uncorrectable[macro] <= checked[33];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_count     <= 2'd0;
+      uncorrectable_count <= 2'd0;
+    end else begin
+      corrected_count     <= 2'(decoded_owner[0] != OWNER_NONE && decoded_corrected[0])
+                           + 2'(decoded_owner[1] != OWNER_NONE && decoded_corrected[1]);
+      uncorrectable_count <= 2'(decoded_owner[0] != OWNER_NONE && decoded_uncorrectable[0])
+                           + 2'(decoded_owner[1] != OWNER_NONE && decoded_uncorrectable[1]);
+    end
+  end
+
+  // ===========================================================================
+  // Record result, three cycles after the request
+  // ===========================================================================
+
+  logic        first_valid;
+  logic        first_hit;
+  logic [30:0] first_hit_number;
+  logic        first_macro;
+  logic [30:0] first_number;
+  logic        second_valid;
+  logic        second_hit;
+  logic [30:0] second_hit_number;
+  logic        second_macro;
+  logic [30:0] second_number;
+  logic [31:0] candidate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_valid  <= 1'b0;
+      second_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      first_valid  <= record_request;
+      second_valid <= first_valid;
+      result_valid <= second_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_hit         <= record_hit;
+    first_hit_number  <= hit_number;
+    first_macro       <= record_bucket[0];
+    first_number      <= record_number;
+    second_hit        <= first_hit;
+    second_hit_number <= first_hit_number;
+    second_macro      <= first_macro;
+    second_number     <= first_number;
+  end
+
+  assign candidate = second_hit ? {1'b1, second_hit_number} : decoded_data[second_macro];
+
+  logic candidate_live;
+
+  assign candidate_live = candidate[31] && live(candidate[30:0], log_tail, second_number);
+
+  always_ff @(posedge clk) begin
+    result_prev_valid  <= candidate_live;
+    result_prev_number <= candidate[30:0] & {31{candidate_live}};
+  end
+
+  // ===========================================================================
+  // Newest record and sweep results
+  // ===========================================================================
+
+  // Merge and sweep reads wait one more cycle before their liveness check,
+  // which is off every path that sets a rate.
+  logic        late_valid;
+  logic [1:0]  late_owner;
+  logic [31:0] late_data;
+  logic        late_live;
+  logic        late_macro;
+
+  assign late_macro = decoded_owner[1] == OWNER_NEWEST || decoded_owner[1] == OWNER_SWEEP;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_valid <= 1'b0;
+      late_owner <= OWNER_NONE;
+    end else begin
+      late_valid <= decoded_owner[late_macro] == OWNER_NEWEST || decoded_owner[late_macro] == OWNER_SWEEP;
+      late_owner <= decoded_owner[late_macro];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_data <= decoded_data[late_macro];
+  end
+
+  assign late_live = live(late_data[30:0], log_tail, next_number);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trk_active      <= 1'b0;
+      trk_need_read   <= 1'b0;
+      trk_overridden  <= 1'b0;
+      newest_resolved <= 1'b0;
+    end else begin
+      if (newest_start) begin
+        trk_active      <= 1'b1;
+        trk_need_read   <= !trk_override;
+        trk_overridden  <= trk_override;
+        newest_resolved <= trk_override;
+      end else if (newest_stop) begin
+        trk_active      <= 1'b0;
+        trk_need_read   <= 1'b0;
+        newest_resolved <= 1'b0;
+      end else if (trk_override) begin
+        trk_need_read   <= 1'b0;
+        trk_overridden  <= 1'b1;
+        newest_resolved <= 1'b1;
+      end else if (trk_need_read && trk_match != '0) begin
+        trk_need_read   <= 1'b0;
+        newest_resolved <= 1'b1;
+      end else begin
+        if (newest_read != 2'd0) begin
+          trk_need_read <= 1'b0;
+        end
+        if (late_valid && late_owner == OWNER_NEWEST && !trk_overridden && trk_active) begin
+          newest_resolved <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (newest_start) begin
+      trk_bucket <= newest_bucket;
+    end
+    if (trk_override) begin
+      newest_valid  <= 1'b1;
+      newest_number <= record_number;
+    end else if (trk_need_read && trk_match != '0) begin
+      newest_valid  <= 1'b1;
+      newest_number <= trk_match_number;
+    end else if (late_valid && late_owner == OWNER_NEWEST && !trk_overridden) begin
+      newest_valid  <= late_data[31] && late_live;
+      newest_number <= late_data[30:0];
+    end
+  end
+
+  // the sweep skips its write if the bucket was numbered or drained meanwhile
+  assign sweep_result = late_valid && late_owner == OWNER_SWEEP;
+  assign sweep_dead   = late_data[31] && !late_live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_state    <= SWEEP_IDLE;
+      sweep_bucket   <= 12'd0;
+      sweep_conflict <= 1'b0;
+    end else begin
+      case (sweep_state)
+        SWEEP_IDLE: begin
+          sweep_conflict <= 1'b0;
+          if (sweep_read != 2'd0) begin
+            sweep_state <= SWEEP_READ;
+          end
+        end
+        SWEEP_READ: begin
+          if (sweep_result) begin
+            if (sweep_dead) begin
+              sweep_state <= SWEEP_WRITE;
+            end else begin
+              sweep_state  <= SWEEP_IDLE;
+              sweep_bucket <= sweep_bucket + 12'd1;
+            end
+          end
+        end
+        default: begin
+          if (sweep_write != 2'd0 || sweep_conflict) begin
+            sweep_state  <= SWEEP_IDLE;
+            sweep_bucket <= sweep_bucket + 12'd1;
+          end
+        end
+      endcase
+      if (sweep_state != SWEEP_IDLE
+          && ((record_request && record_bucket == sweep_bucket) || (drained & sweep_same) != '0)) begin
+        sweep_conflict <= 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,227 @@
+// ---------------------------------------------------------------------------
+// pdwc_merge.sv    Merge of old parity with a cached line
+// ---------------------------------------------------------------------------
+
+module pdwc_merge (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // parity beats from the read return register
+  input  logic         parity_valid,
+  input  logic [1:0]   parity_kind,
+  input  logic [29:0]  parity_key,
+  input  logic [511:0] parity_data,
+  output logic         parity_taken,
+  output logic         merge_hold_next,
+  input  logic         host_enable,
+
+  // lookup to dispatch and bucket to the log index
+  output logic         lookup_valid,
+  output logic [29:0]  lookup_key,
+  output logic [1:0]   lookup_slice,
+  output logic         lookup_pending,
+  output logic [1:0]   pending_slice,
+  output logic         newest_start,
+  output logic [11:0]  newest_bucket,
+  output logic         newest_stop,
+  input  logic         newest_resolved,
+  input  logic         newest_valid,
+  input  logic [30:0]  newest_number,
+
+  // response line from the line-out arbiter
+  input  logic         response_valid,
+  input  logic         response_hit,
+  input  logic [1:0]   response_status,
+  input  logic [511:0] response_p,
+  input  logic [511:0] response_q,
+
+  // new parity to the write port
+  output logic         new_p_request,
+  output logic [511:0] new_p_data,
+  output logic [63:0]  new_p_meta,
+  input  logic         new_p_pushed,
+  output logic         new_q_request,
+  output logic [511:0] new_q_data,
+  output logic [63:0]  new_q_meta,
+  input  logic         new_q_pushed,
+
+  // status and events
+  output logic         merge_open,
+  output logic         merge_done_event,
+  output logic         order_error_event
+);
+
+  localparam logic [1:0] KIND_OLD_P = 2'd1;
+  localparam logic [1:0] KIND_OLD_Q = 2'd2;
+
+  logic         active;
+  logic         open;
+  logic [29:0]  key;
+  logic [1:0]   slice;
+  logic         response_done;
+  logic         old_q_done;
+  logic         new_p_done;
+  logic         hit;
+  logic [1:0]   status;
+  logic         reported_valid;
+  logic [511:0] old_p;
+  logic [511:0] old_q;
+
+  // ===========================================================================
+  // Order rule
+  // ===========================================================================
+
+  logic is_old_p;
+  logic is_old_q;
+  logic start;
+  logic complete;
+  logic key_match;
+
+  assign is_old_p  = parity_valid && parity_kind == KIND_OLD_P;
+  assign is_old_q  = parity_valid && parity_kind == KIND_OLD_Q;
+  assign key_match = parity_key == key;
+
+  // An old P beat waits only while the previous merge has its old Q and is
+  // still sending new parity. Every other parity beat is taken at once.
+  assign start    = is_old_p && host_enable && !active;
+  assign complete = is_old_q && host_enable && open && key_match;
+
+  assign parity_taken      = parity_valid && !(is_old_p && host_enable && active && !open);
+  assign order_error_event = parity_valid && host_enable
+                          && ((is_old_p && open)
+                           || (is_old_q && !(open && key_match))
+                           || parity_kind == 2'd3);
+
+  assign merge_hold_next = (active && !open && !new_q_pushed) || complete;
+
+  // ===========================================================================
+  // Lookup and newest record
+  // ===========================================================================
+
+  assign lookup_valid = start;
+  assign lookup_key   = parity_key;
+  assign lookup_slice = parity_key[7:6]   ^ parity_key[9:8]   ^ parity_key[11:10]
+                      ^ parity_key[13:12] ^ parity_key[15:14] ^ parity_key[17:16]
+                      ^ parity_key[19:18] ^ parity_key[21:20] ^ parity_key[23:22]
+                      ^ parity_key[25:24] ^ parity_key[27:26] ^ parity_key[29:28];
+
+  assign newest_start  = start;
+  assign newest_bucket = parity_key[17:6] ^ parity_key[29:18];
+  assign newest_stop   = new_q_pushed;
+
+  assign lookup_pending = active && !response_done;
+  assign pending_slice  = slice;
+
+  // ===========================================================================
+  // State
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active           <= 1'b0;
+      open             <= 1'b0;
+      response_done    <= 1'b0;
+      old_q_done       <= 1'b0;
+      new_p_done       <= 1'b0;
+      merge_done_event <= 1'b0;
+    end else begin
+      merge_done_event <= new_q_pushed;
+      if (start) begin
+        active        <= 1'b1;
+        open          <= 1'b1;
+        response_done <= 1'b0;
+        old_q_done    <= 1'b0;
+        new_p_done    <= 1'b0;
+      end else if (new_q_pushed) begin
+        active <= 1'b0;
+      end else begin
+        if (complete) begin
+          open       <= 1'b0;
+          old_q_done <= 1'b1;
+        end
+        if (response_valid) begin
+          response_done <= 1'b1;
+        end
+        if (new_p_pushed) begin
+          new_p_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      key   <= parity_key;
+      slice <= lookup_slice;
+    end
+    if (response_valid) begin
+      hit    <= response_hit;
+      status <= response_status;
+    end
+    if (new_p_pushed) begin
+      reported_valid <= newest_valid;
+    end
+  end
+
+  // ===========================================================================
+  // Parity registers
+  // ===========================================================================
+
+  // The old P register takes new P when the line arrives, and the old Q
+  // register folds the line and the old Q beat in whichever order they come.
+  logic         old_p_clk;
+  logic         old_q_clk;
+  logic [511:0] response_p_gated;
+  logic [511:0] response_q_gated;
+  logic [511:0] old_q_beat_gated;
+  logic         old_q_keep;
+
+  assign response_p_gated = response_p & {512{response_valid}};
+  assign response_q_gated = response_q & {512{response_valid}};
+  assign old_q_beat_gated = parity_data & {512{complete}};
+  assign old_q_keep       = old_q_done || response_done;
+
+  pdwc_clock_gate u_old_p_gate (
+    .clk         (clk),
+    .enable      (start || response_valid),
+    .test_enable (scan_en),
+    .gated_clk   (old_p_clk)
+  );
+
+  pdwc_clock_gate u_old_q_gate (
+    .clk         (clk),
+    .enable      (complete || response_valid),
+    .test_enable (scan_en),
+    .gated_clk   (old_q_clk)
+  );
+
+  always_ff @(posedge old_p_clk) begin
+    old_p <= start ? parity_data : old_p ^ response_p;
+  end
+
+  always_ff @(posedge old_q_clk) begin
+    old_q <= old_q_beat_gated ^ response_q_gated ^ (old_q & {512{old_q_keep}});
+  end
+
+  // ===========================================================================
+  // New parity beats
+  // ===========================================================================
+
+  logic        line_hit;
+  logic [30:0] reported_number;
+
+  assign line_hit        = response_valid ? response_hit : hit;
+  assign reported_number = newest_valid ? newest_number : 31'd0;
+
+  assign new_p_request = active && !new_p_done && newest_resolved && (response_done || response_valid);
+  assign new_p_data    = old_p ^ response_p_gated;
+  assign new_p_meta    = {reported_number, line_hit, key, 2'd2};
+
+  assign new_q_request = active && new_p_done && old_q_done && response_done;
+  assign new_q_data    = old_q;
+  assign new_q_meta    = {27'd0, 1'b0, status, reported_valid, hit, key, 2'd3};
+
+  assign merge_open = open;
+
+endmodule
