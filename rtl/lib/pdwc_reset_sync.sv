@@ -12,17 +12,15 @@ module pdwc_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      first_stage  <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage  <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // The library has no flip-flop with an asynchronous clear that may be
+  // used, so the pin asserts the output through a gate and the two stages
+  // time the release.
+  always_ff @(posedge clk) begin
+    first_stage  <= arst_n;
+    second_stage <= first_stage;
   end
 
   // shift must not disturb the reset, so scan mode takes the pin directly
-  assign rst_n = scan_mode ? arst_n : second_stage;
+  assign rst_n = scan_mode ? arst_n : arst_n && second_stage;
 
 endmodule

@@ -104,6 +104,7 @@ module pdwc (
   );
 
   logic        host_enable;
+  logic        read_enable;
   logic        flush_request;
   logic [30:0] log_tail;
   logic [30:0] log_size;
@@ -144,6 +145,7 @@ module pdwc (
     .response_error      (response_error),
     .irq_level           (irq_level),
     .host_enable         (host_enable),
+    .read_enable         (read_enable),
     .flush_request       (flush_request),
     .log_tail            (log_tail),
     .log_size            (log_size),
@@ -185,6 +187,7 @@ module pdwc (
   logic [511:0] parity_data;
   logic         parity_taken;
   logic         merge_hold_next;
+  logic         merge_open_next;
   logic         delta_valid;
   logic [29:0]  delta_key;
   logic [7:0]   delta_disk;
@@ -207,13 +210,14 @@ module pdwc (
     .rd_ready_reg     (rd_ready_reg),
     .host_open        (host_open),
     .read_open        (!clear_running),
-    .host_enable      (host_enable),
+    .read_enable      (read_enable),
     .parity_valid     (parity_valid),
     .parity_kind      (parity_kind),
     .parity_key       (parity_key),
     .parity_data      (parity_data),
     .parity_taken     (parity_taken),
     .merge_hold_next  (merge_hold_next),
+    .merge_open_next  (merge_open_next),
     .delta_valid      (delta_valid),
     .delta_key        (delta_key),
     .delta_disk       (delta_disk),
@@ -272,7 +276,8 @@ module pdwc (
     .parity_data       (parity_data),
     .parity_taken      (parity_taken),
     .merge_hold_next   (merge_hold_next),
-    .host_enable       (host_enable),
+    .merge_open_next   (merge_open_next),
+    .read_enable       (read_enable),
     .lookup_valid      (lookup_valid),
     .lookup_key        (lookup_key),
     .lookup_slice      (lookup_slice),

@@ -19,6 +19,7 @@ module pdwc_config (
 
   // controls
   output logic            host_enable,
+  output logic            read_enable,
   output logic            flush_request,
   output logic [30:0]     log_tail,
   output logic [30:0]     log_size,
@@ -144,6 +145,7 @@ module pdwc_config (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_enable           <= 1'b0;
+      read_enable           <= 1'b0;
       flush_request         <= 1'b0;
       irq_enable            <= 8'd0;
       log_tail              <= 31'd0;
@@ -160,8 +162,12 @@ module pdwc_config (
     end else begin
       flush_request <= written[ADDRESS_CTRL[6:2]] && access_data[1] && !flush_active;
       next_write    <= written[ADDRESS_REC_NEXT[6:2]];
+      // read return beats count from the first HOST_EN after reset
       if (written[ADDRESS_CTRL[6:2]]) begin
         host_enable <= access_data[0];
+        if (access_data[0]) begin
+          read_enable <= 1'b1;
+        end
       end
       if (written[ADDRESS_IRQ_ENABLE[6:2]]) begin
         irq_enable <= access_data[7:0];

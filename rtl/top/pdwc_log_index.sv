@@ -99,14 +99,15 @@ module pdwc_log_index (
   endfunction
 
   // A record is live when it lies in the ring from the tail to the number
-  // given as the newest.
+  // given as the newest. Whether that stretch wraps is worked out a cycle
+  // ahead.
   function automatic logic live(input logic [30:0] number, input logic [30:0] tail,
-                                input logic [30:0] newest);
+                                input logic [30:0] newest, input logic wraps);
     logic above_tail;
     logic below_newest;
     above_tail   = number >= tail;
     below_newest = number <= newest;
-    return tail <= newest ? above_tail && below_newest : above_tail || below_newest;
+    return wraps ? above_tail || below_newest : above_tail && below_newest;
   endfunction
 
   // ===========================================================================
@@ -404,7 +405,10 @@ module pdwc_log_index (
   logic [30:0] second_hit_number;
   logic        second_macro;
   logic [30:0] second_number;
-  logic [31:0] candidate;
+  logic        second_wraps;
+  logic        second_hit_live;
+  logic [1:0]  decoded_live;
+  logic        candidate_live;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -427,17 +431,22 @@ module pdwc_log_index (
     second_hit_number <= first_hit_number;
     second_macro      <= first_macro;
     second_number     <= first_number;
+    second_wraps      <= log_tail > first_number;
+    second_hit_live   <= live(first_hit_number, log_tail, first_number, log_tail > first_number);
   end
 
-  assign candidate = second_hit ? {1'b1, second_hit_number} : decoded_data[second_macro];
+  // each memory's entry is checked on its own, so no select comes first
+  for (genvar macro = 0; macro < 2; macro++) begin : gen_record_live
+    assign decoded_live[macro] = decoded_data[macro][31]
+                              && live(decoded_data[macro][30:0], log_tail, second_number, second_wraps);
+  end
 
-  logic candidate_live;
-
-  assign candidate_live = candidate[31] && live(candidate[30:0], log_tail, second_number);
+  assign candidate_live = second_hit ? second_hit_live : decoded_live[second_macro];
 
   always_ff @(posedge clk) begin
     result_prev_valid  <= candidate_live;
-    result_prev_number <= candidate[30:0] & {31{candidate_live}};
+    result_prev_number <= (second_hit ? second_hit_number : decoded_data[second_macro][30:0])
+                        & {31{candidate_live}};
   end
 
   // ===========================================================================
@@ -468,7 +477,15 @@ module pdwc_log_index (
     late_data <= decoded_data[late_macro];
   end
 
-  assign late_live = live(late_data[30:0], log_tail, next_number);
+  logic [30:0] late_newest;
+  logic        late_wraps;
+
+  always_ff @(posedge clk) begin
+    late_newest <= next_number;
+    late_wraps  <= log_tail > next_number;
+  end
+
+  assign late_live = live(late_data[30:0], log_tail, late_newest, late_wraps);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -14,7 +14,8 @@ module pdwc_merge (
   input  logic [511:0] parity_data,
   output logic         parity_taken,
   output logic         merge_hold_next,
-  input  logic         host_enable,
+  output logic         merge_open_next,
+  input  logic         read_enable,
 
   // lookup to dispatch and bucket to the log index
   output logic         lookup_valid,
@@ -84,16 +85,17 @@ module pdwc_merge (
 
   // An old P beat waits only while the previous merge has its old Q and is
   // still sending new parity. Every other parity beat is taken at once.
-  assign start    = is_old_p && host_enable && !active;
-  assign complete = is_old_q && host_enable && open && key_match;
+  assign start    = is_old_p && read_enable && !active;
+  assign complete = is_old_q && read_enable && open && key_match;
 
-  assign parity_taken      = parity_valid && !(is_old_p && host_enable && active && !open);
-  assign order_error_event = parity_valid && host_enable
+  assign parity_taken      = parity_valid && !(is_old_p && read_enable && active && !open);
+  assign order_error_event = parity_valid && read_enable
                           && ((is_old_p && open)
                            || (is_old_q && !(open && key_match))
                            || parity_kind == 2'd3);
 
   assign merge_hold_next = (active && !open && !new_q_pushed) || complete;
+  assign merge_open_next = (open && !complete) || start;
 
   // ===========================================================================
   // Lookup and newest record
@@ -197,7 +199,7 @@ module pdwc_merge (
   );
 
   always_ff @(posedge old_p_clk) begin
-    old_p <= start ? parity_data : old_p ^ response_p;
+    old_p <= start ? parity_data : new_p_data;
   end
 
   always_ff @(posedge old_q_clk) begin

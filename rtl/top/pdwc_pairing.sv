@@ -22,7 +22,7 @@ module pdwc_pairing (
   // control
   input  logic         host_open,
   input  logic         read_open,
-  input  logic         host_enable,
+  input  logic         read_enable,
 
   // parity beats to the merge unit
   output logic         parity_valid,
@@ -31,6 +31,7 @@ module pdwc_pairing (
   output logic [511:0] parity_data,
   input  logic         parity_taken,
   input  logic         merge_hold_next,
+  input  logic         merge_open_next,
 
   // delta to dispatch
   output logic         delta_valid,
@@ -144,16 +145,19 @@ module pdwc_pairing (
 
   // rd_ready is high only if the register will be free, and a beat that may
   // arrive while it is high must be taken in the next cycle whatever its
-  // kind: an old-data beat needs a queue entry and an old P beat an idle
-  // merge unit.
+  // kind, so an old-data beat needs a queue entry. No old P beat may be
+  // taken from the old Q beat until new Q has left: ready stays low while a
+  // merge waits for new Q, and while a merge is open it is high at most
+  // every other cycle, so that a beat that may be the old Q is seen before
+  // the next one is taken.
   assign old_space = 4'(old_count) + 4'(old_push) <= 4'(OLD_DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_ready_reg <= 1'b0;
     end else begin
-      rd_ready_reg <= read_open && !read_stall
-                   && (!rd_ready_reg || (old_space && !merge_hold_next));
+      rd_ready_reg <= read_open && !read_stall && !merge_hold_next
+                   && (!rd_ready_reg || (old_space && !merge_open_next));
     end
   end
 
@@ -247,17 +251,17 @@ module pdwc_pairing (
   assign old_stale      = behind(old_tag, host_tag);
   assign fields_equal   = old_disk == host_disk && old_chunk == host_chunk;
   assign disk_invalid   = host_disk == 8'hFF;
-  assign both_valid     = host_head_valid && old_head_valid && host_enable;
+  assign both_valid     = host_head_valid && old_head_valid && read_enable;
   assign delta_free     = !delta_valid || delta_taken;
 
   assign form     = both_valid && tag_equal && fields_equal && !disk_invalid;
   assign host_pop = both_valid && !old_stale && (!form || delta_free);
   assign old_pop  = old_head_valid
-                 && (!host_enable || !host_head_valid || old_stale || (tag_equal && (!form || delta_free)));
+                 && (!read_enable || !host_head_valid || old_stale || (tag_equal && (!form || delta_free)));
 
   assign disk_error_event = both_valid && tag_equal && fields_equal && disk_invalid;
   assign pair_error_event = both_valid && !old_stale && !(tag_equal && fields_equal);
-  assign unmatched_event  = old_head_valid && (!host_enable || !host_head_valid || old_stale);
+  assign unmatched_event  = old_head_valid && (!read_enable || !host_head_valid || old_stale);
 
   // ===========================================================================
   // Delta register
