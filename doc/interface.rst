@@ -122,6 +122,10 @@ Kind   Name          Fields
 3      new Q         [31:2] key, [32] hit, [33] newest valid, [36:34] status
 =====  ============  ========================================================
 
+A number field is 0 whenever its valid bit is 0. The previous record number
+of a log Q half is 0 when previous valid is 0, and the newest record number
+of new P is 0 when newest valid in the following new Q is 0.
+
 A log record is two beats: the P half carries the P accumulator of the
 evicted line in ``wr_data``, and the Q half, which is always the next beat on
 the port, carries the Q accumulator. The status field has the following bits.
@@ -274,8 +278,9 @@ the Q half of a record always follows its P half.
 New P is valid on the write port at most 15 cycles after the cycle in which
 the old P beat was accepted, counted with ``wr_ready`` high, when the staging
 buffer has room for the key's slice's pending evictions. New Q follows when
-the old Q beat has been accepted, and the next old P beat is accepted after
-new Q has left.
+the old Q beat has been accepted. The block accepts the next old P beat only
+after new Q has left, because it holds ``rd_ready`` low from the acceptance
+of the old Q beat until then.
 
 The parity beat order is checked as the following table gives. A beat that
 breaks it is discarded and ORDER_ERR counts.
@@ -296,9 +301,10 @@ kind 3                                  Discarded, ORDER_ERR
 
 Writing 1 to CTRL.FLUSH writes every valid line of every slice to the log as a
 record with the flushed status bit set, and invalidates it. ``host_ready`` is
-low from the write until the flush ends. The flush commands start once every
-accepted host beat has been paired, so software writes CTRL.FLUSH only when
-the controller has no old data outstanding. The flush pauses while the log
+low from the write until the flush ends. The flush waits until every host
+beat in the host queue has been paired before it flushes any line, so
+software writes CTRL.FLUSH only when the controller has no old data
+outstanding. The flush pauses while the log
 space rule of section 5.5 holds it. CTRL.FLUSH reads 1 until the last flushed
 record has been numbered, and then FLUSH_DONE is raised.
 
@@ -331,8 +337,12 @@ Event                Outcome
 after the clear      ``rd_ready`` rises. ``host_ready`` stays low until
                      software sets CTRL.HOST_EN, and every read return beat is
                      discarded (UNMATCHED for old data, no count for parity
-                     beats) until then. Software sets HOST_EN once the
-                     controller has no read outstanding from before the reset
+                     beats) until the first write of HOST_EN = 1 after the
+                     core reset. Software makes that write once the
+                     controller has no read outstanding from before the
+                     reset. Clearing HOST_EN later only lowers
+                     ``host_ready``, and read return beats are not discarded
+                     again
 APB reset alone      The APB bridge is cleared. An access in progress is
                      dropped without effect. Core registers and traffic are not
                      disturbed
@@ -344,17 +354,20 @@ A host beat presented in the first cycle in which ``host_ready`` is high is
 accepted and processed normally. The APB side learns of a core reset through
 a synchronizer, so an access that starts within 8 ``apb_pclk`` cycles of an
 edge of ``rst_n`` may complete either way, with an error response and no
-effect or normally. An APB access in the first cycle after
-``apb_presetn`` rises, or after ``rst_n`` rises, completes normally, and reads
-the reset values.
+effect or normally. This holds for the first access after ``rst_n`` rises,
+which reads the reset values when it completes normally. An APB access in
+the first cycle after ``apb_presetn`` rises completes normally and reads the
+reset values.
 
 7 Registers
 ===========
 
 Registers are 32 bits wide at word addresses. An access to any other address
-completes with ``apb_pslverr`` high, reads 0 and has no effect. Accesses may
-take wait states. Counters are 16 bits, saturate at 0xFFFF, and any write
-clears them. The registers are listed in the following table.
+completes with ``apb_pslverr`` high, reads 0 and has no effect. Every access
+takes wait states. It holds ``apb_penable`` high for 6 to 7 ``apb_pclk``
+cycles, the last of them with ``apb_pready`` high. Counters are 16 bits,
+saturate at 0xFFFF, and any write clears them. The registers are listed in the
+following table.
 
 =======  ================  ====  ==========  ==================================
 Offset   Name              Type  Reset       Fields
@@ -384,7 +397,8 @@ Offset   Name              Type  Reset       Fields
 0x03C    MERGE_COUNT       RO    0           Merges completed, modulo 2^32
 0x040    ERR_INJECT        RW    0           [3:0] slice select, [8] single,
                                              [9] double, [12] index single,
-                                             [13] index double. Self-clearing
+                                             [13] index double. Bits 8, 9,
+                                             12 and 13 self-clearing
 =======  ================  ====  ==========  ==================================
 
 7.1 Interrupt
@@ -413,8 +427,9 @@ Bit   Name          Event
 ERR_INJECT tests the SEC-DED codes from the ports. With bit 8 or 9 set, the
 next line write in each slice selected by bits [3:0] flips bit 0 (single) or
 bits 0 and 1 (double) of P word 0 as stored. With bit 12 or 13 set, the next
-log index write flips bit 0 or bits 0 and 1 of the stored entry. Each bit
-clears itself once it has been applied. A line error shows at the next read
+log index write flips bit 0 or bits 0 and 1 of the stored entry. Bits 8, 9,
+12 and 13 each clear themselves once applied, and bits [3:0] keep their
+value. A line error shows at the next read
 of that line, also when that read takes the line from the pipeline's bypass
 rather than from the macro. An index error shows at the next read of that
 entry that comes at least 4 cycles after the write.

@@ -26,7 +26,10 @@ writes new parity. Records and new parity share the write port. The ports,
 beat formats, registers and ordering rules are given in Parity-delta write
 cache interface and are not repeated here.
 
-The main figures of the design are listed in the following table.
+The main figures of the design are listed in the following table. A
+measured figure names the run that gave it (R01 to R05, listed in the table
+of runs of the repository), and every other figure is a design value or an
+estimate.
 
 ==============  ==============================================================
 Item            Figure
@@ -34,13 +37,16 @@ Item            Figure
 Process         ASAP7, signal layers M1 to M7, M8 and M9 for power only
 Core clock      1.2 GHz (0.833 ns) at SS, 0.63 V, 100 C
 Throughput      One host beat a cycle (76.8 GB/s) when lines average two
-                deltas
-Merge latency   At most 15 cycles from old P accepted to new P valid
+                deltas, 76.83 GB/s measured in run R05
+Merge latency   13 cycles from old P accepted to new P valid, 14 when the Q
+                half of a record must go first, against a limit of 15
+                (section 7.4)
 Cache           Four slices of 128 lines each, 32 sets of 4 ways
 Log             31-bit record numbers, 64 staged records, 4,096 index buckets
 SRAM macros     86, of which 20 are in each slice and 6 at the top
-Cells           65,000 a slice and 35,000 at the top (estimate, section 7.2)
-Die             760 um by 180 um (first cut, section 8.1)
+Cells           62,934 a slice and 65,993 at the top (run R01, section 7.2)
+Slice outline   361.152 um by 82.08 um at 63% (run R02, section 8.2)
+Die             983.664 um by 178.2 um, 5.5 : 1 (run R03, section 8.1)
 ==============  ==============================================================
 
 2 Levels, clocks and resets
@@ -87,24 +93,40 @@ reset synchronizers.
 2.3 Resets
 ----------
 
-Each clock domain has its own reset, asserted asynchronously at the pin and
-released through a two-stage synchronizer (``pdwc_reset_sync``). Control and
-valid registers reset synchronously from the synchronized reset, because no
-ASAP7 scan flop has an asynchronous reset. Datapath registers have no reset,
-since their valid bits qualify them. The top drives the ``rst_n`` of each
-slice from a register, and the slice registers it once more at its pin edge
-before use, so a slice sees the core reset as an ordinary synchronous input.
-In ``scan_mode`` the synchronizers are bypassed so that shift does not
-disturb them.
+Each clock domain has its own reset synchronizer (``pdwc_reset_sync``). The
+reset pin asserts the internal reset at once through a gate, and two
+flip-flops time the release, so the internal reset is released after the
+second clock edge with the pin high. No flip-flop with an asynchronous clear
+is used, because ASAP7 has no scan flop of that kind. Control and valid
+registers reset synchronously from the synchronized reset. Datapath
+registers have no reset, since their valid bits qualify them. The top drives
+the ``rst_n`` of each slice from a register, one cycle after its own core
+reset, and the slice registers it once more at its pin edge before use, so a
+slice sees the core reset as an ordinary synchronous input. In ``scan_mode``
+the synchronizers are bypassed so that shift does not disturb them.
+
+The release of the core reset takes the steps of the following table,
+counted in ``clk`` cycles from the first rising edge with ``rst_n`` high
+(edge 1).
+
+==================  ===========================================================
+Cycle               Event
+==================  ===========================================================
+After edge 2        Core reset of the top released
+One cycle later     Reset of the slices released at the top register
+Next 2,048 cycles   Log index clear, STATUS bit 0 set, both ready outputs low
+Cycle after clear   ``rd_ready`` rises. Read return beats are dropped until
+                    the first write of CTRL.HOST_EN = 1
+2 cycles after the  ``host_ready`` rises, when the log space rule allows it
+HOST_EN write
+==================  ===========================================================
 
 ``host_ready`` and ``rd_ready`` fall in the cycle in which ``rst_n`` is
 asserted. Each is its registered ready term ANDed with the ``rst_n`` pin, and
 this one path from the reset is bounded by a maximum delay with a written
-reason in the constraints. The APB bridge crosses into the core domain with a
-four-phase request and acknowledge. Each reset is synchronized into the other
-domain and holds both halves of the crossing in reset, so a reset of one
-domain alone can neither replay nor invent an access. What each reset does at
-the ports is given in Parity-delta write cache interface, section 6.
+reason in the constraints. The crossing of the APB bridge is described in
+section 3.7. What each reset does at the ports is given in Parity-delta write
+cache interface, section 6.
 
 3 Top units
 ===========
@@ -118,21 +140,21 @@ The top contains the units in the following table.
 Unit                Function
 ==================  ===========================================================
 Host port           Host port register at the north edge, host queue of 16
-                    beats
+                    beats behind it
 Read return         Read-return register at the south edge, old-data queue of 4
-                    beats, parity beat order check
+                    beats behind it, parity beat order check
 Pairing             Comparison of the two queue heads, delta XOR, pairing error
                     counts
 Dispatch            Stripe hash, 8 command credits for each slice, a dispatch
                     register beside each slice pin edge
 Merge               Open merge state, old P register, held Q accumulator, new
                     parity XOR
-Line-out arbiter    One grant a cycle over the four slices, the slice with an
-                    open lookup first
-Log appender        Record numbers, staging, staging metadata, log index, log
-                    space
-Write-port arbiter  New parity ahead of records, the two halves of a record
-                    adjacent
+Line-out arbiter    One grant a cycle over the four slices from their
+                    ``sts_lines`` pins, the slice with an open lookup first
+Log appender        Record numbers, two holding registers, staging, staging
+                    metadata, log space
+Log index           Two index macros, pending buffer, sweep
+Write-port arbiter  Priority order of section 3.5, output register pair
 Flush               One flush command for every line of every slice
 Configuration       APB bridge, registers, counters, interrupt, error injection
 Reset and clock     Reset synchronizers, clock-gate and synchronizer wrappers
@@ -142,12 +164,22 @@ Reset and clock     Reset synchronizers, clock-gate and synchronizer wrappers
 --------------
 
 A host beat is taken into the host port register and then into the host
-queue. An old-data beat is taken into the read-return register and then into
-the old-data queue. The heads of the two queues are compared by the rules of
-Parity-delta write cache interface, section 5.2, and a matching pair is XORed
-into the P delta. The dispatch unit computes the slice from the stripe and
-sends the delta, its key and its disk to the dispatch register beside the pin
-edge of that slice, provided that it holds a command credit for the slice.
+queue of 16 entries. An old-data beat is taken into the read-return register
+and then into the old-data queue of 4 entries. With the port register in
+front of it, the host queue keeps one host beat a cycle flowing when the old
+data of each beat arrives up to 13 cycles after its host beat. The heads of
+the two queues are compared by the rules of Parity-delta write cache
+interface, section 5.2, and a matching pair is XORed into the P delta. The
+dispatch unit computes the slice from the stripe and sends the delta, its
+key and its disk to the dispatch register beside the pin edge of that slice,
+provided that it holds a command credit for the slice.
+
+``host_ready`` and ``rd_ready`` are registered, each from a conservative
+count of the free entries of its queue, and each is ANDed with the raw
+``rst_n`` pin (section 2.3). After a core reset, read return beats are
+dropped until the first write of CTRL.HOST_EN = 1, and ``host_ready`` rises
+2 cycles after that write. Clearing HOST_EN later only lowers
+``host_ready``, and read return beats are then taken as usual.
 
 The top starts with 8 credits for each slice after reset. It spends one for
 each delta or flush that it sends, and gains one for each ``cmd_credit``
@@ -156,9 +188,14 @@ register, the C0 register, the exit from the command queue, the credit
 register of the slice, the credit register of the top and the counter), so
 8 credits keep one command a cycle flowing into a single slice.
 
-Writing CTRL.FLUSH makes the flush unit send one flush command for each of
-the 128 lines of each slice, with ``{set, way}`` in ``cmd_key[6:0]``, through
-the same credits as deltas and while ``host_ready`` is low.
+Writing CTRL.FLUSH lowers ``host_ready``, and the flush unit waits until
+every host beat in the host queue has paired. It then sends one flush
+command for each of the 128 lines of each slice, with ``{set, way}`` in
+``cmd_key[6:0]``, through the same credits as deltas, and pauses while the
+log space rule holds it (section 3.4). The flush is done when every credit
+has come back, every slice reports ``sts_idle`` and no line has been on its
+way between a slice and the appender for 4 cycles in a row. A write of
+CTRL.FLUSH during a flush is ignored.
 
 3.3 Merge path
 --------------
@@ -174,43 +211,47 @@ a lookup arrives.
 From the dispatch of the lookup on, the line-out arbiter grants the slice of
 the lookup first. Its earlier evictions are ahead of the merge response in
 its in-order line-out queue, so they are numbered before the response
-arrives. The merge unit reads the index entry of the key's bucket and
-replaces the number read with that of each later record of the same bucket
-that the appender numbers before the response arrives. New P therefore
-reports the newest record of the bucket, which may still be staged.
+arrives. The merge unit reads the index entry of the key's bucket, and every
+record of that bucket that the appender numbers after the merge started
+replaces the number read (section 3.6). New P therefore reports the newest
+record of the bucket, which may still be staged. Its number field is 0 when
+the bucket has no live record.
 
-The response, hit or miss, is XORed into old P on its way to the write-port
-register. New P goes to the write port ahead of records, except that the Q
-half of a record always follows its P half. The Q accumulator of the response
-is held until the old Q beat is accepted, and new Q follows. ``rd_ready``
-stays low from the acceptance of the old Q beat until new Q has left, so no
-further old P beat is accepted before then.
+The response, hit or miss, is XORed into old P on its way into the
+write-port register, so the XOR and the register are one stage. New P goes
+to the write port ahead of records, except that the Q half of a record
+always follows its P half (section 3.5). The Q accumulator of the response
+is held until the old Q beat is accepted, and new Q follows. MERGE_COUNT
+counts when new Q enters the write-port register.
+
+While a merge is open, ``rd_ready`` is high at most every other cycle.
+``rd_ready`` is low from the acceptance of the old Q beat until new Q has
+been pushed into the write-port register, so no old P beat is taken before
+new Q has left the merge unit.
 
 3.4 Log appender
 ----------------
 
 The appender takes one line a cycle from the line-out arbiter. A victim or a
-flushed line becomes a record. It gets the next record number (REC_NEXT,
-modulo 2^31), the number of the previous record of its bucket from the log
-index, and the index entry is written with its own number. Index updates that
-have not reached the macro yet are forwarded to later reads of the same
-bucket, the merge's read included.
+flushed line becomes a record. The record is numbered when the appender
+takes the line, which is always the cycle in which the line lands, because
+the arbiter reserves room in staging and in the pending buffer of the log
+index when it grants the line. The record gets the next record number
+(REC_NEXT, modulo 2^31) and the number of the previous record of its bucket
+from the log index, and the index entry of the bucket is written with its
+own number (section 3.6).
 
-A record goes straight to the write port when the port is free and into
-staging otherwise, so records may leave out of number order. Staging holds 64
-records in four single-port macros, which take the low and the high 256 bits
-of the P half and of the Q half. The P half of a record is written while the
-Q macros are read and the Q half while the P macros are read, so staging
-writes one record and reads one record in every two cycles, which is the rate
-of the write port. The key, status, record number and previous record of
-each staged record are kept in a flop FIFO beside the macros.
-
-The index holds 4,096 buckets in two macros of 2,048 entries. An entry is a
-valid bit and the 31-bit number of the newest record of the bucket, with 7
-check bits of a SEC-DED code. Idle index cycles remove entries that are no
-longer live. After a core reset a sweep of 2,048 cycles, over both macros at
-once, clears every entry, because the content of an SRAM is undefined after
-power-up.
+A new record goes to one of two holding registers when one is free, and to
+staging otherwise, so records may leave out of number order. The P half of a
+record in a holding register can go to the write port 3 cycles after the
+line landed at the earliest. Staging holds 64 records in four single-port
+macros, which take the low and the high 256 bits of the P half and of the Q
+half. A whole record is written into all four macros in one cycle and read
+from them in one cycle, and a write has priority over a read.
+The output registers of the macros hold the record read until both of its
+halves have left. The key, status, record number and previous record of each
+staged record (96 bits) are kept in a flop FIFO of 64 entries beside the
+macros.
 
 The appender also keeps the log space rule of Parity-delta write cache
 interface, section 5.5. While fewer than 256 records are free, ``host_ready``
@@ -220,6 +261,102 @@ pipelines: 16 in the host queue, 8 in each command queue, 7 in each slice
 pipeline, 8 in each line-out queue, and the port, dispatch and output
 registers, about 125 in all. 256 covers that bound twice, so accepted work
 always drains and merges can still free the ring.
+
+3.5 Write port
+--------------
+
+The write-port arbiter pushes one beat a cycle, in the priority order of the
+following table.
+
+========  =====================================================================
+Priority  Beat
+========  =====================================================================
+1         Q half of a record whose P half has been pushed
+2         New P
+3         New Q
+4         P half of the older record in the holding registers
+5         P half of the record read from staging
+========  =====================================================================
+
+The port has a pair of output registers, the one that drives the port and a
+spare that takes a beat pushed while the port holds. ``wr_ready`` therefore
+drives only the enables of their clock gates and no arbiter logic. The merge
+latency is 13 cycles (section 7.4), and 14 when the P half of a record was
+pushed in the cycle before new P, because its Q half must go first.
+
+3.6 Log index
+-------------
+
+The index holds 4,096 buckets in two macros of 2,048 entries. Bucket bit 0
+selects the macro and bits 11:1 the address. An entry is ``{valid,
+number[30:0]}``, the newest record of the bucket, in bits 31:0 of the 39-bit
+word. It is protected by a Hamming code with its check bits at code positions
+1, 2, 4, 8, 16 and 32 (stored in bits 37:32), the 32 entry bits taking the
+other positions from 3 to 38 in order, and by an overall parity bit in bit 38,
+which makes the parity of the word even. After a core reset a clear of 2,048
+cycles, over both macros at once, writes every entry invalid, because the
+content of an SRAM is undefined after power-up.
+
+New entries wait in a pending buffer of 8 entries, which combines writes to
+one bucket. A read of a bucket that hits the buffer takes its value from
+there and needs no macro read. Each macro serves one access a cycle, in the
+priority order of the following table.
+
+========  =====================================================================
+Priority  Access
+========  =====================================================================
+1         Read of a new record's bucket, for its previous record
+2         Read of the merge's bucket, for the newest record
+3         Write of an entry from the pending buffer (drain)
+4         Sweep read of one bucket, and its write when the entry is no
+          longer live
+========  =====================================================================
+
+The merge's newest-record value is replaced by every record of its bucket
+that is numbered after the merge starts. The sweep takes one bucket at a
+time and writes the entry invalid when its record is no longer live. It
+does not correct a single-bit error in place.
+
+The liveness of a record's previous record is checked against the record's
+own number and LOG_TAIL, and that of the merge's newest record against
+REC_NEXT as it was one cycle earlier. Every number field of a beat is 0
+whenever its valid bit is 0.
+
+An injected index error flips stored bit 0 (single) or bits 0 and 1
+(double) of the first drain or sweep write, macro 0 first. ECC_CORR_COUNT
+and ECC_UNCORR_COUNT count the record, merge and sweep reads of the index
+together with the pulses of the four slices, up to 6 events a cycle.
+
+3.7 Registers and crossing
+--------------------------
+
+The APB bridge crosses into the core domain with a four-phase request and
+acknowledge. The core side synchronizes the request, captures the address
+and data, performs the access one cycle later, and then acknowledges. An
+access holds ``apb_penable`` high for 6 to 7 ``apb_pclk`` cycles. Each reset
+is synchronized into the other domain and holds both halves of the crossing
+in reset, and the reset of the core half is released only after that of the
+APB half. A reset of one domain alone therefore neither replays nor invents
+an access. An access made while the core reset holds the crossing ends with
+``apb_pslverr`` high and read data 0, and so does a request cut off by a
+reset.
+
+A write to a counter clears it and wins over an event in the same cycle.
+ERR_INJECT bits 8 and 9 clear when the pulse is sent to the slices, bits 12
+and 13 when the index applies the flip, and bits [3:0] keep their value.
+
+3.8 West and east halves
+------------------------
+
+The data paths of the top are split at the log index column, which blocks
+the lower layers over almost the whole core height (section 8.5). Bits
+[255:0] of every 512-bit word are handled on the west of the column and bits
+[511:256] on the east, like the write port and the staging macros. The
+line-out path selects one line on each side before it crosses, so only the
+halves of one line from each side and the halves of one delta cross the
+column. The data instances of the west are named ``u_west_*`` and those of
+the east ``u_east_*``. The split is being implemented, and the next top run
+judges it at global route (section 8.5).
 
 4 Slice pipeline
 ================
@@ -240,24 +377,36 @@ C0     Command register at the pin edge. Deltas and flushes go to the command
        a lookup and from the head of the command queue otherwise.
 C1     Tag compare over the four ways, with the valid bits and the three
        pseudo-LRU bits of each set in flip-flops. Hit, allocation or victim
-       choice, with forwarding of tag allocations that have not reached the tag
-       macros. A lookup goes before the queue head and invalidates the line
-       that it hits. A command that will emit a line reserves a line-out slot
-       (section 4.3), and the stage stalls when none is free.
-C2     Data read address ``{set, way}`` to the 18 line macros. Coefficient
-       g^disk from the disk index.
-C3     Data read register beside each macro. Q delta, each byte of the P delta
-       multiplied by g^disk (polynomial 0x11D).
-C4     SEC-DED check and correction of the 16 words, 8 P words and 8 Q words.
-       The check byte of P word l is bits [8l+7:8l] of ``u_line_check_p``, and
-       likewise for Q.
-C5     Fold, line = base XOR delta (section 4.2).
-C6     SEC-DED encode and line write, with the error-injection flip. The
-       victim, flushed line or merge response goes into the line-out queue.
+       choice, with forwarding of tag state that has not been written yet
+       (section 4.4). A lookup goes before the queue head and invalidates the
+       line that it hits. A command that will emit a line reserves a line-out
+       slot (section 4.3), and the stage stalls when none is free.
+C2     Data read address ``{set, way}`` to the 18 line macros. Tag write.
+       Delta data read from the lane queues. Coefficient g^disk looked up in a
+       constant table of 256 entries by the disk index.
+C3     Data read register beside each macro. g^disk registered in each lane,
+       and the Q delta formed in each lane by its own 8 x 8 multiply matrix
+       over GF(2^8) (polynomial 0x11D). Bypass select decoded (section 4.2).
+C4     SEC-DED check and correction of the 16 words, 8 P words and 8 Q words
+       (section 4.5). The check byte of P word l is bits [8l+7:8l] of
+       ``u_line_check_p``, and likewise for Q.
+C5     Fold, line = base XOR delta (section 4.2). Check bytes computed from
+       the fold result. Line status read and written. The victim, flushed
+       line or merge response enters the line-out queue at the end of C5.
+C6     Stored word formed from the line, its registered check bytes and the
+       error-injection flip, and written to the line macros.
 =====  ========================================================================
 
+The delta data of a command waits in a queue of 9 entries in each lane and
+is read at C2. Nine entries hold the 8 commands that the credits allow and
+the one held in a stalled C1. Every lane takes its own registered copy of the
+controls that it reads (queue pointers, bypass select, pop), so no control
+wire runs the length of the slice within one cycle.
+
 The corrected and uncorrectable status bits of each line are kept in
-flip-flops (128 by 2) and are reported with the line when it leaves.
+flip-flops (128 by 2) and are reported with the line when it leaves. They
+are read and written at C5, and are cleared when the line is allocated, hit
+by a lookup or flushed.
 
 4.2 Fold bypass and allocation
 ------------------------------
@@ -277,6 +426,11 @@ victim's data comes from the same bypass, the newest fold to that line
 address, and else from the macro, so a delta still in the pipeline is never
 lost with its victim. The new line holds only the allocating delta.
 
+The bypass select is decoded in C3, where the C3 line address is compared
+with those of C4, C5, C6 and the last write. It is registered as
+``select_c4`` and then once more in each lane as its own ``select_c5``, so
+the select crosses the slice from register to register.
+
 A lookup folds a zero delta, so it returns every delta folded before it, and
 it invalidates the line in C1. Deltas that it overtook in C1 start a new line
 and appear in a later record or merge. Hits and allocations update the
@@ -289,18 +443,66 @@ and lookups and flushes leave them unchanged.
 The line-out queue holds 8 lines in order, victims, flushed lines and merge
 responses alike. One entry is reserved for lookups and the other 7 serve
 deltas and flushes. A delta that replaces a valid way, a flush of a valid
-line and every lookup reserve a slot in C1. A slot is free again in the cycle
-in which ``out_credit`` grants the line in it, and C1 may reserve it in that
-cycle.
+line and every lookup reserve a slot in C1. A slot is counted free again from
+the cycle after the one in which ``out_credit`` grants the line in it.
+
+The stall is decided before the tag compare, to keep it off the tag-compare
+path. A delta into a set whose four ways are all valid waits in C1 until one
+of the 7 slots is free, even if it then hits, and takes the slot only when it
+evicts. Every flush needs one of the 7 slots, and a lookup may use the
+eighth, so a lookup never stalls.
 
 The slot rule sets the eviction rate of a slice. A slot reserved in C1 in
-cycle u holds a line that enters the queue after C6 in cycle u+5, is
-announced on ``sts_lines`` in cycle u+6 and is granted in cycle u+7, when C1
-can take the slot again. Seven slots therefore cover the seven cycles u to
-u+6, and a slice that is granted every cycle takes an evicting command every
-cycle. If a slot became free only once its line had left the queue, it would
-be held for 8 cycles, and a run of evicting misses to one slice would stall
-one cycle in eight.
+cycle u holds a line that enters the queue at the end of C5 in cycle u+4, is
+announced on ``sts_lines`` in cycle u+5 and is granted on ``out_credit`` in
+cycle u+6. C1 can take the slot again in cycle u+7, so seven slots cover the
+seven cycles u to u+6, and a slice that is granted every cycle takes an
+evicting command every cycle. This holds only because the arbiter decides
+from the ``sts_lines`` pins without a register of its own. With such a
+register a run of evicting misses to one slice took 6 lines in 7 cycles
+(run R04).
+
+4.4 Tag state and forwarding
+----------------------------
+
+Tags are written to the tag macros at the end of C2, from registers. The
+tag macro does not yet return the allocations of the commands in C2 and C3,
+so these two are forwarded into the compare of C1. The valid bits, the
+pseudo-LRU bits and the stored key bits are written at C2 and forwarded one
+deep. A command that stalls in C1 reads the tags of its own set again in
+every stall cycle, so that tag writes made meanwhile are seen.
+
+4.5 SEC-DED code
+----------------
+
+Each 64-bit word of a line is stored with 8 check bits of a Hsiao (72,64)
+code. Data bits 0 to 55 take the 56 columns of weight 3 in increasing order,
+data bits 56 to 63 take 0x1F rotated left by 0 to 7, and check bit i has the
+column 1 << i. The outcomes of the check at C4 are given in the following
+table.
+
+=========================  ====================================================
+Syndrome                   Outcome
+=========================  ====================================================
+Zero                       No error
+Odd weight                 One error, corrected. The corrected status bit is
+                           set
+Even weight, not zero      Two errors, uncorrectable. The data is used as read
+                           and the uncorrectable status bit is set
+=========================  ====================================================
+
+Three or more errors are not told apart from one. They are reported as
+corrected, and the data is used as read. The single-error flag is taken as
+the parity of the whole 72-bit stored word, which equals the parity of the
+syndrome because every column has odd weight.
+
+The check bytes are computed in C5 from the fold result and registered into
+C6, where the stored word is formed and the injection flip is applied, so
+the check bytes always cover the true data. A slice arms an injection on
+``cfg_inject_single`` or ``cfg_inject_double``, and the armed flag clears on
+the line write that it applies to. When both are armed, the double flip wins
+and both clear. An injected error is reported at the next read of the line,
+also when that read takes the line from the bypass.
 
 5 Slice partition boundary
 ==========================
@@ -378,10 +580,25 @@ The slice announces the lines in its line-out queue on ``sts_lines``. When
 output register, and ``out_valid`` is high in cycle t+1 for that one cycle.
 ``sts_lines`` in cycle t+1 counts the grant. The top grants only lines that
 ``sts_lines`` has announced, and at most one line a cycle over the four
-slices, because the appender takes one record a cycle. The arbiter decides
-from the ``sts_lines`` pins in the cycle in which it sees them, less the
-grant on ``out_credit`` in that cycle, and it grants the slice with an open
-lookup first.
+slices, because the appender takes one record a cycle. The arbiter reads the
+``sts_lines`` pins directly, with no top register between, and decides in
+the cycle in which it sees them, less the grant on ``out_credit`` in that
+cycle. It grants the slice with an open lookup first.
+
+The timing of the slice outputs is given in the following table.
+
+=====================  ========================================================
+Output                 Timing
+=====================  ========================================================
+``cmd_credit``         Registered pulse in the cycle after the command enters
+                       C1
+``sts_lines``          Counts a line from C6, because the line enters the
+                       queue at the end of C5
+``out_valid``          Cycle t+1 for a grant on ``out_credit`` in cycle t. A
+                       lookup in C0 in cycle t gives ``out_valid`` in cycle
+                       t+8 at the earliest
+``sts_idle``           In cycle t+1, the state of the slice in cycle t
+=====================  ========================================================
 
 ``sts_corrected`` and ``sts_uncorrectable`` pulse once for each line read
 that needed a correction or found a double-bit error, and the top counts
@@ -430,8 +647,9 @@ Instances                                 Contents
                                           of 64 staged records
 ``u_stage_q_lo``, ``u_stage_q_hi``        Low and high 256 bits of the Q half
                                           of 64 staged records
-``u_index0``, ``u_index1``                2,048 buckets each, a valid bit, a
-                                          31-bit record number and 7 check bits
+``u_index0``, ``u_index1``                The even and the odd buckets, 2,048
+                                          each, a valid bit, a 31-bit record
+                                          number and 7 check bits
 ========================================  =====================================
 
 7 Sizing
@@ -453,11 +671,25 @@ corrected and the lane count is kept.
 7.2 Registers and cells
 -----------------------
 
-The planned cell counts are 65,000 a slice and 35,000 at the top, about
-295,000 in all. They are estimates, replaced by the counts of the first
-synthesis. The registers follow from the widths of sections 4 and 5, and
-they set the slice outline (section 8.2) and the scan chains (section 11).
-The following table estimates them for a slice.
+The first synthesis of each level (run R01) gave the counts of the
+following table, against the planned estimates.
+
+==========  ===============  ===============  ==========  =====================
+Level       Planned cells    Measured cells   Registers   Cell area (um2)
+==========  ===============  ===============  ==========  =====================
+Slice       65,000           62,934           25,328      11,475, macros 5,118
+Top         35,000           65,993           31,772      13,004, slices and
+                                                          macros excluded
+All         295,000          317,729          133,084
+==========  ===============  ===============  ==========  =====================
+
+The slice lies within 4% of its estimate, so ``LANES`` stays 8 (section
+7.1). The top is nearly twice its estimate, mostly in the registers of the
+queues and the staging metadata that one beat a cycle needs. The registers
+set the slice outline (section 8.2) and the scan chains (section 11). The
+estimates from which the plan was made follow from the widths of sections 4
+and 5, and are kept below for comparison. The following table estimates the
+registers of a slice.
 
 ==================================================  ========
 Registers of a slice                                Bits
@@ -494,11 +726,11 @@ Index pipeline, counters, configuration             1,000
 Total (estimate)                                    28,700
 ==================================================  ========
 
-The registers alone are 40% of the planned cells of a slice and 82% of those
-of the top, so the first count of the top is expected well above 35,000.
-With 0.29 um2 for a register (DFFHQNx1) and 0.09 um2 for each other cell, a
-slice needs about 11,100 um2 of cells, against the 9,460 um2 that the planned
-outline holds (section 8.2).
+The measured registers are 40% of the cells of a slice and 48% of those of the
+top. The register estimate was 3% high for the slice (26,200 against 25,328)
+and 10% low for the top (28,700 against 31,772). The measured cell area of a
+slice, 11,475 um2, is 21% above the 9,460 um2 that the planned outline held
+(section 8.2).
 
 7.3 Rates
 ---------
@@ -519,8 +751,9 @@ Slice pipeline    1 command       0.25 command  1 command
 Line-out grants   1 line          0.5 line      1 line a cycle from one slice
                                                 for 64 cycles
 Log appender      1 record        0.5 record    1 record
-Staging           0.5 record in,  Up to 0.5     32 of 64 records held
-                  0.5 out         record
+Staging           1 record in or  Up to 0.5     32 of 64 records held
+                  out             record in
+                                  and out
 Write port        1 beat          1 beat
 Log index         1 access a      0.5 read,
                   macro           0.5 write
@@ -534,7 +767,8 @@ put a bubble into the log path.
 The burst is a full-stripe write over two data disks into a warm cache. The
 64 beats of the first disk miss and evict, and the 64 beats of the second hit
 the same lines. During the misses the appender takes one record a cycle, half
-of which go straight to the write port and half into staging, so staging
+of which go to the write port through the holding registers and half into
+staging, so staging
 holds at most 32 records and drains during the 64 hits. One slice can evict
 a line a cycle only with the slot rule of section 4.3.
 
@@ -543,43 +777,44 @@ a line a cycle only with the slot rule of section 4.3.
 
 The merge latency is counted from the cycle in which the old P beat is
 accepted (cycle 0) to the cycle in which new P is valid on the write port,
-with ``wr_ready`` high. The steps are given in the following table.
+with ``wr_ready`` high. The steps of the implemented pipeline are given in
+the following table.
 
 ======  =======================================================================
 Cycle   Step
 ======  =======================================================================
 0       Old P beat accepted
-1       Read-return register
-2       Dispatch register beside the slice pin edge, after the order check and
-        the stripe hash
+1       Read-return register, order check, lookup to the dispatch unit
+2       Dispatch register beside the slice pin edge, after the stripe hash
 3       C0, command register, lookup slot, tag read address
 4       C1, lookup ahead of the queued deltas, reserved slot
 5       C2, data read address
 6       C3, data read register
 7       C4, SEC-DED check and correction
-8       C5, fold with a zero delta
-9       C6, response into the line-out queue
-10      Response announced on ``sts_lines``
-11      Grant on ``out_credit``
-12      Slice output register, ``out_valid``
-13      Top line-out register
-14      Write-port register, new P valid, XOR with old P ahead of it
+8       C5, fold with a zero delta, response into the line-out queue at the
+        end of the cycle
+9       C6, response counted on ``sts_lines``, grant decided from the pins
+10      Grant on ``out_credit``
+11      Slice output register, ``out_valid``
+12      Top line-out register
+13      New P valid, XORed with old P on its way into the write-port register
 ======  =======================================================================
 
-New P is valid 14 cycles after the old P beat was accepted, against the limit
-of 15. The spare cycle is taken when the P half of a record has just left,
-because its Q half must follow before new P. The count holds when the
-appender can take the earlier evictions of the slice as they are granted,
-which is the staging condition of Parity-delta write cache interface,
-section 5.3. Those evictions do not delay the response, because they
-reserved their slots in C1 before it and are granted one a cycle from the
-dispatch of the lookup on.
+New P is valid 13 cycles after the old P beat was accepted, against the limit
+of 15. It takes 14 cycles when the P half of a record was pushed in cycle
+12, because its Q half must go first. The largest latency over all bench
+runs was 13 cycles (run R05). The count holds when the appender can take the
+earlier evictions of the slice as they are granted, which is the staging
+condition of Parity-delta write cache interface, section 5.3. Those
+evictions do not delay the response, because they reserved their slots in C1
+before it and are granted one a cycle from the dispatch of the lookup on.
 
 Three steps of the top share a cycle with a wire crossing: the stripe hash on
 the way to the dispatch register, the arbiter decision from the
-``sts_lines`` pins to the ``out_credit`` register, and the XOR on the way to
-the write-port register. A further register on any of these paths would
-bring the worst case to 16 cycles.
+``sts_lines`` pins to the ``out_credit`` register, and the XOR on the way
+into the write-port register. A further register on any of these paths adds
+a cycle to every merge. A register on ``sts_lines`` did so in run R04, where
+the largest latency reached 16 cycles.
 
 8 Floorplan
 ===========
@@ -587,88 +822,97 @@ bring the worst case to 16 cycles.
 8.1 Die and instances
 ---------------------
 
-The die is 760 um by 180 um in the first cut. Its height is set by the log
-index macros, which stand upright (166.6 um) in the middle with 6.7 um of
-rows above and below them. Two slices of 82 um and a channel of 12 um take
-176 um of that height, which leaves 2 um at the north and south edges. The
-slices sit in the four corners with their pin edges facing the centre
-region, as the following table gives. Coordinates are in um from the
-south-west corner of the die.
+The die is 983.664 um by 178.2 um, as placed in run R03. The core keeps
+1.08 um free at every die edge for the ports, which leaves 981.504 um by
+176.04 um. Two slices of 82.08 um and a channel of 11.88 um (44 rows of
+0.27 um, the widest whole number of rows within 12 um) fill the core height.
+The log index macros stand upright (166.6 um) in the middle of the centre,
+with 4.72 um of rows above and below them. The core width is two slices and
+the centre, 2 x 361.152 um + 259.2 um. The slices sit in the four corners
+with their pin edges facing the centre region, as the following table gives.
+Coordinates are in um from the south-west corner of the die.
 
 ============  ===========  ============  =========  ==========================
 Instance      Place        Orientation   Pin edge   Outline
 ============  ===========  ============  =========  ==========================
-``u_slice0``  north-west   R0            east       (0, 96) to (285, 178)
-``u_slice1``  south-west   MX            east       (0, 2) to (285, 84)
-``u_slice2``  north-east   MY            west       (475, 96) to (760, 178)
-``u_slice3``  south-east   R180          west       (475, 2) to (760, 84)
+``u_slice0``  north-west   R0            east       (1.08, 95.04) to
+                                                    (362.232, 177.12)
+``u_slice1``  south-west   MX            east       (1.08, 1.08) to
+                                                    (362.232, 83.16)
+``u_slice2``  north-east   MY            west       (621.432, 95.04) to
+                                                    (982.584, 177.12)
+``u_slice3``  south-east   R180          west       (621.432, 1.08) to
+                                                    (982.584, 83.16)
 ============  ===========  ============  =========  ==========================
 
-The centre region between the pin edges is 190 um wide and holds all shared
-logic and the six top macros. No slice signal crosses another slice, and no
-slice is farther from the shared logic than another. The hardened slice is
-placed in four orientations with unchanged views, so one pin assignment and
-one set of budgets serve all four instances (High-Density Integration of
-Functional Modules Using Monolithic 3D-IC Technology, section Design and
-analysis methodology).
+The die is 5.5 : 1 rather than the 4 : 1 of the plan (760 um by 180 um),
+because the slice came out 361 um wide at 63% instead of 285 um (section
+8.2), and the centre 259.2 um wide instead of 190 um (section 8.5). The
+height could not grow, since it is fixed by the two slice heights and the
+channel.
+
+The centre region between the pin edges holds all shared logic and the six
+top macros. No slice signal crosses another slice, and no slice is farther
+from the shared logic than another. The hardened slice is placed in four
+orientations with unchanged views, so one pin assignment and one set of
+budgets serve all four instances (High-Density Integration of Functional
+Modules Using Monolithic 3D-IC Technology, section Design and analysis
+methodology).
 
 8.2 Slice outline
 -----------------
 
-The slice outline follows from its cells and macros at a start utilization of
-63%, with the height held at 82 um by the die. The derivation is given in
-the following table, for the planned figures and for the register estimate
-of section 7.2.
+The slice outline follows from its cells, scan flops and macros at a start
+utilization of 63%, with the height held by the die. The derivation is given
+in the following table, for the plan and for the first synthesis (run R01),
+and the outline in the last row is that of the slice floorplan of run R02.
 
-==========================================  ============  ==================
-Item                                        Planned       Register estimate
-==========================================  ============  ==================
-Macros, 18 x 280.9 um2 and 2 x 102.1 um2    5,260 um2     5,260 um2
-Cells                                       9,460 um2     11,140 um2
-Cells and macros                            14,720 um2    16,400 um2
-Outline at 63%                              23,370 um2    26,030 um2
-Width at a height of 82 um                  285 um        317 um
-==========================================  ============  ==================
+==========================================  ==============  ==================
+Item                                        Planned         Runs R01 and R02
+==========================================  ==============  ==================
+Macros                                      5,260 um2       5,118 um2
+Cells                                       9,460 um2       11,475 um2
+Scan flop swap, 0.073 um2 a register        Not included    1,846 um2
+Cells, flops and macros                     14,720 um2      18,439 um2
+Core at 63%                                 23,370 um2      29,270 um2
+Core height                                 82 um           81.54 um
+Outline                                     285 x 82 um     361.152 x 82.08 um
+==========================================  ==============  ==================
 
-The planned outline allows 0.146 um2 a cell on average, which the register
-estimate does not leave room for (26,200 registers at 0.29 um2 and 38,800
-other cells at 0.09 um2). Both columns are estimates, replaced by the outline
-that the first synthesis gives at 63%. The outline grows in width only, and
-the die width follows as twice the slice width plus the 190 um of the centre
-(824 um at 317 um).
+The core is 302 rows (81.54 um) high, and one row stays free at the north
+and at the south edge, where the rails could not be joined to the straps, so
+the outline is 82.08 um high. The core of 29,270 um2 is then 358.992 um
+wide, and 1.08 um free at the west and the east edge for access to the pins
+gives 361.152 um. The slice grew 76 um in width over the plan for two
+reasons. The cells came out 21% above the planned area, and the scan flops
+now count in the 63% instead of being added above it.
 
-Above the start utilization the slice must take the scan flops, the hold
-buffers at the macro inputs, the clock tree and timing repair. The first two
-are estimated in the following table, as shares of a 317 um outline, and the
-tree and repair are measured at the first placement.
-
-==========  ======  ===========================================================
-Area        Share   Item
-==========  ======  ===========================================================
-1,910 um2   7.3%    Swap of 26,200 registers to SDFHx1, 0.073 um2 more each
-1,040 um2   4.0%    Hold buffers, 5 at each of 2,840 macro inputs
-==========  ======  ===========================================================
-
-The slice is therefore at about 74% before the tree and repair.
+Above the start utilization the slice must take the hold buffers at the
+macro inputs, the clock tree and timing repair. The hold buffers are
+estimated at 1,040 um2 (5 at each of 2,840 macro inputs), 3.5% of the
+29,643 um2 outline. In run R02 the utilization was 66% after placement, 67%
+after the clock tree and 71% after detailed routing.
 
 8.3 Slice interior
 ------------------
 
 The tag macros and the control sit at the pin edge. The lanes follow away
-from it, each a column of its P macro above its Q macro (67.2 um of the 82 um
-height), four lane columns, then the check-byte column, then four more. Each
-stack is placed flush with one long edge of the slice, so the 14.8 um beside
-it is one strip of rows, wider than the 14 um under which rows beside a macro
-get no tap cells. The pins of each macro face the logic of its lane. Control
-that every lane reads is sent to each lane as a registered copy.
+from it, each a column of its P macro at the north edge and its Q macro at
+the south edge, four lane columns, then the check-byte column, then four
+more. The pins of each macro face the logic of its lane. Control that every
+lane reads is sent to each lane as a registered copy (section 4.1).
 
-The horizontal routing past a lane column is the margin to watch. Each lane
-exchanges 192 signals with the pin edge (64 delta bits in, 64 P and 64 Q
-bits out), so about 1,400 signals pass the column nearest the pin edge. At a
-macro column the horizontal tracks are M6 over the whole height (1,281) and
-M2 and M4 in the 14.8 um strip (692), about 1,970 in all before the share of
-the grid, and the crossing uses about 71% of them. The placement and global
-route of the slice are the check of this margin.
+The horizontal routing past a lane column is the margin to watch. The plan
+counted about 1,400 signals past the column nearest the pin edge (192 for
+each lane, 64 delta bits in and 64 P and 64 Q bits out) against about 1,970
+tracks, 71% of them. In run R02, with each P macro directly above its Q
+macro, 2,030 lane-bus wires crossed a column that left them about 1,130
+tracks, and global routing overflowed by about 44,000. The Q macro of each
+column was then moved half a column east of its P macro, so that no
+horizontal position holds two macros, and the lane logic lies between the
+two. Global routing then overflowed by 292, and the run reached detailed
+routing with 320 violations at the pins of the east lanes' Q macros, which
+are open.
 
 8.4 Slice pin edge
 ------------------
@@ -693,57 +937,68 @@ change the budgets, and one assignment holds in all four orientations.
 8.5 Centre region
 -----------------
 
-The centre region is 190 um wide. From west to east it holds the items of
-the following table.
+The centre region is 259.2 um wide, from x = 362.232 um to 621.432 um. From
+west to east it holds the items of the following table, as placed in run
+R03.
 
 ==========  ===================================================================
 Width (um)  Item
 ==========  ===================================================================
-35          Free zone in front of the pin edges of ``u_slice0`` and
+64.02       Free zone in front of the pin edges of ``u_slice0`` and
             ``u_slice1``
 33.25       ``u_stage_p_lo`` over ``u_stage_q_lo``, pins facing west
-6.42        Pin channel of ``u_index0``
+12          Pin channel of ``u_index0``
 20.33       ``u_index0``, pins facing west
 20.33       ``u_index1``, pins facing east
-6.42        Pin channel of ``u_index1``
+12          Pin channel of ``u_index1``
 33.25       ``u_stage_p_hi`` over ``u_stage_q_hi``, pins facing east
-35          Free zone in front of the pin edges of ``u_slice2`` and
+64.02       Free zone in front of the pin edges of ``u_slice2`` and
             ``u_slice3``
-190         Centre region
+259.2       Centre region
 ==========  ===================================================================
+
+The width follows from the first synthesis of the top (run R01). The six
+macros with their halos take about 14,900 um2, and the cells with their scan
+flops about 15,300 um2 (13,004 um2, and 0.073 um2 more for each of 31,772
+registers). With the cells at half of the free area the centre needs about
+45,500 um2, 258.5 um of the 176.04 um core height, which is rounded up to
+259.2 um. Placement in run R03 reached 54.7% in the centre.
 
 Each free zone holds the top registers of the slice ports (1,644 for each
 slice, about 480 um2, 6 um deep along the 82 um edge at full density) and
 the turn of the slice wires from the horizontal layers of the pin edge to
-the vertical layers that lead to the shared logic. Each index pin channel
-carries the 92 signal pins of its macro north and south on M3 and M5, with
-room for their hold buffers. The staging stacks (93.6 um) are centred in the
-height, so the shared logic has about 43 um of rows above and below each
-stack.
+the vertical layers that lead to the shared logic. Each free zone is wider
+than the 35 um kept free of macros. Each index pin channel carries the 92
+signal pins of its macro north and south on M3 and M5, with room for their
+hold buffers. The staging stacks (93.6 um) are centred in the height, so the
+shared logic has about 41 um of rows above and below each stack.
 
-The free area of the centre, 34,200 um2 less 13,000 um2 of macros, is
-21,200 um2 and holds 10,600 um2 of cells at 50%. The planned top (35,000
-cells at 0.146 um2) needs 5,110 um2, and the register estimate of section 7.2
-about 10,200 um2 (28,700 registers at 0.29 um2 and 20,000 other cells at
-0.09 um2), which fills the centre to 48%.
+The index macros block M1 to M4 over 166.6 um of the 176.04 um core height,
+so signals cross the column on M6 over the macros or through the two gaps of
+about 4.7 um at their ends. In run R03 every slice's command and line-out
+buses reached logic on both sides of the column, and global routing
+overflowed by 138,883, with M6 at 81%. 3,414 nets had to cross x = 472.0 um
+against 1,951 tracks, and the tightest spot, at (472.0, 21.7), was at 241%.
+Setup after the clock tree was -89.7 ps (TNS -2.9 ns), worst from the west
+line-out registers to the log index.
 
-The west and east halves of the centre exchange data over the index pair.
-With the 512-bit paths split into low and high halves like the write port,
-about 1,600 signals cross there: the half lines from the line-out arbiter
-(1,024), the half deltas to the dispatch registers (512), and control. The
-crossing has 2,603 M6 tracks over the index macros and 836 tracks on M2, M4
-and M6 in the rows above and below them, about 3,440 in all, so it uses
-about 47% of them before the share of the grid.
+The top is therefore split into a west and an east half at the column
+(section 3.8). Only the halves of one line from each side and the halves of
+one delta cross, about 1,600 nets: the half lines after the line-out
+selection (1,024), the half deltas to the dispatch registers (512), and
+control. M6 over the index column is kept free of straps. The next top run
+judges the split at global route.
 
 8.6 Channels
 ------------
 
-The plain channels between the north and the south slices are 12 um wide,
-the largest width allowed. The west channel carries the APB, interrupt and
-scan signals and the grid from the west edge to the centre. The east channel
-keeps the same width, so that the slices stay symmetric about the middle of
-the die. The west ports sit at the mouth of the west channel (y = 84 um to
-96 um) on M2, M4 and M6, each at every other track. The counts are given in
+The plain channels between the north and the south slices are 11.88 um
+wide, the widest whole number of rows within the 12 um allowed. The west
+channel carries the APB, interrupt and scan signals and the grid from the
+west edge to the centre. The east channel keeps the same width, so that the
+slices stay symmetric about the middle of the die. The west ports sit at the
+mouth of the west channel (y = 83.16 um to 95.04 um), 0.5 um clear of each
+slice, on M2, M4 and M6, each at every other track. The counts are given in
 the following table.
 
 ======  ======================================================================
@@ -755,20 +1010,24 @@ Count   Item
 82      Scan ports, ``scan_en``, ``scan_mode``, ``scan_in`` 40, ``scan_out``
         40
 166     West ports
-374     Places in the 12 um mouth, 156 on M2, 125 on M4 and 94 on M6
+339     Places in the 10.88 um of the mouth, 141 on M2, 113 on M4 and 85 on
+        M6
 ======  ======================================================================
 
-The west ports take 44% of the places. Along the channel the 166 signals use
-22% of the 749 horizontal tracks on M2, M4 and M6, and the rest serves the
+The west ports take 49% of the places. Along the channel the 166 signals use
+22% of the 740 horizontal tracks on M2, M4 and M6, and the rest serves the
 grid and the repeaters.
 
 8.7 Top ports
 -------------
 
 The top ports lie on three edges, as the following table gives. The north
-and south ports lie within the edges of the centre region (x = 285 um to
-475 um), inside the middle third of each long edge, where the pins of the
-neighbouring blocks are.
+and south ports lie over the centre region (x = 362.232 um to 621.432 um),
+inside the middle third of each long edge (x = 327.9 um to 655.8 um), where
+the pins of the neighbouring blocks are. No port lies over the index column.
+The low halves of the data buses lie west of it and the high halves east of
+it, each half keeping 2 um from the edge of the centre and 6 um from the
+index macros, which leaves 101.27 um a half.
 
 ======  ========================================  ======  =====================
 Edge    Ports                                     Count   Layers
@@ -778,10 +1037,12 @@ South   ``rd_*``, ``wr_*``, ``clk``, ``rst_n``    1,126   M5 and M7 (planned)
 West    ``apb_*``, ``irq``, ``scan_*``            166     M2, M4 and M6
 ======  ========================================  ======  =====================
 
-At every other track M5 and M7 give 3,460 places on the 190 um of each edge,
-of which the north ports take 17% and the south ports 33%. ``clk`` sits at
-the middle of the south edge (x = 380 um), ``wr_data[255:0]`` leaves on the
-west part of that edge and ``wr_data[511:256]`` on the east part. The host
+At every other track M5 and M7 give 18.2 places a micron, 1,843 places a
+half and 3,686 an edge. The north ports take 16% of them and the south ports
+31%. The fullest half is the west half of the south edge, where the
+handshakes, metadata, ``rst_n``, ``rd_data[255:0]`` and ``wr_data[255:0]``
+(613 ports) take 33% of its places. ``clk`` sits at the middle of the south
+edge (x = 491.832 um). The host
 port registers sit at the north edge, and the read-return and write-port
 registers at the south edge. The placement notes for the neighbouring blocks
 are given in Parity-delta write cache integration notes.
@@ -790,7 +1051,9 @@ are given in Parity-delta write cache integration notes.
 ============
 
 A slice has M1 rails and M5 and M6 straps, and its M6 straps are its supply
-pins. The top has the same lower grid in the centre and the channels. It adds
+pins. The top has the same lower grid in the centre and the channels, except
+that no M6 strap runs over the index column, whose M6 tracks carry the
+crossing of section 8.5. It adds
 M7 straps over the whole die, which join the M6 straps of the slices where
 they cross, and M8 and M9 straps, which carry power only and are fed from a
 bump array. Power thus flows from the bumps through the top-metal straps and
@@ -831,12 +1094,12 @@ starting figure, and the pitch from that run replaces it.
 
 The core clock enters at the middle of the south edge. The tree of the top
 reaches the four slice clock pins, at the middle of each pin edge, through
-four trunks of equal length. From the clock pin at (380, 0) each trunk runs
-along the south rows to the middle of a free zone (x = 302.5 um or 457.5 um),
-north to the middle of the die (y = 90 um), north or south to the height of
-the slice clock pin (y = 137 um or 43 um), and across to the pin, 232 um in
-all. The trunks keep to the free zones and to the rows under the index
-macros, so no trunk buffer is placed over a macro.
+four trunks of equal length. From the clock pin at (491.832, 0) each trunk
+runs along the south rows to the middle of a free zone (x = 394.242 um or
+589.422 um), north to the middle of the die (y = 89.1 um), north or south to
+the height of the slice clock pin (y = 136.08 um or 42.12 um), and across to
+the pin, about 266 um in all. The trunks keep to the free zones and to the
+rows under the index macros, so no trunk buffer is placed over a macro.
 
 The registers of the top on slice paths are balanced to the internal
 insertion delay of the slice, taken from its timing views, so a top register
@@ -847,8 +1110,13 @@ the registers on port paths near it.
 SRAM clock pins are disconnected before the tree is built and joined to the
 register tree afterwards, so each macro is clocked with the registers around
 it and not on a separate macro tree. Pipeline registers are gated by the
-valid bit of their stage through ``pdwc_clock_gate``, whose test enable is
-tied to ``scan_en``, so every gated register shifts in the mode ``shift``.
+valid bit of their stage through ``pdwc_clock_gate``, which instantiates the
+kit cell ``ICGx1_ASAP7_75t_R`` and whose test enable is tied to ``scan_en``,
+so every gated register shifts in the mode ``shift``. In a slice the
+internal banks of C3 to C6, the history of the fold bypass and the queues
+are gated. Registers that drive or capture slice ports have plain enables
+and no clock gate, because a gated clock arrives after the mean clock
+arrival from which the port budgets count (70 ps late in run R02).
 ``apb_pclk`` has a small tree of its own for the APB bridge and the interrupt
 register.
 
@@ -879,12 +1147,13 @@ bypasses the reset synchronizers. SDFHx1 has only an inverted output, so the
 data inverts at each stage of a chain.
 
 Eight chains of 2,000 flops hold 16,000 flops a slice, and seven hold 14,000
-core-clock flops at the top. The register estimates of section 7.2, about
-26,200 a slice and 28,700 at the top, exceed both. The scan ports are fixed
-by Parity-delta write cache interface, section 2, so the chain limit is the
-figure that can move, to about 3,300 flops a chain in a slice and 4,100 at
-the top (33 us and 41 us of shift a pattern at 100 MHz). The limit is set
-from the register counts of the first synthesis.
+core-clock flops at the top. The first synthesis (run R01) gave 25,328 flops
+a slice, which makes 3,166 flops a chain in 8 chains, and 31,772 registers
+at the top, which make about 4,500 a chain in its 7 core-clock chains. Both
+exceed the planned limit of 2,000, and this deviation is open. The scan
+ports are fixed by Parity-delta write cache interface, section 2, so the
+chain limit is the figure that can move. The chains of run R01 take about
+32 us of shift a pattern in a slice and 45 us at the top at 100 MHz.
 
 12 Slice port budgets
 =====================
@@ -947,28 +1216,40 @@ in which no control output is unknown after reset, and a check of the placed
 design against the floorplan and scan targets (utilization, keep-outs, pin
 sides, macro orientation, chains and routing layers).
 
-Nothing in this document has been measured yet. The figures in the following
-table are estimates, each to be replaced by the figure of the run named
-beside it.
+The figures measured so far are given in the following table, with the run
+that gave each.
+
+============================  ==================  ========================  ====
+Figure                        Estimate            Measured                  Run
+============================  ==================  ========================  ====
+Cells of a slice              65,000              62,934                    R01
+Cells of the top              35,000              65,993                    R01
+Registers                     26,200 a slice,     25,328 a slice,           R01
+                              28,700 at the top   31,772 at the top
+Mean cell area                0.146 um2           0.182 um2 a slice,        R01
+                                                  0.197 um2 at the top
+Slice outline                 285 um by 82 um     361.152 um by 82.08 um    R02
+Die                           760 um by 180 um    983.664 um by 178.2 um    R03
+Centre                        190 um              259.2 um                  R03
+Channel                       12 um               11.88 um                  R03
+Lane column crossing          71% of the tracks   Overflow 44,000 stacked,  R02
+                                                  292 with offset Q macros
+Centre crossing               47% of the tracks   3,414 nets against 1,951  R03
+                                                  tracks before the split
+Scan chain length             2,000 flops         3,166 a slice chain       R01
+Write rate                    76.8 GB/s           76.83 GB/s                R05
+Largest merge latency         14 cycles           13 cycles                 R05
+============================  ==================  ========================  ====
+
+The other figures are still estimates, each to be replaced by the figure of
+the run named beside it in the following table.
 
 ==============================  ====================  =========================
 Figure                          Estimate              Replaced by
 ==============================  ====================  =========================
-Cells of a slice                65,000                First synthesis of the
-                                                      slice
-Cells of the top                35,000                First synthesis of the
-                                                      top
-Registers                       26,200 a slice,       First synthesis of each
-                                28,700 at the top     level
-Area of a non-register cell     0.09 um2              First synthesis of each
-                                                      level
-Slice outline                   285 um by 82 um       Outline at 63% from the
-                                                      first synthesis
-Die                             760 um by 180 um      Twice the slice width
-                                                      plus 190 um, by 180 um
 Hold buffers at macro inputs    5 an input            Hold repair of the slice
-Lane column crossing            71% of the tracks     Global route of the slice
-Centre crossing                 47% of the tracks     Global route of the top
+Centre crossing after the       About 1,600 nets      Next global route of the
+split                                                 top
 Outside path of a slice port    130 ps                Timing of the slice and
                                                       the top
 North and south pin layers      M5 and M7             Floorplan of the top
@@ -977,6 +1258,6 @@ Logic power                     None yet              Workload power on the
 Bump pitch                      50 um a rail          First drop run of the top
 M7 strap pitch                  None yet              Drop run of the slice fed
                                                       at the crossings
-Scan chain limit                2,000 flops           Register counts of the
-                                                      first synthesis
+Scan chain limit                2,000 flops, open     Decision on the chain
+                                deviation             lengths of run R01
 ==============================  ====================  =========================
