@@ -216,3 +216,5 @@ pdwc_slice-supply: $(BUILD)/pdwc_slice/stamps/floorplan.done
 
 .PHONY: slice
 slice: pdwc_slice-final pdwc_slice-views
+
+include ci.mk
