@@ -9,7 +9,7 @@
 CI_DIR          ?= $(BUILD)/ci
 CI_JOBS         ?= 2
 CI_NUM_CORES    := 8
-CI_SIGNOFF      ?= lock,design,bench
+CI_SIGNOFF      ?= lock,design,bench,mutants
 CI_SLICE_VIEWS  := $(BUILD)/pdwc/slice_abstract
 CI_PENDING      := signoff/pending
 
