@@ -208,7 +208,7 @@ pdwc_slice-supply: $(BUILD)/pdwc_slice/stamps/floorplan.done
 # Top level
 # ===========================================================================
 
--include flow/top/top.mk
+include flow/top/top.mk
 
 # ===========================================================================
 # Whole design
@@ -217,4 +217,13 @@ pdwc_slice-supply: $(BUILD)/pdwc_slice/stamps/floorplan.done
 .PHONY: slice
 slice: pdwc_slice-final pdwc_slice-views
 
+# Every level from RTL to GDS, then the sign-off command and the project's
+# own checks.  Each sign-off run empties its folder, so each has its own.
+.PHONY: signoff
+signoff: slice pdwc-final
+	signoff run signoff/pdwc_slice.toml --out $(BUILD)/signoff/pdwc_slice
+	signoff run signoff/pdwc.toml --out $(BUILD)/signoff/pdwc
+	$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-top xcheck
+
 include ci.mk
+include proto/Makefile.inc
