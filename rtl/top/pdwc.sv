@@ -178,13 +178,23 @@ module pdwc (
   // Pairing
   // ===========================================================================
 
+  // The pairing control keeps every key and valid bit. The data of each half
+  // lies on its own side, and takes the loads, pushes and indices below.
   logic         host_ready_reg;
   logic         rd_ready_reg;
   logic         host_open;
+  logic         host_load;
+  logic         host_push;
+  logic [3:0]   host_write_index;
+  logic [3:0]   host_read_index;
+  logic         read_load;
+  logic         old_push;
+  logic [1:0]   old_write_index;
+  logic [1:0]   old_read_index;
+  logic         delta_load;
   logic         parity_valid;
   logic [1:0]   parity_kind;
   logic [29:0]  parity_key;
-  logic [511:0] parity_data;
   logic         parity_taken;
   logic         merge_hold_next;
   logic         merge_open_next;
@@ -192,7 +202,6 @@ module pdwc (
   logic [29:0]  delta_key;
   logic [7:0]   delta_disk;
   logic [1:0]   delta_slice;
-  logic [511:0] delta_data;
   logic         delta_taken;
   logic         host_path_empty;
 
@@ -201,20 +210,26 @@ module pdwc (
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .host_valid       (host_valid),
-    .host_data        (host_data),
     .host_meta        (host_meta),
     .host_ready_reg   (host_ready_reg),
     .rd_valid         (rd_valid),
-    .rd_data          (rd_data),
     .rd_meta          (rd_meta),
     .rd_ready_reg     (rd_ready_reg),
+    .host_load        (host_load),
+    .host_push        (host_push),
+    .host_write_index (host_write_index),
+    .host_read_index  (host_read_index),
+    .read_load        (read_load),
+    .old_push         (old_push),
+    .old_write_index  (old_write_index),
+    .old_read_index   (old_read_index),
+    .delta_load       (delta_load),
     .host_open        (host_open),
     .read_open        (!clear_running),
     .read_enable      (read_enable),
     .parity_valid     (parity_valid),
     .parity_kind      (parity_kind),
     .parity_key       (parity_key),
-    .parity_data      (parity_data),
     .parity_taken     (parity_taken),
     .merge_hold_next  (merge_hold_next),
     .merge_open_next  (merge_open_next),
@@ -222,7 +237,6 @@ module pdwc (
     .delta_key        (delta_key),
     .delta_disk       (delta_disk),
     .delta_slice      (delta_slice),
-    .delta_data       (delta_data),
     .delta_taken      (delta_taken),
     .host_path_empty  (host_path_empty),
     .disk_error_event (disk_error_event),
@@ -233,6 +247,136 @@ module pdwc (
   // both readies fall with the reset pin, before its synchronizer
   assign host_ready = host_ready_reg && rst_n;
   assign rd_ready   = rd_ready_reg && rst_n;
+
+  // ===========================================================================
+  // Host, old data and delta halves
+  // ===========================================================================
+
+  logic [255:0] west_host_head;
+  logic [255:0] east_host_head;
+  logic [255:0] west_parity_data;
+  logic [255:0] east_parity_data;
+  logic [255:0] west_old_head;
+  logic [255:0] east_old_head;
+  logic [255:0] west_delta;
+  logic [255:0] east_delta;
+
+  logic [255:0] west_host_held;
+  logic [255:0] east_host_held;
+
+  pdwc_port_data #(
+    .WIDTH (256)
+  ) u_west_host_port (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .load      (host_load),
+    .port_data (host_data[255:0]),
+    .held_data (west_host_held)
+  );
+
+  pdwc_port_data #(
+    .WIDTH (256)
+  ) u_east_host_port (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .load      (host_load),
+    .port_data (host_data[511:256]),
+    .held_data (east_host_held)
+  );
+
+  pdwc_beat_data #(
+    .DEPTH (16),
+    .WIDTH (256)
+  ) u_west_host_data (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .push        (host_push),
+    .push_data   (west_host_held),
+    .write_index (host_write_index),
+    .read_index  (host_read_index),
+    .head_data   (west_host_head)
+  );
+
+  pdwc_beat_data #(
+    .DEPTH (16),
+    .WIDTH (256)
+  ) u_east_host_data (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .push        (host_push),
+    .push_data   (east_host_held),
+    .write_index (host_write_index),
+    .read_index  (host_read_index),
+    .head_data   (east_host_head)
+  );
+
+  pdwc_port_data #(
+    .WIDTH (256)
+  ) u_west_read_port (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .load      (read_load),
+    .port_data (rd_data[255:0]),
+    .held_data (west_parity_data)
+  );
+
+  pdwc_port_data #(
+    .WIDTH (256)
+  ) u_east_read_port (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .load      (read_load),
+    .port_data (rd_data[511:256]),
+    .held_data (east_parity_data)
+  );
+
+  pdwc_beat_data #(
+    .DEPTH (4),
+    .WIDTH (256)
+  ) u_west_old_data (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .push        (old_push),
+    .push_data   (west_parity_data),
+    .write_index (old_write_index),
+    .read_index  (old_read_index),
+    .head_data   (west_old_head)
+  );
+
+  pdwc_beat_data #(
+    .DEPTH (4),
+    .WIDTH (256)
+  ) u_east_old_data (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .push        (old_push),
+    .push_data   (east_parity_data),
+    .write_index (old_write_index),
+    .read_index  (old_read_index),
+    .head_data   (east_old_head)
+  );
+
+  pdwc_delta_data #(
+    .WIDTH (256)
+  ) u_west_delta_data (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .load      (delta_load),
+    .host_head (west_host_head),
+    .old_head  (west_old_head),
+    .delta     (west_delta)
+  );
+
+  pdwc_delta_data #(
+    .WIDTH (256)
+  ) u_east_delta_data (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .load      (delta_load),
+    .host_head (east_host_head),
+    .old_head  (east_old_head),
+    .delta     (east_delta)
+  );
 
   // ===========================================================================
   // Merge unit
@@ -255,25 +399,22 @@ module pdwc (
   logic         line_hit;
   logic [29:0]  line_key;
   logic [1:0]   line_status;
-  logic [511:0] line_p;
-  logic [511:0] line_q;
+  logic         merge_start;
+  logic         merge_complete;
+  logic         merge_keep;
   logic         new_p_request;
-  logic [511:0] new_p_data;
   logic [63:0]  new_p_meta;
   logic         new_p_pushed;
   logic         new_q_request;
-  logic [511:0] new_q_data;
   logic [63:0]  new_q_meta;
   logic         new_q_pushed;
 
   pdwc_merge u_merge (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
     .parity_valid      (parity_valid),
     .parity_kind       (parity_kind),
     .parity_key        (parity_key),
-    .parity_data       (parity_data),
     .parity_taken      (parity_taken),
     .merge_hold_next   (merge_hold_next),
     .merge_open_next   (merge_open_next),
@@ -292,14 +433,13 @@ module pdwc (
     .response_valid    (response_valid),
     .response_hit      (line_hit),
     .response_status   (line_status),
-    .response_p        (line_p),
-    .response_q        (line_q),
+    .data_start        (merge_start),
+    .data_complete     (merge_complete),
+    .data_keep         (merge_keep),
     .new_p_request     (new_p_request),
-    .new_p_data        (new_p_data),
     .new_p_meta        (new_p_meta),
     .new_p_pushed      (new_p_pushed),
     .new_q_request     (new_q_request),
-    .new_q_data        (new_q_data),
     .new_q_meta        (new_q_meta),
     .new_q_pushed      (new_q_pushed),
     .merge_open        (merge_open),
@@ -307,8 +447,49 @@ module pdwc (
     .order_error_event (order_error_event)
   );
 
+  logic [255:0] west_line_p;
+  logic [255:0] west_line_q;
+  logic [255:0] east_line_p;
+  logic [255:0] east_line_q;
+  logic [255:0] west_new_p;
+  logic [255:0] west_new_q;
+  logic [255:0] east_new_p;
+  logic [255:0] east_new_q;
+
+  pdwc_merge_data #(
+    .WIDTH (256)
+  ) u_west_merge_data (
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .start          (merge_start),
+    .complete       (merge_complete),
+    .keep           (merge_keep),
+    .response_valid (response_valid),
+    .parity_data    (west_parity_data),
+    .response_p     (west_line_p),
+    .response_q     (west_line_q),
+    .new_p_data     (west_new_p),
+    .new_q_data     (west_new_q)
+  );
+
+  pdwc_merge_data #(
+    .WIDTH (256)
+  ) u_east_merge_data (
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .start          (merge_start),
+    .complete       (merge_complete),
+    .keep           (merge_keep),
+    .response_valid (response_valid),
+    .parity_data    (east_parity_data),
+    .response_p     (east_line_p),
+    .response_q     (east_line_q),
+    .new_p_data     (east_new_p),
+    .new_q_data     (east_new_q)
+  );
+
   // ===========================================================================
-  // Slices, dispatch and line-out arbiter
+  // Dispatch and command data
   // ===========================================================================
 
   logic [3:0]         cmd_valid;
@@ -316,6 +497,7 @@ module pdwc (
   logic [3:0][29:0]   cmd_key;
   logic [3:0][7:0]    cmd_disk;
   logic [3:0][511:0]  cmd_data;
+  logic [3:0]         cmd_data_load;
   logic [3:0]         cmd_credit;
   logic [3:0]         out_valid;
   logic [3:0][1:0]    out_kind;
@@ -333,12 +515,10 @@ module pdwc (
   pdwc_dispatch u_dispatch (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
     .delta_valid      (delta_valid),
     .delta_key        (delta_key),
     .delta_disk       (delta_disk),
     .delta_slice      (delta_slice),
-    .delta_data       (delta_data),
     .delta_taken      (delta_taken),
     .lookup_valid     (lookup_valid),
     .lookup_key       (lookup_key),
@@ -357,10 +537,34 @@ module pdwc (
     .cmd_kind         (cmd_kind),
     .cmd_key          (cmd_key),
     .cmd_disk         (cmd_disk),
-    .cmd_data         (cmd_data),
+    .cmd_data_load    (cmd_data_load),
     .cmd_credit       (cmd_credit),
     .sts_idle         (sts_idle)
   );
+
+  // Each delta half crosses the centre once and fans out there to the
+  // command registers of that side's two slices.
+  pdwc_command_data u_west_command_data (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .load       (cmd_data_load[1:0]),
+    .delta_low  (west_delta),
+    .delta_high (east_delta),
+    .cmd_data   (cmd_data[1:0])
+  );
+
+  pdwc_command_data u_east_command_data (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .load       (cmd_data_load[3:2]),
+    .delta_low  (west_delta),
+    .delta_high (east_delta),
+    .cmd_data   (cmd_data[3:2])
+  );
+
+  // ===========================================================================
+  // Slices
+  // ===========================================================================
 
   pdwc_slice u_slice0 (
     .clk               (clk),
@@ -477,18 +681,130 @@ module pdwc (
   // the top's own chains are stitched after synthesis
   assign scan_out[39:32] = 8'h00;
 
+  // ===========================================================================
+  // Line-out registers and arbiter
+  // ===========================================================================
+
+  // Each slice's line lands beside it. One line is chosen on each side, and
+  // only that line's far half crosses the centre.
+  logic [3:0][29:0]  landed_key;
+  logic [3:0][1:0]   landed_status;
+  logic [3:0][511:0] landed_p;
+  logic [3:0][511:0] landed_q;
+  logic [29:0]       west_key;
+  logic [1:0]        west_status;
+  logic [29:0]       east_key;
+  logic [1:0]        east_status;
+  logic [255:0]      west_cross_p;
+  logic [255:0]      west_cross_q;
+  logic [255:0]      east_cross_p;
+  logic [255:0]      east_cross_q;
+
+  pdwc_line_out u_west_line_out0 (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .out_valid   (out_valid[0]),
+    .out_key     (out_key[0]),
+    .out_status  (out_status[0][1:0]),
+    .out_p       (out_p[0]),
+    .out_q       (out_q[0]),
+    .line_key    (landed_key[0]),
+    .line_status (landed_status[0]),
+    .line_p      (landed_p[0]),
+    .line_q      (landed_q[0])
+  );
+
+  pdwc_line_out u_west_line_out1 (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .out_valid   (out_valid[1]),
+    .out_key     (out_key[1]),
+    .out_status  (out_status[1][1:0]),
+    .out_p       (out_p[1]),
+    .out_q       (out_q[1]),
+    .line_key    (landed_key[1]),
+    .line_status (landed_status[1]),
+    .line_p      (landed_p[1]),
+    .line_q      (landed_q[1])
+  );
+
+  pdwc_line_out u_east_line_out2 (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .out_valid   (out_valid[2]),
+    .out_key     (out_key[2]),
+    .out_status  (out_status[2][1:0]),
+    .out_p       (out_p[2]),
+    .out_q       (out_q[2]),
+    .line_key    (landed_key[2]),
+    .line_status (landed_status[2]),
+    .line_p      (landed_p[2]),
+    .line_q      (landed_q[2])
+  );
+
+  pdwc_line_out u_east_line_out3 (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .out_valid   (out_valid[3]),
+    .out_key     (out_key[3]),
+    .out_status  (out_status[3][1:0]),
+    .out_p       (out_p[3]),
+    .out_q       (out_q[3]),
+    .line_key    (landed_key[3]),
+    .line_status (landed_status[3]),
+    .line_p      (landed_p[3]),
+    .line_q      (landed_q[3])
+  );
+
+  pdwc_line_select #(
+    .LOCAL_HIGH (1'b0)
+  ) u_west_line_select (
+    .slice_key    (landed_key[1:0]),
+    .slice_status (landed_status[1:0]),
+    .slice_p      (landed_p[1:0]),
+    .slice_q      (landed_q[1:0]),
+    .remote_p     (east_cross_p),
+    .remote_q     (east_cross_q),
+    .cross_p      (west_cross_p),
+    .cross_q      (west_cross_q),
+    .side_key     (west_key),
+    .side_status  (west_status),
+    .local_p      (west_line_p),
+    .local_q      (west_line_q)
+  );
+
+  pdwc_line_select #(
+    .LOCAL_HIGH (1'b1)
+  ) u_east_line_select (
+    .slice_key    (landed_key[3:2]),
+    .slice_status (landed_status[3:2]),
+    .slice_p      (landed_p[3:2]),
+    .slice_q      (landed_q[3:2]),
+    .remote_p     (west_cross_p),
+    .remote_q     (west_cross_q),
+    .cross_p      (east_cross_p),
+    .cross_q      (east_cross_q),
+    .side_key     (east_key),
+    .side_status  (east_status),
+    .local_p      (east_line_p),
+    .local_q      (east_line_q)
+  );
+
   pdwc_line_arbiter u_arbiter (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
     .out_valid      (out_valid),
     .out_kind       (out_kind),
-    .out_key        (out_key),
-    .out_status     (out_status),
-    .out_p          (out_p),
-    .out_q          (out_q),
     .sts_lines      (sts_lines),
     .out_credit     (out_credit),
+    .west_key       (west_key),
+    .west_status    (west_status),
+    .east_key       (east_key),
+    .east_status    (east_status),
     .lookup_pending (lookup_pending),
     .pending_slice  (pending_slice),
     .stage_count    (stage_count),
@@ -500,13 +816,11 @@ module pdwc (
     .line_hit       (line_hit),
     .line_key       (line_key),
     .line_status    (line_status),
-    .line_p         (line_p),
-    .line_q         (line_q),
     .lines_idle     (lines_idle)
   );
 
   // ===========================================================================
-  // Log appender and staging memories
+  // Log appender, write data and staging memories
   // ===========================================================================
 
   logic         index_request;
@@ -518,10 +832,14 @@ module pdwc (
   logic         stage_enable;
   logic         stage_write;
   logic [5:0]   stage_address;
-  logic [511:0] stage_write_p;
-  logic [511:0] stage_write_q;
-  logic [511:0] stage_read_p;
-  logic [511:0] stage_read_q;
+  logic [1:0]   hold_load;
+  logic [1:0]   hold_p_push;
+  logic [1:0]   hold_q_push;
+  logic         staged_p_push;
+  logic         staged_q_push;
+  logic         out_load;
+  logic         spare_load;
+  logic         spare_valid;
 
   pdwc_log_appender u_appender (
     .clk                (clk),
@@ -531,8 +849,6 @@ module pdwc (
     .line_flushed       (line_flushed),
     .line_key           (line_key),
     .line_status        (line_status),
-    .line_p             (line_p),
-    .line_q             (line_q),
     .next_write         (next_write),
     .next_value         (next_value),
     .log_tail           (log_tail),
@@ -549,23 +865,77 @@ module pdwc (
     .stage_enable       (stage_enable),
     .stage_write        (stage_write),
     .stage_address      (stage_address),
-    .stage_write_p      (stage_write_p),
-    .stage_write_q      (stage_write_q),
-    .stage_read_p       (stage_read_p),
-    .stage_read_q       (stage_read_q),
     .stage_count        (stage_count),
     .new_p_request      (new_p_request),
-    .new_p_data         (new_p_data),
     .new_p_meta         (new_p_meta),
     .new_p_pushed       (new_p_pushed),
     .new_q_request      (new_q_request),
-    .new_q_data         (new_q_data),
     .new_q_meta         (new_q_meta),
     .new_q_pushed       (new_q_pushed),
+    .hold_load          (hold_load),
+    .hold_p_push        (hold_p_push),
+    .hold_q_push        (hold_q_push),
+    .staged_p_push      (staged_p_push),
+    .staged_q_push      (staged_q_push),
+    .out_load           (out_load),
+    .spare_load         (spare_load),
+    .spare_valid        (spare_valid),
     .wr_valid           (wr_valid),
     .wr_ready           (wr_ready),
-    .wr_data            (wr_data),
     .wr_meta            (wr_meta)
+  );
+
+  logic [255:0] west_stage_read_p;
+  logic [255:0] west_stage_read_q;
+  logic [255:0] east_stage_read_p;
+  logic [255:0] east_stage_read_q;
+
+  pdwc_write_data #(
+    .WIDTH (256)
+  ) u_west_write_data (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .hold_load     (hold_load),
+    .line_p        (west_line_p),
+    .line_q        (west_line_q),
+    .stage_read_p  (west_stage_read_p),
+    .stage_read_q  (west_stage_read_q),
+    .new_p_data    (west_new_p),
+    .new_q_data    (west_new_q),
+    .new_p_push    (new_p_pushed),
+    .new_q_push    (new_q_pushed),
+    .hold_p_push   (hold_p_push),
+    .hold_q_push   (hold_q_push),
+    .staged_p_push (staged_p_push),
+    .staged_q_push (staged_q_push),
+    .out_load      (out_load),
+    .spare_load    (spare_load),
+    .spare_valid   (spare_valid),
+    .wr_data       (wr_data[255:0])
+  );
+
+  pdwc_write_data #(
+    .WIDTH (256)
+  ) u_east_write_data (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .hold_load     (hold_load),
+    .line_p        (east_line_p),
+    .line_q        (east_line_q),
+    .stage_read_p  (east_stage_read_p),
+    .stage_read_q  (east_stage_read_q),
+    .new_p_data    (east_new_p),
+    .new_q_data    (east_new_q),
+    .new_p_push    (new_p_pushed),
+    .new_q_push    (new_q_pushed),
+    .hold_p_push   (hold_p_push),
+    .hold_q_push   (hold_q_push),
+    .staged_p_push (staged_p_push),
+    .staged_q_push (staged_q_push),
+    .out_load      (out_load),
+    .spare_load    (spare_load),
+    .spare_valid   (spare_valid),
+    .wr_data       (wr_data[511:256])
   );
 
   pdwc_mem_stage u_stage_p_lo (
@@ -573,8 +943,8 @@ module pdwc (
     .enable       (stage_enable),
     .write_enable (stage_write),
     .address      (stage_address),
-    .write_data   (stage_write_p[255:0]),
-    .read_data    (stage_read_p[255:0])
+    .write_data   (west_line_p),
+    .read_data    (west_stage_read_p)
   );
 
   pdwc_mem_stage u_stage_p_hi (
@@ -582,8 +952,8 @@ module pdwc (
     .enable       (stage_enable),
     .write_enable (stage_write),
     .address      (stage_address),
-    .write_data   (stage_write_p[511:256]),
-    .read_data    (stage_read_p[511:256])
+    .write_data   (east_line_p),
+    .read_data    (east_stage_read_p)
   );
 
   pdwc_mem_stage u_stage_q_lo (
@@ -591,8 +961,8 @@ module pdwc (
     .enable       (stage_enable),
     .write_enable (stage_write),
     .address      (stage_address),
-    .write_data   (stage_write_q[255:0]),
-    .read_data    (stage_read_q[255:0])
+    .write_data   (west_line_q),
+    .read_data    (west_stage_read_q)
   );
 
   pdwc_mem_stage u_stage_q_hi (
@@ -600,8 +970,8 @@ module pdwc (
     .enable       (stage_enable),
     .write_enable (stage_write),
     .address      (stage_address),
-    .write_data   (stage_write_q[511:256]),
-    .read_data    (stage_read_q[511:256])
+    .write_data   (east_line_q),
+    .read_data    (east_stage_read_q)
   );
 
   // ===========================================================================

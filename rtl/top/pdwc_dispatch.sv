@@ -5,14 +5,12 @@
 module pdwc_dispatch (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
 
   // delta from pairing
   input  logic               delta_valid,
   input  logic [29:0]        delta_key,
   input  logic [7:0]         delta_disk,
   input  logic [1:0]         delta_slice,
-  input  logic [511:0]       delta_data,
   output logic               delta_taken,
 
   // merge lookup, dispatched in the cycle it is offered
@@ -37,7 +35,7 @@ module pdwc_dispatch (
   output logic [3:0][1:0]    cmd_kind,
   output logic [3:0][29:0]   cmd_key,
   output logic [3:0][7:0]    cmd_disk,
-  output logic [3:0][511:0]  cmd_data,
+  output logic [3:0]         cmd_data_load,
   input  logic [3:0]         cmd_credit,
   input  logic [3:0]         sts_idle
 );
@@ -159,7 +157,7 @@ module pdwc_dispatch (
   end
 
   // ===========================================================================
-  // Command registers beside each slice
+  // Command registers
   // ===========================================================================
 
   logic [3:0] delta_to;
@@ -169,8 +167,6 @@ module pdwc_dispatch (
   assign delta_taken = delta_valid && !lookup_valid && credit_available[delta_slice];
 
   for (genvar slice = 0; slice < 4; slice++) begin : gen_command
-    logic data_clk;
-
     assign delta_to[slice]    = delta_taken && delta_slice == 2'(slice);
     assign lookup_to[slice]   = lookup_valid && lookup_slice == 2'(slice);
     assign credit_used[slice] = delta_to[slice] || flush_issue[slice];
@@ -198,21 +194,9 @@ module pdwc_dispatch (
         cmd_disk[slice] <= delta_disk;
       end
     end
-
-    pdwc_clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (delta_to[slice]),
-      .test_enable (scan_en),
-      .gated_clk   (data_clk)
-    );
-
-    logic [511:0] data_q;
-
-    always_ff @(posedge data_clk) begin
-      data_q <= delta_data;
-    end
-
-    assign cmd_data[slice] = data_q;
   end
+
+  // the data registers of each slice lie with the data halves
+  assign cmd_data_load = delta_to;
 
 endmodule

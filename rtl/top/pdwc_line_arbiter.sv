@@ -1,21 +1,22 @@
 // ---------------------------------------------------------------------------
-// pdwc_line_arbiter.sv    Line-out grants and top line-out registers
+// pdwc_line_arbiter.sv    Line-out grants and landed line kind
 // ---------------------------------------------------------------------------
 
 module pdwc_line_arbiter (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
 
   // slice line-out ports
   input  logic [3:0]         out_valid,
   input  logic [3:0][1:0]    out_kind,
-  input  logic [3:0][29:0]   out_key,
-  input  logic [3:0][2:0]    out_status,
-  input  logic [3:0][511:0]  out_p,
-  input  logic [3:0][511:0]  out_q,
   input  logic [3:0][3:0]    sts_lines,
   output logic [3:0]         out_credit,
+
+  // key and status of the line landed on each side
+  input  logic [29:0]        west_key,
+  input  logic [1:0]         west_status,
+  input  logic [29:0]        east_key,
+  input  logic [1:0]         east_status,
 
   // priority and room
   input  logic               lookup_pending,
@@ -31,8 +32,6 @@ module pdwc_line_arbiter (
   output logic               line_hit,
   output logic [29:0]        line_key,
   output logic [1:0]         line_status,
-  output logic [511:0]       line_p,
-  output logic [511:0]       line_q,
   output logic               lines_idle
 );
 
@@ -40,87 +39,54 @@ module pdwc_line_arbiter (
   localparam int INDEX_ENTRIES = 8;
 
   // ===========================================================================
-  // Top line-out registers
+  // Landed line
   // ===========================================================================
 
-  logic [3:0]         landed;
-  logic [3:0][1:0]    landed_kind;
-  logic [3:0][29:0]   landed_key;
-  logic [3:0][1:0]    landed_status;
-  logic [3:0][511:0]  landed_p;
-  logic [3:0][511:0]  landed_q;
+  // The line-out registers lie beside their slices. Their kind is kept here
+  // as well, so that the landed line's control bits start from registers.
+  logic [3:0]      landed;
+  logic [3:0][1:0] landed_kind;
+  logic            any_landed;
+  logic            record_landed;
+  logic            response_landed;
+  logic [1:0]      selected_kind;
+  logic [3:0]      out_response;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : gen_response
+    assign out_response[slice] = out_kind[slice][1];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      landed <= 4'd0;
+      landed          <= 4'd0;
+      record_landed   <= 1'b0;
+      response_landed <= 1'b0;
     end else begin
-      landed <= out_valid;
+      landed          <= out_valid;
+      record_landed   <= (out_valid & ~out_response) != 4'd0;
+      response_landed <= (out_valid & out_response) != 4'd0;
     end
   end
 
-  for (genvar slice = 0; slice < 4; slice++) begin : gen_landing
-    logic landing_clk;
-
-    pdwc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (out_valid[slice]),
-      .test_enable (scan_en),
-      .gated_clk   (landing_clk)
-    );
-
-    logic [1:0]   kind_q;
-    logic [29:0]  key_q;
-    logic [1:0]   status_q;
-    logic [511:0] p_q;
-    logic [511:0] q_q;
-
-    always_ff @(posedge landing_clk) begin
-      kind_q   <= out_kind[slice];
-      key_q    <= out_key[slice];
-      status_q <= out_status[slice][1:0];
-      p_q      <= out_p[slice];
-      q_q      <= out_q[slice];
-    end
-
-    assign landed_kind[slice]   = kind_q;
-    assign landed_key[slice]    = key_q;
-    assign landed_status[slice] = status_q;
-    assign landed_p[slice]      = p_q;
-    assign landed_q[slice]      = q_q;
+  always_ff @(posedge clk) begin
+    landed_kind <= out_kind;
   end
 
   // One grant a cycle, so at most one register holds a new line.
-  logic [1:0]   selected_kind;
-  logic [29:0]  selected_key;
-  logic [1:0]   selected_status;
-  logic [511:0] selected_p;
-  logic [511:0] selected_q;
-  logic         any_landed;
-
   always_comb begin
-    selected_kind   = '0;
-    selected_key    = '0;
-    selected_status = '0;
-    selected_p      = '0;
-    selected_q      = '0;
+    selected_kind = '0;
     for (int slice = 0; slice < 4; slice++) begin
-      selected_kind   = selected_kind   | (landed_kind[slice]   & {2{landed[slice]}});
-      selected_key    = selected_key    | (landed_key[slice]    & {30{landed[slice]}});
-      selected_status = selected_status | (landed_status[slice] & {2{landed[slice]}});
-      selected_p      = selected_p      | (landed_p[slice]      & {512{landed[slice]}});
-      selected_q      = selected_q      | (landed_q[slice]      & {512{landed[slice]}});
+      selected_kind = selected_kind | (landed_kind[slice] & {2{landed[slice]}});
     end
   end
 
   assign any_landed     = landed != 4'd0;
-  assign record_valid   = any_landed && !selected_kind[1];
-  assign response_valid = any_landed && selected_kind[1];
+  assign record_valid   = record_landed;
+  assign response_valid = response_landed;
   assign line_flushed   = selected_kind == 2'd1;
   assign line_hit       = selected_kind == 2'd2;
-  assign line_key       = selected_key;
-  assign line_status    = selected_status;
-  assign line_p         = selected_p;
-  assign line_q         = selected_q;
+  assign line_key       = west_key | east_key;
+  assign line_status    = west_status | east_status;
 
   // ===========================================================================
   // Grants

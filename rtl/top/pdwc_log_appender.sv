@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// pdwc_log_appender.sv    Record numbering, staging and write port
+// pdwc_log_appender.sv    Record numbering, staging and write port control
 // ---------------------------------------------------------------------------
 
 module pdwc_log_appender (
@@ -12,8 +12,6 @@ module pdwc_log_appender (
   input  logic         line_flushed,
   input  logic [29:0]  line_key,
   input  logic [1:0]   line_status,
-  input  logic [511:0] line_p,
-  input  logic [511:0] line_q,
 
   // log registers
   input  logic         next_write,
@@ -36,26 +34,29 @@ module pdwc_log_appender (
   output logic         stage_enable,
   output logic         stage_write,
   output logic [5:0]   stage_address,
-  output logic [511:0] stage_write_p,
-  output logic [511:0] stage_write_q,
-  input  logic [511:0] stage_read_p,
-  input  logic [511:0] stage_read_q,
   output logic [6:0]   stage_count,
 
   // new parity from the merge unit
   input  logic         new_p_request,
-  input  logic [511:0] new_p_data,
   input  logic [63:0]  new_p_meta,
   output logic         new_p_pushed,
   input  logic         new_q_request,
-  input  logic [511:0] new_q_data,
   input  logic [63:0]  new_q_meta,
   output logic         new_q_pushed,
+
+  // holding and write port data of both halves
+  output logic [1:0]   hold_load,
+  output logic [1:0]   hold_p_push,
+  output logic [1:0]   hold_q_push,
+  output logic         staged_p_push,
+  output logic         staged_q_push,
+  output logic         out_load,
+  output logic         spare_load,
+  output logic         spare_valid,
 
   // write port
   output logic         wr_valid,
   input  logic         wr_ready,
-  output logic [511:0] wr_data,
   output logic [63:0]  wr_meta
 );
 
@@ -161,17 +162,12 @@ module pdwc_log_appender (
   // Holding registers
   // ===========================================================================
 
-  logic [1:0]         hold_load;
-  logic [1:0][511:0]  hold_p;
-  logic [1:0][511:0]  hold_q;
   logic [1:0][29:0]   hold_key;
   logic [1:0][2:0]    hold_status;
   logic [1:0][30:0]   hold_number;
   logic [1:0]         hold_prev_valid;
   logic [1:0][30:0]   hold_prev;
   logic [1:0]         hold_eligible;
-  logic [1:0]         hold_p_push;
-  logic [1:0]         hold_q_push;
 
   for (genvar slot = 0; slot < 2; slot++) begin : gen_hold
     logic hold_clk;
@@ -190,8 +186,6 @@ module pdwc_log_appender (
       .gated_clk   (hold_clk)
     );
 
-    logic [511:0] p_q;
-    logic [511:0] q_q;
     logic [29:0]  key_q;
     logic [2:0]   status_q;
     logic [30:0]  number_q;
@@ -199,8 +193,6 @@ module pdwc_log_appender (
     logic [30:0]  prev_q;
 
     always_ff @(posedge hold_clk) begin
-      p_q      <= line_p;
-      q_q      <= line_q;
       key_q    <= line_key;
       status_q <= {line_flushed, line_status};
       number_q <= next_q;
@@ -213,8 +205,6 @@ module pdwc_log_appender (
       end
     end
 
-    assign hold_p[slot]          = p_q;
-    assign hold_q[slot]          = q_q;
     assign hold_key[slot]        = key_q;
     assign hold_status[slot]     = status_q;
     assign hold_number[slot]     = number_q;
@@ -261,8 +251,6 @@ module pdwc_log_appender (
   logic                             stage_read;
   logic                             staged_valid;
   logic [95:0]                      staged_meta;
-  logic                             staged_p_push;
-  logic                             staged_q_push;
   logic [95:0]                      stage_meta_in;
 
   assign stage_meta_in = {meta_key[2], meta_status[2], meta_number[2], index_prev_valid, index_prev_number};
@@ -305,8 +293,6 @@ module pdwc_log_appender (
   assign stage_enable  = to_stage || stage_read;
   assign stage_write   = to_stage;
   assign stage_address = to_stage ? stage_write_pointer : stage_read_pointer;
-  assign stage_write_p = line_p;
-  assign stage_write_q = line_q;
   assign stage_count   = stage_count_q;
 
   always_ff @(posedge clk) begin
@@ -360,7 +346,6 @@ module pdwc_log_appender (
   logic       push;
 
   logic        out_valid_q;
-  logic        spare_valid;
 
   assign port_space = !spare_valid;
   assign hold_pick  = hold_eligible[hold_older] ? hold_older : !hold_older;
@@ -403,8 +388,7 @@ module pdwc_log_appender (
     end
   end
 
-  // beat to push
-  logic [511:0] push_data;
+  // key and fields of the beat to push, its data in both halves
   logic [63:0]  push_meta;
 
   function automatic logic [63:0] p_half_meta(input logic [29:0] key, input logic [30:0] number);
@@ -417,18 +401,11 @@ module pdwc_log_appender (
   endfunction
 
   always_comb begin
-    push_data = (new_p_data & {512{new_p_pushed}})
-              | (new_q_data & {512{new_q_pushed}})
-              | (stage_read_p & {512{staged_p_push}})
-              | (stage_read_q & {512{staged_q_push}});
     push_meta = (new_p_meta & {64{new_p_pushed}})
               | (new_q_meta & {64{new_q_pushed}})
               | (p_half_meta(staged_meta[95:66], staged_meta[62:32]) & {64{staged_p_push}})
               | (q_half_meta(staged_meta[65:63], staged_meta[31], staged_meta[30:0]) & {64{staged_q_push}});
     for (int slot = 0; slot < 2; slot++) begin
-      push_data = push_data
-                | (hold_p[slot] & {512{hold_p_push[slot]}})
-                | (hold_q[slot] & {512{hold_q_push[slot]}});
       push_meta = push_meta
                 | (p_half_meta(hold_key[slot], hold_number[slot]) & {64{hold_p_push[slot]}})
                 | (q_half_meta(hold_status[slot], hold_prev_valid[slot], hold_prev[slot])
@@ -443,13 +420,9 @@ module pdwc_log_appender (
   // The output register drives the port and a spare register takes a beat
   // pushed while the port holds. wr_ready only enables the two registers.
   logic         pop;
-  logic         out_load;
-  logic         spare_load;
   logic         out_clk;
   logic         spare_clk;
-  logic [511:0] out_data;
   logic [63:0]  out_meta;
-  logic [511:0] spare_data;
   logic [63:0]  spare_meta;
 
   assign pop        = out_valid_q && wr_ready;
@@ -485,17 +458,14 @@ module pdwc_log_appender (
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= spare_valid ? spare_data : push_data;
     out_meta <= spare_valid ? spare_meta : push_meta;
   end
 
   always_ff @(posedge spare_clk) begin
-    spare_data <= push_data;
     spare_meta <= push_meta;
   end
 
   assign wr_valid = out_valid_q;
-  assign wr_data  = out_data;
   assign wr_meta  = out_meta;
 
 endmodule

@@ -1,17 +1,15 @@
 // ---------------------------------------------------------------------------
-// pdwc_merge.sv    Merge of old parity with a cached line
+// pdwc_merge.sv    Merge order rule, state and new parity requests
 // ---------------------------------------------------------------------------
 
 module pdwc_merge (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   // parity beats from the read return register
   input  logic         parity_valid,
   input  logic [1:0]   parity_kind,
   input  logic [29:0]  parity_key,
-  input  logic [511:0] parity_data,
   output logic         parity_taken,
   output logic         merge_hold_next,
   output logic         merge_open_next,
@@ -34,16 +32,17 @@ module pdwc_merge (
   input  logic         response_valid,
   input  logic         response_hit,
   input  logic [1:0]   response_status,
-  input  logic [511:0] response_p,
-  input  logic [511:0] response_q,
+
+  // parity registers of both halves
+  output logic         data_start,
+  output logic         data_complete,
+  output logic         data_keep,
 
   // new parity to the write port
   output logic         new_p_request,
-  output logic [511:0] new_p_data,
   output logic [63:0]  new_p_meta,
   input  logic         new_p_pushed,
   output logic         new_q_request,
-  output logic [511:0] new_q_data,
   output logic [63:0]  new_q_meta,
   input  logic         new_q_pushed,
 
@@ -66,8 +65,6 @@ module pdwc_merge (
   logic         hit;
   logic [1:0]   status;
   logic         reported_valid;
-  logic [511:0] old_p;
-  logic [511:0] old_q;
 
   // ===========================================================================
   // Order rule
@@ -170,41 +167,10 @@ module pdwc_merge (
   // Parity registers
   // ===========================================================================
 
-  // The old P register takes new P when the line arrives, and the old Q
-  // register folds the line and the old Q beat in whichever order they come.
-  logic         old_p_clk;
-  logic         old_q_clk;
-  logic [511:0] response_p_gated;
-  logic [511:0] response_q_gated;
-  logic [511:0] old_q_beat_gated;
-  logic         old_q_keep;
-
-  assign response_p_gated = response_p & {512{response_valid}};
-  assign response_q_gated = response_q & {512{response_valid}};
-  assign old_q_beat_gated = parity_data & {512{complete}};
-  assign old_q_keep       = old_q_done || response_done;
-
-  pdwc_clock_gate u_old_p_gate (
-    .clk         (clk),
-    .enable      (start || response_valid),
-    .test_enable (scan_en),
-    .gated_clk   (old_p_clk)
-  );
-
-  pdwc_clock_gate u_old_q_gate (
-    .clk         (clk),
-    .enable      (complete || response_valid),
-    .test_enable (scan_en),
-    .gated_clk   (old_q_clk)
-  );
-
-  always_ff @(posedge old_p_clk) begin
-    old_p <= start ? parity_data : new_p_data;
-  end
-
-  always_ff @(posedge old_q_clk) begin
-    old_q <= old_q_beat_gated ^ response_q_gated ^ (old_q & {512{old_q_keep}});
-  end
+  // The old P and old Q registers of both halves take these three loads.
+  assign data_start    = start;
+  assign data_complete = complete;
+  assign data_keep     = old_q_done || response_done;
 
   // ===========================================================================
   // New parity beats
@@ -217,11 +183,9 @@ module pdwc_merge (
   assign reported_number = newest_valid ? newest_number : 31'd0;
 
   assign new_p_request = active && !new_p_done && newest_resolved && (response_done || response_valid);
-  assign new_p_data    = old_p ^ response_p_gated;
   assign new_p_meta    = {reported_number, line_hit, key, 2'd2};
 
   assign new_q_request = active && new_p_done && old_q_done && response_done;
-  assign new_q_data    = old_q;
   assign new_q_meta    = {27'd0, 1'b0, status, reported_valid, hit, key, 2'd3};
 
   assign merge_open = open;

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// pdwc_pairing.sv    Host and old-data queues, pairing and delta
+// pdwc_pairing.sv    Queue control, pairing rule and delta key
 // ---------------------------------------------------------------------------
 
 module pdwc_pairing (
@@ -9,15 +9,24 @@ module pdwc_pairing (
 
   // host write beats
   input  logic         host_valid,
-  input  logic [511:0] host_data,
   input  logic [63:0]  host_meta,
   output logic         host_ready_reg,
 
   // read return beats
   input  logic         rd_valid,
-  input  logic [511:0] rd_data,
   input  logic [31:0]  rd_meta,
   output logic         rd_ready_reg,
+
+  // data of both halves
+  output logic         host_load,
+  output logic         host_push,
+  output logic [3:0]   host_write_index,
+  output logic [3:0]   host_read_index,
+  output logic         read_load,
+  output logic         old_push,
+  output logic [1:0]   old_write_index,
+  output logic [1:0]   old_read_index,
+  output logic         delta_load,
 
   // control
   input  logic         host_open,
@@ -28,7 +37,6 @@ module pdwc_pairing (
   output logic         parity_valid,
   output logic [1:0]   parity_kind,
   output logic [29:0]  parity_key,
-  output logic [511:0] parity_data,
   input  logic         parity_taken,
   input  logic         merge_hold_next,
   input  logic         merge_open_next,
@@ -38,7 +46,6 @@ module pdwc_pairing (
   output logic [29:0]  delta_key,
   output logic [7:0]   delta_disk,
   output logic [1:0]   delta_slice,
-  output logic [511:0] delta_data,
   input  logic         delta_taken,
 
   // status and events
@@ -56,13 +63,12 @@ module pdwc_pairing (
   // ===========================================================================
 
   logic         host_in_valid;
-  logic [511:0] host_in_data;
   logic [53:0]  host_in_meta;
-  logic         host_push;
   logic [4:0]   host_count;
   logic         host_accept;
 
   assign host_accept = host_valid && host_ready_reg;
+  assign host_load   = host_accept;
   assign host_push   = host_in_valid && host_count < 5'(HOST_DEPTH);
 
   always_ff @(posedge clk) begin
@@ -83,7 +89,6 @@ module pdwc_pairing (
   );
 
   always_ff @(posedge host_in_clk) begin
-    host_in_data <= host_data;
     host_in_meta <= host_meta[53:0];
   end
 
@@ -105,17 +110,16 @@ module pdwc_pairing (
   // ===========================================================================
 
   logic         read_in_valid;
-  logic [511:0] read_in_data;
   logic [31:0]  read_in_meta;
   logic         read_accept;
   logic         read_is_old;
-  logic         old_push;
   logic [2:0]   old_count;
   logic         read_consumed;
   logic         read_stall;
   logic         old_space;
 
   assign read_accept   = rd_valid && rd_ready_reg;
+  assign read_load     = read_accept;
   assign read_is_old   = read_in_meta[1:0] == 2'd0;
   assign old_push      = read_in_valid && read_is_old && old_count < 3'(OLD_DEPTH);
   assign read_consumed = read_is_old ? old_push : parity_taken;
@@ -139,7 +143,6 @@ module pdwc_pairing (
   );
 
   always_ff @(posedge read_in_clk) begin
-    read_in_data <= rd_data;
     read_in_meta <= rd_meta;
   end
 
@@ -164,7 +167,6 @@ module pdwc_pairing (
   assign parity_valid = read_in_valid && !read_is_old;
   assign parity_kind  = read_in_meta[1:0];
   assign parity_key   = read_in_meta[31:2];
-  assign parity_data  = read_in_data;
 
   // ===========================================================================
   // Queues
@@ -173,46 +175,42 @@ module pdwc_pairing (
   logic         host_pop;
   logic         host_head_valid;
   logic [53:0]  host_head_meta;
-  logic [511:0] host_head_data;
   logic         old_pop;
   logic         old_head_valid;
   logic [29:0]  old_head_meta;
-  logic [511:0] old_head_data;
 
   pdwc_beat_queue #(
     .DEPTH      (HOST_DEPTH),
-    .DATA_WIDTH (512),
     .META_WIDTH (54)
   ) u_host_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (host_push),
-    .push_data  (host_in_data),
-    .push_meta  (host_in_meta),
-    .pop        (host_pop),
-    .head_valid (host_head_valid),
-    .head_meta  (host_head_meta),
-    .head_data  (host_head_data),
-    .count      (host_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (host_push),
+    .push_meta   (host_in_meta),
+    .pop         (host_pop),
+    .head_valid  (host_head_valid),
+    .head_meta   (host_head_meta),
+    .count       (host_count),
+    .write_index (host_write_index),
+    .read_index  (host_read_index)
   );
 
   pdwc_beat_queue #(
     .DEPTH      (OLD_DEPTH),
-    .DATA_WIDTH (512),
     .META_WIDTH (30)
   ) u_old_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (old_push),
-    .push_data  (read_in_data),
-    .push_meta  (read_in_meta[31:2]),
-    .pop        (old_pop),
-    .head_valid (old_head_valid),
-    .head_meta  (old_head_meta),
-    .head_data  (old_head_data),
-    .count      (old_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (old_push),
+    .push_meta   (read_in_meta[31:2]),
+    .pop         (old_pop),
+    .head_valid  (old_head_valid),
+    .head_meta   (old_head_meta),
+    .count       (old_count),
+    .write_index (old_write_index),
+    .read_index  (old_read_index)
   );
 
   // ===========================================================================
@@ -267,7 +265,7 @@ module pdwc_pairing (
   // Delta register
   // ===========================================================================
 
-  logic delta_load;
+  // The delta itself is formed in the data halves on the same load.
   logic delta_clk;
 
   assign delta_load = form && delta_free;
@@ -288,7 +286,6 @@ module pdwc_pairing (
   );
 
   always_ff @(posedge delta_clk) begin
-    delta_data  <= host_head_data ^ old_head_data;
     delta_key   <= {host_stripe, host_chunk};
     delta_disk  <= host_disk;
     delta_slice <= host_stripe[1:0]   ^ host_stripe[3:2]   ^ host_stripe[5:4]
