@@ -241,7 +241,7 @@ package pdwc_tb_common_pkg;
   endfunction
 
   // =========================================================================
-  // Helpers
+  // Common functions
   // =========================================================================
 
   function automatic line_t random_line();
