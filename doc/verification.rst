@@ -141,7 +141,9 @@ Run                             What it checks                                Co
                                 behind a held write port, merges in
                                 traffic, two merges back to back, a key
                                 merged twice, an unwritten key, every row
-                                of the parity order table, STATUS bit 3.
+                                of the parity order table, STATUS bit 3,
+                                old P at 12 offsets into a run of 17
+                                evictions to buckets of one index memory.
 ``+test=reset``                 Core reset in traffic after an odd and an     R3, R4, S5. Core reset in
                                 even APB access count, with stale old data    mid-traffic, access after a
                                 and an open merge, PSLVERR during reset, an   reset or the index clear,
@@ -168,7 +170,8 @@ Run                             What it checks                                Co
                                 line still in the pipeline, a delta and a     merge of one key, two
                                 lookup a few cycles apart, an eviction just   records in one bucket
                                 before a merge of the victim, two records
-                                in one bucket.
+                                in one bucket, 66 runs of three evictions
+                                back to back (one staged record each).
 ``+test=flush``                 Flush of 12 partial stripes with host beats   S1. Delta dispatched during
                                 offered during it, FLUSH_DONE, merges of      a flush
                                 flushed keys (all miss), a flush of four
@@ -209,3 +212,43 @@ No PSLVERR during core reset               reset            write completed with
 UNMATCHED_COUNT read off by one            pairing          register 028 reads 1
 ``irq`` stuck low                          pairing          irq is 0 with IRQ_STATUS 01
 =========================================  ===============  ====================================================
+
+5 Surviving mutants
+===================
+
+The mutants that the sign-off drew from the RTL and that no run caught are
+answered in the following table. The top-level draw was taken on the
+restructured top, and the slice draw mutates ``u_slice0`` under this bench.
+
+======================================  ===============================================================
+Mutant                                  Answer
+======================================  ===============================================================
+Top, ``stage_done`` of staging slot 22  A staged record was read before its metadata arrived from the
+set every cycle (log appender)          index, so it left with the key, number and previous record of
+                                        the slot's last use. This needs a record staged while staging
+                                        is empty. ``sameline`` now runs three evictions back to back
+                                        66 times, which stages one record a time in every slot. Caught
+                                        there as "record number used twice".
+Top, ``newest_resolved`` not set by a   The newest record is then read from the index memory after the
+pending index entry (log index)         pending entry drains. The number is the same, and only a dead
+                                        entry can change newest valid, which the interface leaves free.
+                                        The only output that changes is the time of new P, and only
+                                        while record reads keep the memory busy. The added ``merge``
+                                        phase builds that case, but there the unmodified design
+                                        already gives new P 17 cycles after old P, so the mutant is not
+                                        separated from it. Open.
+Top, ``grant_enable`` stuck at 1        Redundant. It blocks grants during the index clear, but every
+(line arbiter)                          slice is reset together with the clear and takes no command
+                                        until ``host_ready`` or ``rd_ready`` rises after it, and a
+                                        flush of an empty slice emits no line, so ``sts_lines`` is 0
+                                        throughout. The proof cannot show it because the slices are
+                                        cut out.
+Slice, lane 3 P word check, syndrome    No output changes. Errors can be injected only into P word 0,
+bit 4 inverted in one column compare    so the syndrome of lane 3 is always 0, and no data column of
+                                        the code equals 0x10.
+Slice, lane 6 ``ready_kept`` and        Not yet analysed.
+``ready_popped`` (three mutants),
+``slot_set``, ``slot_free``,
+``c1_may_emit``
+======================================  ===============================================================
+

@@ -58,7 +58,7 @@ package pdwc_tb_test_pkg;
     endfunction
 
     // =========================================================================
-    // Small helpers
+    // Small functions
     // =========================================================================
 
     task wait_cycles(input int count);
@@ -111,6 +111,23 @@ package pdwc_tb_test_pkg;
 
     function logic [7:0] random_disk();
       return 8'($urandom_range(254, 0));
+    endfunction
+
+    // The bucket fixes the slice, and the chunk picks the set
+    function logic [29:0] key_in_bucket(input logic [11:0] bucket, input logic [4:0] set, input logic chunk_high);
+      logic [11:0] high;
+      logic [23:0] stripe;
+      high   = 12'($urandom());
+      stripe = {high, bucket ^ high};
+      return make_key(stripe, {chunk_high, set ^ fold5(stripe[23:2])});
+    endfunction
+
+    // Buckets of one log index memory, spread over slices 0 to 2
+    function logic [11:0] even_bucket(input int slice);
+      logic [11:0] bucket;
+      bucket      = 12'($urandom()) & 12'hFFE;
+      bucket[3:2] = bucket[3:2] ^ fold2({12'd0, bucket}) ^ 2'(slice);
+      return bucket;
     endfunction
 
     // Both disks of one stripe, 64 beats each
@@ -463,6 +480,8 @@ package pdwc_tb_test_pkg;
       logic [29:0] key;
       logic [29:0] other;
       logic [31:0] status;
+      logic [11:0] buckets[24];
+      logic [4:0]  sets[24];
       int          merges;
 
       ctrl.latency_min = 3;
@@ -582,6 +601,30 @@ package pdwc_tb_test_pkg;
       wait_merges(merges);
       wait_quiet(40);
       reg_expect(REG_STATUS, 32'd0, 32'h0000_0008, " after the merge closed");
+
+      // Old P at 12 offsets into a run of 17 evictions, the first of its own
+      // bucket and the rest to other buckets of the same log index memory
+      phase("Old P while the newest record of its bucket waits for the log index");
+      ctrl.latency_min = 3;
+      ctrl.latency_max = 3;
+      for (int j = 0; j < 17; j++) begin
+        buckets[j] = even_bucket((j == 0) ? 2 : j % 2);
+        sets[j]    = 5'(20 + j / 2);
+        for (int w = 0; w < 4; w++)
+          host.push(key_in_bucket(buckets[j], sets[j], 1'(w % 2)), random_disk());
+      end
+      wait_host_taken();
+      wait_quiet(40);
+      for (int round = 0; round < 12; round++) begin
+        for (int j = 0; j < 17; j++)
+          host.push(key_in_bucket(buckets[j], sets[j], 1'(j % 2)), random_disk());
+        wait_cycles(4 + round);
+        merge_key(key_in_bucket(buckets[0], 5'd31, 1'b0));
+        merges++;
+        wait_merges(merges);
+        wait_host_taken();
+        wait_quiet(40);
+      end
     endtask
 
     // =========================================================================
@@ -1188,6 +1231,22 @@ package pdwc_tb_test_pkg;
         wait_merges(merges);
       end
       wait_quiet(40);
+
+      // Three evictions back to back fill both holding registers and stage
+      // one record. Each round moves the staging pointer by one, so every
+      // slot is read right after its write.
+      phase("Three evictions back to back, one staged record in each staging slot");
+      ctrl.latency_min = 4;
+      ctrl.latency_max = 4;
+      for (int w = 0; w < 4; w++)
+        for (int k = 0; k < 3; k++)
+          host.push(key_in_set(24'($urandom()), 2'd1, 5'(12 + k), 1'(w % 2)), random_disk());
+      wait_quiet(40);
+      for (int round = 0; round < 66; round++) begin
+        for (int k = 0; k < 3; k++)
+          host.push(key_in_set(24'($urandom()), 2'd1, 5'(12 + k), 1'(round % 2)), random_disk());
+        wait_quiet(8);
+      end
     endtask
 
     // =========================================================================
