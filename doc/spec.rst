@@ -211,7 +211,10 @@ a lookup arrives.
 From the dispatch of the lookup on, the line-out arbiter grants the slice of
 the lookup first. Its earlier evictions are ahead of the merge response in
 its in-order line-out queue, so they are numbered before the response
-arrives. The merge unit reads the index entry of the key's bucket, and every
+arrives. While the lookup is open, the other slices are granted only while
+two staging records and two entries of the index's pending buffer stay free,
+so their evictions can never fill the pending buffer and hold back the
+response's grant. The merge unit reads the index entry of the key's bucket, and every
 record of that bucket that the appender numbers after the merge started
 replaces the number read (section 3.6). New P therefore reports the newest
 record of the bucket, which may still be staged. Its number field is 0 when

@@ -35,8 +35,9 @@ module pdwc_line_arbiter (
   output logic               lines_idle
 );
 
-  localparam int STAGE_RECORDS = 64;
-  localparam int INDEX_ENTRIES = 8;
+  localparam int STAGE_RECORDS  = 64;
+  localparam int INDEX_ENTRIES  = 8;
+  localparam int LOOKUP_RESERVE = 2;
 
   // ===========================================================================
   // Landed line
@@ -101,16 +102,31 @@ module pdwc_line_arbiter (
   logic [3:0] eligible;
   logic [1:0] in_flight;
   logic       room;
+  logic       room_reserved;
+  logic [3:0] lookup_slice;
   logic [1:0] round_robin;
   logic [3:0] grant_next;
 
-  assign in_flight = 2'(|out_credit) + 2'(|grant_previous) + 2'(any_landed);
-  assign room      = 8'(stage_count) + 8'(in_flight) < 8'(STAGE_RECORDS)
-                  && 5'(index_used) + 5'(in_flight) < 5'(INDEX_ENTRIES);
+  assign in_flight     = 2'(|out_credit) + 2'(|grant_previous) + 2'(any_landed);
+  assign room          = 8'(stage_count) + 8'(in_flight) < 8'(STAGE_RECORDS)
+                      && 5'(index_used) + 5'(in_flight) < 5'(INDEX_ENTRIES);
+  assign room_reserved = 8'(stage_count) + 8'(in_flight) < 8'(STAGE_RECORDS - LOOKUP_RESERVE)
+                      && 5'(index_used) + 5'(in_flight) < 5'(INDEX_ENTRIES - LOOKUP_RESERVE);
+
+  // While a lookup is open, the other slices leave two staging records and
+  // two index entries free for the slice of the lookup. Their evictions
+  // would otherwise fill the pending buffer of the index, which cannot drain
+  // while records of one memory land every cycle, and hold the merge
+  // response back.
+  always_comb begin
+    lookup_slice = 4'd0;
+    lookup_slice[pending_slice] = lookup_pending;
+  end
 
   for (genvar slice = 0; slice < 4; slice++) begin : gen_available
     assign available[slice] = sts_lines[slice] > 4'(out_credit[slice]);
-    assign eligible[slice]  = available[slice] && room && grant_enable;
+    assign eligible[slice]  = available[slice] && grant_enable
+                           && (lookup_pending && !lookup_slice[slice] ? room_reserved : room);
   end
 
   always_comb begin
