@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # pdwc_bumps.toml    Bump supply points of the top level
 # ---------------------------------------------------------------------------
-# Written by flow/top/bumps.py from the top's DEF: 80 VDD and 80 VSS bumps,
+# Written by flow/top/bumps.py from the top's DEF: 84 VDD and 80 VSS bumps,
 # 48 um apart in rows 44.4 um apart for each rail, points on the M9 straps under 16 um pads.
 
 [power.sources]
@@ -183,6 +183,15 @@ VDD = [
   ["M9", 942.280, 5.400],
   ["M9", 942.280, 11.400],
   ["M9", 942.280, 17.400],
+  ["M9", 974.280, 5.400],
+  ["M9", 974.280, 11.400],
+  ["M9", 974.280, 17.400],
+  ["M9", 982.280, 5.400],
+  ["M9", 982.280, 11.400],
+  ["M9", 982.280, 17.400],
+  ["M9", 990.280, 5.400],
+  ["M9", 990.280, 11.400],
+  ["M9", 990.280, 17.400],
   ["M9", 22.280, 49.800],
   ["M9", 22.280, 55.800],
   ["M9", 22.280, 61.800],
@@ -360,6 +369,15 @@ VDD = [
   ["M9", 942.280, 49.800],
   ["M9", 942.280, 55.800],
   ["M9", 942.280, 61.800],
+  ["M9", 974.280, 49.800],
+  ["M9", 974.280, 55.800],
+  ["M9", 974.280, 61.800],
+  ["M9", 982.280, 49.800],
+  ["M9", 982.280, 55.800],
+  ["M9", 982.280, 61.800],
+  ["M9", 990.280, 49.800],
+  ["M9", 990.280, 55.800],
+  ["M9", 990.280, 61.800],
   ["M9", 22.280, 94.200],
   ["M9", 22.280, 100.200],
   ["M9", 22.280, 106.200],
@@ -537,6 +555,15 @@ VDD = [
   ["M9", 942.280, 94.200],
   ["M9", 942.280, 100.200],
   ["M9", 942.280, 106.200],
+  ["M9", 974.280, 94.200],
+  ["M9", 974.280, 100.200],
+  ["M9", 974.280, 106.200],
+  ["M9", 982.280, 94.200],
+  ["M9", 982.280, 100.200],
+  ["M9", 982.280, 106.200],
+  ["M9", 990.280, 94.200],
+  ["M9", 990.280, 100.200],
+  ["M9", 990.280, 106.200],
   ["M9", 22.280, 138.600],
   ["M9", 22.280, 144.600],
   ["M9", 22.280, 150.600],
@@ -714,6 +741,15 @@ VDD = [
   ["M9", 942.280, 138.600],
   ["M9", 942.280, 144.600],
   ["M9", 942.280, 150.600],
+  ["M9", 974.280, 138.600],
+  ["M9", 974.280, 144.600],
+  ["M9", 974.280, 150.600],
+  ["M9", 982.280, 138.600],
+  ["M9", 982.280, 144.600],
+  ["M9", 982.280, 150.600],
+  ["M9", 990.280, 138.600],
+  ["M9", 990.280, 144.600],
+  ["M9", 990.280, 150.600],
 ]
 VSS = [
   ["M9", 42.280, 27.600],

@@ -48,11 +48,14 @@ export GDS_ALLOW_EMPTY = fake.*
 # Die of four slices (361.152 x 82.08 um) in the corners and the centre
 # between them.  The core height is two slices and a channel of at most
 # 12 um in whole rows (176.04 um, a channel of 11.88 um).  The centre holds
-# the six macros with their halos (14,900 um2) and the first synthesis'
-# cells with scan flops (15,300 um2) at half of its area, which takes
-# 259.2 um.  The core keeps 1.08 um free at every die edge for the ports.
-export DIE_AREA             = 0 0 983.664 178.200
-export CORE_AREA            = 1.080 1.080 982.584 177.120
+# the six macros with their halos (14,900 um2) and, after the clock tree,
+# 18,500 um2 of cells, of which the low datapath half and the control put
+# 11,900 um2 west of the index column.  The column stands on the centre
+# line, so both sides are sized for the west at about 65%, which takes a
+# centre of 291.6 um.  The core keeps 1.08 um free at every die edge for
+# the ports.
+export DIE_AREA             = 0 0 1016.064 178.200
+export CORE_AREA            = 1.080 1.080 1014.984 177.120
 export TOP_CHANNEL_UM       = 12
 export TOP_KEEPOUT_UM       = 35
 export TOP_INDEX_CHANNEL_UM = 12
@@ -80,6 +83,11 @@ export PLACE_DENSITY                 = 0.55
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 
+# The datapath halves keep to their sides of the index column during
+# global placement only
+export PRE_GLOBAL_PLACE_TCL          = flow/top/guides.tcl
+export POST_GLOBAL_PLACE_TCL         = flow/top/guides_release.tcl
+
 # ===========================================================================
 # Clock tree
 # ===========================================================================
@@ -106,6 +114,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL         = flow/top/fastroute.tcl
+export TOP_UPPER_ADJUSTMENT  = 0.10
 export PRE_GLOBAL_ROUTE_TCL  = flow/top/global_route.tcl
 export SKIP_REPORT_METRICS   = 1
 

@@ -55,9 +55,32 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells {pdwc_slice}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # ---------------------------------------------------------------------------
-# SRAMs
+# Log index column
+# ---------------------------------------------------------------------------
+
+# Every east to west signal crosses the index column on M6, the only
+# horizontal layer over the macros, so the core grid's M6 straps are left
+# off the column and its own grid holds narrow M6 straps at three times the
+# pitch. They take 9 of every 253 M6 tracks there instead of 40, and keep
+# the core M5 straps that feed the macros' M4 pins within 8.1 um of a way
+# up to M7. Without any M6 there the M5 straps alone would carry each
+# macro's 3 mW for up to 83 um, about 80 mV by their sheet resistance.
+set index_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
+        lappend index_macros [$inst getName]
+    }
+}
+define_pdn_grid -name index -voltage_domains CORE -macro -instances $index_macros -halo {2.0 0.0 2.0 0.0}
+add_pdn_stripe -grid index -layer M6 -width 0.16 -spacing 0.096 -pitch 16.2 -offset 2.0
+add_pdn_connect -grid index -layers {M4 M5}
+add_pdn_connect -grid index -layers {M5 M6}
+add_pdn_connect -grid index -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ---------------------------------------------------------------------------
+# Staging SRAMs
 # ---------------------------------------------------------------------------
 
 # The SRAMs' supply pins run on M4 under the core grid's M5 straps.
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_.*} -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_64x256} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid srams -layers {M4 M5}

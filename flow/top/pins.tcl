@@ -63,11 +63,12 @@ set_io_pin_constraint -pin_names [lrange [bits host_data 512] 256 511] -region t
 # South edge: read return, write port, clock and reset
 # ---------------------------------------------------------------------------
 
+# Handshakes, metadata and reset stay on the west with the control.
 set_io_pin_constraint -pin_names [concat rd_valid rd_ready [bits rd_meta 32] \
+                                      wr_valid wr_ready [bits wr_meta 64] rst_n \
                                       [lrange [bits rd_data 512] 0 255] [lrange [bits wr_data 512] 0 255]] \
     -region bottom:$west_half
-set_io_pin_constraint -pin_names [concat wr_valid wr_ready [bits wr_meta 64] rst_n \
-                                      [lrange [bits rd_data 512] 256 511] [lrange [bits wr_data 512] 256 511]] \
+set_io_pin_constraint -pin_names [concat [lrange [bits rd_data 512] 256 511] [lrange [bits wr_data 512] 256 511]] \
     -region bottom:$east_half
 
 # The core clock enters at the middle of the south edge, where the trunks
