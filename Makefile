@@ -186,7 +186,7 @@ pdwc_slice_VIEW_CORNERS   := SS TT FF
 pdwc_slice_floorplan_FILES = flow/slice/floorplan.mk flow/slice/fastroute.tcl flow/slice/pins.tcl \
                              flow/slice/macros.tcl flow/slice/pdn.tcl flow/common/tapcell.tcl \
                              flow/common/scan_swap.tcl
-pdwc_slice_place_FILES     = flow/slice/place.mk flow/common/scan_stitch.tcl flow/common/post_place.tcl
+pdwc_slice_place_FILES     = flow/slice/place.mk flow/common/scan_stitch.tcl flow/common/post_place.tcl flow/common/check_supply.tcl
 pdwc_slice_cts_FILES       = flow/slice/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl \
                              $(pdwc_slice_SDC)
 pdwc_slice_grt_FILES       = flow/slice/route.mk

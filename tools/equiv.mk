@@ -19,7 +19,7 @@ pdwc_EQUIV_CLOCKS       := clk apb_pclk
 equiv_extra = $(if $(word 2,$($(1)_EQUIV_CLOCKS)),control_rule: off)
 
 comma := ,
-quoted_list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
+quoted_list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(abspath $(1))))
 
 # $(call equiv_level,LEVEL)
 define equiv_level

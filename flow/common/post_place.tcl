@@ -17,3 +17,6 @@ estimate_parasitics -placement
 
 report_worst_slack -max
 report_tns
+
+# Supply check
+source flow/common/check_supply.tcl

@@ -87,6 +87,7 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 # global placement only
 export PRE_GLOBAL_PLACE_TCL          = flow/top/guides.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/top/guides_release.tcl
+export POST_DETAIL_PLACE_TCL         = flow/common/check_supply.tcl
 
 # ===========================================================================
 # Clock tree

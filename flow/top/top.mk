@@ -29,7 +29,7 @@ pdwc_SYNTH_FILES      = $(SLICE_VIEW_FILES)
 pdwc_floorplan_FILES  = constraints/pdwc_func.sdc flow/top/floorplan.tcl flow/top/pins.tcl \
                         flow/top/pdn.tcl flow/top/fastroute.tcl flow/common/tapcell.tcl \
                         flow/common/scan_swap.tcl $(SLICE_VIEW_FILES)
-pdwc_place_FILES      = flow/top/guides.tcl flow/top/guides_release.tcl
+pdwc_place_FILES      = flow/top/guides.tcl flow/top/guides_release.tcl flow/common/check_supply.tcl
 pdwc_cts_FILES        = flow/top/clock.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl \
                         constraints/pdwc_func.sdc
 pdwc_grt_FILES        = flow/top/global_route.tcl
