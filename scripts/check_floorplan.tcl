@@ -377,7 +377,10 @@ if {$level eq "pdwc_slice"} {
         }
         lassign [box_um [[lindex $pair 0] getBBox]] p_left p_bottom p_right p_top
         lassign [box_um [[lindex $pair 1] getBBox]] q_left q_bottom q_right q_top
-        if {$p_bottom < $q_top - $tolerance || min($p_right, $q_right) - max($p_left, $q_left) <= 0} {
+        # Q stands at most half a column east of its P, which leaves the
+        # lane buses a path between the macro columns.
+        set column_pitch [expr {$core_width / 9.0}]
+        if {$p_bottom < $q_top - $tolerance || abs($q_left - $p_left) > $column_pitch / 2.0 + $tolerance} {
             lappend arrangement "lane $lane: P not above Q"
         }
         if {$lane eq "check"} {
