@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 export PRE_CTS_TCL            = flow/common/pre_cts.tcl
-export POST_CTS_TCL           = flow/common/post_cts.tcl
+export POST_CTS_TCL           = flow/slice/post_cts.tcl
 
 # Timing is repaired in POST_CTS_TCL, once the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1

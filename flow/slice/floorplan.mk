@@ -23,8 +23,14 @@ export MACRO_PLACEMENT_TCL = flow/slice/macros.tcl
 export MACRO_PLACE_HALO    = 2.0 1.0
 export MACRO_ROWS_HALO_X   = 2.0
 export MACRO_ROWS_HALO_Y   = 1.0
-export SLICE_CONTROL_WIDTH = 40.0
+export SLICE_CONTROL_WIDTH = 30.0
 export SLICE_TAG_OFFSET    = 12.0
+
+# Extra width of each line macro column, west to east (lanes 7 to 4, check,
+# lanes 3 to 0).  The columns of lanes 1 and 0 carry the buses of the other
+# lanes across their band, where global route overflowed, and take 10 um of
+# the control region, which those buses cross at full height.
+export SLICE_COLUMN_EXTRA  = 0 0 0 0 0 0 0 4.0 6.0
 
 # ===========================================================================
 # Routing layers, pins, scan flops, taps

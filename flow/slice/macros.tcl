@@ -40,15 +40,50 @@ proc find_macro {master wrapper} {
   return [lindex $found 0]
 }
 
-# Macro upright at the north or south edge of the core, left edge at x
+# Distance from the pin edge of a macro with its left edge at x out to the
+# nearest M5 track, in database units.  Pins are on the left edge in R0.
+proc track_gap {x master orientation origin pitch} {
+  if {$orientation in {R0 MX}} {
+    return [expr {($x - $origin) % $pitch}]
+  }
+  return [expr {($origin - $x - [$master getWidth]) % $pitch}]
+}
+
+# Macro upright at the north or south edge of the core, left edge near x.
+# The pins are 24 nm squares on M4 at one edge, with the macro's M4 supply
+# bars 24 nm inside them.  The macro moves along the sites until the nearest
+# M5 track outside its pin edge lies 18 nm from it, so that an access via on
+# that track overlaps the pins and the next track inward misses them.  A track
+# on the inner edge of the pins drew vias whose M4 enclosure shorted the bars.
 proc place_on_edge {inst x edge orientation} {
   set block      [ord::get_db_block]
   set dbu        [$block getDbUnitsPerMicron]
   set core       [$block getCoreArea]
-  set height     [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  set master     [$inst getMaster]
+  set height     [expr {[$master getHeight] / double($dbu)}]
   set site_width 0.054
   set row_height 0.270
-  set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
+
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+  set origin [lindex $tracks 0]
+  set pitch  [expr {[lindex $tracks 1] - $origin}]
+  set target [expr {round(0.018 * $dbu)}]
+  set site   [expr {round($site_width * $dbu)}]
+  set left   [expr {round(floor($x / $site_width + 1e-6) * $site_width * $dbu)}]
+  set steps  1
+  while {$steps * $site % $pitch != 0} {
+    incr steps
+  }
+  set best ""
+  for {set step 0} {$step < $steps} {incr step} {
+    set gap [track_gap [expr {$left + $step * $site}] $master $orientation $origin $pitch]
+    if {$best eq "" || abs($gap - $target) < abs($best_gap - $target)} {
+      set best     [expr {$left + $step * $site}]
+      set best_gap $gap
+    }
+  }
+  set x [expr {$best / double($dbu)}]
+
   if {$edge eq "north"} {
     set y [expr {[$core yMax] / double($dbu) - $height}]
     set y [expr {floor($y / $row_height + 1e-6) * $row_height}]
@@ -57,6 +92,14 @@ proc place_on_edge {inst x edge orientation} {
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
+
+  set placed [lindex [$inst getLocation] 0]
+  set gap    [track_gap $placed $master $orientation $origin $pitch]
+  if {$gap != $best_gap} {
+    utl::error FLW 954 "[$inst getName]: placed with its pins $gap nm from the M5 track, not $best_gap"
+  }
+  utl::info FLW 953 [format "%-22s x %8.3f, M5 track %2d nm outside the pins" [$inst getName] \
+    [expr {$placed / double($dbu)}] $gap]
 }
 
 # ===========================================================================
@@ -75,17 +118,19 @@ set columns {
   u_line_p0      u_line_q0
 }
 
-set line_width   [expr {[[[ord::get_db] findMaster fakeregfile_128x64] getWidth] / double($dbu)}]
+set extra        $::env(SLICE_COLUMN_EXTRA)
 set control_left [expr {$core_right - $::env(SLICE_CONTROL_WIDTH)}]
-set column_pitch [expr {($control_left - $core_left) / 9.0}]
+set column_pitch [expr {($control_left - $core_left - [tcl::mathop::+ {*}$extra]) / 9.0}]
+if {[llength $extra] != 9} {
+  utl::error FLW 955 "SLICE_COLUMN_EXTRA gives [llength $extra] columns, not 9"
+}
 
-set column 0
-foreach {p_wrapper q_wrapper} $columns {
-  set x [expr {$core_left + $column * $column_pitch}]
+set x $core_left
+foreach {p_wrapper q_wrapper} $columns added $extra {
+  set width [expr {$column_pitch + $added}]
   place_on_edge [find_macro fakeregfile_128x64 $p_wrapper] $x north MY
-  set x [expr {$x + $column_pitch / 2.0}]
-  place_on_edge [find_macro fakeregfile_128x64 $q_wrapper] $x south R0
-  incr column
+  place_on_edge [find_macro fakeregfile_128x64 $q_wrapper] [expr {$x + $width / 2.0}] south R0
+  set x [expr {$x + $width}]
 }
 
 # ===========================================================================
@@ -97,4 +142,4 @@ set x [expr {$core_right - $::env(SLICE_TAG_OFFSET) - $tag_width}]
 place_on_edge [find_macro fakeregfile_32x46 u_tag0] $x north R0
 place_on_edge [find_macro fakeregfile_32x46 u_tag1] $x south R0
 
-utl::info FLW 952 [format "Line macro columns at a pitch of %.2f um" $column_pitch]
+utl::info FLW 952 [format "Line macro columns at a pitch of %.2f um and more" $column_pitch]

@@ -1,0 +1,9 @@
+# ---------------------------------------------------------------------------
+# place_band_end.tcl    Band blockage removed after global placement
+# ---------------------------------------------------------------------------
+
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
