@@ -59,6 +59,7 @@ export CORE_AREA            = 1.080 1.080 1014.984 177.120
 export TOP_CHANNEL_UM       = 12
 export TOP_KEEPOUT_UM       = 35
 export TOP_INDEX_CHANNEL_UM = 12
+export TOP_INDEX_BAND_UM    = 4
 
 export MACRO_PLACEMENT_TCL  = flow/top/floorplan.tcl
 export MACRO_PLACE_HALO     = 2.0 2.0
@@ -118,6 +119,15 @@ export FASTROUTE_TCL         = flow/top/fastroute.tcl
 export TOP_UPPER_ADJUSTMENT  = 0.10
 export PRE_GLOBAL_ROUTE_TCL  = flow/top/global_route.tcl
 export SKIP_REPORT_METRICS   = 1
+
+# The repair after global route buffers every net that crosses the index
+# column or runs near a slice against crosstalk, which no limit asks for: it
+# added 50,927 buffers and the overflow rose from 4,063 to 81,982 tracks.
+# Setup and hold are repaired after the clock tree instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# The overflow was still falling after 30 rounds
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
 # ===========================================================================
 # Final report

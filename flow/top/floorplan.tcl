@@ -125,3 +125,20 @@ foreach x [list $core_left $slice_east] {
     $blockage setSoft
 }
 
+# ---------------------------------------------------------------------------
+# Bands beside the index column
+# ---------------------------------------------------------------------------
+
+# The wires that cross the column change to M6 and shift to a free M6 track
+# beside it.  A band free of logic outside each halo leaves them the tracks
+# and vias for that, which the gcells at the column edges lacked.  The
+# bands are soft, because the rows' end caps and taps lie in them.
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set band [expr {$::env(TOP_INDEX_BAND_UM)}]
+set halo_left  [expr {$centre_mid - $index_width - $halo}]
+set halo_right [expr {$centre_mid + $index_width + $halo}]
+foreach {left right} [list [expr {$halo_left - $band}] $halo_left $halo_right [expr {$halo_right + $band}]] {
+    set blockage [odb::dbBlockage_create $block [expr {round($left * $units)}] [$core yMin] \
+        [expr {round($right * $units)}] [$core yMax]]
+    $blockage setSoft
+}

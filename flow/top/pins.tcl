@@ -65,11 +65,24 @@ set_io_pin_constraint -pin_names [lrange [bits host_data 512] 256 511] -region t
 
 # Handshakes, metadata and reset stay on the west with the control.
 set_io_pin_constraint -pin_names [concat rd_valid rd_ready [bits rd_meta 32] \
-                                      wr_valid wr_ready [bits wr_meta 64] rst_n \
-                                      [lrange [bits rd_data 512] 0 255] [lrange [bits wr_data 512] 0 255]] \
+                                      wr_valid wr_ready [bits wr_meta 64] rst_n] \
     -region bottom:$west_half
-set_io_pin_constraint -pin_names [concat [lrange [bits rd_data 512] 256 511] [lrange [bits wr_data 512] 256 511]] \
-    -region bottom:$east_half
+
+# The data buses take each quarter of their half of the edge in bit order,
+# so that their wires reach the staging stacks spread over the width of
+# the half, not in one bundle under the stack.
+set quarters 4
+foreach {half first} [list $west_half 0 $east_half 256] {
+    lassign [split $half -] start end
+    set step [expr {($end - $start) / $quarters}]
+    for {set quarter 0} {$quarter < $quarters} {incr quarter} {
+        set low  [expr {$first + $quarter * 256 / $quarters}]
+        set high [expr {$low + 256 / $quarters - 1}]
+        set_io_pin_constraint \
+            -pin_names [concat [lrange [bits rd_data 512] $low $high] [lrange [bits wr_data 512] $low $high]] \
+            -region [format "bottom:%.3f-%.3f" [expr {$start + $quarter * $step}] [expr {$start + ($quarter + 1) * $step}]]
+    }
+}
 
 # The core clock enters at the middle of the south edge, where the trunks
 # to the four slices start.
