@@ -11,8 +11,9 @@ Parity-delta write cache integration notes
 
 The parity-delta write cache (``pdwc``) is a hard block that lies between
 the host write path to the north and the DRAM cache controller to the south.
-It is 760 um by 180 um in the first cut, and its width follows from the first
-synthesis as Parity-delta write cache specification, section 8.2, gives. The
+It is 1016.064 um by 178.2 um (run R06), and its width follows from the
+first synthesis as Parity-delta write cache specification, sections 8.1 and
+8.5, give. The
 block uses M1 to M7 for signals over its whole area and M8 and M9 for power,
 so no chip signal may be routed over it. Its core clock is the DFI clock of
 the controller at 1.2 GHz, and its registers are reached over APB at
@@ -23,8 +24,9 @@ the controller at 1.2 GHz, and its registers are reached over APB at
 
 The pins lie on three edges, as the following table gives. Coordinates are
 in um from the south-west corner of the block. The north and south groups lie
-within x = 285 um to 475 um, inside the middle third of each long edge
-(x = 253 um to 507 um), where the pins of the neighbouring blocks face them.
+within x = 362 um to 654 um, inside the middle third of each long edge
+(x = 339 um to 677 um), where the pins of the neighbouring blocks face them.
+No pin lies over the log index column in the middle of the block.
 The exact positions are those of the LEF in the hand-off.
 
 ======  ==================  =====  ============================================
@@ -42,8 +44,8 @@ West    Scan                82     ``scan_en``, ``scan_mode``,
                                    ``scan_in[39:0]``, ``scan_out[39:0]``
 ======  ==================  =====  ============================================
 
-On the south edge ``clk`` sits at the middle (x = 380 um), with ``rst_n``
-beside it. ``wr_data[255:0]`` leaves west of the clock pin and
+On the south edge ``clk`` sits at the middle (x = 508 um), with ``rst_n``
+on the west part. ``wr_data[255:0]`` leaves west of the clock pin and
 ``wr_data[511:256]`` east of it. The north and south pins are planned on M5
 and M7 at every other track, where they take 17% of the places on the north
 edge and 33% on the south edge. The west pins sit at the mouth of the west

@@ -46,7 +46,7 @@ Log             31-bit record numbers, 64 staged records, 4,096 index buckets
 SRAM macros     86, of which 20 are in each slice and 6 at the top
 Cells           62,934 a slice and 65,993 at the top (run R01, section 7.2)
 Slice outline   361.152 um by 82.08 um at 63% (run R02, section 8.2)
-Die             983.664 um by 178.2 um, 5.5 : 1 (run R03, section 8.1)
+Die             1016.064 um by 178.2 um, 5.7 : 1 (run R06, section 8.1)
 ==============  ==============================================================
 
 2 Levels, clocks and resets
@@ -825,13 +825,13 @@ the largest latency reached 16 cycles.
 8.1 Die and instances
 ---------------------
 
-The die is 983.664 um by 178.2 um, as placed in run R03. The core keeps
-1.08 um free at every die edge for the ports, which leaves 981.504 um by
+The die is 1016.064 um by 178.2 um, as placed in run R06. The core keeps
+1.08 um free at every die edge for the ports, which leaves 1013.904 um by
 176.04 um. Two slices of 82.08 um and a channel of 11.88 um (44 rows of
 0.27 um, the widest whole number of rows within 12 um) fill the core height.
 The log index macros stand upright (166.6 um) in the middle of the centre,
 with 4.72 um of rows above and below them. The core width is two slices and
-the centre, 2 x 361.152 um + 259.2 um. The slices sit in the four corners
+the centre, 2 x 361.152 um + 291.6 um. The slices sit in the four corners
 with their pin edges facing the centre region, as the following table gives.
 Coordinates are in um from the south-west corner of the die.
 
@@ -842,15 +842,15 @@ Instance      Place        Orientation   Pin edge   Outline
                                                     (362.232, 177.12)
 ``u_slice1``  south-west   MX            east       (1.08, 1.08) to
                                                     (362.232, 83.16)
-``u_slice2``  north-east   MY            west       (621.432, 95.04) to
-                                                    (982.584, 177.12)
-``u_slice3``  south-east   R180          west       (621.432, 1.08) to
-                                                    (982.584, 83.16)
+``u_slice2``  north-east   MY            west       (653.832, 95.04) to
+                                                    (1014.984, 177.12)
+``u_slice3``  south-east   R180          west       (653.832, 1.08) to
+                                                    (1014.984, 83.16)
 ============  ===========  ============  =========  ==========================
 
-The die is 5.5 : 1 rather than the 4 : 1 of the plan (760 um by 180 um),
+The die is 5.7 : 1 rather than the 4 : 1 of the plan (760 um by 180 um),
 because the slice came out 361 um wide at 63% instead of 285 um (section
-8.2), and the centre 259.2 um wide instead of 190 um (section 8.5). The
+8.2), and the centre 291.6 um wide instead of 190 um (section 8.5). The
 height could not grow, since it is fixed by the two slice heights and the
 channel.
 
@@ -940,14 +940,14 @@ change the budgets, and one assignment holds in all four orientations.
 8.5 Centre region
 -----------------
 
-The centre region is 259.2 um wide, from x = 362.232 um to 621.432 um. From
+The centre region is 291.6 um wide, from x = 362.232 um to 653.832 um. From
 west to east it holds the items of the following table, as placed in run
-R03.
+R06.
 
 ==========  ===================================================================
 Width (um)  Item
 ==========  ===================================================================
-64.02       Free zone in front of the pin edges of ``u_slice0`` and
+80.22       Free zone in front of the pin edges of ``u_slice0`` and
             ``u_slice1``
 33.25       ``u_stage_p_lo`` over ``u_stage_q_lo``, pins facing west
 12          Pin channel of ``u_index0``
@@ -955,9 +955,9 @@ Width (um)  Item
 20.33       ``u_index1``, pins facing east
 12          Pin channel of ``u_index1``
 33.25       ``u_stage_p_hi`` over ``u_stage_q_hi``, pins facing east
-64.02       Free zone in front of the pin edges of ``u_slice2`` and
+80.22       Free zone in front of the pin edges of ``u_slice2`` and
             ``u_slice3``
-259.2       Centre region
+291.6       Centre region
 ==========  ===================================================================
 
 The width follows from the first synthesis of the top (run R01). The six
@@ -965,7 +965,11 @@ macros with their halos take about 14,900 um2, and the cells with their scan
 flops about 15,300 um2 (13,004 um2, and 0.073 um2 more for each of 31,772
 registers). With the cells at half of the free area the centre needs about
 45,500 um2, 258.5 um of the 176.04 um core height, which is rounded up to
-259.2 um. Placement in run R03 reached 54.7% in the centre.
+259.2 um. Placement in run R03 reached 54.7% in the centre. With the
+datapath split around the log index column and the control on the west,
+the west half of the centre reached 78% of its free area and the east half
+42% (run R06, B and C), so the centre was widened by 32.4 um to 291.6 um,
+which brought the west half to about 65%.
 
 Each free zone holds the top registers of the slice ports (1,644 for each
 slice, about 480 um2, 6 um deep along the 82 um edge at full density) and
@@ -1025,12 +1029,12 @@ grid and the repeaters.
 -------------
 
 The top ports lie on three edges, as the following table gives. The north
-and south ports lie over the centre region (x = 362.232 um to 621.432 um),
-inside the middle third of each long edge (x = 327.9 um to 655.8 um), where
+and south ports lie over the centre region (x = 362.232 um to 653.832 um),
+inside the middle third of each long edge (x = 338.7 um to 677.4 um), where
 the pins of the neighbouring blocks are. No port lies over the index column.
 The low halves of the data buses lie west of it and the high halves east of
 it, each half keeping 2 um from the edge of the centre and 6 um from the
-index macros, which leaves 101.27 um a half.
+index macros, which leaves 117.47 um a half.
 
 ======  ========================================  ======  =====================
 Edge    Ports                                     Count   Layers
@@ -1232,8 +1236,8 @@ Registers                     26,200 a slice,     25,328 a slice,           R01
 Mean cell area                0.146 um2           0.182 um2 a slice,        R01
                                                   0.197 um2 at the top
 Slice outline                 285 um by 82 um     361.152 um by 82.08 um    R02
-Die                           760 um by 180 um    983.664 um by 178.2 um    R03
-Centre                        190 um              259.2 um                  R03
+Die                           760 um by 180 um    1016.064 um by 178.2 um   R06
+Centre                        190 um              291.6 um                  R06
 Channel                       12 um               11.88 um                  R03
 Lane column crossing          71% of the tracks   Overflow 44,000 stacked,  R02
                                                   292 with offset Q macros
