@@ -15,19 +15,21 @@ first, with the record that explains it. Timing is at SS with 5% OCV and
 sign-off. Hold is at the corner named. Area is the standard-cell area
 reported by the flow.
 
-===  ==========  ==============  ========  ========  =========  ========  ===  ==========  ===================
-Run  Level       Stage           WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-===  ==========  ==============  ========  ========  =========  ========  ===  ==========  ===================
-R01  pdwc_slice  synthesis       +1        0         --         --        --   11,475      r01_first_synthesis
-R01  pdwc        synthesis       +2        0         --         --        --   13,004      r01_first_synthesis
-R02  pdwc_slice  placement       +42.4     0         --         --        --   --          r02_slice_layout
-R02  pdwc_slice  clock tree      +7.7      0         +8.6 SS    --        --   --          r02_slice_layout
-R02  pdwc_slice  global route    -18.0     -0.09     +8.0 SS    292       --   --          r02_slice_layout
-R02  pdwc_slice  detailed route  --        --        --         0         320  --          r02_slice_layout
-R03  pdwc        clock tree      -89.7     -2.9      +13.9 SS   --        --   --          r03_top_congestion
-R03  pdwc        global route    --        --        --         138,883   --   --          r03_top_congestion
-R04  pdwc        bench           --        --        --         --        --   --          r04_first_bench
-R05  pdwc        bench           --        --        --         --        --   --          r05_bench_pass
-R06  pdwc        clock tree      -3.5      -0.004    +11.8 SS   --        --   --          r06_top_split
-R06  pdwc        global route    --        --        --         4,063     --   --          r06_top_split
-===  ==========  ==============  ========  ========  =========  ========  ===  ==========  ===================
+===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================
+Run  Level       Stage            WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================
+R01  pdwc_slice  synthesis        +1        0         --         --        --   11,475      r01_first_synthesis
+R01  pdwc        synthesis        +2        0         --         --        --   13,004      r01_first_synthesis
+R02  pdwc_slice  placement        +42.4     0         --         --        --   --          r02_slice_layout
+R02  pdwc_slice  clock tree       +7.7      0         +8.6 SS    --        --   --          r02_slice_layout
+R02  pdwc_slice  global route     -18.0     -0.09     +8.0 SS    292       --   --          r02_slice_layout
+R02  pdwc_slice  detailed route   --        --        --         0         320  --          r02_slice_layout
+R03  pdwc        clock tree       -89.7     -2.9      +13.9 SS   --        --   --          r03_top_congestion
+R03  pdwc        global route     --        --        --         138,883   --   --          r03_top_congestion
+R04  pdwc        bench            --        --        --         --        --   --          r04_first_bench
+R05  pdwc        bench            --        --        --         --        --   --          r05_bench_pass
+R06  pdwc        clock tree       -3.5      -0.004    +11.8 SS   --        --   --          r06_top_split
+R06  pdwc        global route     --        --        --         4,063     --   --          r06_top_split
+R07  pdwc_slice  detailed route   +6.5      0         +11.0 FF   0         0    15,375      r07_slice_routed
+R07  pdwc_slice  sign-off timing  +34.4     0         +11.0 FF   --        --   15,375      r07_slice_routed
+===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================
