@@ -186,12 +186,14 @@ pdwc_slice_VIEW_CORNERS   := SS TT FF
 pdwc_slice_floorplan_FILES = flow/slice/floorplan.mk flow/slice/fastroute.tcl flow/slice/pins.tcl \
                              flow/slice/macros.tcl flow/slice/pdn.tcl flow/common/tapcell.tcl \
                              flow/common/scan_swap.tcl
-pdwc_slice_place_FILES     = flow/slice/place.mk flow/common/scan_stitch.tcl flow/common/post_place.tcl flow/common/check_supply.tcl
+pdwc_slice_place_FILES     = flow/slice/place.mk flow/common/scan_stitch.tcl flow/common/post_place.tcl \
+                             flow/common/check_supply.tcl flow/slice/place_band.tcl \
+                             flow/slice/place_band_end.tcl
 pdwc_slice_cts_FILES       = flow/slice/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl \
-                             $(pdwc_slice_SDC)
+                             flow/slice/post_cts.tcl flow/common/scan_order.tcl $(pdwc_slice_SDC)
 pdwc_slice_grt_FILES       = flow/slice/route.mk
 pdwc_slice_route_FILES     = flow/slice/route.mk
-pdwc_slice_final_FILES     = flow/slice/route.mk
+pdwc_slice_final_FILES     = flow/slice/route.mk flow/slice/final_report.tcl
 pdwc_slice_views_FILES     = flow/slice/views.tcl $(pdwc_slice_SDC)
 
 $(call level_rules,pdwc_slice)

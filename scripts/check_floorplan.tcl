@@ -377,10 +377,20 @@ if {$level eq "pdwc_slice"} {
         }
         lassign [box_um [[lindex $pair 0] getBBox]] p_left p_bottom p_right p_top
         lassign [box_um [[lindex $pair 1] getBBox]] q_left q_bottom q_right q_top
-        # Q stands at most half a column east of its P, which leaves the
-        # lane buses a path between the macro columns.
-        set column_pitch [expr {$core_width / 9.0}]
-        if {$p_bottom < $q_top - $tolerance || abs($q_left - $p_left) > $column_pitch / 2.0 + $tolerance} {
+        # Q stands east of its P but still in its own column, short of the
+        # next column's P, which leaves the lane buses a path between the
+        # macro columns.
+        set next_left $core_right
+        foreach other [blocks] {
+            if {![string match "*u_line_p*" [$other getName]] && ![string match "*u_line_check_p*" [$other getName]]} {
+                continue
+            }
+            set other_left [lindex [box_um [$other getBBox]] 0]
+            if {$other_left > $p_left + $tolerance && $other_left < $next_left} {
+                set next_left $other_left
+            }
+        }
+        if {$p_bottom < $q_top - $tolerance || $q_left < $p_left - $tolerance || $q_right > $next_left + $tolerance} {
             lappend arrangement "lane $lane: P not above Q"
         }
         if {$lane eq "check"} {

@@ -5,9 +5,9 @@
 # The chains are cut again into strips along x as scan_stitch.tcl cut them,
 # and each strip is put in an order in which the flops of one leaf net of the
 # clock tree follow each other, the leaves in turn up and down the strip.
-# Before the tree, a hop between two clock gates' registers needed hold
-# buffers in a third of the cases, and a hop within one gate's registers
-# almost never.  Chain ends stay on their ports.
+# In the order of scan_stitch.tcl, a hop between the registers of two clock
+# gates needed hold buffers in a third of the cases, and a hop within one
+# gate's registers almost never.  Chain ends stay on their ports.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
