@@ -225,7 +225,8 @@ slice: pdwc_slice-final pdwc_slice-views
 signoff: slice pdwc-final
 	signoff run signoff/pdwc_slice.toml --out $(BUILD)/signoff/pdwc_slice
 	signoff run signoff/pdwc.toml --out $(BUILD)/signoff/pdwc
-	$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-top xcheck
+	$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-top xcheck \
+	  scan-shift-pdwc_slice scan-shift-pdwc scan-shift-fails
 
 include ci.mk
 include proto/Makefile.inc

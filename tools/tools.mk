@@ -49,3 +49,5 @@ endef
 
 EQUIV_EXE := eqcheck
 SIM_EXE   := poppy
+
+include tools/scan_shift.mk
