@@ -19,7 +19,8 @@ pdwc_EQUIV_CLOCKS       := clk apb_pclk
 equiv_extra = $(if $(word 2,$($(1)_EQUIV_CLOCKS)),control_rule: off)
 
 comma := ,
-quoted_list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(abspath $(1))))
+quoted_list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
+quoted_paths = $(call quoted_list,$(abspath $(1)))
 
 # $(call equiv_level,LEVEL)
 define equiv_level
@@ -44,7 +45,7 @@ equiv-$(1):
 	  -o $$$$work/in/ref.v $$($(1)_RTL) > $$$$work/ref.log 2>&1 || { tail -20 $$$$work/ref.log; exit 1; }; \
 	cp -r $(BUILD)/$(1)/synth/stages $$$$work/in/stages; \
 	sed -e '/^#/d' -e 's|@TOP@|$(1)|' \
-	  -e "s|@LIBERTY@|$$(call quoted_list,$(SLOW_LIBS) $$($(1)_MACRO_LIBS))|" \
+	  -e "s|@LIBERTY@|$$(call quoted_paths,$(SLOW_LIBS) $$($(1)_MACRO_LIBS))|" \
 	  -e "s|@CLOCKS@|$$(call quoted_list,$$($(1)_EQUIV_CLOCKS))|" \
 	  -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL_S@|$(EQUIV_WALL_S)|' \
 	  -e 's|@EXTRA@|$$(call equiv_extra,$(1))|' tools/equiv_job.yaml > $$$$work/job.yaml; \
