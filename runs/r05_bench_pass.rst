@@ -45,3 +45,17 @@ P is taken before the open merge's new Q has left.
 
 Coverage and gate-level simulation did not run. The workload figure is exactly
 one beat a cycle over its window, so any added bubble fails it.
+
+4 Later figures
+===============
+
+After the bench's new merge phase and the arbiter's fix (commits "Bench:
+answer the surviving mutants with two new sequences" and "Top: keep index
+and staging room for an open merge's slice"), the CI run of commit
+``39938c4`` gave these figures of the top's bench and mutant checks.
+
+.. code-block:: text
+
+   bench_write_gbps 76.83, bench_max_merge_latency_cycles 14,
+   bench_min_merge_latency_cycles 11
+   mutants_percent 93.3, control_mutants_percent 100.0

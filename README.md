@@ -1,0 +1,87 @@
+# pdwc: parity-delta write cache
+
+`pdwc` is the parity-delta write cache of a RAID-on-chip storage controller,
+implemented in ASAP7 at 1.2 GHz. It pairs each 64-byte host write beat with
+the old data that the DRAM cache controller returns, XORs the two into a
+delta, and folds the delta into a cached line of two accumulators: P, and Q
+scaled by g^disk over GF(2^8). Evicted lines leave on the write port as
+two-beat log records, and a merge started by an old P beat folds the cached
+line into old P and old Q and writes new parity. The block is four instances
+of one hardened slice partition (`pdwc_slice`, 128 lines each) around a top
+level (`pdwc`) that holds pairing, dispatch, merge, the log appender and
+index, and the APB configuration, with 86 SRAM macros in all.
+
+![The slice partition after detailed routing, run R07](runs/pdwc_slice_route.png)
+
+**Status: not signed off.** No level has had a whole sign-off run. The slice
+routes with no violation and passes the sign-off command's placement,
+routing, slack, clock and electrical checks; the top reaches global route.
+The figures below come from the runs named beside them, which runs/README.rst
+lists; the slice layout of R07 is of commit `c239ee2` and the top layout of
+R08 of commit `39938c4`.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +34.4 ps (sign-off, routed); top -139.4 ps after the clock tree (flow) | R07, R08 |
+| Hold at SS and FF | 8 ps uncertainty | slice +11.0 ps at FF, +31.1 ps at SS (sign-off) | R07 |
+| Throughput | at least 76.8 GB/s | 76.83 GB/s (bench workload) | R05, CI of `39938c4` |
+| Merge latency | at most 15 cycles | 14 cycles, largest over all bench runs | CI of `39938c4` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% (top) | CI of `39938c4` |
+| Cells | about 65,000 a slice, 35,000 at the top | 65,594 a slice, 64,046 at the top (synthesis) | R01 |
+| Slice start utilization | 63% with macros | 63%, outline 361.152 x 82.08 um | R02 |
+| Die | about four times as long as tall | 1016.064 x 178.2 um, 5.7 : 1 | R06 |
+| Channels between slices | at most 12 um | 11.88 um | R03 |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6 (sign-off routing check) | R07 |
+| Static IR drop | 1.0% slice, 1.5% top | not run | |
+| SLVT share | at most 32% of cells | 7.7% of slice cells after routing | R02 |
+| Scan | full scan, chains of at most 2,000 flops | 8 chains of 3,166 flops a slice; top chains not stitched | R01 |
+| Routing | no router violation, no overflow | slice 0 violations; top overflow 65 at global route (10 in run F), not detail-routed | R07, R08 |
+
+## What is closed and what is open
+
+Closed: the interface specification, the specification with its review
+table, the reference model and both protocol models, the RTL of both levels
+at full size, the self-checking testbench (twelve runs pass on the RTL, and
+the mutant check passes at both levels), the slice's layout to GDS with its
+routed views, and CI.
+
+Open, each with its row in `signoff/pending`: the top's routing and timing
+closure, every sign-off check that needs a whole run (gate-level simulation,
+coverage, equivalence, structure, crossings, power, IR drop, DRC, LVS), the
+scan chain length, the top's own scan chains, the flat timing script and the
+scan shift simulation, and the hand-off views of the top. The RTL is not
+frozen.
+
+## Using the repository
+
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off
+command's lock, design, bench and mutant checks at both levels, the flow at
+full size through detailed routing at both levels (as far as each goes), the
+early constraint checks on the placed designs, equivalence of the last
+netlist of each level with the RTL, the floorplan check, the four-state
+check and the reference model's tests. It ends with a count of passed and
+failed steps; a miss passes only where `signoff/pending` lists it.
+
+| Command | What it does |
+|---|---|
+| `make slice` | the slice from RTL to GDS and its views |
+| `make pdwc-grt` | the top through global route, against the slice views |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make model` | the two protocol models (rumur), outside CI |
+
+The installed `signoff` command is the project's sign-off, and only its
+SIGNOFF PASS counts as signed off. The tools that run each step, with their
+versions, are listed in tools/README.rst. The build folder `build/` may be a
+link to a cache folder and is never committed.
+
+## Documents
+
+- doc/spec.rst: the specification, with floorplan, clocking and derived sizes
+- doc/interface.rst: ports, registers and the outcome of every conflict
+- doc/design_review.rst: review findings and the tests that cover them
+- doc/protocol.rst: the protocol models and what they found
+- doc/verification.rst: the testbench's runs and checks
+- doc/integration.rst: notes for chip integration and both neighbours
+- runs/README.rst: the table of runs and a record of each
