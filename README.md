@@ -62,7 +62,9 @@ full size through detailed routing at both levels (as far as each goes), the
 early constraint checks on the placed designs, equivalence of the last
 netlist of each level with the RTL, the floorplan check, the four-state
 check and the reference model's tests. It ends with a count of passed and
-failed steps; a miss passes only where `signoff/pending` lists it.
+failed steps; a miss passes only where `signoff/pending` lists it. A run from
+a clean clone of commit `1ff50b9` on this machine took 32 minutes and ended
+with 14 passed, 0 failed, five steps open as listed.
 
 | Command | What it does |
 |---|---|
