@@ -78,3 +78,17 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["out_status[2]"]
+reason = "bit 2 of the line status is reserved and always reads 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the slice takes its reset registered from the top and has no reset synchronizer for scan mode to bypass, so the port only keeps the partition's scan interface complete"
