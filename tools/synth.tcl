@@ -40,6 +40,13 @@ set_design_rules -same_polarity
 # ---------------------------------------------------------------------------
 
 read_rtl -top $top {*}$arg(rtl)
+
+# Kept modules give their gates names under the instance path, which the
+# layout's placement guides go by.
+set keep [expr {[info exists arg(keep)] ? $arg(keep) : ""}]
+if {[llength $keep]} {
+  set_keep_hierarchy {*}$keep
+}
 read_sdc -read_dir $arg(sdc_dir) $arg(sdc)
 
 # ---------------------------------------------------------------------------
@@ -57,4 +64,8 @@ report_memories                > $out/memories.txt
 report_self_check              > $out/self_check.txt
 
 write_register_record $out/registers.tsv
-write_netlist $out/$top.v
+if {[llength $keep]} {
+  write_netlist -flat -paths $out/$top.v
+} else {
+  write_netlist $out/$top.v
+}

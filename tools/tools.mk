@@ -17,7 +17,7 @@ $(SYNTH_EXE) tools/synth.tcl \
   rtl='$(3)' sdc=$(4) sdc_dir=$(SIGNOFF_SDC_DIR) \
   libs='$(SLOW_LIBS)' macro_libs='$(5)' \
   lefs='$(TECH_LEF) $(CELL_LEFS) $(6)' \
-  dont_use='$(DONT_USE_CELLS)' \
+  dont_use='$(DONT_USE_CELLS)' keep='$($(1)_KEEP_MODULES)' \
   > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
 grep -h -E '^Note: \[FLOW-04[0-2]\]' $(2)/synth.log || true
 endef
