@@ -94,7 +94,7 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 # Synthesis
 $(BUILD)/$(1)/stamps/synth.key: FORCE
 	$$(call content_key,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS) $$($(1)_SYNTH_FILES) \
-	  tools/synth.tcl,$$(SLOW_LIBS) $$(DONT_USE_CELLS))
+	  tools/synth.tcl,$$(SLOW_LIBS) $$(DONT_USE_CELLS) $$($(1)_KEEP_MODULES))
 
 $(BUILD)/$(1)/stamps/synth.done: $(BUILD)/$(1)/stamps/synth.key
 	@echo "== $(1): synth"

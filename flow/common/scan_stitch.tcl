@@ -97,6 +97,18 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     }
     set ordered [lsort -integer -index 1 [lsort -real -index 2 $ordered]]
 
+    # A chain must not end on the first stage of a synchronizer, whose input
+    # comes from another clock: the nearest other flop goes last instead.
+    for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
+      if {![string match *first_stage* [[lindex $ordered $last 0] getName]]} {
+        break
+      }
+    }
+    if {$last < 0} {
+      utl::error FLW 914 "chain $chain holds synchronizer first stages only"
+    }
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+
     # Scan input port into the first flop
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set net [$scan_in getNet]

@@ -88,6 +88,12 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 # global placement only
 export PRE_GLOBAL_PLACE_TCL          = flow/top/guides.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/top/guides_release.tcl
+
+# The top's own scan chains, stitched after a first global placement, follow
+# the 32 chains of the slices
+export SCAN_CHAINS                   = clk 7 apb_pclk 1
+export SCAN_FIRST_CHAIN              = 32
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = flow/common/check_supply.tcl
 
 # ===========================================================================

@@ -14,3 +14,12 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
+
+# The APB registers' scan enable counts from their own clock.  The tester
+# moves scan_en with the shift clock of each chain, so a change launched for
+# the core chains is never captured by an apb_pclk register in the same
+# cycle, and the path between the clocks through scan_en is false.
+set_input_delay {*}$apb_clock -max 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
+set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -25,11 +25,19 @@ pdwc_FLOW            := flow/top
 pdwc_FLOW_SDC        := flow/top/pdwc.sdc
 pdwc_MACROS          := fakeram7_64x256 fakeram7_2048x39
 pdwc_VIEW_CORNERS    :=
+
+# Units kept whole in synthesis, so that every gate carries its unit's name
+# and the placement guides can put it on its side of the index column
+pdwc_KEEP_MODULES    := pdwc_reset pdwc_apb_bridge pdwc_config pdwc_pairing pdwc_port_data \
+                        pdwc_beat_data pdwc_delta_data pdwc_merge pdwc_merge_data pdwc_dispatch \
+                        pdwc_command_data pdwc_line_out pdwc_line_select pdwc_line_arbiter \
+                        pdwc_log_appender pdwc_write_data pdwc_log_index
 pdwc_SYNTH_FILES      = $(SLICE_VIEW_FILES)
 pdwc_floorplan_FILES  = constraints/pdwc_func.sdc flow/top/floorplan.tcl flow/top/pins.tcl \
                         flow/top/pdn.tcl flow/top/fastroute.tcl flow/common/tapcell.tcl \
                         flow/common/scan_swap.tcl $(SLICE_VIEW_FILES)
-pdwc_place_FILES      = flow/top/guides.tcl flow/top/guides_release.tcl flow/common/check_supply.tcl
+pdwc_place_FILES      = flow/top/guides.tcl flow/top/guides_release.tcl flow/common/check_supply.tcl \
+                        flow/common/scan_stitch.tcl
 pdwc_cts_FILES        = flow/top/clock.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl \
                         constraints/pdwc_func.sdc
 pdwc_grt_FILES        = flow/top/global_route.tcl
