@@ -54,3 +54,5 @@ export PDN_M6_WIDTH        = 0.288
 export PDN_M6_SPACING      = 0.096
 export PDN_M6_PITCH        = 10.800
 export PDN_M6_OFFSET       = 0.513
+export PDN_MACRO_M5_PITCH  = 2.160
+export PDN_MACRO_M5_OFFSET = 1.000

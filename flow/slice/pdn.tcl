@@ -33,6 +33,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macros
 # ===========================================================================
 
-# The register files have their supply pins on M4, crossed by the M5 straps
+# The register files have their supply pins on M4.  The core grid's M5
+# straps stop at the macros' halo, so each macro gets M5 straps of its own
+# across its M4 supply pins and up to the core grid's M6 straps.  They keep
+# clear of the pin edges, where the router reaches the signal pins from M5.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid macros -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+  -pitch $::env(PDN_MACRO_M5_PITCH) -offset $::env(PDN_MACRO_M5_OFFSET)
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
