@@ -32,4 +32,7 @@ R06  pdwc        clock tree       -3.5      -0.004    +11.8 SS   --        --   
 R06  pdwc        global route     --        --        --         4,063     --   --          r06_top_split
 R07  pdwc_slice  detailed route   +6.5      0         +11.0 FF   0         0    15,375      r07_slice_routed
 R07  pdwc_slice  sign-off timing  +34.4     0         +11.0 FF   --        --   15,375      r07_slice_routed
+R09  pdwc_slice  detailed route   -8.6      -0.009    --         0         0    --          r09_grid_and_top_units
+R09  pdwc        clock tree       -49.8     -4.3      -14.6      --        --   --          r09_grid_and_top_units
+R09  pdwc        global route     -149.8    -72.3     --         910       --   --          r09_grid_and_top_units
 ===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================
