@@ -65,8 +65,9 @@ early constraint checks on the placed designs, equivalence of the last
 netlist of each level with the RTL, the floorplan check, the four-state
 check and the reference model's tests. It ends with a count of passed and
 failed steps; a miss passes only where `signoff/pending` lists it. A run from
-a clean clone of commit `1ff50b9` on this machine took 32 minutes and ended
-with 14 passed, 0 failed, five steps open as listed.
+a clean clone of commit `86e9d03` on this machine took 15 minutes and ended
+with 13 passed and 1 failed: the top's early constraint check failed on the
+apb_pclk scan chain's input budget, which signoff/pending now lists.
 
 | Command | What it does |
 |---|---|
