@@ -1,0 +1,14 @@
+# ---------------------------------------------------------------------------
+# post_route.tcl    Timing and limit ECO on the routed design
+# ---------------------------------------------------------------------------
+
+# Setup, hold, slew and capacitance are repaired on extracted parasitics.
+# Each round resizes or adds cells, routes the changed nets again and
+# extracts them, and a round that loses slack is taken back.
+repair_routed_timing -setup_margin 2 -hold_margin 2 \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# Markers that the router left after the ECO's routing
+set remaining [finish_route]
+utl::metric_int "route__drc_errors" $remaining
+puts "Router violations after the ECO: $remaining"
