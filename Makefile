@@ -195,7 +195,7 @@ pdwc_slice_place_FILES     = flow/slice/place.mk flow/common/scan_stitch.tcl flo
 pdwc_slice_cts_FILES       = flow/slice/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl \
                              flow/slice/post_cts.tcl flow/common/scan_order.tcl $(pdwc_slice_SDC)
 pdwc_slice_grt_FILES       = flow/slice/route.mk
-pdwc_slice_route_FILES     = flow/slice/route.mk
+pdwc_slice_route_FILES     = flow/slice/route.mk tools/post_route.tcl
 pdwc_slice_final_FILES     = flow/slice/route.mk flow/slice/final_report.tcl
 pdwc_slice_views_FILES     = flow/slice/views.tcl $(pdwc_slice_SDC)
 
