@@ -60,6 +60,7 @@ export TOP_CHANNEL_UM       = 12
 export TOP_KEEPOUT_UM       = 35
 export TOP_INDEX_CHANNEL_UM = 12
 export TOP_INDEX_BAND_UM    = 4
+export TOP_STAGE_GAP_UM     = 1.08
 
 export MACRO_PLACEMENT_TCL  = flow/top/floorplan.tcl
 export MACRO_PLACE_HALO     = 2.0 2.0

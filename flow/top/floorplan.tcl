@@ -104,10 +104,18 @@ if {$stage_west < $centre_left + $keepout || $stage_east + $stage_width > $centr
     error "floorplan: centre too narrow for the staging stacks and the $keepout um keep-outs"
 }
 
-place $stage_p_lo $stage_west $core_mid R0
-place $stage_q_lo $stage_west [expr {$core_mid - $stage_height}] R0
-place $stage_p_hi $stage_east $core_mid MY
-place $stage_q_hi $stage_east [expr {$core_mid - $stage_height}] MY
+# A gap parts the P stack from the Q stack below it.  The SRAM's lowest pin
+# (rd_out[0]) lies 48 nm above its bottom edge, and on an abutting stack its
+# wire broke M4 spacing to the neighbour's obstruction (router violations at
+# y = 89.1 um in the CI layouts of 6cc89af and 503d434).
+set stage_gap [expr {$::env(TOP_STAGE_GAP_UM)}]
+set stage_p_bottom [expr {$core_mid + $stage_gap / 2.0}]
+set stage_q_bottom [expr {$core_mid - $stage_gap / 2.0 - $stage_height}]
+
+place $stage_p_lo $stage_west $stage_p_bottom R0
+place $stage_q_lo $stage_west $stage_q_bottom R0
+place $stage_p_hi $stage_east $stage_p_bottom MY
+place $stage_q_hi $stage_east $stage_q_bottom MY
 
 utl::info FLW 942 [format "Slices %.3f x %.3f um, channels %.2f um, centre %.2f um, %.2f um free of macros in front of each pin edge" \
                       $slice_width $slice_height $channel [expr {$centre_right - $centre_left}] [expr {$stage_west - $centre_left}]]
