@@ -12,3 +12,12 @@ repair_routed_timing -setup_margin 2 -hold_margin 2 \
 set remaining [finish_route]
 utl::metric_int "route__drc_errors" $remaining
 puts "Router violations after the ECO: $remaining"
+
+# Slack on the extracted parasitics of the result, for the stage's log
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_2_route.spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_2_route.spef
+}
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
