@@ -95,6 +95,7 @@ export POST_GLOBAL_PLACE_TCL         = flow/top/guides_release.tcl
 export SCAN_CHAINS                   = clk 7 apb_pclk 1
 export SCAN_FIRST_CHAIN              = 32
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export POST_RESIZE_TCL               = tools/case_ports.tcl
 export POST_DETAIL_PLACE_TCL         = flow/common/check_supply.tcl
 
 # ===========================================================================
@@ -134,6 +135,9 @@ export SKIP_REPORT_METRICS   = 1
 # the hook below instead, without that buffering.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = flow/top/post_global_route.tcl
+
+# Timing and limit ECO on the routed top, before fill
+export POST_DETAIL_ROUTE_TCL   = tools/post_route_top.tcl
 
 # The overflow was still falling after 30 rounds
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
