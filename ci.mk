@@ -10,11 +10,11 @@ CI_DIR          ?= $(BUILD)/ci
 CI_JOBS         ?= 2
 CI_NUM_CORES    := 8
 CI_SIGNOFF      ?= lock,design,bench,mutants
-CI_SLICE_VIEWS  := $(BUILD)/pdwc/slice_abstract
+CI_SLICE_VIEWS  := $(BUILD)/pdwc_slice/views
 CI_PENDING      := signoff/pending
 
 # Steps in the order of the summary.  The flow of the slice comes first,
-# since the top is laid out against an abstract of its clock tree stage.
+# since the top is laid out against the slice's routed views.
 CI_STEPS := flow-pdwc_slice flow-pdwc \
             early-pdwc_slice early-pdwc \
             check-floorplan-slice check-floorplan-top \
@@ -107,16 +107,16 @@ CI_MAKE_ARGS_check-floorplan-top   := -o $(BUILD)/pdwc/stamps/place.done
 # Steps
 # ===========================================================================
 
-# Flow through detailed routing, as far as it goes, then its findings
+# The slice to its routed views and the top through detailed routing, as
+# far as each goes, then their findings
 .PHONY: flow-pdwc_slice flow-pdwc
 flow-pdwc_slice:
-	$(MAKE) --no-print-directory pdwc_slice-route || echo "flow-pdwc_slice: the flow stopped"
+	$(MAKE) --no-print-directory pdwc_slice-views || echo "flow-pdwc_slice: the flow stopped"
 	python3 scripts/check_flow.py --level pdwc_slice --logs $(call flow_logs,pdwc_slice) \
 	  --reports $(pdwc_slice_REPORTS) --pending $(CI_PENDING)
 
 flow-pdwc:
-	{ $(MAKE) --no-print-directory pdwc-slice-abstract && \
-	  $(MAKE) --no-print-directory pdwc-route; } || echo "flow-pdwc: the flow stopped"
+	$(MAKE) --no-print-directory pdwc-route || echo "flow-pdwc: the flow stopped"
 	python3 scripts/check_flow.py --level pdwc --logs $(call flow_logs,pdwc) \
 	  --reports $(pdwc_REPORTS) --pending $(CI_PENDING)
 
