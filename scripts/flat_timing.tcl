@@ -257,8 +257,37 @@ if {![dict exists $counts unannotated] || ![dict exists $counts "partially unann
 # Constraints
 # ===========================================================================
 
+# The port budgets count from the register nearest the mean clock arrival.
+# The top's own sign-off reads the slices as macros, so that mean covers the
+# top's registers alone.  Once the constraints have sourced the sign-off
+# helper, its list of tree sinks is narrowed to the top's registers, so that
+# the flat run counts the budgets from the same reference.
+proc narrow_sinks {command code result operation} {
+    if {![string match "*signoff/sdc.tcl*" $command] || [info commands ::clock_arrival::sinks] eq ""} {
+        return
+    }
+    catch {rename ::clock_arrival::sinks_of_both_levels {}}
+    rename ::clock_arrival::sinks ::clock_arrival::sinks_of_both_levels
+    proc ::clock_arrival::sinks {clock} {
+        set found {}
+        dict for {corner pins} [::clock_arrival::sinks_of_both_levels $clock] {
+            dict for {pin time} $pins {
+                if {![string match "u_slice*" [get_full_name $pin]]} {
+                    dict set found $corner $pin $time
+                }
+            }
+        }
+        return $found
+    }
+}
+trace add execution source leave narrow_sinks
+
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+trace remove execution source leave narrow_sinks
+if {[info commands ::clock_arrival::sinks_of_both_levels] eq ""} {
+    fail ports "the constraints did not source the sign-off helper for the port budgets"
+}
 
 # The slice's own constraints derate its register files, which have only a
 # typical view, by 10%.  The top's constraints cannot name them, since the
@@ -271,13 +300,10 @@ if {![llength $slice_macros]} {
 set_timing_derate -early 0.90 -cell_delay $slice_macros
 set_timing_derate -late  1.10 -cell_delay $slice_macros
 
-# The port budgets count from the register nearest the mean arrival.  Here
-# that mean takes in the slices' registers too, which the top's own sign-off
-# reads as macros and leaves out, so port paths read differently there.
 set reference [expr {[llength [get_clocks -quiet clk]] ? [lindex [at_mean_arrival clk] end] : ""}]
 if {$reference ne "" && [llength [get_pins -quiet $reference]]} {
     set arrival [expr {([get_property $reference arrival_min_rise] + [get_property $reference arrival_max_rise]) / 2.0}]
-    say [format "NOTE  %-28s clk budgets count from %s at %.1f ps, the mean of both levels" \
+    say [format "NOTE  %-28s clk budgets count from %s at %.1f ps, the mean of the top's registers" \
              ports [get_full_name $reference] $arrival]
 } else {
     fail ports "no reference register for the port budgets of clk"

@@ -92,7 +92,8 @@ clock-report:
 
 # Each case must fail its session with the named item: a missing SPEF, one
 # cut off after its header, one with a single net, a slice instance that is
-# not in the top, and constraints without clocks.
+# not in the top, and constraints without clocks or the port budgets'
+# helper.
 FLAT_BAD      = tests/cases/flat_bad
 FLAT_BAD_DIR  = $(BUILD)/flat_bad
 FLAT_BAD_ARGS = --no-print-directory FLAT_MODES=func FLAT_CORNERS=slow
@@ -115,6 +116,7 @@ flat-timing-fails:
 	@$(call flat_bad_case,flat-timing,one_net,parasitics,FLAT_SLICE_SPEF=$(FLAT_BAD)/pdwc_slice_one_net.spef)
 	@$(call flat_bad_case,flat-timing,instance,link,FLAT_INSTANCES='u_slice0 u_slice1 u_slice2 u_slice4')
 	@$(call flat_bad_case,flat-timing,no_clock,slack/setup/func/slow,FLAT_SDC_DIR=$(FLAT_BAD))
+	@$(call flat_bad_case,flat-timing,no_helper,ports,FLAT_SDC_DIR=$(FLAT_BAD))
 	@$(call flat_bad_case,clock-report,clock_missing_spef,inputs,FLAT_SLICE_SPEF=$(FLAT_BAD)/missing.spef)
 	@$(call flat_bad_case,clock-report,clock_one_net,parasitics,FLAT_SLICE_SPEF=$(FLAT_BAD)/pdwc_slice_one_net.spef)
 	@$(call flat_bad_case,clock-report,clock_no_clock,clocks,FLAT_SDC_DIR=$(FLAT_BAD))
