@@ -4,8 +4,11 @@
 
 # One corner is loaded in each session: with several, every view would get
 # the slow corner's clock to output.  The constraints are read without
-# driving cells, which the top would else count into every arc a second time,
-# and without derates, which the top puts on the arcs of the view itself.
+# driving cells, which the top would else count into every arc a second time.
+# Their derates stay on: a view's setup and hold arcs are timing checks, which
+# no derate at the top reaches, and without them flat timing found the top's
+# paths into the slices 25 ps worse than the views (run R13).  The top takes
+# the views' arcs at a derate of 1.0.
 
 set level  $::env(LEVEL)
 set corner $::env(VIEW_CORNER)
@@ -24,8 +27,6 @@ set ::views_without_drivers 1
 set ::clock_tree_built      1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-set_timing_derate -early 1.0
-set_timing_derate -late  1.0
 set_clock_latency -source 0 [all_clocks]
 
 if {[file exists $::env(RESULTS)/$stage.spef]} {
