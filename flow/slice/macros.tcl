@@ -128,7 +128,8 @@ if {[llength $extra] != 9} {
 set x $core_left
 foreach {p_wrapper q_wrapper} $columns added $extra {
   set width [expr {$column_pitch + $added}]
-  place_on_edge [find_macro fakeregfile_128x64 $p_wrapper] $x north MY
+  set shift [expr {$x == $core_left ? $::env(SLICE_WEST_P_SHIFT) : 0.0}]
+  place_on_edge [find_macro fakeregfile_128x64 $p_wrapper] [expr {$x + $shift}] north MY
   place_on_edge [find_macro fakeregfile_128x64 $q_wrapper] [expr {$x + $width / 2.0}] south R0
   set x [expr {$x + $width}]
 }

@@ -46,12 +46,23 @@ if {$ports ne $listed} {
 # Free tracks
 # ===========================================================================
 
-# M6 straps of the grid, as pdn.tcl draws them: a VDD and a VSS strap a pitch,
-# the first one centred at the offset above the core
-set strap_width   [expr {round($::env(PDN_M6_WIDTH) * $dbu)}]
+# M6 straps of the grid, as pdn.tcl draws them: bands of VDD and VSS pairs
+# at the pitch, each VDD strap centred at its offset above the core
 set strap_spacing [expr {round($::env(PDN_M6_SPACING) * $dbu)}]
 set strap_pitch   [expr {round($::env(PDN_M6_PITCH) * $dbu)}]
-set strap_offset  [expr {round($::env(PDN_M6_OFFSET) * $dbu)}]
+set pin_width     [[$tech findLayer M6] getWidth]
+set strap_spans {}
+
+# Wires beside a strap wider than 32 nm need 72 nm of spacing
+set clear [expr {round(0.072 * $dbu) + $pin_width / 2}]
+foreach {offset width count} $::env(PDN_M6_BANDS) {
+  set width [expr {round($width * $dbu)}]
+  for {set index 0} {$index < $count} {incr index} {
+    set centre [expr {[$core yMin] + round($offset * $dbu) + $index * $strap_pitch}]
+    lappend strap_spans [list [expr {$centre - $width / 2 - $clear}] \
+                              [expr {$centre + $width / 2 + $strap_spacing + $width + $clear}]]
+  }
+}
 set row_height    [expr {round(0.270 * $dbu)}]
 
 set margin    [expr {round(1.0 * $dbu)}]
@@ -69,9 +80,13 @@ foreach {name length} {M2 0.400 M4 0.400 M6 0.500} {
       continue
     }
     if {$name eq "M6"} {
-      set phase [expr {($y - [$core yMin] - $strap_offset + $strap_width) % $strap_pitch - $strap_width}]
-      set clear [expr {$strap_width / 2 + 2 * $width}]
-      if {$phase > -$clear && $phase < $strap_width + $strap_spacing + $clear} {
+      set covered 0
+      foreach span $strap_spans {
+        if {$y > [lindex $span 0] && $y < [lindex $span 1]} {
+          set covered 1
+        }
+      }
+      if {$covered} {
         continue
       }
     }
