@@ -82,12 +82,15 @@ lib  = { slow = "$slice_views/pdwc_slice_SS.lib", typical = "$slice_views/pdwc_s
 # Crossings
 # ---------------------------------------------------------------------------
 
-# Shift bypasses both reset synchronizers through scan_mode.
+# The APB scan chain ends on scan_out[39], which the port budgets time
+# against clk.  Functional operation holds scan_en low, so the port carries
+# nothing there.
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "apb_presetn"]
-modes  = ["shift"]
-reason = "scan mode bypasses the reset synchronizers, and shift holds both resets inactive"
+scheme = "static"
+from   = ["u_bridge.*"]
+to     = ["scan_out*"]
+modes  = ["func"]
+reason = "scan output of the apb_pclk chain, read by the tester in shift only"
 
 # Functional operation holds scan_en low, so the scan inputs that run
 # straight to the slices carry nothing.
@@ -111,6 +114,12 @@ scheme = "other"
 from   = ["u_reset.u_apb_link_sync.second_stage*"]
 to     = ["u_reset.u_core_link_sync.*"]
 reason = "the released APB half of the link clears the core half's reset synchronizer asynchronously, and its release is synchronized there"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_reset.u_apb_link_sync.second_stage*"]
+to     = ["u_config.acknowledge*", "u_config.captured*"]
+reason = "the APB half of the link reset asserts the core half through its gate, asynchronously, and the core registers take it as a clear that holds for more than two core cycles; its release reaches them only through the core half's synchronizer"
 
 # Register access: four-phase request and acknowledge
 [[crossing]]
@@ -138,6 +147,21 @@ reason = "response held still while the acknowledge is high, taken in the APB do
 scheme = "synchroniser"
 from   = ["u_config.irq_level*"]
 reason = "level interrupt, synchronized in the APB domain"
+
+# ---------------------------------------------------------------------------
+# Unread inputs
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["host_meta[54]", "host_meta[55]", "host_meta[56]", "host_meta[57]", "host_meta[58]",
+          "host_meta[59]", "host_meta[60]", "host_meta[61]", "host_meta[62]", "host_meta[63]"]
+reason = "bits 63 to 54 of a host beat's metadata are reserved and ignored (interface, section 3.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[31]"]
+reason = "every configuration register is at most 31 bits wide, so bit 31 of APB write data is ignored"
 
 # ---------------------------------------------------------------------------
 # Scan
