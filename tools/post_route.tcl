@@ -5,7 +5,9 @@
 # Setup, hold, slew and capacitance are repaired on extracted parasitics.
 # Each round resizes or adds cells, routes the changed nets again and
 # extracts them, and a round that loses slack is taken back.
-repair_routed_timing -setup_margin 2 -hold_margin 2 \
+# A level's hook may name further options of the limit repair.
+set design_args [expr {[info exists ::post_route_design_args] ? $::post_route_design_args : {}}]
+repair_routed_timing -setup_margin 2 -hold_margin 2 -design_args $design_args \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # Markers that the router left after the ECO's routing

@@ -8,4 +8,9 @@
 # setup, hold and every limit (run R13).
 set_signoff_parts -noise_cures 0
 
+# scan_mode is held by case analysis, so the limit repair passes its net by
+# unless told.  After routing it reached u_slice2 at 0.337 ns of slew
+# (sign-off's electrical check on run R13).
+set ::post_route_design_args {-case_ports}
+
 source tools/post_route.tcl
