@@ -231,7 +231,7 @@ signoff: slice pdwc-final
 	signoff run signoff/pdwc.toml --out $(BUILD)/signoff/pdwc
 	$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-top xcheck \
 	  scan-shift-pdwc_slice scan-shift-pdwc scan-shift-fails
-	$(MAKE) --no-print-directory flat-timing clock-report FLAT_TOP_PARASITICS=extracted
+	$(MAKE) --no-print-directory flat-timing clock-report top-ir FLAT_TOP_PARASITICS=extracted
 
 include ci.mk
 include proto/Makefile.inc

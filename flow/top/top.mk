@@ -131,3 +131,48 @@ pdwc-bumps: pdwc-floorplan
 # The reset synchronizers clear asynchronously, so the top, unlike the slice,
 # may use the kit's flop with clear.
 $(BUILD)/pdwc/stamps/%: DONT_USE_CELLS := $(filter-out DFFASRHQN%,$(DONT_USE_CELLS))
+
+# ===========================================================================
+# Drop of the top's own cells
+# ===========================================================================
+
+# Sign-off's drop check takes each slice as one point load (pending row
+# pdwc:ir), so this run stands in for the top's share of the drop: the
+# bump points of sign-off and the worst node of the top's own cells and
+# macros against 1.5%, with the slices drawing nothing.  A second run, only
+# reported, gives each slice the power of its own sign-off run.
+TOP_IR_DIR     ?= $(BUILD)/top_ir
+TOP_IR_BUMPS   ?= signoff/pdwc_bumps.toml
+TOP_IR_DB      ?= $(pdwc_RESULTS)/6_final.odb
+TOP_IR_LIMIT   ?= 1.5
+TOP_IR_SLICE   ?= $(shell awk -F, '$$1 == "pdwc_slice" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
+
+# $(call top_ir_net,NET,VOLTS,DIR,SLICE_MW)
+define top_ir_net
+python3 scripts/bump_sources.py --bumps $(TOP_IR_BUMPS) --net $(1) --volts $(2) --output $(3)/$(1).vsrc \
+  && IR_NET=$(1) IR_VOLTS=0.7 IR_LIMIT_PCT=$(TOP_IR_LIMIT) IR_WORK=$(3) IR_SOURCES=$(3)/$(1).vsrc \
+     IR_DB=$(TOP_IR_DB) IR_SDC=$(pdwc_SDC) IR_SLICE_MW=$(4) \
+     IR_LIBS='$(call corner_libs,TT) $(foreach m,$(pdwc_MACROS),$(call macro_lib,$(m))) $(SLICE_VIEWS)/pdwc_slice_TT.lib' \
+     $(call pnr_session,scripts/top_ir.tcl,$(3)/$(1)$(if $(filter 0,$(4)),,_slices).log) \
+  || { grep -E '^(FAIL|Error)' $(3)/$(1)$(if $(filter 0,$(4)),,_slices).log; status=1; };
+endef
+
+.PHONY: top-ir top-ir-fails
+top-ir:
+	@mkdir -p $(TOP_IR_DIR)
+	@test -n "$(TOP_IR_SLICE)" || { echo "top-ir: no slice power in runs/signoff.csv"; exit 1; }
+	@status=0; \
+	$(call top_ir_net,VDD,0.7,$(TOP_IR_DIR),0) \
+	$(call top_ir_net,VSS,0,$(TOP_IR_DIR),0) \
+	$(call top_ir_net,VDD,0.7,$(TOP_IR_DIR),$(TOP_IR_SLICE)) \
+	$(call top_ir_net,VSS,0,$(TOP_IR_DIR),$(TOP_IR_SLICE)) \
+	cat $(addprefix $(TOP_IR_DIR)/,VDD.txt VSS.txt VDD_slices.txt VSS_slices.txt) 2> /dev/null; exit $$status
+
+# A single supply point at the die's corner must fail the limit
+top-ir-fails:
+	@if $(MAKE) --no-print-directory top-ir TOP_IR_DIR=$(BUILD)/top_ir_bad \
+	     TOP_IR_BUMPS=tests/cases/top_ir_bad/one_bump.toml > $(BUILD)/top_ir_bad.txt 2>&1; then \
+	  cat $(BUILD)/top_ir_bad.txt; echo "top-ir passed a single bump"; exit 1; \
+	fi
+	@grep -q '^FAIL  VDD ' $(BUILD)/top_ir_bad.txt || { cat $(BUILD)/top_ir_bad.txt; echo "top-ir missed VDD"; exit 1; }
+	@echo "top-ir failed a single bump as expected"
