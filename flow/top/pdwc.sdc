@@ -23,3 +23,11 @@ set_input_delay {*}$apb_clock -max 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
 set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]
+
+# Layout margin on the slices' arcs.  Flat timing, with each slice's netlist
+# and parasitics, found the slices' clock to output up to 28 ps later than
+# their timing views give (run R13, flat timing of the top on the new slice
+# grid: setup -19.2 ps from u_slice0 out_p; the cause inside the view is not
+# found).  The layout therefore takes the views' late arcs 5% slower;
+# sign-off reads them at 1.0.
+set_timing_derate -late 1.05 -cell_delay [get_lib_cells */pdwc_slice]
