@@ -229,9 +229,9 @@ slice: pdwc_slice-final pdwc_slice-views
 signoff: slice pdwc-final
 	signoff run signoff/pdwc_slice.toml --out $(BUILD)/signoff/pdwc_slice
 	signoff run signoff/pdwc.toml --out $(BUILD)/signoff/pdwc
-	$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-top xcheck \
+	$(MAKE) -k --no-print-directory check-floorplan-slice check-floorplan-top xcheck \
 	  scan-shift-pdwc_slice scan-shift-pdwc scan-shift-fails
-	$(MAKE) --no-print-directory flat-timing clock-report top-ir FLAT_TOP_PARASITICS=extracted
+	$(MAKE) -k --no-print-directory flat-timing clock-report top-ir FLAT_TOP_PARASITICS=extracted
 
 include ci.mk
 include proto/Makefile.inc
