@@ -1273,3 +1273,46 @@ M7 strap pitch                  None yet              Drop run of the slice fed
 Scan chain limit                2,000 flops, open     Decision on the chain
                                 deviation             lengths of run R01
 ==============================  ====================  =========================
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit d9867cc. The runs of R14 (both levels laid out
+from that commit's files, the slice's whole sign-off run, flat timing of the
+top with extracted parasitics) called for no change to the RTL. From now on
+an RTL change needs a reason from a report, a review or a failing test, and
+its commit names that reason. The items in the following table are fixed
+with the RTL.
+
+======================  =======================================================
+Item                    Fixed at
+======================  =======================================================
+Die outline             1016.064 um by 178.2 um, core 1013.904 um by
+                        176.04 um (section 8.1, run R06, the floorplan of
+                        R14)
+Slice outline           361.152 um by 82.08 um, 63% utilization at the start
+                        (section 8.2, run R02, the floorplan of R14)
+Slice places            Section 8.1: four orientations of one view, pin edges
+                        facing the centre
+Top ports               Section 8.7 and Parity-delta write cache interface,
+                        section 2
+Slice ports             Section 5.1
+Slice port budgets      Section 12: 300 ps outside each port in func, 3.6 ns in
+                        shift
+Bump pitch              50 um for each rail (section 9). The judged drop run of
+                        the top's own cells read 0.85% (R14), which by the rule
+                        of section 9 would allow 66 um, but the run with the
+                        slices' power read 2.06%, so the trial pitch stays
+======================  =======================================================
+
+Two open items may still call for an RTL change under the rule above:
+
+- The reset crossing. The reset pins assert the internal resets through a
+  gate (section 2.3), so a raw reset reaches the data pins of the registers
+  with a synchronous reset, and sign-off's crossing check fails on it at the
+  top. The interface asks for asynchronous assertion, and the kit has no
+  scan flop with a clear, so the two cannot both hold without a change of
+  that requirement.
+- The scan chains. Eight chains a level cannot hold 25,494 slice flops or
+  32,100 top flops in chains of at most 2,000 flops (section 11). More chains
+  change the ports of both levels.

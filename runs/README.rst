@@ -43,4 +43,12 @@ R10  pdwc        global route     -10.65    -0.027    +5.45      395       --   
 R10  pdwc        detailed route   --        --        --         --        11   --          r10_top_routed
 R11  pdwc_slice  detailed route   -222.7    -2.10     --         0         0    --          r11_slice_grid
 R12  pdwc_slice  whole sign-off   +10.2     0         +10.9      --        0    15,324      r12_slice_signoff
+R13  pdwc_slice  whole sign-off   +19.7     0         +10.9      --        0    15,324      r13_top_signoff
+R13  pdwc        routed ECO       +12.27    0         +2.94      --        0    --          r13_top_signoff
+R13  pdwc        flat timing      -19.2     --        +3.1       --        --   --          r13_top_signoff
+R14  pdwc_slice  routed ECO       +2.78     0         +7.15      --        0    --          r14_both_levels
+R14  pdwc_slice  whole sign-off   +15.1     0         +7.8       --        0    15,423      r14_both_levels
+R14  pdwc        clock tree       -86.43    -3.13     +8.78      --        --   --          r14_both_levels
+R14  pdwc        global route     -58.82    -0.45     +10.21     675       --   --          r14_both_levels
+R14  pdwc        routed ECO       +2.45     0         +2.62      --        0    --          r14_both_levels
 ===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================
