@@ -226,7 +226,7 @@ slice: pdwc_slice-final pdwc_slice-views
 # Every level from RTL to GDS, then the sign-off command and the project's
 # own checks.  Each sign-off run empties its folder, so each has its own.
 .PHONY: signoff
-signoff: slice pdwc-final
+signoff: slice pdwc-final pdwc-views
 	signoff run signoff/pdwc_slice.toml --out $(BUILD)/signoff/pdwc_slice
 	signoff run signoff/pdwc.toml --out $(BUILD)/signoff/pdwc
 	$(MAKE) -k --no-print-directory check-floorplan-slice check-floorplan-top xcheck \

@@ -9,7 +9,8 @@
 CI_DIR          ?= $(BUILD)/ci
 CI_JOBS         ?= 2
 CI_NUM_CORES    := 8
-CI_SIGNOFF      ?= lock,design,bench,mutants
+# Coverage joins the mutants at RTL freeze (doc/spec.rst, section 14)
+CI_SIGNOFF      ?= lock,design,bench,mutants,coverage
 CI_SLICE_VIEWS  := $(BUILD)/pdwc_slice/views
 CI_PENDING      := signoff/pending
 

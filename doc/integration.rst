@@ -138,7 +138,11 @@ routed netlist. Both the pitch and the power are estimates until those runs.
 ==========
 
 The hand-off contains the views in the following table, built from the
-routed databases of both levels.
+routed databases of both levels. `make slice` writes the slice's views and
+`make pdwc-views` the top's, each Liberty view in a session with one
+corner loaded and from constraints without driving cells. The top's timing
+model leaves out the exceptions that have -through or -to, so it may be
+too tight on those paths.
 
 ================  =============================================================
 View              Content

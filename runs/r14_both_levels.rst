@@ -129,6 +129,17 @@ before: the scan_mode tree. Two rounds took the figures to:
 A report of slew violators with the port free, at the end of the stage,
 listed none.
 
+The project's own checks on this layout gave:
+
+- Flat timing: setup +2.4 ps on the same path as before. Hold was +3.9 ps
+  at SS and +2.6 ps at FF. Both modes passed.
+- The top's own drop: 0.73% and 0.85%, as before.
+- The clock report: the same skew across the boundaries as in section 6,
+  within 0.2 ps.
+
+This layout's checksum of 5_2_route.odb was the same in two runs from the
+same global route (0c071f93).
+
 6 Clock skew across the slice boundaries
 ========================================
 
@@ -143,10 +154,20 @@ needs a tree at the top that delays the slices' clock pins by about 85 ps,
 which moves that much slack from the paths out of the slices to the paths
 into them. This is open.
 
-7 Not run
+7 Hand-off views of the top
+===========================
+
+`make pdwc-views` wrote the top's LEF, its GDS and one Liberty view a
+corner from the layout of d2b2d63, each corner in a session of its own.
+Each session reads the slices' views of its corner, and the constraints
+without their driving cells. The timing model leaves out the exceptions
+that have -through or -to (laypnr's warning LPN-0006), so it may be too
+tight on those paths. The view's clock to output of wr_valid at the
+smallest load is 719.8 ps at SS and 416.3 ps at FF. No level above the top
+reads these views yet.
+
+8 Not run
 =========
 
 - No sign-off check measures the drop of the top with each slice's current
   spread over its supply pins.
-- The hand-off views of the top (its own LEF and Liberty) were not written,
-  since no level above the top reads them.

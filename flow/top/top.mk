@@ -24,7 +24,7 @@ pdwc_SDC             := constraints/pdwc_func.sdc
 pdwc_FLOW            := flow/top
 pdwc_FLOW_SDC        := flow/top/pdwc.sdc
 pdwc_MACROS          := fakeram7_64x256 fakeram7_2048x39
-pdwc_VIEW_CORNERS    :=
+pdwc_VIEW_CORNERS    := SS TT FF
 
 # Units kept whole in synthesis, so that every gate carries its unit's name
 # and the placement guides can put it on its side of the index column
@@ -43,6 +43,7 @@ pdwc_cts_FILES        = flow/top/clock.tcl flow/top/post_cts.tcl flow/common/pos
 pdwc_grt_FILES        = flow/top/global_route.tcl flow/top/post_global_route.tcl
 pdwc_route_FILES      = tools/post_route_top.tcl tools/post_route.tcl
 pdwc_final_FILES      = flow/top/final_report.tcl
+pdwc_views_FILES      = flow/top/views.tcl $(pdwc_SDC) $(SLICE_VIEW_FILES)
 
 $(call level_rules,pdwc)
 

@@ -28,7 +28,7 @@ leaves unchanged.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +15.1 ps (sign-off); top +2.45 ps (flow, after the routed ECO); flat across both levels +2.4 ps | R14 |
-| Hold at SS and FF | 8 ps uncertainty | slice +7.8 ps (sign-off); top +2.62 ps (flow); flat +3.7 ps at SS and +2.8 ps at FF | R14 |
+| Hold at SS and FF | 8 ps uncertainty | slice +7.8 ps (sign-off); top +2.62 ps (flow); flat +3.9 ps at SS and +2.6 ps at FF | R14 |
 | Throughput | at least 76.8 GB/s | 76.83 GB/s (bench workload) | R14 (sign-off bench) |
 | Merge latency | at most 15 cycles | 13 cycles, largest over all bench runs | R14 (sign-off bench) |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels; slice survivors 18, 90, 95, 100 and 105, each answered in doc/verification.rst | R14 |
@@ -80,7 +80,7 @@ to output, which flat timing finds up to 28 ps later than the views give
 ## Using the repository
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
-command's lock, design, bench and mutant checks at both levels, the flow at
+command's lock, design, bench, mutant and coverage checks at both levels, the flow at
 full size through detailed routing at both levels (the slice to its routed
 views, the top against them), the early constraint checks on the placed
 designs, equivalence of the last netlist of each level with the RTL, the
