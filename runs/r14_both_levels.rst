@@ -83,8 +83,10 @@ The project's own checks on this layout (commit d9867cc) gave:
   against 1.5%. With each slice as a point load of 208.6 mW, the top's
   cells read 0.98% and 2.06% (not judged).
 - The floorplan check: every item passed except the scan chain length.
-  The four-state check passed, and the scan shift simulation passed at
-  both levels.
+  The four-state check passed.
+- The scan shift simulation passed the slice's 8 chains (6,502 cycles).
+  It failed at the top, because it knew only the top's own chains
+  (section 8).
 
 4 Top: sign-off on the layout of d9867cc
 ========================================
@@ -166,7 +168,22 @@ tight on those paths. The view's clock to output of wr_valid at the
 smallest load is 719.8 ps at SS and 416.3 ps at FF. No level above the top
 reads these views yet.
 
-8 Not run
+8 Scan shift through the slices' chains at the top
+==================================================
+
+The top's ports 0 to 31 carry the slices' chains: port 8 x i + k is chain
+k of u_slice<i>. The shift simulation of the top now reads the slice's
+final netlist and its stitch report as well. It takes each slice chain's
+length and inversions from those, and adds the top's inverters between its
+ports and the slices' pins (scripts/scan_shift_bench.py, option --block).
+On the layout of d2b2d63 all 40 chains shifted their pattern through in
+9,274 cycles (39 s of simulation): 32 slice chains of 3,186 or 3,187
+flops, the top's chains 32 to 38 of 4,572 or 4,573, and chain 39
+(apb_pclk) of 94. With the broken slice netlist of `make scan-shift-fails`
+in all four slices, `make scan-shift-fails-top` saw the run fail on
+exactly the 16 broken chains.
+
+9 Not run
 =========
 
 - No sign-off check measures the drop of the top with each slice's current

@@ -87,6 +87,36 @@ def read_report(path):
     return chains
 
 
+def bus_nets(text, what):
+    """Nets of a bus pin, least significant bit first"""
+    text = text.strip()
+    if text.startswith("{") and text.endswith("}"):
+        return [plain(net) for net in reversed(text[1:-1].split(","))]
+    sys.exit(f"{what}: unparsed connection '{text}'")
+
+
+def chain_inversions(netlist, chain, flops, where):
+    """Inversions along a chain: one for each scan flop, since SDFH has only
+    QN, and one for each inverter between the flops.  A link that the
+    netlist does not join as the report says is noted here and judged by the
+    simulation."""
+    count = 0
+    for index, flop in enumerate(flops):
+        if flop not in netlist.cells:
+            sys.exit(f"{where}chain {chain}: {flop} is not in the netlist")
+        if not netlist.cells[flop].startswith("SDFH"):
+            sys.exit(f"{where}chain {chain}: {flop} is a {netlist.cells[flop]}, not an SDFH flop")
+        source, inversions = netlist.trace(netlist.pins[flop].get("SI", ""))
+        expected = f"scan_in[{chain}]" if index == 0 else flops[index - 1]
+        if source != expected:
+            print(f"NOTE {where}chain {chain}: SI of {flop} comes from {source}, not {expected}")
+        count += inversions + 1
+    source, inversions = netlist.trace(f"scan_out[{chain}]")
+    if source != flops[-1]:
+        print(f"NOTE {where}chain {chain}: scan_out[{chain}] comes from {source}, not {flops[-1]}")
+    return (count + inversions) % 2
+
+
 # ===========================================================================
 # Bench settings
 # ===========================================================================
@@ -101,34 +131,56 @@ def bench(arguments):
     if "scan_in" not in widths or "scan_out" not in widths:
         sys.exit(f"{arguments.netlist}: no scan_in or scan_out port")
     scan_msb, scan_lsb = widths["scan_out"]
-    missing = [port for port in range(scan_lsb, scan_msb + 1) if port not in chains]
-    if missing:
-        sys.exit(f"scan_out[{', '.join(map(str, missing))}] of {arguments.top} are not in the stitch "
-                 f"report {arguments.report}: those chains are not stitched")
     extra = [chain for chain in chains if not scan_lsb <= chain <= scan_msb]
     if extra:
         sys.exit(f"chains {extra} of {arguments.report} have no scan port")
 
-    # Inversions: one for each scan flop, since SDFH has only QN, and one for
-    # each inverter between the flops.  A link that the netlist does not join
-    # as the report says is noted here and judged by the simulation.
-    inverts = {}
-    for chain, flops in sorted(chains.items()):
-        count = 0
-        for index, flop in enumerate(flops):
-            if flop not in netlist.cells:
-                sys.exit(f"chain {chain}: {flop} is not in the netlist")
-            if not netlist.cells[flop].startswith("SDFH"):
-                sys.exit(f"chain {chain}: {flop} is a {netlist.cells[flop]}, not an SDFH flop")
-            source, inversions = netlist.trace(netlist.pins[flop].get("SI", ""))
-            expected = f"scan_in[{chain}]" if index == 0 else flops[index - 1]
-            if source != expected:
-                print(f"NOTE chain {chain}: SI of {flop} comes from {source}, not {expected}")
-            count += inversions + 1
-        source, inversions = netlist.trace(f"scan_out[{chain}]")
-        if source != flops[-1]:
-            print(f"NOTE chain {chain}: scan_out[{chain}] comes from {source}, not {flops[-1]}")
-        inverts[chain] = (count + inversions) % 2
+    inverts = {chain: chain_inversions(netlist, chain, flops, "")
+               for chain, flops in sorted(chains.items())}
+    lengths = {chain: len(flops) for chain, flops in chains.items()}
+
+    # Chains of hardened blocks, which pass through the level from its scan
+    # ports to the block's and back: their flops and inversions come from the
+    # block's own netlist and report, and the level adds the inverters
+    # between its ports and the block's pins.
+    blocks = {}
+    for spec in arguments.block or []:
+        try:
+            instance, block_netlist, block_report, offset = spec.split(":")
+            offset = int(offset)
+        except ValueError:
+            sys.exit(f"--block {spec}: expected INSTANCE:NETLIST:REPORT:FIRST_PORT")
+        if instance not in netlist.pins:
+            sys.exit(f"--block {spec}: no instance {instance} in {arguments.netlist}")
+        if block_netlist not in blocks:
+            blocks[block_netlist] = Netlist(block_netlist)
+        inner = blocks[block_netlist]
+        inner_chains = read_report(block_report)
+        pins_in  = bus_nets(netlist.pins[instance].get("scan_in", ""), f"{instance} scan_in")
+        pins_out = bus_nets(netlist.pins[instance].get("scan_out", ""), f"{instance} scan_out")
+        for chain, flops in sorted(inner_chains.items()):
+            port = offset + chain
+            if port in chains:
+                sys.exit(f"--block {spec}: chain {chain} falls on scan_out[{port}], a chain of the level")
+            if chain >= len(pins_in) or chain >= len(pins_out):
+                sys.exit(f"--block {spec}: {instance} has no scan pin {chain}")
+            count = chain_inversions(inner, chain, flops, f"{instance} ")
+            source, inversions = netlist.trace(pins_in[chain])
+            if source != f"scan_in[{port}]":
+                print(f"NOTE chain {port}: {instance} scan_in[{chain}] comes from {source}, not scan_in[{port}]")
+            count += inversions
+            source, inversions = netlist.trace(f"scan_out[{port}]")
+            if source != pins_out[chain]:
+                print(f"NOTE chain {port}: scan_out[{port}] comes from {source}, not {instance} scan_out[{chain}]")
+            count += inversions
+            inverts[port] = count % 2
+            lengths[port] = len(flops)
+            print(f"chain {port}: chain {chain} of {instance}")
+
+    missing = [port for port in range(scan_lsb, scan_msb + 1) if port not in lengths]
+    if missing:
+        sys.exit(f"scan_out[{', '.join(map(str, missing))}] of {arguments.top} are not in the stitch "
+                 f"report {arguments.report}: those chains are not stitched")
 
     # DUT instance with every input held but the clocks and the scan inputs
     clocks = arguments.clocks.split()
@@ -150,14 +202,14 @@ def bench(arguments):
         if clock not in widths:
             sys.exit(f"{arguments.netlist}: no clock port {clock}")
 
-    numbers = sorted(chains)
+    numbers = sorted(lengths)
     with open(os.path.join(arguments.out_dir, "pdwc_scan_chains.svh"), "w") as handle:
         handle.write(f"// Written by scripts/scan_shift_bench.py from {arguments.report}\n\n")
         handle.write(f"localparam int SCAN_WIDTH = {scan_msb + 1};\n")
         handle.write(f"localparam int CHAINS     = {len(numbers)};\n")
         handle.write(f"localparam int CHAIN_PORT    [CHAINS] = '{{{', '.join(str(n) for n in numbers)}}};\n")
         handle.write(f"localparam int CHAIN_LENGTH  [CHAINS] = "
-                     f"'{{{', '.join(str(len(chains[n])) for n in numbers)}}};\n")
+                     f"'{{{', '.join(str(lengths[n]) for n in numbers)}}};\n")
         handle.write(f"localparam bit CHAIN_INVERTS [CHAINS] = "
                      f"'{{{', '.join(str(inverts[n]) for n in numbers)}}};\n")
     with open(os.path.join(arguments.out_dir, "pdwc_scan_dut.svh"), "w") as handle:
@@ -166,7 +218,7 @@ def bench(arguments):
         handle.write(",\n".join(connections))
         handle.write("\n);\n")
     for chain in numbers:
-        print(f"chain {chain}: {len(chains[chain])} flops, inverts {inverts[chain]}")
+        print(f"chain {chain}: {lengths[chain]} flops, inverts {inverts[chain]}")
 
 
 # ===========================================================================
@@ -211,6 +263,8 @@ command.add_argument("--report", required=True)
 command.add_argument("--top", required=True)
 command.add_argument("--clocks", required=True)
 command.add_argument("--out-dir", required=True)
+command.add_argument("--block", action="append",
+                     help="INSTANCE:NETLIST:REPORT:FIRST_PORT of a hardened block whose chains pass through the level")
 command  = commands.add_parser("break")
 command.add_argument("--netlist", required=True)
 command.add_argument("--report", required=True)

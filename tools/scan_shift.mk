@@ -16,6 +16,13 @@ SCAN_SHIFT_CLOCKS_pdwc       := clk apb_pclk
 SCAN_SHIFT_OWN_pdwc_slice    := scan_out[7:0]
 SCAN_SHIFT_OWN_pdwc          := scan_out[39:32]
 
+# The slices' chains pass through the top: scan port 8 x i + k of the top is
+# chain k of u_slice<i>.  The top's run simulates the slices from their final
+# netlist, with their own stitch report.
+SCAN_SHIFT_SLICE_NETLIST     = $(pdwc_slice_RESULTS)/6_final.v
+SCAN_SHIFT_BLOCKS_pdwc        = $(foreach i,0 1 2 3,u_slice$(i):$(SCAN_SHIFT_SLICE_NETLIST):$(call SCAN_SHIFT_REPORT,pdwc_slice):$(shell echo $$(( $(i) * 8 ))))
+SCAN_SHIFT_FILES_pdwc         = $(SCAN_SHIFT_SLICE_NETLIST)
+
 # Netlist and stitch report of a level.  Without a written netlist, one is
 # written from the latest database from the clock tree stage on, where the
 # chains have the order of the report.
@@ -73,10 +80,11 @@ endef
 # $(call scan_shift_run,LEVEL,DIR,NETLIST)  leaves the log in DIR/sim.log
 define scan_shift_run
 python3 $(SCAN_SHIFT_SCRIPT) bench --netlist $(3) --report $(call SCAN_SHIFT_REPORT,$(1)) \
-  --top $(1) --clocks '$(SCAN_SHIFT_CLOCKS_$(1))' --out-dir $(2) > $(2)/bench.log 2>&1 \
+  --top $(1) --clocks '$(SCAN_SHIFT_CLOCKS_$(1))' $(addprefix --block ,$(SCAN_SHIFT_BLOCKS_$(1))) \
+  --out-dir $(2) > $(2)/bench.log 2>&1 \
   || { cat $(2)/bench.log; echo "SCAN SHIFT FAIL: no bench for $(1)"; exit 1; }; \
 grep '^NOTE' $(2)/bench.log || true; \
-printf '%s\n' $(3) $(SCAN_SHIFT_BENCH) > $(2)/files.f; \
+printf '%s\n' $(3) $(SCAN_SHIFT_FILES_$(1)) $(SCAN_SHIFT_BENCH) > $(2)/files.f; \
 start=$$(date +%s); \
 $(SIM_EXE) sim -f $(2)/files.f $(addprefix -v ,$(RTL_MACROS)) $(addprefix -v $(2)/cells/,$(notdir $(SCAN_SHIFT_MODELS))) \
   $(foreach flavour,L SL,$(addprefix -v $(2)/cells/$(flavour)_,$(notdir $(SCAN_SHIFT_MODELS)))) \
@@ -90,10 +98,13 @@ endef
 # Targets
 # ===========================================================================
 
-.PHONY: scan-shift-pdwc_slice scan-shift-pdwc scan-shift-fails
+.PHONY: scan-shift-pdwc_slice scan-shift-pdwc scan-shift-fails scan-shift-fails-top
 scan-shift-pdwc_slice scan-shift-pdwc: scan-shift-%:
 	@[ -f $(call SCAN_SHIFT_REPORT,$*) ] || { echo "SCAN SHIFT FAIL: $* has no stitch report" \
 	  "$(call SCAN_SHIFT_REPORT,$*), so its own chains ($(SCAN_SHIFT_OWN_$*)) are not stitched"; exit 1; }
+	@for file in $(SCAN_SHIFT_FILES_$*); do \
+	  [ -f $$file ] || { echo "SCAN SHIFT FAIL: no netlist $$file of a block of $*"; exit 1; }; \
+	done
 	rm -rf $(SCAN_SHIFT_DIR)/$*
 	mkdir -p $(SCAN_SHIFT_DIR)/$*
 	$(call scan_shift_models,$(SCAN_SHIFT_DIR)/$*)
@@ -121,3 +132,21 @@ scan-shift-fails:
 	  || { echo "scan shift missed the open chain"; exit 1; }; \
 	[ $$(grep -c '^SCAN CHAIN .*FAIL' $$log) = 4 ] || { echo "scan shift failed an intact chain"; exit 1; }; \
 	echo "scan shift failed the broken netlist as expected"
+
+# The top with the broken slice netlist of scan-shift-fails in all four
+# slices: the slice chains 2, 3, 5 and 6 must fail at the top's ports
+# 8 x i + 2, 3, 5 and 6, and no other chain
+scan-shift-fails-top: scan-shift-fails
+	rm -rf $(SCAN_SHIFT_DIR)/fails_top
+	mkdir -p $(SCAN_SHIFT_DIR)/fails_top
+	$(call scan_shift_models,$(SCAN_SHIFT_DIR)/fails_top)
+	$(call scan_shift_netlist,pdwc,$(SCAN_SHIFT_DIR)/fails_top); \
+	$(call scan_shift_run,pdwc,$(SCAN_SHIFT_DIR)/fails_top,$$netlist); \
+	log=$(SCAN_SHIFT_DIR)/fails_top/sim.log; \
+	if [ $$status = 0 ] || grep -q '^SCAN SHIFT PASS' $$log; then echo "scan shift passed a top with broken slices"; exit 1; fi; \
+	for port in 2 3 5 6 10 11 13 14 18 19 21 22 26 27 29 30; do \
+	  grep -q "^SCAN CHAIN $$port .*FAIL" $$log || { echo "scan shift missed the broken chain at port $$port"; exit 1; }; \
+	done; \
+	[ $$(grep -c '^SCAN CHAIN .*FAIL' $$log) = 16 ] || { echo "scan shift failed an intact chain of the top"; exit 1; }; \
+	echo "scan shift failed the top with broken slices as expected"
+scan-shift-fails-top: SCAN_SHIFT_SLICE_NETLIST = $(SCAN_SHIFT_DIR)/fails/broken.v

@@ -53,7 +53,8 @@ at full size (frozen, doc/spec.rst section 14), the self-checking testbench,
 the slice's layout to GDS with its views and its whole sign-off run (SIGNOFF
 PASS), the top's layout to GDS with no router violation, flat timing across
 the hierarchy with extracted parasitics, the project's own drop check of
-the top, the scan shift simulation and the four-state check at both levels,
+the top, the scan shift simulation of every chain (the top's run shifts
+the slices' chains through the top) and the four-state check at both levels,
 and CI at full size.
 
 Open, each with its row in `signoff/pending`:
