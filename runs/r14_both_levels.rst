@@ -151,10 +151,22 @@ registers average 577.5 ps and the slices' registers 488 to 498 ps.
 Launch and capture across a boundary therefore differ by 58 to 119 ps at
 SS, and by 20 to 66 ps at FF, against the project's target of 42 ps. Paths
 out of the slices gain that skew and paths into them lose it. Flat timing
-passes with it, and no sign-off check judges it. Bringing it within 42 ps
-needs a tree at the top that delays the slices' clock pins by about 85 ps,
-which moves that much slack from the paths out of the slices to the paths
-into them. This is open.
+passes with it, and no sign-off check judges it.
+
+The cause lies in the balance step of the top's tree (flow/top/post_cts.tcl).
+That step takes the slice's insertion delay from the slow view's
+max_clock_tree_path: 410.8 ps at the smallest slew, about 416 ps at the
+slew that the slices' clock pins see. It then puts the top's registers
+level with the slices' clock pin plus that figure (the step's log: slices
+570.4 ps, registers 577.0 ps). In the routed top, the clock reaches the
+slices' pins at 159 to 167 ps (a timing session of the top at SS). Flat
+timing puts the slices' registers at 476 to 517 ps, so inside a slice they
+take 317 to 350 ps, 66 to 94 ps less than the view's figure. The view's
+figure is the latest clock path in the slice. Which sink sets it was not
+looked up. The step should balance to the slice registers' mean
+insertion instead. That changes the top's tree and its timing, so it needs
+a new layout and sign-off of the top. It was not tried in R14, and it
+stays open.
 
 7 Hand-off views of the top
 ===========================

@@ -43,7 +43,7 @@ leaves unchanged.
 | Scan | full scan, chains of at most 2,000 flops | 8 chains of 3,186 or 3,187 flops a slice; top chains 32 to 38 of 4,572 or 4,573 flops, chain 39 (apb_pclk) of 94 (open) | R14 (floorplan check) |
 | Skew across the slice boundaries | at most 42 ps (the project's share of the period) | up to 119 ps at SS and 65.8 ps at FF (open) | R14 (`make clock-report`) |
 | Routing | no router violation, no overflow | 0 violations at both levels; both routing checks of sign-off pass | R14 |
-| CI | well inside 180 minutes | 14 passed, 0 failed, 37.6 minutes from a clean clone of `96644ac` | CI trial of `96644ac` |
+| CI | well inside 180 minutes | 14 passed, 0 failed, 41.2 minutes from a clean clone of `48e4bc0`; its top route equals the signed-off one bit for bit | CI trial of `48e4bc0` |
 
 ## What is closed and what is open
 
@@ -88,7 +88,7 @@ designs, equivalence of the last netlist of each level with the RTL, the
 floorplan check, the four-state check, the tests of the project's own
 checks and the reference model's tests. It ends with a count of passed and
 failed steps; a miss passes only where `signoff/pending` lists it. A run
-from a clean clone of commit `96644ac` on this machine took 37.6 minutes
+from a clean clone of commit `48e4bc0` on this machine took 41.2 minutes
 and ended with 14 passed and 0 failed, with the top's flow and early
 check and both floorplan checks open on their rows of signoff/pending.
 
