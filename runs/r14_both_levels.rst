@@ -142,6 +142,34 @@ The project's own checks on this layout gave:
 This layout's checksum of 5_2_route.odb was the same in two runs from the
 same global route (0c071f93).
 
+5.1 Whole sign-off run of the top
+---------------------------------
+
+The sign-off command ran every check on this layout with 7 jobs and
+``--record``, in 84 minutes, against the slice's run of section 2
+(excerpts/r14_pdwc_signoff.txt). It ended SIGNOFF FAIL: 25 checks passed,
+drc failed, and crossings, ir and constrained stayed open on their rows.
+
+- Slack: setup +5.2 ps, hold +3.4 ps, every mode and corner. The pending
+  row pdwc:slack is gone.
+- Electrical: passed. The scan_mode pins are within the slew limit.
+- levels: passed. The slices' run passed on the same GDS and RTL, so the
+  pending row pdwc:levels is gone.
+- Power: 906.6 mW for the block with the four slices.
+- ir: 6.62% on VDD and 8.90% on VSS at the slices' centres (row pdwc:ir).
+- drc: the deck ran on 368 of the die's 1,836 windows, and 418,071
+  markers lay in the 14 rules that stock blocks also break. One more rule
+  failed: M4.W.3, with 115 markers at x = 663.6 to 668.8 um inside
+  u_slice3. In the slice's own coordinates these lie over the tag macros
+  u_tag1 and u_tag0. A read of the slice's GDS there found M4 shapes of
+  0.408 by 0.096 um and 0.388 by 0.096 um. They belong to the via arrays
+  VIA45_1_7_58_58 (77) and VIA45_1_6_58_58 (8) of the slice's grid, and
+  their height is four minimum widths, which the rule forbids. The slice's
+  own drc passed, because it ran on 67 of its 333 windows and none of them
+  lay there. The fix is in the slice's grid over the tag macros. That
+  means another layout and sign-off run of both levels, which did not fit
+  in R14. The row pdwc:drc:rule/M4.W.3 lists it.
+
 6 Clock skew across the slice boundaries
 ========================================
 

@@ -13,22 +13,25 @@ index, and the APB configuration, with 86 SRAM macros in all.
 
 ![The top after routing, run R14: the four slices as abstracts in the corners, the log index column and the staging macros in the centre](runs/pdwc_final_r14.png)
 
-**Status: not signed off.** The slice is signed off: its whole sign-off
-run (R14) ended SIGNOFF PASS with every check passed. The top is laid out
-at full size and routed with no router violation, and flat timing across
-both levels with extracted parasitics passes. The top's whole sign-off run
-(R14) is open on the items listed below. The figures below come from the
-runs named beside them, which runs/README.rst lists. The layouts of R14
-are those of commit `d2b2d63` (slice and top flow); the slice's sign-off
-run is of the layout of commit `d9867cc`, whose slice files `d2b2d63`
-leaves unchanged.
+**Status: not signed off.** The slice's whole sign-off run (R14) ended
+SIGNOFF PASS. The top is laid out at full size and routed with no router
+violation, flat timing across both levels with extracted parasitics passes,
+and the top's whole sign-off run (R14) passed 25 checks, slack among them.
+That run failed drc on one rule, M4.W.3, at the slice grid's via pads over
+the tag macros inside u_slice3, which the slice's own run did not draw among
+its sampled windows. It left crossings, ir and constrained open on their
+rows. The figures below come from the runs named beside them, which
+runs/README.rst lists. The layouts of R14 are those of commit `d2b2d63`;
+the slice's sign-off run is of the layout of commit `d9867cc`, whose slice
+files `d2b2d63` leaves unchanged.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +15.1 ps (sign-off); top +2.45 ps (flow, after the routed ECO); flat across both levels +2.4 ps | R14 |
-| Hold at SS and FF | 8 ps uncertainty | slice +7.8 ps (sign-off); top +2.62 ps (flow); flat +3.9 ps at SS and +2.6 ps at FF | R14 |
+| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +15.1 ps, top +5.2 ps (sign-off of each level); flat across both levels +2.4 ps | R14 |
+| Hold at SS and FF | 8 ps uncertainty | slice +7.8 ps, top +3.4 ps (sign-off of each level); flat +3.9 ps at SS and +2.6 ps at FF | R14 |
+| Power | none set | 208.8 mW a slice, 906.6 mW for the block (sign-off, typical corner, bench workload) | R14 |
 | Throughput | at least 76.8 GB/s | 76.83 GB/s (bench workload) | R14 (sign-off bench) |
 | Merge latency | at most 15 cycles | 13 cycles, largest over all bench runs | R14 (sign-off bench) |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels; slice survivors 18, 90, 95, 100 and 105, each answered in doc/verification.rst | R14 |
@@ -43,6 +46,7 @@ leaves unchanged.
 | Scan | full scan, chains of at most 2,000 flops | 8 chains of 3,186 or 3,187 flops a slice; top chains 32 to 38 of 4,572 or 4,573 flops, chain 39 (apb_pclk) of 94 (open) | R14 (floorplan check) |
 | Skew across the slice boundaries | at most 42 ps (the project's share of the period) | up to 119 ps at SS and 65.8 ps at FF (open) | R14 (`make clock-report`) |
 | Routing | no router violation, no overflow | 0 violations at both levels; both routing checks of sign-off pass | R14 |
+| DRC | no class of error beyond a stock block's | slice passes on its 67 sampled windows; the top fails M4.W.3 (115 markers, the slice grid's via pads over the tag macros in u_slice3) | R14 |
 | CI | well inside 180 minutes | 14 passed, 0 failed, 41.2 minutes from a clean clone of `48e4bc0`; its top route equals the signed-off one bit for bit | CI trial of `48e4bc0` |
 
 ## What is closed and what is open
@@ -59,6 +63,10 @@ and CI at full size.
 
 Open, each with its row in `signoff/pending`:
 
+- DRC of the top: M4.W.3 at the M4 pads (0.096 um, four minimum widths)
+  of the slice grid's M4-to-M5 via arrays over the tag macros. It lies in
+  the slice's layout, so the slice's own drc, on 67 of its 333 windows,
+  passed. The fix is a change of the slice's grid, then both levels again.
 - The top's reset crossing: the reset pins assert the internal resets
   through a gate, so raw resets reach data pins of registers with a
   synchronous reset. The interface asks for asynchronous assertion, and the
