@@ -52,5 +52,5 @@ R14  pdwc        clock tree       -86.43    -3.13     +8.78      --        --   
 R14  pdwc        global route     -58.82    -0.45     +10.21     675       --   --          r14_both_levels
 R14  pdwc        routed ECO       +2.45     0         +2.62      --        0    --          r14_both_levels
 R14  pdwc        flat timing      +2.4      --        +2.6 FF    --        --   --          r14_both_levels
-R14  pdwc        whole sign-off   +5.2      0         +3.4       --        0    21,702      r14_both_levels
+R14  pdwc        whole sign-off   +5.2      0         +3.4       --        115  21,702      r14_both_levels
 ===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================
