@@ -192,9 +192,25 @@ timing puts the slices' registers at 476 to 517 ps, so inside a slice they
 take 317 to 350 ps, 66 to 94 ps less than the view's figure. The view's
 figure is the latest clock path in the slice. Which sink sets it was not
 looked up. The step should balance to the slice registers' mean
-insertion instead. That changes the top's tree and its timing, so it needs
-a new layout and sign-off of the top. It was not tried in R14, and it
-stays open.
+insertion instead.
+
+A trial on branch work, not on the main line, did that. The slice's views
+step wrote the registers' mean clock arrival, 329.4 ps at SS, and the
+balance step read it. The trial rebuilt the top from the clock tree stage:
+
+- After the clock tree: setup +8.14 ps (R14: -86.43 ps), hold +9.45 ps.
+- Global route: setup -37.33 ps (R14: -58.82 ps), and 479 tracks over the
+  adjusted capacity (R14: 675).
+- Flat timing on the global routes (`make flat-timing`): setup -32.6 ps,
+  on a path inside the top (u_west_line_out0.q_q[406] to u_stage_q_hi).
+  Hold was +21.2 ps at SS and +7.1 ps at FF.
+- Clock report on the global routes: the skew across every slice boundary
+  was 31 ps or less at both corners, against 42 ps. Every item passed.
+- After detailed routing, before the ECO: setup -62.3 ps (R14: -28.2 ps).
+
+The trial's routed ECO had not ended when R14 closed, so it was not
+judged. It needs its own layout and sign-off run of the top, which did not
+fit in R14, and the boundary skew stays open.
 
 7 Hand-off views of the top
 ===========================

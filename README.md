@@ -81,10 +81,17 @@ Open, each with its row in `signoff/pending`:
   which sign-off's case analysis constrains.
 - The locked cell counts are twice the requirements' estimates.
 
-Open without a row, since no sign-off check judges them: the skew across
-the slice boundaries (project target 42 ps, see above), and the slices' clock
-to output, which flat timing finds up to 28 ps later than the views give
-(the top's layout takes the views' late arcs 5% slower for it).
+Open without a row, since no sign-off check judges them:
+
+- The skew across the slice boundaries (project target 42 ps, see above).
+  The top's tree is balanced to the slice view's latest clock path
+  (410.8 ps) and not to the slice registers' mean insertion (329.4 ps). A
+  trial that balanced to the mean met 42 ps on the global routes. It is
+  described in runs/r14_both_levels.rst, section 6, and needs its own
+  layout and sign-off run.
+- The slices' clock to output, which flat timing finds up to 28 ps later
+  than the views give. The top's layout takes the views' late arcs 5%
+  slower for it.
 
 ## Using the repository
 
