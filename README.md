@@ -55,7 +55,8 @@ Closed: the interface specification, the specification with its review
 table, the reference model and both protocol models, the RTL of both levels
 at full size (frozen, doc/spec.rst section 14), the self-checking testbench,
 the slice's layout to GDS with its views and its whole sign-off run (SIGNOFF
-PASS), the top's layout to GDS with no router violation, flat timing across
+PASS), the top's layout to GDS with no router violation and its hand-off
+views (`make pdwc-views`), flat timing across
 the hierarchy with extracted parasitics, the project's own drop check of
 the top, the scan shift simulation of every chain (the top's run shifts
 the slices' chains through the top) and the four-state check at both levels,
