@@ -44,6 +44,21 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $::env(VIEWS
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$level.lef
+
+  # Mean clock arrival at the slice's registers, in ps from the clock pin,
+  # which the top's tree balances its own registers to.  The Liberty view's
+  # clock tree path is the latest clock path in the slice: the top balanced
+  # to it came out 66 to 94 ps late against the slices' registers in flat
+  # timing (run R14, make clock-report).
+  set mean [expr {[mean_clock_arrival clk] * 1000.0 / [sta::time_sta_ui 1e-9]}]
+  if {!($mean > 0)} {
+    puts "Error: views.tcl: no clock arrival at the registers of $level"
+    exit 1
+  }
+  set out [open $::env(VIEWS)/${level}_insertion.txt w]
+  puts $out [format "%.1f" $mean]
+  close $out
+  puts [format "Mean clock arrival at the registers: %.1f ps" $mean]
 }
 
 report_checks -path_delay min_max -format end -group_path_count 5

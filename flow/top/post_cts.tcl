@@ -137,6 +137,24 @@ proc register_latency {} {
     expr {[mean_clock_arrival clk slow] * 1000.0 / [sta::time_sta_ui 1e-9]}
 }
 
+# Mean clock arrival at the slice's registers at the slow corner, from its
+# clock pin, as the slice's views step measured it.  Early views from the
+# clock tree stage have no such figure, and the view's clock tree path, the
+# latest clock path in the slice, stands in with a warning.
+proc slice_register_insertion {} {
+    set file $::env(SLICE_VIEWS)/pdwc_slice_insertion.txt
+    if {![file exists $file]} {
+        utl::warn FLW 966 "$file is missing: the top is balanced to the view's latest clock path"
+        return [slice_insertion]
+    }
+    set text [string trim [read [set stream [open $file]]]]
+    close $stream
+    if {![string is double -strict $text] || $text <= 0} {
+        utl::error FLW 967 "$file: '$text' is not a positive time in ps"
+    }
+    return $text
+}
+
 # ===========================================================================
 # Balance
 # ===========================================================================
@@ -144,8 +162,11 @@ proc register_latency {} {
 # The top's registers on slice paths must see the clock when the slice's own
 # registers do.  Delay buffers go ahead of the register tap, or ahead of both
 # trunk heads where the registers come later, until the two agree within a
-# step.
-set ::slice_insertion [slice_insertion]
+# step.  The slices count with their registers' mean insertion delay: with
+# the view's latest clock path in its place (410.8 ps against a mean of
+# about 331 ps), the top's registers came out 58 to 119 ps after the
+# slices' at SS (run R14, make clock-report).
+set ::slice_insertion [slice_register_insertion]
 set tolerance 15.0
 
 proc delay_before {inst index} {
