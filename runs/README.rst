@@ -53,4 +53,8 @@ R14  pdwc        global route     -58.82    -0.45     +10.21     675       --   
 R14  pdwc        routed ECO       +2.45     0         +2.62      --        0    --          r14_both_levels
 R14  pdwc        flat timing      +2.4      --        +2.6 FF    --        --   --          r14_both_levels
 R14  pdwc        whole sign-off   +5.2      0         +3.4       --        115  21,702      r14_both_levels
+R15  pdwc        clock tree       +8.14     0         +9.45      --        --   --          r15_balanced_tree
+R15  pdwc        global route     -37.33    -0.14     +10.41     479       --   --          r15_balanced_tree
+R15  pdwc        routed ECO       +2.94     0         +5.37      --        0    --          r15_balanced_tree
+R15  pdwc        flat timing      +2.9      --        +5.4 FF    --        --   --          r15_balanced_tree
 ===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================

@@ -11,7 +11,7 @@ of one hardened slice partition (`pdwc_slice`, 128 lines each) around a top
 level (`pdwc`) that holds pairing, dispatch, merge, the log appender and
 index, and the APB configuration, with 86 SRAM macros in all.
 
-![The top after routing, run R14: the four slices as abstracts in the corners, the log index column and the staging macros in the centre](runs/pdwc_final_r14.png)
+![The top after routing, run R15: the four slices as abstracts in the corners, the log index column and the staging macros in the centre](runs/pdwc_final_r15.png)
 
 **Status: not signed off.** The slice's whole sign-off run (R14) ended
 SIGNOFF PASS. The top is laid out at full size and routed with no router
