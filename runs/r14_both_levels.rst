@@ -194,7 +194,7 @@ figure is the latest clock path in the slice. Which sink sets it was not
 looked up. The step should balance to the slice registers' mean
 insertion instead.
 
-A trial on branch work, not on the main line, did that. The slice's views
+A trial did that, first outside the main line. The slice's views
 step wrote the registers' mean clock arrival, 329.4 ps at SS, and the
 balance step read it. The trial rebuilt the top from the clock tree stage:
 
@@ -208,9 +208,8 @@ balance step read it. The trial rebuilt the top from the clock tree stage:
   was 31 ps or less at both corners, against 42 ps. Every item passed.
 - After detailed routing, before the ECO: setup -62.3 ps (R14: -28.2 ps).
 
-The trial's routed ECO had not ended when R14 closed, so it was not
-judged. It needs its own layout and sign-off run of the top, which did not
-fit in R14, and the boundary skew stays open.
+The trial went on through the routed ECO, and commit 0bbc6c6 took it into
+the main line as run R15 (record r15_balanced_tree).
 
 7 Hand-off views of the top
 ===========================

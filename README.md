@@ -29,22 +29,22 @@ files `d2b2d63` leaves unchanged.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +15.1 ps, top +5.2 ps (sign-off of each level); flat across both levels +2.4 ps | R14 |
-| Hold at SS and FF | 8 ps uncertainty | slice +7.8 ps, top +3.4 ps (sign-off of each level); flat +3.9 ps at SS and +2.6 ps at FF | R14 |
+| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +15.1 ps, top +5.2 ps (sign-off of each level); flat across both levels +2.9 ps (R15) | R14, R15 |
+| Hold at SS and FF | 8 ps uncertainty | slice +7.8 ps, top +3.4 ps (sign-off of each level); flat +21.2 ps at SS and +5.4 ps at FF (R15) | R14, R15 |
 | Power | none set | 208.8 mW a slice, 906.6 mW for the block (sign-off, typical corner, bench workload) | R14 |
 | Throughput | at least 76.8 GB/s | 76.83 GB/s (bench workload) | R14 (sign-off bench) |
 | Merge latency | at most 15 cycles | 13 cycles, largest over all bench runs | R14 (sign-off bench) |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels; slice survivors 18, 90, 95, 100 and 105, each answered in doc/verification.rst | R14 |
 | Coverage | 90% of lines and branches | pass at both levels | R14 |
-| Cells | about 65,000 a slice, 35,000 at the top | 65,574 a slice after synthesis, 91,327 placed with taps and buffers; 131,080 placed at the top | R14 |
+| Cells | about 65,000 a slice, 35,000 at the top | 65,574 a slice after synthesis, 91,327 placed with taps and buffers; 132,695 placed at the top (R15) | R14, R15 |
 | SRAMs | 86 | 20 a slice and 6 at the top | R14 |
 | Slice start utilization | 63% with macros | 63%, outline 361.152 x 82.08 um; 67.0% after placement | R02, R14 (floorplan check) |
 | Die | about four times as long as tall | 1016.064 x 178.2 um, 5.7 : 1 | R06, R14 |
 | Channels between slices | at most 12 um | 11.88 um | R14 (floorplan check) |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 (sign-off routing and floorplan checks) | R14 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.975% VDD and 0.850% VSS (sign-off); top's own cells 0.73% VDD and 0.85% VSS (`make top-ir`); sign-off's top figure is open (tool row) | R14 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.975% VDD and 0.850% VSS (sign-off); top's own cells 0.71% VDD and 0.85% VSS (`make top-ir`, R15); sign-off's top figure is open (tool row) | R14 |
 | Scan | full scan, chains of at most 2,000 flops | 8 chains of 3,186 or 3,187 flops a slice; top chains 32 to 38 of 4,572 or 4,573 flops, chain 39 (apb_pclk) of 94 (open) | R14 (floorplan check) |
-| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | up to 119 ps at SS and 65.8 ps at FF (open) | R14 (`make clock-report`) |
+| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | 36.5 ps at SS and 41.8 ps at FF (R15); 119 ps and 65.8 ps before the top's tree was balanced to the slice registers' mean (R14) | R15, R14 (`make clock-report`) |
 | Routing | no router violation, no overflow | 0 violations at both levels; both routing checks of sign-off pass | R14 |
 | DRC | no class of error beyond a stock block's | slice passes on its 67 sampled windows; the top fails M4.W.3 (115 markers, the slice grid's via pads over the tag macros in u_slice3) | R14 |
 | CI | well inside 180 minutes | 14 passed, 0 failed, 41.2 minutes from a clean clone of `48e4bc0`; its top route equals the signed-off one bit for bit | CI trial of `48e4bc0` |
@@ -82,17 +82,9 @@ Open, each with its row in `signoff/pending`:
   which sign-off's case analysis constrains.
 - The locked cell counts are twice the requirements' estimates.
 
-Open without a row, since no sign-off check judges them:
-
-- The skew across the slice boundaries (project target 42 ps, see above).
-  The top's tree is balanced to the slice view's latest clock path
-  (410.8 ps) and not to the slice registers' mean insertion (329.4 ps). A
-  trial that balanced to the mean met 42 ps on the global routes. It is
-  described in runs/r14_both_levels.rst, section 6, and needs its own
-  layout and sign-off run.
-- The slices' clock to output, which flat timing finds up to 28 ps later
-  than the views give. The top's layout takes the views' late arcs 5%
-  slower for it.
+Open without a row, since no sign-off check judges it: the slices' clock
+to output, which flat timing found up to 28 ps later than the views give
+(R13). The top's layout takes the views' late arcs 5% slower for it.
 
 ## Using the repository
 
