@@ -47,7 +47,7 @@ files `d2b2d63` leaves unchanged.
 | Skew across the slice boundaries | at most 42 ps (the project's share of the period) | 36.5 ps at SS and 41.8 ps at FF (R15); 119 ps and 65.8 ps before the top's tree was balanced to the slice registers' mean (R14) | R15, R14 (`make clock-report`) |
 | Routing | no router violation, no overflow | 0 violations at both levels; both routing checks of sign-off pass | R14 |
 | DRC | no class of error beyond a stock block's | slice passes on its 67 sampled windows; the top fails M4.W.3 (115 markers, the slice grid's via pads over the tag macros in u_slice3) | R14 |
-| CI | well inside 180 minutes | 14 passed, 0 failed, 41.2 minutes from a clean clone of `48e4bc0`; its top route equals the signed-off one bit for bit | CI trial of `48e4bc0` |
+| CI | well inside 180 minutes | 14 passed, 0 failed, 45.2 minutes from a clean clone of `0bbc6c6` (the top flow 33 minutes of it); its top route equals R15's bit for bit | CI trial of `0bbc6c6` |
 
 ## What is closed and what is open
 
@@ -96,7 +96,7 @@ designs, equivalence of the last netlist of each level with the RTL, the
 floorplan check, the four-state check, the tests of the project's own
 checks and the reference model's tests. It ends with a count of passed and
 failed steps; a miss passes only where `signoff/pending` lists it. A run
-from a clean clone of commit `48e4bc0` on this machine took 41.2 minutes
+from a clean clone of commit `0bbc6c6` on this machine took 45.2 minutes
 and ended with 14 passed and 0 failed, with the top's flow and early
 check and both floorplan checks open on their rows of signoff/pending.
 
