@@ -230,7 +230,7 @@ signoff: slice pdwc-final pdwc-views
 	signoff run signoff/pdwc_slice.toml --out $(BUILD)/signoff/pdwc_slice
 	signoff run signoff/pdwc.toml --out $(BUILD)/signoff/pdwc
 	$(MAKE) -k --no-print-directory check-floorplan-slice check-floorplan-top xcheck \
-	  scan-shift-pdwc_slice scan-shift-pdwc scan-shift-fails scan-shift-fails-top
+	  scan-shift-pdwc_slice scan-shift-pdwc scan-shift-fails scan-shift-fails-top vt-share vt-share-fails
 	$(MAKE) -k --no-print-directory flat-timing clock-report top-ir FLAT_TOP_PARASITICS=extracted
 
 include ci.mk

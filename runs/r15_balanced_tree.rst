@@ -66,6 +66,10 @@ clear them.
   check passed. The floorplan check passed every item except the scan
   chain length.
 - The hand-off views of the top were written again from this layout.
+- SLVT share (`make vt-share`, scripts/vt_share.py, new in R15): 8.2% of
+  the slice's 85,490 cells with logic and 10.3% of the top's 125,935,
+  against 32%. Fillers, decaps and taps are left out. The script failed,
+  as it should, on tests/cases/vt_share_bad (half of the cells SLVT).
 
 4 Sign-off
 ==========

@@ -177,3 +177,30 @@ top-ir-fails:
 	fi
 	@grep -q '^FAIL  VDD ' $(BUILD)/top_ir_bad.txt || { cat $(BUILD)/top_ir_bad.txt; echo "top-ir missed VDD"; exit 1; }
 	@echo "top-ir failed a single bump as expected"
+
+# ===========================================================================
+# Threshold voltage share
+# ===========================================================================
+
+# SLVT cells may be at most 32% of the cells of each level (Parity-delta
+# write cache specification, section 13); fillers, decaps and taps are left
+# out.  The check reads each level's final layout.
+VT_SHARE_LIMIT_PCT := 32
+
+.PHONY: vt-share vt-share-fails
+vt-share: pdwc_slice-final pdwc-final
+	@mkdir -p $(BUILD)/checks
+	@status=0; \
+	for level in pdwc_slice pdwc; do \
+	  $(call odb_to_def,$(BUILD)/$$level/results/asap7/$$level/base/6_final.odb,$(BUILD)/checks/$$level.final.def) || status=1; \
+	  python3 scripts/vt_share.py --def $(BUILD)/checks/$$level.final.def --level $$level \
+	    --limit-pct $(VT_SHARE_LIMIT_PCT) || status=1; \
+	done; exit $$status
+
+# A layout with half of its cells SLVT must fail
+vt-share-fails:
+	@if python3 scripts/vt_share.py --def tests/cases/vt_share_bad/slvt_heavy.def --level bad \
+	     --limit-pct $(VT_SHARE_LIMIT_PCT); then \
+	  echo "vt_share passed a layout with half of its cells SLVT"; exit 1; \
+	fi
+	@echo "vt_share failed the SLVT-heavy layout as expected"

@@ -107,6 +107,7 @@ check and both floorplan checks open on their rows of signoff/pending.
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
 | `make flat-timing`, `make clock-report` | flat timing of the top with the four slice netlists and SPEF, and skew at the slice boundaries and port registers (add `FLAT_TOP_PARASITICS=extracted` on a routed top) |
 | `make top-ir` | the project's own static drop check of the top's cells, from the bumps |
+| `make vt-share` | the SLVT share of the cells of each level's final layout |
 | `make model` | the two protocol models (rumur), outside CI |
 
 The installed `signoff` command is the project's sign-off, and only its
