@@ -43,6 +43,7 @@ files `d2b2d63` leaves unchanged.
 | Channels between slices | at most 12 um | 11.88 um | R14 (floorplan check) |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 (sign-off routing and floorplan checks) | R14 |
 | Static IR drop | 1.0% slice, 1.5% top | slice 0.975% VDD and 0.850% VSS (sign-off); top's own cells 0.71% VDD and 0.85% VSS (`make top-ir`, R15); sign-off's top figure is open (tool row) | R14 |
+| SLVT share | at most 32% of cells | slice 8.2%, top 10.3% of the cells with logic after routing (`make vt-share`) | R15 |
 | Scan | full scan, chains of at most 2,000 flops | 8 chains of 3,186 or 3,187 flops a slice; top chains 32 to 38 of 4,572 or 4,573 flops, chain 39 (apb_pclk) of 94 (open) | R14 (floorplan check) |
 | Skew across the slice boundaries | at most 42 ps (the project's share of the period) | 36.5 ps at SS and 41.8 ps at FF (R15); 119 ps and 65.8 ps before the top's tree was balanced to the slice registers' mean (R14) | R15, R14 (`make clock-report`) |
 | Routing | no router violation, no overflow | 0 violations at both levels; both routing checks of sign-off pass | R14 |
