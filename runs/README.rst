@@ -57,4 +57,5 @@ R15  pdwc        clock tree       +8.14     0         +9.45      --        --   
 R15  pdwc        global route     -37.33    -0.14     +10.41     479       --   --          r15_balanced_tree
 R15  pdwc        routed ECO       +2.94     0         +5.37      --        0    --          r15_balanced_tree
 R15  pdwc        flat timing      +2.9      --        +5.4 FF    --        --   --          r15_balanced_tree
+R15  pdwc        whole sign-off   +20.0     0         +5.3       --        115  21,726      r15_balanced_tree
 ===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================

@@ -74,4 +74,14 @@ clear them.
 4 Sign-off
 ==========
 
-See section 5.
+The whole sign-off run of the top on this layout ran with 7 jobs and
+``--record``, in 70 minutes (excerpts/r15_pdwc_signoff.txt). It ended
+SIGNOFF OPEN: 25 checks passed, and crossings, ir, drc and constrained
+failed only on their pending rows.
+
+- Slack: setup +20.0 ps, hold +5.3 ps (R14: +5.2 and +3.4 ps).
+- Electrical and levels: passed. Power: 906.7 mW.
+- ir: 6.62% on VDD and 8.90% on VSS at the slices' centres, as in R14
+  (row pdwc:ir, tool).
+- drc: the same 115 markers of M4.W.3 inside u_slice3 as in R14 (row
+  pdwc:drc:rule/M4.W.3).

@@ -1,19 +1,19 @@
 name,figure,value
 pdwc,bench_merge_latency_cycles,13
 pdwc,bench_write_gbps,76.83
-pdwc,cell_area_um2,21702.2
+pdwc,cell_area_um2,21726.1
 pdwc,core_area_um2,178488
 pdwc,die_area_um2,181063
 pdwc,excepted_endpoints,3866
 pdwc,exceptions,23
-pdwc,hold_slack_ns,0.003351
+pdwc,hold_slack_ns,0.005254
 pdwc,max_delays_ns,10.833
 pdwc,period_ns,0.833
-pdwc,power_mw,906.547
-pdwc,setup_slack_ns,0.005232
+pdwc,power_mw,906.704
+pdwc,setup_slack_ns,0.019964
 pdwc,synth_cells,71003
 pdwc,timed_endpoints,136789
-pdwc,wire_length_um,2.01912e+06
+pdwc,wire_length_um,2.03447e+06
 pdwc_slice,bench_merge_latency_cycles,13
 pdwc_slice,bench_write_gbps,76.83
 pdwc_slice,cell_area_um2,15422.6

@@ -14,24 +14,22 @@ index, and the APB configuration, with 86 SRAM macros in all.
 ![The top after routing, run R15: the four slices as abstracts in the corners, the log index column and the staging macros in the centre](runs/pdwc_final_r15.png)
 
 **Status: not signed off.** The slice's whole sign-off run (R14) ended
-SIGNOFF PASS. The top is laid out at full size and routed with no router
-violation, flat timing across both levels with extracted parasitics passes,
-and the top's whole sign-off run (R14) passed 25 checks, slack among them.
-That run failed drc on one rule, M4.W.3, at the slice grid's via pads over
-the tag macros inside u_slice3, which the slice's own run did not draw among
-its sampled windows. It left crossings, ir and constrained open on their
-rows. The figures below come from the runs named beside them, which
-runs/README.rst lists. The layouts of R14 are those of commit `d2b2d63`;
-the slice's sign-off run is of the layout of commit `d9867cc`, whose slice
-files `d2b2d63` leaves unchanged.
+SIGNOFF PASS. The top's whole sign-off run on the layout of commit
+`0bbc6c6` (R15) ended SIGNOFF OPEN: 25 checks passed, slack among them
+(setup +20.0 ps, hold +5.3 ps), and every miss stands on a row of
+`signoff/pending`. These are drc (M4.W.3 on the slice grid's via pads over
+the tag macros, which the slice's own run did not sample), ir (a limit of
+the tool), crossings (reset) and constrained (one scan path). Flat timing
+across both levels passes, and so does the boundary skew. The figures below
+come from the runs named beside them, which runs/README.rst lists.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +15.1 ps, top +5.2 ps (sign-off of each level); flat across both levels +2.9 ps (R15) | R14, R15 |
-| Hold at SS and FF | 8 ps uncertainty | slice +7.8 ps, top +3.4 ps (sign-off of each level); flat +21.2 ps at SS and +5.4 ps at FF (R15) | R14, R15 |
-| Power | none set | 208.8 mW a slice, 906.6 mW for the block (sign-off, typical corner, bench workload) | R14 |
+| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +15.1 ps (R14), top +20.0 ps (R15) by sign-off; flat across both levels +2.9 ps (R15) | R14, R15 |
+| Hold at SS and FF | 8 ps uncertainty | slice +7.8 ps (R14), top +5.3 ps (R15) by sign-off; flat +21.2 ps at SS and +5.4 ps at FF (R15) | R14, R15 |
+| Power | none set | 208.8 mW a slice, 906.7 mW for the block (sign-off, typical corner, bench workload) | R14, R15 |
 | Throughput | at least 76.8 GB/s | 76.83 GB/s (bench workload) | R14 (sign-off bench) |
 | Merge latency | at most 15 cycles | 13 cycles, largest over all bench runs | R14 (sign-off bench) |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels; slice survivors 18, 90, 95, 100 and 105, each answered in doc/verification.rst | R14 |
@@ -47,7 +45,7 @@ files `d2b2d63` leaves unchanged.
 | Scan | full scan, chains of at most 2,000 flops | 8 chains of 3,186 or 3,187 flops a slice; top chains 32 to 38 of 4,572 or 4,573 flops, chain 39 (apb_pclk) of 94 (open) | R14 (floorplan check) |
 | Skew across the slice boundaries | at most 42 ps (the project's share of the period) | 36.5 ps at SS and 41.8 ps at FF (R15); 119 ps and 65.8 ps before the top's tree was balanced to the slice registers' mean (R14) | R15, R14 (`make clock-report`) |
 | Routing | no router violation, no overflow | 0 violations at both levels; both routing checks of sign-off pass | R14 |
-| DRC | no class of error beyond a stock block's | slice passes on its 67 sampled windows; the top fails M4.W.3 (115 markers, the slice grid's via pads over the tag macros in u_slice3) | R14 |
+| DRC | no class of error beyond a stock block's | slice passes on its 67 sampled windows; the top fails M4.W.3 (115 markers, the slice grid's via pads over the tag macros in u_slice3, pending row) | R14, R15 |
 | CI | well inside 180 minutes | 14 passed, 0 failed, 45.2 minutes from a clean clone of `0bbc6c6` (the top flow 33 minutes of it); its top route equals R15's bit for bit | CI trial of `0bbc6c6` |
 
 ## What is closed and what is open
