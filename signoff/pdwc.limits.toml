@@ -82,3 +82,8 @@ min    = 76.8
 [[goal]]
 figure = "bench_max_merge_latency_cycles"
 max    = 15
+
+# Outline fixed at RTL freeze: 1016.064 um by 178.2 um
+[[goal]]
+figure = "die_area_um2"
+max    = 181063

@@ -31,3 +31,12 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+# Outline fixed at RTL freeze: 361.152 um by 82.08 um
+[[goal]]
+figure = "die_area_um2"
+max    = 29644
