@@ -12,15 +12,15 @@ module pdwc_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // The library has no flip-flop with an asynchronous clear that may be
-  // used, so the pin asserts the output through a gate and the two stages
-  // time the release.
+  // The library has no scan flop with an asynchronous clear, so the reset
+  // is asserted and released two cycles after the pin, and only the first
+  // stage sees the pin.
   always_ff @(posedge clk) begin
     first_stage  <= arst_n;
     second_stage <= first_stage;
   end
 
   // shift must not disturb the reset, so scan mode takes the pin directly
-  assign rst_n = scan_mode ? arst_n : arst_n && second_stage;
+  assign rst_n = scan_mode ? arst_n : second_stage;
 
 endmodule
