@@ -187,7 +187,7 @@ pdwc_slice_FLOW_SDC       := flow/slice/pdwc_slice.sdc
 pdwc_slice_MACROS         := fakeregfile_32x46 fakeregfile_128x64
 pdwc_slice_VIEW_CORNERS   := SS TT FF
 pdwc_slice_floorplan_FILES = flow/slice/floorplan.mk flow/common/tracks.tcl flow/slice/fastroute.tcl flow/slice/pins.tcl \
-                             flow/slice/macros.tcl flow/slice/pdn.tcl flow/common/tapcell.tcl \
+                             flow/slice/macros.tcl flow/slice/pdn.tcl flow/slice/via_pads.tcl flow/common/tapcell.tcl \
                              flow/common/scan_swap.tcl
 pdwc_slice_place_FILES     = flow/slice/place.mk flow/common/scan_stitch.tcl flow/common/post_place.tcl \
                              flow/common/check_supply.tcl flow/slice/place_band.tcl \

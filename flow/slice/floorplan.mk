@@ -63,6 +63,7 @@ export TAPCELL_TCL             = flow/common/tapcell.tcl
 # 72 nm of spacing).  Each band of PDN_M6_BANDS gives the offset of its
 # first VDD strap's centre, the width and the number of pairs.
 export PDN_TCL              = flow/slice/pdn.tcl
+export POST_PDN_TCL         = flow/slice/via_pads.tcl
 export PDN_M5_WIDTH         = 0.120
 export PDN_M5_SPACING       = 0.072
 export PDN_M5_PITCH         = 2.700
