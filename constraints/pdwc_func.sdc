@@ -90,10 +90,10 @@ set_output_delay {*}$core_clock -min 0   $south_outputs
 # clk: core reset
 # ---------------------------------------------------------------------------
 
-# rst_n is asserted asynchronously and clears the reset synchronizers of
-# both domains, whose release is timed inside each domain. Its arrival is
-# bounded to one core period, and hold is not checked because the input has
-# no clock.
+# rst_n is asynchronous and reaches only the first stages of the reset
+# synchronizers of both domains and the gates of the two ready outputs. Its
+# arrival is bounded to one core period, and hold is not checked because the
+# input has no clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
@@ -114,10 +114,9 @@ set_input_delay  {*}$apb_clock -min 0    $apb_inputs
 set_output_delay {*}$apb_clock -max 5000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0    $apb_outputs
 
-# apb_presetn is asserted asynchronously and clears the two APB-domain reset
-# synchronizers, whose release is timed inside the domain. Its arrival is
-# bounded to one core period, and hold is not checked because the input has
-# no clock.
+# apb_presetn is asynchronous and reaches only the first stages of the two
+# APB-domain reset synchronizers. Its arrival is bounded to one core period,
+# and hold is not checked because the input has no clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
 
@@ -138,10 +137,22 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # Scan ports
 # ---------------------------------------------------------------------------
 
-set_input_delay  {*}$core_clock -max 333 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_clock -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 333 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
+set core_chains {}
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_chains $chain
+}
+set core_scan_inputs  [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_outputs [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+
+# Chain 39 shifts on apb_pclk, so its ports count from that clock
+set_input_delay  {*}$core_clock -max 333  $core_scan_inputs
+set_input_delay  {*}$core_clock -min 0    $core_scan_inputs
+set_output_delay {*}$core_clock -max 333  $core_scan_outputs
+set_output_delay {*}$core_clock -min 0    $core_scan_outputs
+set_input_delay  {*}$apb_clock  -max 5000 [get_ports {scan_in[39]}]
+set_input_delay  {*}$apb_clock  -min 0    [get_ports {scan_in[39]}]
+set_output_delay {*}$apb_clock  -max 5000 [get_ports {scan_out[39]}]
+set_output_delay {*}$apb_clock  -min 0    [get_ports {scan_out[39]}]
 
 # With scan_en held low, scan_in reaches only deselected scan data pins and
 # scan_out carries no information, so neither has a functional path. The

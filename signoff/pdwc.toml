@@ -105,21 +105,15 @@ reason = "scan inputs, held still in functional operation while scan_en is low"
 scheme = "reset"
 from   = ["rst_n", "apb_presetn"]
 modes  = ["func"]
-reason = "outside resets, asserted asynchronously and released through two-stage synchronizers in each domain"
+reason = "outside resets, each taken only by the first stages of the two-stage reset synchronizers of the domains it clears; the logic resets synchronously from their second stages"
 
 # The APB half of the link is released by the APB reset and the core reset
 # together, and the core half only after the APB half.
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from   = ["u_reset.u_apb_link_sync.second_stage*"]
 to     = ["u_reset.u_core_link_sync.*"]
-reason = "the released APB half of the link clears the core half's reset synchronizer asynchronously, and its release is synchronized there"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_reset.u_apb_link_sync.second_stage*"]
-to     = ["u_config.acknowledge*", "u_config.captured*"]
-reason = "the APB half of the link reset asserts the core half through its gate, asynchronously, and the core registers take it as a clear that holds for more than two core cycles; its release reaches them only through the core half's synchronizer"
+reason = "reset of the APB half of the link, synchronized in the core domain as the reset of the core half"
 
 # Register access: four-phase request and acknowledge
 [[crossing]]

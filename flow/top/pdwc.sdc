@@ -24,6 +24,20 @@ set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
 set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
+# The scan ports carry shift data only, which functional sign-off leaves out.
+# With scan_en free here, the flow times them at their functional budgets,
+# so that the chain heads and tails get the hold repair that shift needs.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+
+# The layout tools count an input without an arrival as unconstrained, so
+# the reset pins arrive with their own clock's edge here.  Sign-off bounds
+# them by their maximum delays alone.
+set_input_delay {*}$core_clock -max 0 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$apb_clock -max 0 [get_ports apb_presetn]
+set_input_delay {*}$apb_clock -min 0 [get_ports apb_presetn]
+
 # Layout margin on the slices' arcs.  Flat timing, with each slice's netlist
 # and parasitics, found the slices' clock to output up to 28 ps later than
 # their timing views give (run R13, flat timing of the top on the new slice
