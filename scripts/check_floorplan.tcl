@@ -12,7 +12,9 @@
 set channel_max      12.0
 set keepout_min      35.0
 set chain_count      8
-set chain_length_max 2000
+set chain_spread_max 1
+set apart_clocks     {apb_pclk}
+set shift_mhz        100.0
 set slice_start_util 63.0
 set slice_util_max   75.0
 set centre_util_max  60.0
@@ -497,34 +499,66 @@ proc chain_targets {net depth} {
     return $found
 }
 
-# Clock root of a flop: its clock net traced back through buffers, inverters
-# and clock gates to a port.
-proc clock_root {inst} {
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Clock port of a flop and the edge it samples on: the clock net traced back
+# through buffers, inverters and clock gates, each inverter turning the edge.
+proc clock_source {inst} {
+    set edge [expr {[regexp {^(DFFL|SDFL)} [[$inst getMaster] getName]] ? "fall" : "rise"}]
     set net [[$inst findITerm CLK] getNet]
     for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
         set ports [$net getBTerms]
-        if {[llength $ports]} { return [[lindex $ports 0] getName] }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq "NULL"} { return none }
+        if {[llength $ports]} { return [list [[lindex $ports 0] getName] $edge] }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
         set cell [$driver getInst]
+        if {[regexp {^(INV|CKINV)} [[$cell getMaster] getName]]} {
+            set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+        }
         set input [$cell findITerm A]
         if {$input eq "NULL"} { set input [$cell findITerm CLK] }
-        if {$input eq "NULL"} { return none }
+        if {$input eq "NULL"} break
         set net [$input getNet]
     }
-    return none
+    return [list none $edge]
 }
 
-set chains {}
-set broken {}
+# First stage of a synchronizer: named so in the RTL's two synchronizers, or
+# a flop whose data input comes through buffers from a flop of another clock.
+proc first_stage {inst} {
+    if {[string match "*first_stage*" [$inst getName]]} { return 1 }
+    set data [$inst findITerm D]
+    if {$data eq "NULL"} { return 0 }
+    set net [$data getNet]
+    for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return 0 }
+        set cell [$driver getInst]
+        if {[is_sequential [$cell getMaster]]} {
+            return [expr {[lindex [clock_source $cell] 0] ne [lindex [clock_source $inst] 0]}]
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} { return 0 }
+        set net [[$cell findITerm A] getNet]
+    }
+    return 0
+}
+
+# Chains from their scan inputs to their scan outputs
 if {$level eq "pdwc"} {
     set first 32
 } else {
     set first 0
 }
+set chains {}
+set broken {}
+set mixed {}
+set ends {}
+set kinds [dict create]
 for {set chain $first} {$chain < $first + $chain_count} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -533,7 +567,9 @@ for {set chain $first} {$chain < $first + $chain_count} {incr chain} {
     }
     set net [$port getNet]
     set length 0
-    set clocks {}
+    set sources {}
+    set last NULL
+    set seen [dict create]
     set end ""
     while {$end eq ""} {
         set targets [chain_targets $net 0]
@@ -544,8 +580,14 @@ for {set chain $first} {$chain < $first + $chain_count} {incr chain} {
         lassign [lindex $targets 0] kind thing
         switch $kind {
             flop {
+                if {[dict exists $seen $thing]} {
+                    set end "a loop at [$thing getName]"
+                    break
+                }
+                dict set seen $thing 1
                 incr length
-                lappend clocks [clock_root $thing]
+                set last $thing
+                lappend sources [clock_source $thing]
                 set out [$thing findITerm QN]
                 if {$out eq "NULL" || [$out getNet] eq "NULL"} { set out [$thing findITerm Q] }
                 if {$out eq "NULL" || [$out getNet] eq "NULL"} {
@@ -561,19 +603,55 @@ for {set chain $first} {$chain < $first + $chain_count} {incr chain} {
                 set end "[[$thing getInst] getName]/[[$thing getMTerm] getName]"
             }
         }
-        if {$length > 10 * $chain_length_max} {
-            set end "no end"
-        }
     }
-    set clocks [lsort -unique $clocks]
-    lappend chains [list $chain $length $clocks $end]
-    if {$end ne "scan_out\[$chain\]" || !$length || $length > $chain_length_max || [llength $clocks] != 1 || $clocks eq "none"} {
-        lappend broken "chain $chain: $length flops on [join $clocks /] to $end"
+    set sources [lsort -unique $sources]
+    set clocks [lsort -unique [lmap source $sources { lindex $source 0 }]]
+    lappend chains [list $chain $length $clocks]
+    if {$end ne "scan_out\[$chain\]" || !$length} {
+        lappend broken "chain $chain: $length flops to $end"
+    }
+    if {[llength $sources] == 1} {
+        dict incr kinds [join [lindex $sources 0] { }]
+    }
+    if {[llength $sources] > 1 || "none" in $clocks} {
+        lappend mixed "chain $chain on [join [lmap source $sources { join $source { } }] {, }]"
+    }
+    if {$last ne "NULL" && [first_stage $last]} {
+        lappend ends "chain $chain ends on [$last getName]"
     }
 }
 set summary [lmap chain $chains { format "%d:%d" [lindex $chain 0] [lindex $chain 1] }]
-report scan/chains [expr {![llength $broken]}] \
-    "$chain_count chains of at most $chain_length_max flops on one clock each ([join $summary { }])[expr {[llength $broken] ? "; [join $broken {; }]" : ""}]"
+report scan/chains [expr {[llength $chains] && ![llength $broken]}] \
+    "$chain_count chains from scan_in to scan_out ([join $summary { }])[expr {[llength $broken] ? "; [join $broken {; }]" : ""}]"
+
+# The rules below are judged only on whole chains
+set traced [expr {[llength $chains] == $chain_count && ![llength $broken]}]
+set untraced [expr {$traced ? "" : "; not judged, since a chain is broken"}]
+report scan/clocks [expr {$traced && ![llength $mixed]}] \
+    "each chain on one clock and one edge ([join [lmap {kind count} $kinds { format "%d on %s" $count $kind }] {, }])[expr {[llength $mixed] ? "; mixed: [join $mixed {; }]" : ""}]$untraced"
+report scan/ends [expr {$traced && ![llength $ends]}] \
+    "no chain ends on the first stage of a synchronizer[expr {[llength $ends] ? "; [join $ends {; }]" : ""}]$untraced"
+
+# Balance of the level's chains, the apb_pclk chain apart
+set lengths {}
+set apart {}
+foreach chain $chains {
+    lassign $chain number length clocks
+    if {[llength $clocks] == 1 && $clocks in $apart_clocks} {
+        lappend apart "$number on $clocks ($length)"
+    } else {
+        lappend lengths $length
+    }
+}
+set longest [tcl::mathfunc::max 0 {*}[lmap chain $chains { lindex $chain 1 }]]
+if {[llength $lengths]} {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set spread   [expr {[tcl::mathfunc::max {*}$lengths] - $shortest}]
+    report scan/balance [expr {$traced && $spread <= $chain_spread_max}] \
+        "[llength $lengths] chains of $shortest to [expr {$shortest + $spread}] flops (at most $chain_spread_max apart)[expr {[llength $apart] ? ", apart: [join $apart {, }]" : ""}]; $longest shift cycles a pattern, [format %.1f [expr {$longest / $shift_mhz}]] us at [format %.0f $shift_mhz] MHz$untraced"
+} else {
+    report scan/balance 0 "no chain to balance"
+}
 
 set flops 0
 set plain 0

@@ -98,8 +98,10 @@ check-floorplan-slice: pdwc_slice-place
 
 # A floorplan with a wide channel, a turned macro, a slice in the wrong
 # orientation, a macro in a keep-out and misplaced ports must fail each of
-# those targets.
-FLOORPLAN_BAD = tests/cases/floorplan_bad
+# those targets, and a slice whose chains are unbalanced, mix clocks and
+# edges and end on synchronizers must fail the scan rules.
+FLOORPLAN_BAD      = tests/cases/floorplan_bad
+FLOORPLAN_BAD_SCAN = tests/cases/floorplan_bad_scan
 check-floorplan-fails:
 	mkdir -p $(BUILD)/checks
 	if ( CHECK_LEVEL=pdwc CHECK_DEF=$(FLOORPLAN_BAD)/pdwc.def \
@@ -113,7 +115,18 @@ check-floorplan-fails:
 	  grep -q "^FAIL $$target:" $(BUILD)/checks/floorplan_bad.log \
 	    || { echo "check_floorplan missed $$target"; exit 1; }; \
 	done
-	echo "check_floorplan failed the bad floorplan as expected"
+	if ( CHECK_LEVEL=pdwc_slice CHECK_DEF=$(FLOORPLAN_BAD_SCAN)/pdwc_slice.def \
+	       CHECK_LEFS='$(CHECK_LEFS_COMMON)' MAX_ROUTING_LAYER=M6 \
+	       $(call pnr_session,scripts/check_floorplan.tcl,$(BUILD)/checks/floorplan_bad_scan.log) ); then \
+	  echo "check_floorplan passed bad scan chains"; exit 1; \
+	fi
+	grep -q "^PASS scan/chains:" $(BUILD)/checks/floorplan_bad_scan.log \
+	  || { echo "check_floorplan did not trace the bad scan chains"; exit 1; }
+	for target in scan/balance scan/clocks scan/ends; do \
+	  grep -q "^FAIL $$target:" $(BUILD)/checks/floorplan_bad_scan.log \
+	    || { echo "check_floorplan missed $$target"; exit 1; }; \
+	done
+	echo "check_floorplan failed the bad floorplan and the bad scan chains as expected"
 
 # ===========================================================================
 # Bumps
