@@ -217,3 +217,30 @@ vt-share-fails:
 	  echo "vt_share passed a layout with half of its cells SLVT"; exit 1; \
 	fi
 	@echo "vt_share failed the SLVT-heavy layout as expected"
+
+# ===========================================================================
+# Cells added after synthesis
+# ===========================================================================
+
+# Cells of the top's final layout that its synthesized netlist does not hold,
+# counted by cause.  A cell of no known cause fails the target.
+ADDED_CELLS_DEF     ?= $(pdwc_RESULTS)/6_final.def
+ADDED_CELLS_NETLIST ?= $(pdwc_NETLIST)
+ADDED_CELLS_BAD     := tests/cases/added_cells_bad
+
+.PHONY: added-cells added-cells-fails
+added-cells: pdwc-final
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/added_cells.py --level pdwc --def $(ADDED_CELLS_DEF) --netlist $(ADDED_CELLS_NETLIST) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(pdwc_MACRO_LEFS) | tee $(BUILD)/checks/added_cells.txt
+
+# A buffer that no step of the flow names must fail
+added-cells-fails:
+	@mkdir -p $(BUILD)/checks
+	@if python3 scripts/added_cells.py --level case --def $(ADDED_CELLS_BAD)/layout.def \
+	     --netlist $(ADDED_CELLS_BAD)/netlist.v --lef $(TECH_LEF) $(CELL_LEFS) > $(BUILD)/checks/added_cells_bad.txt 2>&1; then \
+	  cat $(BUILD)/checks/added_cells_bad.txt; echo "added_cells passed a cell of no known cause"; exit 1; \
+	fi
+	@grep -q '^FAIL added cells: .*eco_patch1' $(BUILD)/checks/added_cells_bad.txt \
+	  || { cat $(BUILD)/checks/added_cells_bad.txt; echo "added_cells missed eco_patch1"; exit 1; }
+	@echo "added_cells failed the cell of no known cause as expected"
