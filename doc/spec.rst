@@ -46,7 +46,8 @@ SRAM macros     86, of which 20 are in each slice and 6 at the top
 Cells           65,000 a slice and 71,003 at the top as planned, 65,574 and
                 71,003 in sign-off's synthesis (runs R14 and R15, section 7.2)
 Slice outline   361.152 um by 82.08 um at 63% (run R02, section 8.2)
-Die             1016.064 um by 178.2 um, 5.7 : 1 (run R06, section 8.1)
+Die             1016.064 um by 178.2 um, 5.7 : 1, fixed at the RTL freeze
+                (run R06, section 8.1)
 ==============  ==============================================================
 
 2 Levels, clocks and resets
@@ -868,11 +869,18 @@ Instance      Place        Orientation   Pin edge   Outline
                                                     (1014.984, 83.16)
 ============  ===========  ============  =========  ==========================
 
-The die is 5.7 : 1 rather than the 4 : 1 of the plan (760 um by 180 um),
-because the slice came out 361 um wide at 63% instead of 285 um (section
-8.2), and the centre 291.6 um wide instead of 190 um (section 8.5). The
-height could not grow, since it is fixed by the two slice heights and the
-channel.
+The die is 5.7 : 1, where the requirements ask for a block about four times
+as long as tall. Its height of 178.2 um keeps to the place that the plan
+gave the block between its neighbours (760 um by 180 um in the plan), and
+it holds exactly two slice heights and the channel. At that height the four
+slices at 63% alone span 722 um, 4.05 : 1, before the centre region is
+added. The slice came out 361 um wide instead of the planned 285 um
+(section 8.2), and the centre 291.6 um instead of 190 um (section 8.5). A
+4 : 1 outline of the same area would be about 851 um by 213 um, which does
+not fit that place. The outline therefore stays as it was fixed at the RTL
+freeze (section 14), and the sign-off limits lock it as die area goals of
+181,063 um2 at the top and 29,644 um2 for the slice outline of 361.152 um
+by 82.08 um.
 
 The centre region between the pin edges holds all shared logic and the six
 top macros. No slice signal crosses another slice, and no slice is farther
