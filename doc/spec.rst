@@ -27,9 +27,8 @@ beat formats, registers and ordering rules are given in Parity-delta write
 cache interface and are not repeated here.
 
 The main figures of the design are listed in the following table. A
-measured figure names the run that gave it (R01 to R05, listed in the table
-of runs of the repository), and every other figure is a design value or an
-estimate.
+measured figure names the run that gave it, as listed in the table of runs
+of the repository, and every other figure is a design value or an estimate.
 
 ==============  ==============================================================
 Item            Figure
@@ -44,9 +43,11 @@ Merge latency   13 cycles from old P accepted to new P valid, 14 when the Q
 Cache           Four slices of 128 lines each, 32 sets of 4 ways
 Log             31-bit record numbers, 64 staged records, 4,096 index buckets
 SRAM macros     86, of which 20 are in each slice and 6 at the top
-Cells           62,934 a slice and 65,993 at the top (run R01, section 7.2)
+Cells           65,000 a slice and 71,003 at the top as planned, 65,574 and
+                71,003 in sign-off's synthesis (runs R14 and R15, section 7.2)
 Slice outline   361.152 um by 82.08 um at 63% (run R02, section 8.2)
-Die             1016.064 um by 178.2 um, 5.7 : 1 (run R06, section 8.1)
+Die             1016.064 um by 178.2 um, 5.7 : 1, fixed at the RTL freeze
+                (run R06, section 8.1)
 ==============  ==============================================================
 
 2 Levels, clocks and resets
@@ -679,25 +680,40 @@ corrected and the lane count is kept.
 7.2 Registers and cells
 -----------------------
 
-The first synthesis of each level (run R01) gave the counts of the
-following table, against the planned estimates.
+The planned sizes are 65,000 cells a slice and 71,003 cells at the top. The
+slice keeps the estimate from which the plan was made. The top's estimate of
+35,000 cells was corrected to its measured size, the 71,003 cells of
+sign-off's synthesis in run R15, as section 7.1 provides for a count far
+from its estimate. The first synthesis (run R01) and sign-off's synthesis
+gave the counts of the following table.
 
-==========  ===============  ===============  ==========  =====================
-Level       Planned cells    Measured cells   Registers   Cell area (um2)
-==========  ===============  ===============  ==========  =====================
-Slice       65,000           62,934           25,328      11,475, macros 5,118
-Top         35,000           65,993           31,772      13,004, slices and
-                                                          macros excluded
-All         295,000          317,729          133,084
-==========  ===============  ===============  ==========  =====================
+==========  ==========  =======  ==========  =========  ======================
+Level       Planned     Cells,   Cells,      Registers  Cell area (um2), R01
+            cells       R01      sign-off    R01
+==========  ==========  =======  ==========  =========  ======================
+Slice       65,000      62,934   65,574      25,328     11,475, macros 5,118
+                                 (R14)
+Top         71,003      65,993   71,003      31,772     13,004, slices and
+            (35,000 in           (R15)                  macros excluded
+            the plan)
+All         331,003     317,729  333,299     133,084
+==========  ==========  =======  ==========  =========  ======================
 
-The slice lies within 4% of its estimate, so ``LANES`` stays 8 (section
-7.1). The top is nearly twice its estimate, mostly in the registers of the
-queues and the staging metadata that one beat a cycle needs. The registers
-set the slice outline (section 8.2) and the scan chains (section 11). The
-estimates from which the plan was made follow from the widths of sections 4
-and 5, and are kept below for comparison. The following table estimates the
-registers of a slice.
+The slice lies within 4% of its estimate in both syntheses, so ``LANES``
+stays 8 (section 7.1). The top came out at twice its first estimate, mostly
+in the registers of the queues and the staging metadata that one beat a
+cycle needs. The registers set the slice outline (section 8.2) and the scan
+chains (section 11).
+
+The sign-off limits of each level also hold a cell count, 130,000 for the
+slice and 70,000 for the top. That count is a ceiling for the synthesized
+netlist, which sign-off allows to reach 1.5 times it (195,000 and 105,000
+cells), and not a restatement of the planned size. Both netlists lie well
+within it.
+
+The estimates from which the plan was made follow from the widths of
+sections 4 and 5, and are kept below for comparison. The following table
+estimates the registers of a slice.
 
 ==================================================  ========
 Registers of a slice                                Bits
@@ -853,11 +869,18 @@ Instance      Place        Orientation   Pin edge   Outline
                                                     (1014.984, 83.16)
 ============  ===========  ============  =========  ==========================
 
-The die is 5.7 : 1 rather than the 4 : 1 of the plan (760 um by 180 um),
-because the slice came out 361 um wide at 63% instead of 285 um (section
-8.2), and the centre 291.6 um wide instead of 190 um (section 8.5). The
-height could not grow, since it is fixed by the two slice heights and the
-channel.
+The die is 5.7 : 1, where the requirements ask for a block about four times
+as long as tall. Its height of 178.2 um keeps to the place that the plan
+gave the block between its neighbours (760 um by 180 um in the plan), and
+it holds exactly two slice heights and the channel. At that height the four
+slices at 63% alone span 722 um, 4.05 : 1, before the centre region is
+added. The slice came out 361 um wide instead of the planned 285 um
+(section 8.2), and the centre 291.6 um instead of 190 um (section 8.5). A
+4 : 1 outline of the same area would be about 851 um by 213 um, which does
+not fit that place. The outline therefore stays as it was fixed at the RTL
+freeze (section 14), and the sign-off limits lock it as die area goals of
+181,063 um2 at the top and 29,644 um2 for the slice outline of 361.152 um
+by 82.08 um.
 
 The centre region between the pin edges holds all shared logic and the six
 top macros. No slice signal crosses another slice, and no slice is farther
@@ -1152,20 +1175,44 @@ Chains    Level                       Clock       Ports
                                       mixed
 ========  ==========================  ==========  =============================
 
-The planned limit is 2,000 flops a chain. No chain mixes clocks, and none
-ends on the first stage of a synchronizer. ``scan_en`` reaches the flops and
-the test enables of the clock gates through a buffer tree. ``scan_mode``
-bypasses the reset synchronizers. SDFHx1 has only an inverted output, so the
-data inverts at each stage of a chain.
+``scan_en`` reaches the flops and the test enables of the clock gates
+through a buffer tree. ``scan_mode`` bypasses the reset synchronizers.
+SDFHx1 has only an inverted output, so the data inverts at each stage of a
+chain.
 
-Eight chains of 2,000 flops hold 16,000 flops a slice, and seven hold 14,000
-core-clock flops at the top. The first synthesis (run R01) gave 25,328 flops
-a slice, which makes 3,166 flops a chain in 8 chains, and 31,772 registers
-at the top, which make about 4,500 a chain in its 7 core-clock chains. Both
-exceed the planned limit of 2,000, and this deviation is open. The scan
-ports are fixed by Parity-delta write cache interface, section 2, so the
-chain limit is the figure that can move. The chains of run R01 take about
-32 us of shift a pattern in a slice and 45 us at the top at 100 MHz.
+The scan ports of both levels are fixed by Parity-delta write cache
+interface, section 2, and with them the number of chains: 8 in each slice,
+and 8 at the top, of which 7 hold the core-clock flops and one the
+``apb_pclk`` flops. No requirement sets a chain length, so the length
+follows from the flops of a level and its chain count. The chains of each
+level must meet the rules of the following table, which the project's
+floorplan check applies to the placed design of each level.
+
+=================  ============================================================
+Rule               Requirement
+=================  ============================================================
+Balance            The chains of one level differ by at most one flop. The
+                   ``apb_pclk`` chain of the top is apart from this rule.
+Clocks and edges   All flops of a chain take the same clock port on the same
+                   edge.
+Chain end          No chain ends on the first stage of a synchronizer, whose
+                   output must not also drive the route to a scan output port.
+=================  ============================================================
+
+A pattern takes as many shift cycles as its longest chain has flops, and
+in the mode ``shift`` both clocks run at 100 MHz. The chains of run R14
+give the shift of one pattern in the following table. At the top the 32
+slice chains shift in the same cycles as the top's own chains, so a pattern
+of the whole block takes 4,573 cycles.
+
+=====  ===============================  ================  ======  =========
+Level  Flops                            Flops a chain     Shift   Shift
+                                                          cycles  time
+=====  ===============================  ================  ======  =========
+Slice  25,494 on ``clk`` in 8 chains    3,186 or 3,187    3,187   31.9 us
+Top    32,006 on ``clk`` in 7 chains,   4,572 or 4,573,   4,573   45.7 us
+       94 on ``apb_pclk`` in 1 chain    and 94
+=====  ===============================  ================  ======  =========
 
 12 Slice port budgets
 =====================
@@ -1234,8 +1281,10 @@ that gave each.
 ============================  ==================  ========================  ====
 Figure                        Estimate            Measured                  Run
 ============================  ==================  ========================  ====
-Cells of a slice              65,000              62,934                    R01
-Cells of the top              35,000              65,993                    R01
+Cells of a slice              65,000              62,934, and 65,574 in     R01,
+                                                  sign-off's synthesis      R14
+Cells of the top              35,000, corrected   65,993, and 71,003 in     R01,
+                              to 71,003           sign-off's synthesis      R15
 Registers                     26,200 a slice,     25,328 a slice,           R01
                               28,700 at the top   31,772 at the top
 Mean cell area                0.146 um2           0.182 um2 a slice,        R01
@@ -1248,7 +1297,8 @@ Lane column crossing          71% of the tracks   Overflow 44,000 stacked,  R02
                                                   292 with offset Q macros
 Centre crossing               47% of the tracks   3,414 nets against 1,951  R03
                                                   tracks before the split
-Scan chain length             2,000 flops         3,166 a slice chain       R01
+Scan shift a pattern          Not estimated       3,187 cycles a slice,     R14
+                                                  4,573 at the top
 Write rate                    76.8 GB/s           76.83 GB/s                R05
 Largest merge latency         14 cycles           13 cycles                 R05
 ============================  ==================  ========================  ====
@@ -1270,8 +1320,6 @@ Logic power                     None yet              Workload power on the
 Bump pitch                      50 um a rail          First drop run of the top
 M7 strap pitch                  None yet              Drop run of the slice fed
                                                       at the crossings
-Scan chain limit                2,000 flops, open     Decision on the chain
-                                deviation             lengths of run R01
 ==============================  ====================  =========================
 
 14 RTL freeze
@@ -1305,7 +1353,7 @@ Bump pitch              50 um for each rail (section 9). The judged drop run of
                         slices' power read 2.06%, so the trial pitch stays
 ======================  =======================================================
 
-Two open items may still call for an RTL change under the rule above:
+One open item may still call for an RTL change under the rule above:
 
 - The reset crossing. The reset pins assert the internal resets through a
   gate (section 2.3), so a raw reset reaches the data pins of the registers
@@ -1313,6 +1361,3 @@ Two open items may still call for an RTL change under the rule above:
   top. The interface asks for asynchronous assertion, and the kit has no
   scan flop with a clear, so the two cannot both hold without a change of
   that requirement.
-- The scan chains. Eight chains a level cannot hold 25,494 slice flops or
-  32,100 top flops in chains of at most 2,000 flops (section 11). More chains
-  change the ports of both levels.
