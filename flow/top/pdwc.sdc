@@ -25,10 +25,13 @@ set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_cloc
 set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # The scan ports carry shift data only, which functional sign-off leaves out.
-# With scan_en free here, the flow times them at their functional budgets,
-# so that the chain heads and tails get the hold repair that shift needs.
+# With scan_en free here, the flow times them as shift does (a 10 ns period
+# with 3 ns at the tester), so that the chain heads and tails get the hold
+# repair that shift needs and no setup repair at the core clock.
 unset_path_exceptions -from [get_ports {scan_in[*]}]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
+set_max_delay 7000 -from [get_ports {scan_in[*]}]
+set_max_delay 7000 -to [get_ports {scan_out[*]}]
 
 # The layout tools count an input without an arrival as unconstrained, so
 # the reset pins arrive with their own clock's edge here.  Sign-off bounds
