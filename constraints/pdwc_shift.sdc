@@ -31,15 +31,10 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_2048x39}]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_2048x39}]
 
-# The slice's views are written with its own derates, since their setup and
-# hold arcs are timing checks, which a derate here does not reach.  Their
-# arcs are taken as given.  Flat timing reads the slices as netlists, with
-# no such cell, and derates their cells by the lines above.
-set slice_views [get_lib_cells -quiet */pdwc_slice]
-if {[llength $slice_views]} {
-    set_timing_derate -early 1.0 -cell_delay $slice_views
-    set_timing_derate -late  1.0 -cell_delay $slice_views
-}
+# The slice's views hold its own derates in their setup and hold arcs only,
+# which no derate here reaches.  Their clock to output arcs are written
+# without derates, so the cell derates above apply to them, as flat timing
+# applies them to the slices' own cells.
 
 # ---------------------------------------------------------------------------
 # Mode

@@ -31,7 +31,6 @@ sdc  = ["constraints/pdwc_shift.sdc"]
 # ---------------------------------------------------------------------------
 
 [timing]
-depth_derates = "The slice's Liberty views are written with its own 5% early and late derates, because their setup and hold arcs are timing checks, which a derate at the top does not reach. The top's constraints take the pdwc_slice cell at 1.0 so that its arcs are not derated twice; flat timing derates the slices' own cells."
 
 # Scan ports are timed in shift only.  The other ports keep their
 # functional budgets in shift.

@@ -7,8 +7,9 @@
 # driving cells, which the top would else count into every arc a second time.
 # Their derates stay on: a view's setup and hold arcs are timing checks, which
 # no derate at the top reaches, and without them flat timing found the top's
-# paths into the slices 25 ps worse than the views (run R13).  The top takes
-# the views' arcs at a derate of 1.0.
+# paths into the slices 25 ps worse than the views (run R13).  The model
+# takes them into its checks only.  Its clock to output arcs are written
+# without them, and the top derates those as it does its own cells.
 
 set level  $::env(LEVEL)
 set corner $::env(VIEW_CORNER)

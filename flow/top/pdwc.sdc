@@ -40,11 +40,3 @@ set_input_delay {*}$core_clock -max 0 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_clock -max 0 [get_ports apb_presetn]
 set_input_delay {*}$apb_clock -min 0 [get_ports apb_presetn]
-
-# Layout margin on the slices' arcs.  Flat timing, with each slice's netlist
-# and parasitics, found the slices' clock to output up to 28 ps later than
-# their timing views give (run R13, flat timing of the top on the new slice
-# grid: setup -19.2 ps from u_slice0 out_p; the cause inside the view is not
-# found).  The layout therefore takes the views' late arcs 5% slower;
-# sign-off reads them at 1.0.
-set_timing_derate -late 1.05 -cell_delay [get_lib_cells */pdwc_slice]
