@@ -81,6 +81,12 @@ package pdwc_tb_common_pkg;
   localparam int LOG_FULL_MARGIN     = 256;
   localparam int STAGING_RECORDS     = 64;
 
+  // Reset timing, edges counted from the first edge that samples the pin
+  localparam int CORE_RESET_EDGE     = 3;
+  localparam int APB_RESET_EDGE      = 3;
+  localparam int READ_OPEN_EDGE      = 2052;
+  localparam int IRQ_RESET_PCLK      = 4;
+
   // =========================================================================
   // Types
   // =========================================================================

@@ -357,7 +357,14 @@ package pdwc_tb_port_pkg;
     longint      cycle;
     bit          checks_on;
     int          reset_edges;
+    int          release_edges;
     longint      release_cycle;
+    bit          host_offered_at_release;
+    bit          read_offered_at_release;
+    bit          host_offered_at_open;
+    bit          read_offered_at_open;
+    bit          read_open_seen;
+    int          apb_reset_edges;
     bit          host_enable_known;
     int          quiet_cycles;
     longint      host_accepts;
@@ -393,7 +400,14 @@ package pdwc_tb_port_pkg;
       cycle                   = 0;
       checks_on               = 0;
       reset_edges             = 0;
+      release_edges           = 0;
       release_cycle           = 0;
+      host_offered_at_release = 0;
+      read_offered_at_release = 0;
+      host_offered_at_open    = 0;
+      read_offered_at_open    = 0;
+      read_open_seen          = 0;
+      apb_reset_edges         = 0;
       host_enable_known       = 0;
       quiet_cycles            = 0;
       host_accepts            = 0;
@@ -423,11 +437,28 @@ package pdwc_tb_port_pkg;
     endfunction
 
     task run();
-      forever begin
-        @(posedge vif.clk);
-        sample();
-      end
+      fork
+        forever begin
+          @(posedge vif.clk);
+          sample();
+        end
+        forever begin
+          @(posedge vif.apb_pclk);
+          sample_apb();
+        end
+      join
     endtask
+
+    // The bridge takes the APB reset at edge 3, so PREADY is low from edge 4
+    function void sample_apb();
+      if (vif.apb_presetn) begin
+        apb_reset_edges = 0;
+        return;
+      end
+      apb_reset_edges++;
+      if (checks_on && apb_reset_edges > APB_RESET_EDGE && vif.apb_pready)
+        fail($sformatf("apb_pready is high at edge %0d of an APB reset", apb_reset_edges));
+    endfunction
 
     function void sample();
       host_beat_t  beat;
@@ -436,29 +467,47 @@ package pdwc_tb_port_pkg;
       cycle++;
       score.now = cycle;
 
+      // Edges of a core reset: the top's registers take it at edge 3, so a
+      // write port beat may still be taken up to that edge
       if (!vif.rst_n) begin
         reset_edges++;
+        release_edges = 0;
         if (checks_on) begin
           if (vif.host_ready)
             fail("host_ready is high at an edge where rst_n is low");
           if (vif.rd_ready)
             fail("rd_ready is high at an edge where rst_n is low");
-          if (reset_edges >= 2 && vif.wr_valid)
-            fail("wr_valid is high in the second cycle of a core reset");
+          if (reset_edges > CORE_RESET_EDGE && vif.wr_valid)
+            fail($sformatf("wr_valid is high at edge %0d of a core reset", reset_edges));
         end
         prev_wr_held = 0;
         quiet_cycles = 0;
       end else if (checks_on) begin
+        if (reset_edges != 0) begin
+          release_edges           = 1;
+          host_offered_at_release = vif.host_valid;
+          read_offered_at_release = vif.rd_valid;
+          read_open_seen          = 0;
+        end else if (release_edges != 0 && release_edges < READ_OPEN_EDGE) begin
+          release_edges++;
+        end
         reset_edges = 0;
 
-        // Outputs around resets and HOST_EN
+        // Outputs around resets, the index clear and HOST_EN
         if (!host_enable_known && vif.host_ready)
           fail("host_ready is high before CTRL.HOST_EN was set after the reset");
         if (!host_enable_known && vif.wr_valid)
           fail("wr_valid is high before CTRL.HOST_EN was set after the reset");
-        if (cycle - release_cycle <= longint'(INDEX_CLEAR_CYCLES) && vif.rd_ready)
-          fail($sformatf("rd_ready is high %0d cycles after rst_n rose, before the index clear can end",
-                         cycle - release_cycle));
+        if (release_edges != 0 && release_edges < READ_OPEN_EDGE && vif.rd_ready)
+          fail($sformatf("rd_ready is high at edge %0d after rst_n rose, before the index clear ends", release_edges));
+        if (release_edges == READ_OPEN_EDGE && !read_open_seen) begin
+          read_open_seen       = 1;
+          host_offered_at_open = vif.host_valid;
+          read_offered_at_open = vif.rd_valid;
+          if (!vif.rd_ready)
+            fail($sformatf("rd_ready is low at edge %0d after rst_n rose, the first edge after the index clear",
+                           READ_OPEN_EDGE));
+        end
         if (flush_watch && vif.host_ready && flush_ready_cycle < 0)
           flush_ready_cycle = cycle;
         if (prev_wr_held && (!vif.wr_valid || vif.wr_meta != prev_wr_meta || vif.wr_data != prev_wr_data))

@@ -294,6 +294,32 @@ package pdwc_tb_test_pkg;
         fail($sformatf("the index clear ended %0d cycles after rst_n rose", mon.cycle - mon.release_cycle));
     endtask
 
+    // An APB access starts in the first apb_pclk cycle after rd_ready rises,
+    // with beats offered on both ports in that cycle
+    task access_after_clear(input string label);
+      logic [31:0] status;
+      longint      waited;
+      if (mon.read_open_seen)
+        fail($sformatf("bench: the index clear ended before the bench waited for it %s", label));
+      waited = 0;
+      while (!mon.read_open_seen) begin
+        @(posedge vif.clk);
+        waited++;
+        if (waited > longint'(INDEX_CLEAR_CYCLES) + 100) begin
+          fail("the index clear did not end");
+          return;
+        end
+      end
+      phase("Access in the first cycle after the index clear");
+      @(posedge vif.apb_pclk);
+      reg_read(REG_STATUS, status, 1);
+      if (status[3:0] != 4'd0)
+        fail($sformatf("STATUS reads %h in the first access after the index clear %s, expected 0", status, label));
+      if (!mon.host_offered_at_open || !mon.read_offered_at_open)
+        fail($sformatf("bench: the host or read return port had no beat offered in the first cycle after the index clear %s",
+                       label));
+    endtask
+
     task check_reset_registers(input string where);
       reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, where);
       reg_expect(REG_CTRL, 32'd0, 32'hFFFF_FFFF, where);
@@ -644,9 +670,12 @@ package pdwc_tb_test_pkg;
 
     task core_reset_in_traffic(input bit odd, input string label);
       logic [29:0] key;
+      logic [31:0] status;
 
+      // A reserved parity beat raises ORDER_ERR, so irq is high at the reset
       traffic_burst(16);
       wait_cycles(60);
+      ctrl.send_raw({30'h0, RD_RESERVED}, random_line());
       key = make_key(random_stripe(1), 6'd9);
       merge_key(key, 60);
       reg_write(REG_IRQ_ENABLE, 32'h0000_00A5);
@@ -655,24 +684,35 @@ package pdwc_tb_test_pkg;
       repeat (RESET_SETTLE) @(posedge vif.apb_pclk);
       if (!vif.host_valid || ctrl.backlog() == 0)
         fail($sformatf("bench: no traffic in flight at the core reset %s", label));
+      if (!vif.irq)
+        fail($sformatf("bench: irq is not high before the core reset %s", label));
 
       // Asserted between edges, with beats offered on both ports. Accesses
       // that start more than 8 apb_pclk cycles from either edge get PSLVERR.
       phase({"Core reset in traffic ", label});
       core_reset_assert(1);
+      repeat (IRQ_RESET_PCLK) @(posedge vif.apb_pclk);
+      if (vif.irq)
+        fail($sformatf("irq is still high %0d apb_pclk edges after rst_n fell %s", IRQ_RESET_PCLK, label));
       repeat (RESET_SETTLE) @(posedge vif.apb_pclk);
       apb.expect_error(1, REG_IRQ_ENABLE, 32'h0000_00FF, {"write during core reset ", label});
       apb.expect_error(0, REG_ID, 32'd0, {"read during core reset ", label});
       repeat (RESET_SETTLE) @(posedge vif.apb_pclk);
       core_reset_release();
 
-      // First APB cycle after the release reads the reset value
-      phase("Access in the first APB cycle after the core reset");
+      // The first APB cycle after the release reads the reset value. Beats
+      // have been offered on both ports since the reset, and are not taken.
+      phase("Access in the first cycle after the core reset");
       @(posedge vif.apb_pclk);
       read_near_reset(REG_IRQ_ENABLE, 32'd0, {"in the first access after the core reset ", label}, 1);
-      repeat (RESET_SETTLE) @(posedge vif.apb_pclk);
+      if (!mon.host_offered_at_release || !mon.read_offered_at_release)
+        fail($sformatf("bench: the host or read return port had no beat offered in the first cycle after the core reset %s",
+                       label));
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_CLEARING])
+        fail("STATUS does not show the index clear right after the core reset");
       check_reset_registers({"during the index clear ", label});
-      wait_index_clear(1);
+      access_after_clear(label);
 
       // Stale old data comes back after the clear and is discarded
       phase("Stale old data comes back after the clear and is discarded");
@@ -689,14 +729,18 @@ package pdwc_tb_test_pkg;
 
     task apb_reset_in_traffic(input bit odd, input string label);
       logic [31:0] value;
+      longint      accepts;
       phase({"APB reset in traffic ", label});
       traffic_burst(8);
       wait_cycles(60);
       reg_write(REG_IRQ_ENABLE, 32'h0000_00F7);
       make_apb_parity(odd);
+      accepts = mon.host_accepts;
       apb_reset_assert();
-      repeat (3) @(posedge vif.apb_pclk);
+      repeat (APB_RESET_EDGE + 2) @(posedge vif.apb_pclk);
       apb_reset_release();
+      if (mon.host_accepts == accepts)
+        fail($sformatf("no host beat was taken while apb_presetn was low %s", label));
       reg_read(REG_IRQ_ENABLE, value, 1);
       if (value != 32'h0000_00F7)
         fail($sformatf("IRQ_ENABLE reads %h in the first access after the APB reset %s, expected f7", value, label));
@@ -705,6 +749,63 @@ package pdwc_tb_test_pkg;
       wait_host_taken();
       wait_quiet(40);
       check_counters({"after the APB reset ", label});
+    endtask
+
+    // APB reset after each of the first six edges of the access phase of a
+    // write, once with a master that holds its bus in reset and once with
+    // one that clears it. The bridge goes on for two edges after the pin
+    // falls and hands the write to the core at the third edge with PENABLE
+    // high, with the bus as sampled there. A cleared bus is then a read.
+    task apb_reset_in_access();
+      logic [31:0] old_value;
+      logic [31:0] written;
+      logic [31:0] value;
+      logic [31:0] expected;
+      logic [31:0] unused;
+      bit          error;
+      bit          dropped;
+      bit          clear_bus;
+      int          offset;
+      int          made;
+
+      phase("APB reset in the access phase of a write");
+      made = 0;
+      for (int attempt = 0; attempt < 12; attempt++) begin
+        offset    = attempt / 2;
+        clear_bus = attempt % 2 == 1;
+        reg_read(REG_IRQ_ENABLE, old_value);
+        written   = {24'd0, old_value[7:0] ^ (8'h01 << offset)};
+        fork
+          apb.access(1, REG_IRQ_ENABLE, written, unused, error, dropped);
+          begin
+            @(posedge vif.apb_pclk);
+            repeat (1 + offset) @(posedge vif.apb_pclk);
+            #(APB_PERIOD_NS * 0.4);
+            vif.apb_presetn = 1'b0;
+            if (clear_bus) begin
+              vif.apb_pwrite = 1'b0;
+              vif.apb_paddr  = '0;
+              vif.apb_pwdata = '0;
+            end
+          end
+        join
+        if (!dropped)
+          fail($sformatf("bench: the write cut off %0d edges into its access phase was not cut off", offset));
+        repeat (APB_RESET_EDGE + 1) @(posedge vif.apb_pclk);
+        apb_reset_release();
+        reg_read(REG_IRQ_ENABLE, value, 1);
+        expected = (offset >= 2 && !(clear_bus && offset == 2)) ? written : old_value;
+        if (value != expected)
+          fail($sformatf("IRQ_ENABLE reads %h after a write of %h cut off %0d edges into its access phase (bus %s), expected %h",
+                         value, written, offset, clear_bus ? "cleared" : "held", expected));
+        if (value == written)
+          made++;
+        irq_enable = value;
+        $display("INFO write cut off %0d edges into its access phase, bus %s: %s", offset,
+                 clear_bus ? "cleared" : "held", (value == written) ? "made" : "not made");
+      end
+      $display("INFO %0d of 12 writes cut off by apb_presetn were made", made);
+      reg_write(REG_IRQ_ENABLE, 32'h0000_00FF);
     endtask
 
     task test_reset();
@@ -740,6 +841,7 @@ package pdwc_tb_test_pkg;
       reg_read(REG_IRQ_ENABLE, value, 1);
       if (value != 32'h0000_00FF)
         fail($sformatf("IRQ_ENABLE reads %h after a write cut off by the APB reset, expected ff", value));
+      apb_reset_in_access();
 
       core_reset_in_traffic(0, "after an even access count");
       traffic_burst(4);
