@@ -87,6 +87,9 @@ package pdwc_tb_common_pkg;
   localparam int READ_OPEN_EDGE      = 2052;
   localparam int IRQ_RESET_PCLK      = 4;
 
+  // Line-out grants to other slices while a slice has a line
+  localparam int GRANT_WAIT_LIMIT    = 3;
+
   // =========================================================================
   // Types
   // =========================================================================

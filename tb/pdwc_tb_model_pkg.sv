@@ -142,6 +142,7 @@ package pdwc_tb_model_pkg;
     int          hit_checks;
     int          chain_live;
     int          chain_dead;
+    int          grant_checks;
 
     // ----------------------------------------------------------------------
     // Epoch state, dropped at every core reset
@@ -161,6 +162,7 @@ package pdwc_tb_model_pkg;
     history_t    tail_history[$];
     history_t    size_history[$];
     longint      flush_times[$];
+    longint      flush_ends[$];
     bit          slice_injected [4];
     longint      index_poison_time;
     bit          half_pending;
@@ -185,6 +187,7 @@ package pdwc_tb_model_pkg;
       hit_checks            = 0;
       chain_live            = 0;
       chain_dead            = 0;
+      grant_checks          = 0;
       for (int s = 0; s < 4; s++) begin
         slice_deltas[s]  = 0;
         slice_outputs[s] = 0;
@@ -277,6 +280,7 @@ package pdwc_tb_model_pkg;
       size_written  = 0;
       largest_order = -1;
       flush_times.delete();
+      flush_ends.delete();
       for (int s = 0; s < 4; s++)
         slice_injected[s] = 0;
       index_poison_time = NEVER;
@@ -347,6 +351,7 @@ package pdwc_tb_model_pkg;
 
     function void flush_finished();
       flush_active = 0;
+      flush_ends.push_back(now);
     endfunction
 
     function void line_injected(logic [3:0] slices);
@@ -1240,6 +1245,97 @@ package pdwc_tb_model_pkg;
     endfunction
 
     // ----------------------------------------------------------------------
+    // Line-out grant order in a flush
+    // ----------------------------------------------------------------------
+
+    // Records are numbered in the order in which their lines are granted. A
+    // flush sends each slice one command a cycle in {set, way} order, so a
+    // slice can lack a line only for as many cycles as the ways it skips,
+    // and then waits for at most GRANT_WAIT_LIMIT grants to other slices.
+    // Skipped for a flush with a merge in it, since the slice of a lookup
+    // goes first, and with LOG_SIZE written, since log space can pause it.
+    function void check_grant_order(int f, ref int line_index[4][$], ref int line_record[4][$],
+                                    input bit slice_known[4]);
+      int     at_order[longint];
+      int     position_of[int];
+      int     positions[$];
+      int     indices[$];
+      longint lo;
+      longint hi;
+      longint position;
+      int     count;
+      int     waited;
+      int     allowed;
+      int     previous;
+      int     previous_index;
+      bit     known[4];
+
+      if (f >= flush_ends.size() || size_written)
+        return;
+      foreach (merges[m])
+        if (merges[m].t_p >= flush_times[f] && merges[m].t_p <= flush_ends[f])
+          return;
+
+      known = slice_known;
+      lo    = NEVER;
+      hi    = -1;
+      for (int slice = 0; slice < 4; slice++)
+        foreach (line_record[slice][k]) begin
+          if (line_record[slice][k] < 0) begin
+            known[slice] = 0;
+            continue;
+          end
+          position = ord(records[line_record[slice][k]].number);
+          if (position < lo)
+            lo = position;
+          if (position > hi)
+            hi = position;
+        end
+      if (hi < 0)
+        return;
+
+      // Every record numbered from the flush's first to its last is a grant
+      foreach (records[r]) begin
+        position = ord(records[r].number);
+        if (position >= lo && position <= hi)
+          at_order[position] = r;
+      end
+      if (longint'(at_order.size()) != hi - lo + 1)
+        return;
+      count = 0;
+      if (at_order.first(position) != 0)
+        do begin
+          position_of[at_order[position]] = count;
+          count++;
+        end while (at_order.next(position) != 0);
+
+      for (int slice = 0; slice < 4; slice++) begin
+        if (!known[slice] || line_record[slice].size() == 0)
+          continue;
+        positions.delete();
+        foreach (line_record[slice][k])
+          positions.push_back(position_of[line_record[slice][k]]);
+        positions.sort();
+        indices = line_index[slice];
+        indices.sort();
+        previous       = -1;
+        previous_index = -1;
+        foreach (positions[k]) begin
+          waited  = positions[k] - previous - 1;
+          allowed = GRANT_WAIT_LIMIT + (indices[k] - previous_index - 1);
+          if (waited > allowed) begin
+            fail($sformatf("flush at cycle %0d: the line of slice %0d at set %0d way %0d waited for %0d grants to other slices, more than %0d",
+                           flush_times[f], slice, indices[k] / 4, indices[k] % 4, waited, allowed));
+            break;
+          end
+          previous       = positions[k];
+          previous_index = indices[k];
+        end
+        grant_checks++;
+      end
+    endfunction
+
+    // ----------------------------------------------------------------------
     // Exact cache model: allocation, pseudo-LRU, evictions and flushes
     // ----------------------------------------------------------------------
 
@@ -1313,6 +1409,9 @@ package pdwc_tb_model_pkg;
       bit         cached;
       int         cached_way;
       string      cause;
+      int         line_index[4][$];
+      int         line_record[4][$];
+      bit         slice_known[4];
 
       for (int s = 0; s < 128; s++) begin
         for (int w = 0; w < 4; w++) begin
@@ -1422,18 +1521,28 @@ package pdwc_tb_model_pkg;
           entry = event_list[i];
           if (entry.is_flush) begin
             flush_time = flush_times[entry.index];
+            for (int slice = 0; slice < 4; slice++) begin
+              line_index[slice].delete();
+              line_record[slice].delete();
+              slice_known[slice] = 1;
+            end
             for (int s = 0; s < 128; s++) begin
+              if (!sets[s].lines_known)
+                slice_known[s / 32] = 0;
               if (sets[s].lines_known)
                 for (int w = 0; w < 4; w++)
                   if (sets[s].valid[w]) begin
                     cause = $sformatf("the flush at cycle %0d", flush_time);
-                    void'(expect_output(sets[s].key[w], sets[s].start[w], folded[int'(sets[s].key[w])], 1,
-                                        complete, key_records, cause, flush_time));
+                    line_index[s / 32].push_back(4 * (s % 32) + w);
+                    line_record[s / 32].push_back(expect_output(sets[s].key[w], sets[s].start[w],
+                                                                folded[int'(sets[s].key[w])], 1, complete,
+                                                                key_records, cause, flush_time));
                   end
               for (int w = 0; w < 4; w++)
                 sets[s].valid[w] = 0;
               sets[s].lines_known = 1;
             end
+            check_grant_order(entry.index, line_index, line_record, slice_known);
             continue;
           end
           index = entry.index;

@@ -437,6 +437,7 @@ package pdwc_tb_test_pkg;
                score.predicted_outputs, score.hit_checks, score.chain_checks, score.newest_checks);
       $display("INFO previous records: %0d live and named, %0d older than the tail and dropped",
                score.chain_live, score.chain_dead);
+      $display("INFO line-out grant order checked for %0d slices in flushes", score.grant_checks);
       if (mon.window_last_cycle > 0) begin
         gbps = real'(mon.window_last_beat - mon.window_first_beat + 1) * 64.0 /
                (real'(mon.window_last_cycle - mon.window_first_cycle + 1) * period_ns);
