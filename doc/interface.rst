@@ -320,44 +320,117 @@ accepted while the log is full.
 6 Resets
 ========
 
-Each clock domain has its own reset, asserted asynchronously and released
-synchronously. The outcome of a reset of one domain alone is given in the
-following table.
+Each clock domain has its own reset pin, which may fall at any time. A
+two-stage synchronizer passes the pin to the logic of its domain, so a reset
+takes effect and is released two rising edges of its clock after the pin
+changes, and both clocks must run meanwhile. The cycles in this section are
+counted in rising edges, edge 1 being the first edge of the clock named that
+samples the pin at its new level. ``rst_n`` must stay low for at least 3
+edges of ``clk`` and 2 of ``apb_pclk``, and ``apb_presetn`` for at least 2
+edges of ``apb_pclk``. A shorter core reset can let ``host_ready`` rise
+before the logic behind the host port has taken the reset, and can pass
+unseen by the APB half of the register crossing.
 
-===================  ========================================================
-Event                Outcome
-===================  ========================================================
-``rst_n`` low        ``host_ready`` and ``rd_ready`` fall in the same cycle.
-                     Every cached line, queued beat, pipeline entry, staged
-                     record and credit is dropped. Core registers return to
-                     their reset values. ``wr_valid`` is low from the next
-                     cycle.
-``rst_n`` high       The log index is cleared, which takes 2048 cycles.
-                     ``host_ready`` and ``rd_ready`` stay low meanwhile.
-after the clear      ``rd_ready`` rises. ``host_ready`` stays low until
-                     software sets CTRL.HOST_EN, and every read return beat is
-                     discarded (UNMATCHED for old data, no count for parity
-                     beats) until the first write of HOST_EN = 1 after the
-                     core reset. Software makes that write once the
-                     controller has no read outstanding from before the
-                     reset. Clearing HOST_EN later only lowers
-                     ``host_ready``, and read return beats are not discarded
-                     again
-APB reset alone      The APB bridge is cleared. An access in progress is
-                     dropped without effect. Core registers and traffic are not
-                     disturbed
-APB access, core in  The access completes with ``apb_pslverr`` high, reads 0,
-reset                and has no effect
-===================  ========================================================
+No port takes a transfer while the logic behind it is in reset.
+``host_ready`` and ``rd_ready`` fall as soon as ``rst_n`` is low, and stay low
+until the release and the index clear are over. An APB access reaches the
+core registers only through the core half of the crossing, which takes the
+core reset with them and is released after them. The APB bridge starts no
+access at an edge at which it is in reset.
 
-A host beat presented in the first cycle in which ``host_ready`` is high is
-accepted and processed normally. The APB side learns of a core reset through
-a synchronizer, so an access that starts within 8 ``apb_pclk`` cycles of an
-edge of ``rst_n`` may complete either way, with an error response and no
-effect or normally. This holds for the first access after ``rst_n`` rises,
-which reads the reset values when it completes normally. An APB access in
-the first cycle after ``apb_presetn`` rises completes normally and reads the
-reset values.
+6.1 Core reset
+--------------
+
+The outcome of ``rst_n`` falling is given in the following table. Every
+cached line, queued beat, pipeline entry, staged record and credit is
+dropped, and the core registers return to their reset values.
+
+=========================  ===================================================
+Part                       Effect of ``rst_n`` low
+=========================  ===================================================
+``host_ready``,            Low in the cycle in which the pin falls, through a
+``rd_ready``               gate on the pin. No beat is taken at edge 1 or
+                           later
+Core registers of the top  Reset values from edge 3 of ``clk``
+Core half of the APB       Held in reset from edge 3 of ``clk``
+crossing
+``wr_valid``               Low from edge 3 of ``clk``. A beat may still be
+                           taken at edges 1 to 3, so a record or new parity
+                           cut by the reset may lack its second beat
+Slices                     Reset from edge 5 of ``clk``
+APB half of the crossing   Held in reset from edge 3 of ``apb_pclk``
+``irq``                    Low from the second edge of ``apb_pclk`` after
+                           edge 3 of ``clk``
+APB accesses               An access set up after ``rst_n`` falls completes
+                           with ``apb_pslverr`` high, reads 0 and has no
+                           effect
+=========================  ===================================================
+
+The outcome of ``rst_n`` rising is given in the following table, with edges
+of ``clk`` unless another clock is named.
+
+=========================  ===================================================
+Part                       Effect of ``rst_n`` high
+=========================  ===================================================
+Core registers of the top  Released, first updated at edge 3
+Slices                     Released, first updated at edge 5
+Log index clear            Edges 3 to 2050 (2048 cycles), STATUS bit 0 set.
+                           ``host_ready`` and ``rd_ready`` stay low
+``rd_ready``               High from edge 2051, so a read return beat offered
+                           throughout is taken at edge 2052
+APB half of the crossing   Released at edge 3 of ``apb_pclk``
+Core half of the crossing  Released at edge 3 of ``clk`` counted from the
+                           release of the APB half, so always after the core
+                           registers
+``host_ready``,            Low until software sets CTRL.HOST_EN.
+``wr_valid``               ``host_ready`` rises 2 cycles after that write
+=========================  ===================================================
+
+After the clear, every read return beat is discarded (UNMATCHED for old data,
+no count for parity beats) until the first write of HOST_EN = 1 after the
+core reset. Software makes that write once the controller has no read
+outstanding from before the reset. Clearing HOST_EN later only lowers
+``host_ready``, and read return beats are not discarded again. A host beat or
+read return beat offered from the first cycle after the release is taken in
+the first cycle in which its ready output is high, and processed normally.
+
+The APB side learns of the core reset through a synchronizer. An access that
+is in progress when ``rst_n`` falls, or that starts within 8 ``apb_pclk``
+cycles after it rises, may complete either way: normally, or with
+``apb_pslverr`` high, read data 0 and no effect. One that completes normally
+reads the register as it was before the reset, or its reset value after the
+release.
+
+6.2 APB reset
+-------------
+
+An APB reset alone clears the APB bridge and the register crossing. Core
+registers, traffic on the core ports and ``irq`` are not disturbed. The
+master holds ``apb_psel`` low while ``apb_presetn`` is low. The outcome is
+given in the following table, in edges of ``apb_pclk``.
+
+=========================  ===================================================
+Part                       Effect of ``apb_presetn``
+=========================  ===================================================
+APB bridge and APB half    Held in reset from edge 3 after the pin falls, and
+of the crossing            first updated at edge 3 after it rises
+``apb_pready``,            Low from edge 3 after the pin falls
+``apb_pslverr``
+Core half of the crossing  Held in reset from edge 3 of ``clk`` counted from
+                           the reset of the APB half, and released likewise
+Access cut off by the      No effect when the pin falls before the second
+reset                      edge with ``apb_penable`` high. When it falls
+                           later, the bridge still hands the access to the
+                           core at the third such edge, with ``apb_paddr``,
+                           ``apb_pwrite`` and ``apb_pwdata`` as sampled there
+First access after the     Completes normally, with one wait state more when
+release                    it is set up in the first cycle after the pin
+                           rises
+=========================  ===================================================
+
+A master whose reset changes ``apb_paddr`` or ``apb_pwdata`` must therefore
+drive ``apb_pwrite`` low at the same time, or a write cut off just before its
+third edge with ``apb_penable`` high is made with the changed address or data.
 
 7 Registers
 ===========

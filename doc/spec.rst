@@ -93,40 +93,85 @@ reset synchronizers.
 2.3 Resets
 ----------
 
-Each clock domain has its own reset synchronizer (``pdwc_reset_sync``). The
-reset pin asserts the internal reset at once through a gate, and two
-flip-flops time the release, so the internal reset is released after the
-second clock edge with the pin high. No flip-flop with an asynchronous clear
-is used, because ASAP7 has no scan flop of that kind. Control and valid
-registers reset synchronously from the synchronized reset. Datapath
-registers have no reset, since their valid bits qualify them. The top drives
-the ``rst_n`` of each slice from a register, one cycle after its own core
-reset, and the slice registers it once more at its pin edge before use, so a
-slice sees the core reset as an ordinary synchronous input. In ``scan_mode``
-the synchronizers are bypassed so that shift does not disturb them.
+Each clock domain has its own reset synchronizer (``pdwc_reset_sync``), two
+plain flip-flops in series of which only the first sees its input. The
+output is the second stage alone, so the internal reset is asserted and
+released two rising edges of the domain's clock after its input changes. No
+flip-flop with an asynchronous clear is used, because ASAP7 has no scan flop
+of that kind. The synchronizer flops are therefore ordinary flops, and the
+flow makes them scan flops like every other flop. In run R14 the top's chains
+38 and 39 hold them, and the chain stitch never ends a chain on a first
+stage, whose input comes from a pin or from the other clock. Control and
+valid registers reset synchronously from the synchronized reset. Datapath
+registers have no reset, since their valid bits qualify them. In functional
+operation the raw reset pins reach only the first stages and the gate of the
+ready outputs below, and no data pin of a register with a synchronous reset.
 
-The release of the core reset takes the steps of the following table,
-counted in ``clk`` cycles from the first rising edge with ``rst_n`` high
-(edge 1).
+The four synchronizers of ``pdwc_reset`` are listed in the following table.
 
-==================  ===========================================================
-Cycle               Event
-==================  ===========================================================
-After edge 2        Core reset of the top released
-One cycle later     Reset of the slices released at the top register
-Next 2,048 cycles   Log index clear, STATUS bit 0 set, both ready outputs low
-Cycle after clear   ``rd_ready`` rises. Read return beats are dropped until
-                    the first write of CTRL.HOST_EN = 1
-2 cycles after the  ``host_ready`` rises, when the log space rule allows it
-HOST_EN write
-==================  ===========================================================
+====================  ============  ===========================  =================
+Instance              Clock         Input                        Holds in reset
+====================  ============  ===========================  =================
+``u_core_sync``       ``clk``       ``rst_n``                    Core registers of
+                                                                 the top, and the
+                                                                 slices through
+                                                                 ``slice_rst_n``
+``u_apb_sync``        ``apb_pclk``  ``apb_presetn``              APB bridge
+``u_apb_link_sync``   ``apb_pclk``  ``apb_presetn`` and          Request of the
+                                    ``rst_n``                    crossing
+``u_core_link_sync``  ``clk``       ``rst_n`` and the output of  Core half of the
+                                    ``u_apb_link_sync``          crossing
+====================  ============  ===========================  =================
 
-``host_ready`` and ``rd_ready`` fall in the cycle in which ``rst_n`` is
-asserted. Each is its registered ready term ANDed with the ``rst_n`` pin, and
-this one path from the reset is bounded by a maximum delay with a written
-reason in the constraints. The crossing of the APB bridge is described in
-section 3.7. What each reset does at the ports is given in Parity-delta write
-cache interface, section 6.
+The top drives the ``rst_n`` of each slice from a register, and the slice
+registers it once more at its pin edge before use, so a slice takes the core
+reset two cycles after the top and sees it as an ordinary synchronous input.
+Counted in rising edges of ``clk``, edge 1 being the first that samples
+``rst_n`` at its new level, the core reset takes the steps of the following
+table.
+
+======  ========================================  ==============================
+Edge    ``rst_n`` falls                           ``rst_n`` rises
+======  ========================================  ==============================
+1       First stages sample the pin               First stages sample the pin
+2       Core reset and core half of the           Core reset released
+        crossing asserted
+3       Top registers take their reset values,    Top registers first updated,
+        ``wr_valid`` low after this edge          index clear starts
+4       ``slice_rst_n`` low                       ``slice_rst_n`` high
+5       Slice registers take their reset values   Slice registers first updated
+2050                                              Last cycle of the index clear
+2051                                              ``rd_ready`` register set
+2052                                              First read return beat taken
+======  ========================================  ==============================
+
+The APB reset takes the same two edges of ``apb_pclk`` to reach the bridge.
+Each reset holds both halves of the crossing, the core half only after the
+APB half has taken it, and the core half is released only after the APB
+half, so after the core registers (section 3.7). ``rst_n`` must stay low for
+3 edges of ``clk`` and 2 of ``apb_pclk``. With 2 edges or fewer the pin gate
+below opens again while the top still takes the reset, and a host or read
+return beat could be taken into logic that the reset then clears. What each
+reset does at the ports is given in Parity-delta write cache interface,
+section 6.
+
+``host_ready`` and ``rd_ready`` are each their registered ready term ANDed
+with the ``rst_n`` pin, so they fall in the cycle in which the pin falls, two
+cycles before the logic behind them takes the reset. The pairing logic
+takes beats on the registered terms, so a beat offered at edge 1 or 2 can
+still enter the host or read-return register, and the reset at edge 3 drops
+it without a trace at the ports. The registered terms are cleared at edge 3
+and stay low through the index clear. This one path from a reset pin to
+outputs is bounded by a maximum delay in the constraints, which gives it
+one core period including the output delay, the time of a registered output.
+
+In ``scan_mode`` each synchronizer passes its input straight through. The
+pins then drive the internal resets directly: ``rst_n`` the core reset,
+``apb_presetn`` the APB reset, and both together the two halves of the
+crossing. The reset that the top's registers see in a capture cycle thus
+comes from the tester, not from synchronizer flops that the shift has just
+loaded. The slices take it through ``slice_rst_n`` and their pin register,
+both scan flops, which the pattern sets.
 
 3 Top units
 ===========
