@@ -220,6 +220,19 @@ either goes straight to the write port or waits in a staging buffer of 64
 records. Records may therefore leave out of record-number order. The two
 beats of one record are always adjacent on the write port.
 
+The appender takes one line a cycle, granted over the four slices. The slice
+of an open merge lookup is granted first whenever it has a line. Every other
+grant goes round robin, to the first slice with a line after the slice
+granted last. A slice with a line therefore waits for at most 3 grants to
+other slices while no lookup is open. A lookup is open from the cycle after
+its old P beat is registered until its response has landed, and its slice
+is granted at most 12 lines in that time: at most 8 ahead of the response in
+the slice's in-order line-out queue, the response, and at most 3 behind it.
+The round robin starts again after each of these grants, so each can let 2
+further grants to other slices pass a waiting slice, and each lookup adds at
+most 36 grants to the wait. Records of the slices are numbered in the order
+of their grants.
+
 Each record carries the number of the previous record of the same bucket
 (section 4.2) in its Q half, or previous valid 0 when the bucket has no live
 record. A record is live when it is not older than the log tail register,
@@ -533,7 +546,9 @@ Staging full                           The appender stops taking lines. The
                                        falls. Nothing is lost
 ``wr_ready`` low                       The beat on the port is held. Work
                                        backs up as for staging full
-Order of records on the write port     Free, each record's halves adjacent
+Order of records on the write port     Free within the grant order of
+                                       section 5.1, each record's halves
+                                       adjacent
 Delta dispatched during a flush        Not possible: the flush starts once
                                        the host queue is empty, and
                                        ``host_ready`` is low until it ends
