@@ -146,14 +146,16 @@ Edge    ``rst_n`` falls                           ``rst_n`` rises
 ======  ========================================  ==============================
 
 The APB reset takes the same two edges of ``apb_pclk`` to reach the bridge.
-Each reset holds both halves of the crossing, the core half only after the
-APB half has taken it, and the core half is released only after the APB
-half, so after the core registers (section 3.7). ``rst_n`` must stay low for
-3 edges of ``clk`` and 2 of ``apb_pclk``. With 2 edges or fewer the pin gate
-below opens again while the top still takes the reset, and a host or read
-return beat could be taken into logic that the reset then clears. What each
-reset does at the ports is given in Parity-delta write cache interface,
-section 6.
+Each reset holds both halves of the crossing. The core reset holds the core
+half from edge 3 with the core registers, and the APB half from edge 3 of
+``apb_pclk``. The APB reset holds the APB half from its edge 3, and the core
+half from the third edge of ``clk`` after that. The core half is released
+only after the APB half, so after the core registers (section 3.7).
+``rst_n`` must stay low for 3 edges of ``clk`` and 2 of ``apb_pclk``. With 2
+edges or fewer the pin gate below opens again while the top still takes the
+reset, and a host or read return beat could be taken into logic that the
+reset then clears. What each reset does at the ports is given in
+Parity-delta write cache interface, section 6.
 
 ``host_ready`` and ``rd_ready`` are each their registered ready term ANDed
 with the ``rst_n`` pin, so they fall in the cycle in which the pin falls, two
