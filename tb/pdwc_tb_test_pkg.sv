@@ -736,8 +736,11 @@ package pdwc_tb_test_pkg;
       wait_cycles(60);
       reg_write(REG_IRQ_ENABLE, 32'h0000_00F7);
       make_apb_parity(odd);
-      accepts = mon.host_accepts;
+      // Counted from two clk edges after the pin falls, since the monitor's
+      // copies are taken at the falling edge before it
       apb_reset_assert();
+      repeat (2) @(posedge vif.clk);
+      accepts = mon.host_accepts;
       repeat (APB_RESET_EDGE + 2) @(posedge vif.apb_pclk);
       apb_reset_release();
       if (mon.host_accepts == accepts)
