@@ -104,9 +104,20 @@ Merge latency            New P valid at most 15 cycles, counted with
                          ``wr_ready`` high, after old P, for every merge where
                          the staging buffer provably has room (below).
 Resets                   Ready outputs low at every edge with ``rst_n`` low,
-                         ``wr_valid`` low from the second edge, ``rd_ready``
-                         low during the 2048-cycle clear, ``host_ready`` and
-                         ``wr_valid`` low until HOST_EN.
+                         ``wr_valid`` low from edge 4, ``rd_ready`` low
+                         until edge 2052 after the release and high at it,
+                         ``host_ready`` and ``wr_valid`` low until HOST_EN,
+                         ``irq`` low 4 ``apb_pclk`` edges after ``rst_n``
+                         falls, ``apb_pready`` low from edge 4 of an APB
+                         reset, host beats taken during an APB reset. A
+                         write cut off by ``apb_presetn`` made or not made
+                         exactly as section 6.2 of the interface description
+                         gives.
+Line-out grant order     In a flush with no merge and no LOG_SIZE write, for
+                         each slice whose sets the model followed: at most 3
+                         records of other slices numbered before its first
+                         flushed record or between two of them, plus the
+                         ways that it skipped in ``{set, way}`` order.
 Registers and interrupt  Counters equal to the model, IRQ_STATUS equal to the
                          events seen, ``irq`` equal to IRQ_STATUS AND
                          IRQ_ENABLE, PSLVERR and 0 outside the map.
@@ -120,6 +131,16 @@ less the records that left, bounds the staged and pending records. The
 latency bound is asserted when that number is at most 48, so that at least 16
 of the 64 staging entries are free. Other merges are checked for data and
 order, and their largest latency is printed for information.
+
+The bench sees line-out grants only as record numbers, and sees no cycle in
+which a slice offers a line. A flush gives it one: each slice gets one flush
+command a cycle in ``{set, way}`` order, so a slice lacks a line for at most
+as many cycles as the invalid ways it skips, at one grant a cycle, and the
+bound of 3 of section 5.1 of the interface description applies from there.
+The part of the bound that an open lookup adds (36 grants a lookup) is
+derived from the RTL and not checked, because no flush in the runs has a
+merge in it. With a bound of 2 instead, ``workload``, ``flush`` and
+``backpressure`` fail on a wait of 3, so the runs reach the bound exactly.
 
 3 Runs
 ======
@@ -147,12 +168,16 @@ Run                             What it checks                                Co
                                 old P at 12 offsets into a run of 17
                                 evictions to buckets of one index memory.
 ``+test=reset``                 Core reset in traffic after an odd and an     R3, R4, S5. Core reset in
-                                even APB access count, with stale old data    mid-traffic, access after a
-                                and an open merge, PSLVERR during reset, an   reset or the index clear,
-                                access in the first APB cycle after each      APB access during core
-                                release and after the clear, APB reset        reset
-                                alone after an odd and an even count, APB
-                                reset in the setup phase of a write.
+                                even APB access count, with stale old data,   mid-traffic, access after a
+                                an open merge and ``irq`` high, PSLVERR       reset or the index clear,
+                                during reset, beats on both ports and an      APB access during core
+                                APB access in the first cycle after the       reset
+                                release and after the index clear. APB
+                                reset alone after an odd and an even count
+                                with host traffic flowing, APB reset in the
+                                setup phase of a write, and after each of
+                                the first six edges of its access phase
+                                with a held and a cleared bus.
 ``+test=pairing``               Disks 0, 1, 254 and 255, each row of the      R4, R6
                                 pairing table including swapped old data,
                                 counters, write-1-to-clear, a write to
@@ -206,9 +231,9 @@ Run                             What it checks                                Co
 Each class of check was run against outputs corrupted on purpose, by a
 wrapper that stood between the bench and an unchanged copy of the design.
 The checks added since were seen to fail on a mutant of the sign-off draw
-or on an edited copy of the register block outside the repository, as the
-last three rows give. The runs and the first message of each are listed in
-the following table.
+or on an edited copy of the RTL outside the repository, as the rows from
+top mutant 107 on give. The runs and the first message of each are listed
+in the following table.
 
 =========================================  ===============  ====================================================
 Corruption                                 Run              First message
@@ -235,6 +260,21 @@ swept or merged entry)                                      no longer live
 Slice mutant 109 (every delta may emit)    backpressure     deltas into a set with a free way were held for 172
                                                             cycles
 HOST_EN kept set by a write of 0           pairing          a host beat was taken while CTRL.HOST_EN was 0
+Reset synchronizer with a third stage      reset            rd_ready is low at edge 2052 after rst_n rose, the
+                                                            first edge after the index clear
+Read return port open during the index     reset            rd_ready is high at edge 4 after rst_n rose, before
+clear                                                       the index clear ends
+Log appender reset one cycle after the     reset            wr_valid is high at edge 4 of a core reset
+other top registers
+``irq_level`` kept through a core reset    reset            irq is still high 4 apb_pclk edges after rst_n fell
+APB bridge reset one edge late             reset            apb_pready is high at edge 4 of an APB reset
+``host_ready`` held by ``apb_presetn``      reset            no host beat was taken while apb_presetn was low
+Reset synchronizer of before commit        reset            IRQ_ENABLE reads 000000ff after a write of 000000fb
+70e7acd (assertion through a gate)                          cut off 2 edges into its access phase (bus held),
+                                                            expected 000000fb
+Top mutant 16 (bit 1 of ``round_robin``    workload, flush  flush at cycle 10354: the line of slice 0 at set 0
+stuck at 1, in an edited copy)                              way 0 waited for 253 grants to other slices, more
+                                                            than 3
 =========================================  ===============  ====================================================
 
 5 Surviving mutants
@@ -260,27 +300,32 @@ The mutants that still survive are answered in the following table.
 ======================================  ===============================================================
 Mutant                                  Answer
 ======================================  ===============================================================
-Top 16, bit 1 of ``round_robin``        Equivalent at the ports. The round-robin start then never
-stuck at 1 (line arbiter)               falls on slices 0 and 1, so they are granted only in cycles
-                                        where slices 2 and 3 offer no line. That changes the order of
-                                        records on the write port, which the interface leaves free. To
-                                        hold a delta of slice 0 back for the 40 cycles of the merge
-                                        placement rule, slices 2 and 3 must offer a line in every
-                                        cycle. They can only do that while staging is full, which lifts
-                                        the rule, or while every host beat goes to them, and then the
-                                        host beat of that delta leaves them a free cycle.
-Slice 18, lane 3 P word check,          No output changes. Errors can be injected only into P word 0,
-syndrome bit 4 inverted in one column   so the syndrome of lane 3 is always 0, and no data column of
-compare                                 the code equals 0x10.
-Slice 90, 95 and 100, lane 6            Equivalent at the ports. ``line_ready`` of a lane matters only
-``ready_kept`` and ``ready_popped``     for a credit that reaches an empty line-out queue. The top
-                                        grants only lines announced on ``sts_lines``, which the slice
-                                        counts in step with every lane, so no such credit arrives.
-Slice 105, ``slot_free`` as for a       Equivalent at the ports. Deltas and flushes may then take the
-lookup for every command                eighth slot. A lookup that follows waits in C1 for the grant
-                                        that the eighth delta would have waited for in the unmutated
-                                        design, and the same line stands ahead of its response either
-                                        way.
+Top 16, bit 1 of ``round_robin``        Not equivalent. Slices 0 and 1 are then granted only in cycles
+stuck at 1 (line arbiter)               where slices 2 and 3 offer no line, which breaks the bound of
+                                        section 5.1 of the interface description. The grant-order check
+                                        of section 2 catches it in a flush: an edited copy failed
+                                        ``workload`` and ``flush``, with waits of 253 and 57 grants.
+                                        In the draw on commit 2748a7e the same change is top mutant 15,
+                                        and the mutation check caught it in ``flush`` ("the line of
+                                        slice 1 at set 0 way 0 waited for 6 grants to other slices, more
+                                        than 3").
+Slice 18, lane 3 P word check,          Not equivalent, and a weakness of the bench. The changed compare
+syndrome bit 4 inverted in one column   no longer matches the syndrome of a single-bit error in its own
+compare                                 column, so such an error in a lane-3 P word would be reported as
+                                        corrected and left in the data. The bench cannot make that
+                                        error, because error injection reaches only P word 0 (section
+                                        7.2 of the interface description), and no run has a real error.
+                                        The design is unchanged.
+Slice 90, 95 and 100, lane 6            Argued equivalent at the ports, not proven. ``line_ready`` of a
+``ready_kept`` and ``ready_popped``     lane matters only for a credit that reaches an empty line-out
+                                        queue. The top grants only lines announced on ``sts_lines``,
+                                        which the slice counts in step with every lane, so no such credit
+                                        arrives.
+Slice 105, ``slot_free`` as for a       Argued equivalent at the ports, not proven. Deltas and flushes
+lookup for every command                may then take the eighth slot. A lookup that follows waits in C1
+                                        for the grant that the eighth delta would have waited for in the
+                                        unmutated design, and the same line stands ahead of its response
+                                        either way.
 Earlier top draw, ``newest_resolved``   Open, from the draw before commit b76670a. The newest record is
 not set by a pending index entry        then read from the index memory after the pending entry drains,
 (log index)                             with the same number, so only the time of new P changes. No run
@@ -292,25 +337,28 @@ not set by a pending index entry        then read from the index memory after th
 
 The figures before the added phases come from the sign-off runs on commit
 b76670a, and those after from the same runs on commit cd5961c, which
-changes only the bench. Each was made with ``signoff run CONFIG --only
-mutants`` or ``--only coverage``, with ``-j 4``. They are listed in the
-following table.
+changes only the bench. The last column is the top's mutation check alone
+on commit 2748a7e, after the reset synchronizer change of commit 70e7acd,
+which draws anew. Each was made with ``signoff run CONFIG --only mutants``
+or ``--only coverage``, with ``-j 4``. They are listed in the following
+table.
 
-=========================  ===============  ===============
-Figure                     b76670a          cd5961c
-=========================  ===============  ===============
-Top mutants, all           28 of 30         29 of 30
-Top mutants, control       17 of 20         20 of 20
-Slice mutants, all         29 of 30         29 of 30
-Slice mutants, control     14 of 20         16 of 20
-Top lines                  98.7 %           99.2 %
-Top branches               97.0 %           98.6 %
-Slice lines                98.1 %           99.8 %
-Slice branches             97.3 %           98.6 %
-=========================  ===============  ===============
+=========================  ===============  ===============  ===============
+Figure                     b76670a          cd5961c          2748a7e
+=========================  ===============  ===============  ===============
+Top mutants, all           28 of 30         29 of 30         30 of 30
+Top mutants, control       17 of 20         20 of 20         20 of 20
+Slice mutants, all         29 of 30         29 of 30         not run
+Slice mutants, control     14 of 20         16 of 20         not run
+Top lines                  98.7 %           99.2 %           not run
+Top branches               97.0 %           98.6 %           not run
+Slice lines                98.1 %           99.8 %           not run
+Slice branches             97.3 %           98.6 %           not run
+=========================  ===============  ===============  ===============
 
 The twelve runs took 13.8 s of simulation in Verilator (14.1 s before), and
-the bench check 34 s in all. The points that no run reaches are listed in
+the bench check 34 s in all. On commit a18c8cc, with the added reset steps,
+they took 14.2 s and the bench check 32 s. The points that no run reaches are listed in
 the following table, with the reason.
 
 =================================  ==================================================================
