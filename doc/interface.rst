@@ -433,9 +433,11 @@ Core half of the crossing  Held in reset from edge 3 of ``clk`` counted from
                            the reset of the APB half, and released likewise
 Access cut off by the      No effect when the pin falls before the second
 reset                      edge with ``apb_penable`` high. When it falls
-                           later, the bridge still hands the access to the
-                           core at the third such edge, with ``apb_paddr``,
-                           ``apb_pwrite`` and ``apb_pwdata`` as sampled there
+                           later the access is made, because the bridge
+                           hands it to the core at the third such edge, also
+                           when that edge follows the fall, with
+                           ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata``
+                           as sampled there
 First access after the     Completes normally, with one wait state more when
 release                    it is set up in the first cycle after the pin
                            rises
