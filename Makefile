@@ -215,6 +215,7 @@ pdwc_slice-supply: $(BUILD)/pdwc_slice/stamps/floorplan.done
 
 include flow/top/top.mk
 include flow/common/flat.mk
+include flow/common/handoff.mk
 
 # ===========================================================================
 # Whole design
@@ -223,10 +224,11 @@ include flow/common/flat.mk
 .PHONY: slice
 slice: pdwc_slice-final pdwc_slice-views
 
-# Every level from RTL to GDS, then the sign-off command and the project's
-# own checks.  Each sign-off run empties its folder, so each has its own.
+# Every level from RTL to GDS and its hand-off, then the sign-off command and
+# the project's own checks.  HANDOFF_RUN names the run in the hand-off's
+# manifest.  Each sign-off run empties its folder, so each has its own.
 .PHONY: signoff
-signoff: slice pdwc-final pdwc-views
+signoff: slice pdwc-final pdwc-views handoff
 	signoff run signoff/pdwc_slice.toml --out $(BUILD)/signoff/pdwc_slice
 	signoff run signoff/pdwc.toml --out $(BUILD)/signoff/pdwc
 	$(MAKE) -k --no-print-directory check-floorplan-slice check-floorplan-top xcheck \
