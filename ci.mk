@@ -21,7 +21,8 @@ CI_STEPS := flow-pdwc_slice flow-pdwc \
             check-floorplan-slice check-floorplan-top \
             equiv-pdwc_slice equiv-pdwc \
             signoff-pdwc_slice signoff-pdwc \
-            xcheck model-tests check-flow-fails check-floorplan-fails
+            xcheck model-tests check-flow-fails check-floorplan-fails \
+            vt-share-fails added-cells-fails handoff-fails
 
 # Steps whose failure a row of signoff/pending may list by the step's name,
 # once the check has run to its own verdict.  The others judge their rows
