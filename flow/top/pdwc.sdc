@@ -34,9 +34,10 @@ set_max_delay 7000 -from [get_ports {scan_in[*]}]
 set_max_delay 7000 -to [get_ports {scan_out[*]}]
 
 # The layout tools count an input without an arrival as unconstrained, so
-# the reset pins arrive with their own clock's edge here.  Sign-off bounds
-# them by their maximum delays alone.
-set_input_delay {*}$core_clock -max 0 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
-set_input_delay {*}$apb_clock -max 0 [get_ports apb_presetn]
-set_input_delay {*}$apb_clock -min 0 [get_ports apb_presetn]
+# the reset pins arrive at their own clock's ideal edge here, which their
+# maximum delays ignore the latency of.  Sign-off bounds them by those
+# maximum delays alone.
+set_input_delay -clock clk      -max 0 [get_ports rst_n]
+set_input_delay -clock clk      -min 0 [get_ports rst_n]
+set_input_delay -clock apb_pclk -max 0 [get_ports apb_presetn]
+set_input_delay -clock apb_pclk -min 0 [get_ports apb_presetn]
