@@ -134,28 +134,33 @@ pdwc-bumps: pdwc-floorplan
 $(BUILD)/pdwc/stamps/%: DONT_USE_CELLS := $(filter-out DFFASRHQN%,$(DONT_USE_CELLS))
 
 # ===========================================================================
-# Drop of the top's own cells
+# Drop of the top
 # ===========================================================================
 
 # Sign-off's drop check takes each slice as one point load (pending row
-# pdwc:ir), so this run stands in for the top's share of the drop: the
-# bump points of sign-off and the worst node of the top's own cells and
-# macros against 1.5%, with the slices drawing nothing.  A second run, only
-# reported, gives each slice the power of its own sign-off run.
+# pdwc:ir), so this run stands in for the top's share of the drop.  The
+# bumps of sign-off feed the grid, the top's cells and macros draw their own
+# power and each slice draws the power of its own sign-off run at its supply
+# points, spread as its own drop run draws it (TOP_IR_SPREAD=even spreads it
+# evenly).  Every cell of the top and every slice point is held to 1.5%.
 TOP_IR_DIR     ?= $(BUILD)/top_ir
 TOP_IR_BUMPS   ?= signoff/pdwc_bumps.toml
+TOP_IR_POINTS  ?= signoff/pdwc_slice_supply.toml
+TOP_IR_SPREAD  ?= $(BUILD)/signoff/pdwc_slice/ir
 TOP_IR_DB      ?= $(pdwc_RESULTS)/6_final.odb
 TOP_IR_LIMIT   ?= 1.5
 TOP_IR_SLICE   ?= $(shell awk -F, '$$1 == "pdwc_slice" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
 
-# $(call top_ir_net,NET,VOLTS,DIR,SLICE_MW)
+# $(call top_ir_net,NET,VOLTS,DIR)  in a subshell, so that a failed session
+# leaves the other net to run
 define top_ir_net
 python3 scripts/bump_sources.py --bumps $(TOP_IR_BUMPS) --net $(1) --volts $(2) --output $(3)/$(1).vsrc \
-  && IR_NET=$(1) IR_VOLTS=0.7 IR_LIMIT_PCT=$(TOP_IR_LIMIT) IR_WORK=$(3) IR_SOURCES=$(3)/$(1).vsrc \
-     IR_DB=$(TOP_IR_DB) IR_SDC=$(pdwc_SDC) IR_SLICE_MW=$(4) \
-     IR_LIBS='$(call corner_libs,TT) $(foreach m,$(pdwc_MACROS),$(call macro_lib,$(m))) $(SLICE_VIEWS)/pdwc_slice_TT.lib' \
-     $(call pnr_session,scripts/top_ir.tcl,$(3)/$(1)$(if $(filter 0,$(4)),,_slices).log) \
-  || { grep -E '^(FAIL|Error)' $(3)/$(1)$(if $(filter 0,$(4)),,_slices).log; status=1; };
+  && ( IR_NET=$(1) IR_VOLTS=0.7 IR_LIMIT_PCT=$(TOP_IR_LIMIT) IR_WORK=$(3) IR_SOURCES=$(3)/$(1).vsrc \
+       IR_DB=$(TOP_IR_DB) IR_SDC=$(pdwc_SDC) IR_SLICE_MW=$(TOP_IR_SLICE) \
+       IR_SLICE_POINTS=$(TOP_IR_POINTS) IR_SPREAD=$(TOP_IR_SPREAD) \
+       IR_LIBS='$(call corner_libs,TT) $(foreach m,$(pdwc_MACROS),$(call macro_lib,$(m))) $(SLICE_VIEWS)/pdwc_slice_TT.lib' \
+       $(call pnr_session,scripts/top_ir.tcl,$(3)/$(1).log) ) \
+  || { grep -E '^(FAIL|Error)' $(3)/$(1).log; status=1; };
 endef
 
 .PHONY: top-ir top-ir-fails
@@ -163,11 +168,9 @@ top-ir:
 	@mkdir -p $(TOP_IR_DIR)
 	@test -n "$(TOP_IR_SLICE)" || { echo "top-ir: no slice power in runs/signoff.csv"; exit 1; }
 	@status=0; \
-	$(call top_ir_net,VDD,0.7,$(TOP_IR_DIR),0) \
-	$(call top_ir_net,VSS,0,$(TOP_IR_DIR),0) \
-	$(call top_ir_net,VDD,0.7,$(TOP_IR_DIR),$(TOP_IR_SLICE)) \
-	$(call top_ir_net,VSS,0,$(TOP_IR_DIR),$(TOP_IR_SLICE)) \
-	cat $(addprefix $(TOP_IR_DIR)/,VDD.txt VSS.txt VDD_slices.txt VSS_slices.txt) 2> /dev/null; exit $$status
+	$(call top_ir_net,VDD,0.7,$(TOP_IR_DIR)) \
+	$(call top_ir_net,VSS,0,$(TOP_IR_DIR)) \
+	cat $(addprefix $(TOP_IR_DIR)/,VDD.txt VSS.txt) 2> /dev/null; exit $$status
 
 # A single supply point at the die's corner must fail the limit
 top-ir-fails:
