@@ -172,14 +172,23 @@ top-ir:
 	$(call top_ir_net,VSS,0,$(TOP_IR_DIR)) \
 	cat $(addprefix $(TOP_IR_DIR)/,VDD.txt VSS.txt) 2> /dev/null; exit $$status
 
-# A single supply point at the die's corner must fail the limit
+# Two bump plans must fail at the slices' points on both rails: a single
+# bump at the die's corner, and the bumps over the centre column alone,
+# which the drop of the top's cells by themselves passes.
+TOP_IR_BAD_DIR ?= $(BUILD)/top_ir_bad
 top-ir-fails:
-	@if $(MAKE) --no-print-directory top-ir TOP_IR_DIR=$(BUILD)/top_ir_bad \
-	     TOP_IR_BUMPS=tests/cases/top_ir_bad/one_bump.toml > $(BUILD)/top_ir_bad.txt 2>&1; then \
-	  cat $(BUILD)/top_ir_bad.txt; echo "top-ir passed a single bump"; exit 1; \
-	fi
-	@grep -q '^FAIL  VDD ' $(BUILD)/top_ir_bad.txt || { cat $(BUILD)/top_ir_bad.txt; echo "top-ir missed VDD"; exit 1; }
-	@echo "top-ir failed a single bump as expected"
+	@mkdir -p $(TOP_IR_BAD_DIR)
+	@for plan in one_bump centre_bumps; do \
+	  if $(MAKE) --no-print-directory top-ir TOP_IR_DIR=$(TOP_IR_BAD_DIR)/$$plan \
+	       TOP_IR_BUMPS=tests/cases/top_ir_bad/$$plan.toml > $(TOP_IR_BAD_DIR)/$$plan.txt 2>&1; then \
+	    cat $(TOP_IR_BAD_DIR)/$$plan.txt; echo "top-ir passed $$plan"; exit 1; \
+	  fi; \
+	  for net in VDD VSS; do \
+	    grep -q "^FAIL  $$net .* at u_slice[0-3] point" $(TOP_IR_BAD_DIR)/$$plan.txt \
+	      || { cat $(TOP_IR_BAD_DIR)/$$plan.txt; echo "top-ir missed the slices' drop on $$net with $$plan"; exit 1; }; \
+	  done; \
+	done
+	@echo "top-ir failed both bad bump plans at the slices' points as expected"
 
 # ===========================================================================
 # Threshold voltage share
