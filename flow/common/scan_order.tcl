@@ -185,6 +185,18 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       }
     }
 
+    # A chain must not end on the first stage of a synchronizer, whose input
+    # comes from another clock: the nearest other flop goes last instead.
+    for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
+      if {![string match *first_stage* [[lindex $ordered $last 0] getName]]} {
+        break
+      }
+    }
+    if {$last < 0} {
+      utl::error FLW 966 "chain $chain holds synchronizer first stages only"
+    }
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+
     # Hops between clock nets in the old order, from the nets on the SI pins
     foreach flop $strip {
       set driver "NULL"

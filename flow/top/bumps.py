@@ -17,8 +17,8 @@ Usage: bumps.py DEF OUT.toml
 import re
 import sys
 
-ROW_PITCH = 22.2
-BUMP_PITCH = 48.0
+ROW_PITCH = 14.8
+BUMP_PITCH = 32.0
 PAD = 16.0
 POINT_STEP = 6.0
 NETS = ("VDD", "VSS")

@@ -82,8 +82,10 @@ foreach {net first} [list VSS $m7_offset VDD [expr {$m7_offset + 5.4}]] {
             -number_of_straps $count -nets $net -extend_to_boundary
     }
 }
-add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 8.0  -offset 1.2 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 8.0  -offset 1.2 -extend_to_boundary
+# M8 and M9 carry the slices' 835 mW from the bumps, so their straps are as
+# wide as the deck allows (2 um), 1.2 um apart.
+add_pdn_stripe -grid core -layer M8 -width 2.0   -pitch 6.4  -offset 1.2 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0   -pitch 6.4  -offset 1.2 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -210,6 +210,14 @@ for {set step 0} {$step < 48} {incr step} {
 }
 
 # ===========================================================================
+# Scan order
+# ===========================================================================
+
+# The chains are put in the order of the tree's leaves before hold repair,
+# so that few scan hops cross between clock nets.
+source flow/common/scan_order.tcl
+
+# ===========================================================================
 # SRAM clocks, port budgets and repair
 # ===========================================================================
 

@@ -38,7 +38,7 @@ pdwc_floorplan_FILES  = constraints/pdwc_func.sdc flow/common/tracks.tcl flow/to
                         flow/common/scan_swap.tcl $(SLICE_VIEW_FILES)
 pdwc_place_FILES      = flow/top/guides.tcl flow/top/guides_release.tcl flow/common/check_supply.tcl \
                         flow/common/scan_stitch.tcl tools/case_ports.tcl
-pdwc_cts_FILES        = flow/top/clock.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl \
+pdwc_cts_FILES        = flow/common/scan_order.tcl flow/top/clock.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl \
                         constraints/pdwc_func.sdc $(SLICE_VIEWS)/pdwc_slice_insertion.txt
 pdwc_grt_FILES        = flow/top/global_route.tcl flow/top/post_global_route.tcl
 pdwc_route_FILES      = tools/post_route_top.tcl tools/post_route.tcl
