@@ -17,8 +17,8 @@ Usage: bumps.py DEF OUT.toml
 import re
 import sys
 
-ROW_PITCH = 14.8
-BUMP_PITCH = 32.0
+ROW_PITCH = 12.95
+BUMP_PITCH = 28.0
 PAD = 16.0
 POINT_STEP = 6.0
 NETS = ("VDD", "VSS")
