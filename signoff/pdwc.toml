@@ -81,16 +81,6 @@ lib  = { slow = "$slice_views/pdwc_slice_SS.lib", typical = "$slice_views/pdwc_s
 # Crossings
 # ---------------------------------------------------------------------------
 
-# The APB scan chain ends on scan_out[39], which the port budgets time
-# against clk.  Functional operation holds scan_en low, so the port carries
-# nothing there.
-[[crossing]]
-scheme = "static"
-from   = ["u_bridge.*"]
-to     = ["scan_out*"]
-modes  = ["func"]
-reason = "scan output of the apb_pclk chain, read by the tester in shift only"
-
 # Functional operation holds scan_en low, so the scan inputs that run
 # straight to the slices carry nothing.
 [[crossing]]
