@@ -58,4 +58,19 @@ R15  pdwc        global route     -37.33    -0.14     +10.41     479       --   
 R15  pdwc        routed ECO       +2.94     0         +5.37      --        0    --          r15_balanced_tree
 R15  pdwc        flat timing      +2.9      --        +5.4 FF    --        --   --          r15_balanced_tree
 R15  pdwc        whole sign-off   +20.0     0         +5.3       --        115  21,726      r15_balanced_tree
+R16  pdwc_slice  routed ECO       +2.18     0         +10.34     --        0    --          r16_closure
+R16  pdwc_slice  whole sign-off   +14.3     0         +10.2      --        0    15,381      r16_closure
+R16  pdwc        clock tree       +11.77    0         +9.45      --        --   --          r16_closure
+R16  pdwc        global route     -15.36    -0.04     +10.02     750       --   --          r16_closure
+R16  pdwc        routed ECO       +7.85     0         +5.92      --        0    --          r16_closure
+R16  pdwc        flat timing      +4.5      --        +5.9 FF    --        --   --          r16_closure
 ===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================
+
+2 Records without a row
+=======================
+
+Two records of R16 hold analyses made on R14's layouts, whose changes the
+closing run carries. Record r16_view_arcs finds why the slice views' clock
+to output arcs read up to 28 ps short at the top, and record r16_top_drop
+measures the top's drop with the slices' current at their supply points.
+Record r16_closure gives the outcome of both on R16's layouts.
