@@ -6,8 +6,9 @@
 R16 Drop of the top with the slices' current at their points
 ============================================================
 
-Every figure in this record comes from the routed top of R14 and its
-slice's sign-off run. They will be redone on the closing run R16.
+Every figure in sections 1 to 6 comes from the routed top of R14 and its
+slice's sign-off run. The closing run R16 carries the grid and bumps that
+followed from them, and section 8 gives its outcome.
 
 1 Scheme
 ========
@@ -159,3 +160,27 @@ the current in from the top's vias to the middle of u_slice0 (x =
   power of each instance.
 - Only the typical corner was run, and current density was not judged.
 - R15's layout, whose grid is that of R14, was not run.
+
+8 Outcome in R16
+================
+
+R16 did not take the trial of section 4. Its M8 and M9 straps are 2.0 um
+wide with each rail every 6.4 um, where R14 had 1.6 um every 8.0 um. Its
+bumps stand 28 um apart in rows 12.95 um apart, 252 on VDD and 216 on VSS,
+by the rule of Parity-delta write cache specification, section 9, applied
+to the 4.28% of section 2 with R14's 48 um. A step at 32 um in rows 14.8 um
+apart read 2.15% on VDD. The following table gives the stand-in on the
+final layout of R16 (record r16_closure, section 4).
+
+====  ===============  ===========  ===================  ==================  ===============
+Rail  Worst            Slice point  Top frame (um)       Slice's frame (um)  Top's own cells
+====  ===============  ===========  ===================  ==================  ===============
+VDD   1.37% (9.6 mV)   u_slice2     (1004.832, 176.692)  (10.152, 81.652)    0.79%
+VSS   1.55% (10.8 mV)  u_slice0     (351.432, 171.932)   (350.352, 76.892)   0.86%
+====  ===============  ===========  ===================  ==================  ===============
+
+VDD passes and VSS fails against 1.5%. The mesh now carries 3.3 of 9.6 mV
+on VDD and 3.8 of 10.8 mV on VSS. Most of the rest lies from M8 to M7 and
+in the via into the slice, 5.2 and 1.1 mV on VDD and 4.2 and 2.9 mV on VSS.
+The worst points lie next to the slices' pin edges, where the top's M7
+ground strap is left out (section 3), so that part of the drop is open.
