@@ -148,8 +148,8 @@ The other suspects were ruled out:
 6 Change
 ========
 
-The change proposed to the owners of the top's constraints and of
-flow/top/pdwc.sdc is not part of this commit:
+The change below was made afterwards, in commit 66894a5, and R16 was laid
+out with it:
 
 - constraints/pdwc_func.sdc and constraints/pdwc_shift.sdc: the lines that
   set the pdwc_slice cell's early and late cell derates to 1.0 are
@@ -168,15 +168,13 @@ compared at SS and FF, sixteen read within 0.8 ps of flat timing. Path 3
 into the slices reads 1.7 ps less, by the view's one arc a pin, and one hold
 path into u_slice2, with 195 ps of slack, reads 4.6 ps more. The worst
 boundary slack of each slice, direction and check agreed with flat
-timing's report within 1.7 ps, that same hold path aside. The R16
-layout's figures will show whether its hold repair adds cells at the slice
-outputs.
+timing's report within 1.7 ps, that same hold path aside.
 
 7 Not checked
 =============
 
-- The layout and sign-off were not run with the change. Their figures are
-  for R16.
+- The layouts of this record were not run again with the change. Section 8
+  gives the layout of R16, which was.
 - The TT view's arcs were not compared. The FF view was compared only at
   the top, in hold.
 - Shift mode at SS was not timed.
@@ -187,3 +185,27 @@ outputs.
   looked at.
 - The hold path into u_slice2 that the views read 4.6 ps better was not
   split.
+
+8 Outcome in R16
+================
+
+The top of R16 was laid out with the change, against views in which the
+slice's derates sit in the check arcs only. Its routed ECO ended at setup
++7.85 ps and hold +5.92 ps. Flat timing of R16 passed both modes, and the
+following table gives its worst boundary paths at SS (record r16_closure,
+section 4).
+
+=====  =================================  ============================  =======
+Check  From                               To                            Slack
+=====  =================================  ============================  =======
+Setup  u_slice0 gen_lane[5].u_lane        u_west_line_out0.p_q[331]     +8.9 ps
+       .out_p[11]
+Hold   u_slice0 u_lineout.out_key[29]     u_west_line_out0.key_q[29]    +41.2 ps
+=====  =================================  ============================  =======
+
+At FF the worst hold path out of a slice is the same one, at +21.6 ps. On
+R16's layouts the top against the slice views was not compared with flat
+timing path by path, as section 3 did on R14, so the agreement of section 6
+rests on R14's layouts. Whether the hold repair added cells at the slice
+outputs was not counted either, because the added-cells table puts hold
+buffers on paths out of the slices among those of all register paths.
