@@ -55,12 +55,22 @@ West    ``scan_in[39]``, ``scan_out[39]``      ``apb_pclk``  shift   3 ns       
 ======  =====================================  ============  ======  ===========  ============
 
 In the mode ``func`` the scan ports carry nothing and their paths are false.
-``scan_en`` and ``scan_mode`` are held by case analysis in each mode. The
-reset inputs have no clock. Paths from each reset pin are bounded to one
-core period (``set_max_delay`` with ``-ignore_clock_latency``), and the
-path from ``rst_n`` to ``host_ready`` and ``rd_ready`` has the same bound
-with the output delay included, so it gets the 500 ps of a registered
-output. Hold is not checked from either reset.
+Their delays in that mode count from the clock of their chain, so
+``scan_in[39]`` and ``scan_out[39]`` count from ``apb_pclk``, and no path
+between the two clocks through them is left unbounded. ``scan_en`` and
+``scan_mode`` are held by case analysis in each mode. The reset inputs have
+no clock. Paths from each reset pin are bounded to one core period
+(``set_max_delay`` with ``-ignore_clock_latency``), and the path from
+``rst_n`` to ``host_ready`` and ``rd_ready`` has the same bound with the
+output delay included, so it gets the 500 ps of a registered output. Hold
+is not checked from either reset.
+
+The layout reads these constraints with a few additions of its own, which
+sign-off does not read. Among them, the scan ports are timed as in the mode
+``shift``, with a maximum delay of 7 ns, so that the chain heads and tails
+get the hold repair of shift and no setup repair at the core clock. Each
+reset pin also gets an arrival at the ideal edge of its clock, because the
+layout tools count an input without one as unconstrained.
 
 2.2 Derivation
 --------------
@@ -111,21 +121,25 @@ corner, which a register and a buffer at the pin give.
 -----------------
 
 The budgets count from the arrival at the register nearest the mean of the
-block's registers, given in the following table from the sign-off run of
-R14.
+block's registers, given in the following table with the run that measured
+each figure. Flat timing loads SS and FF only, so the TT figure of ``clk``
+for R16 is not given here.
 
-============  =========  =========  =========
-Clock         SS         TT         FF
-============  =========  =========  =========
-``clk``       574.4 ps   426.9 ps   342.3 ps
-``apb_pclk``  220.8 ps   173.0 ps   145.9 ps
-============  =========  =========  =========
+============  =========  =========  =========  ==========================
+Clock         SS         TT         FF         Run
+============  =========  =========  =========  ==========================
+``clk``       477.4 ps   --         283.8 ps   R16, flat timing
+``apb_pclk``  220.8 ps   173.0 ps   145.9 ps   R14, sign-off
+============  =========  =========  =========  ==========================
 
-Flat timing of R14 put the top's registers at a mean of 577.5 ps at SS, and
-its 1,692 port registers of ``clk`` within 11.2 ps of that mean. Run R15
-balanced the top's tree to the slices' registers, which ended with the top's
-registers at 480.4 ps at SS (the balance step of the flow). The figures of
-the closing run R16 replace these.
+In R16 the budgets of ``clk`` count from
+``u_west_write_data.gen_hold[0].q_q[119]`` at SS and from
+``u_west_read_port.port_q[248]`` at FF, and the 1,692 port registers of
+``clk`` lie within 13.2 ps of the mean at SS and 8.4 ps at FF. The tree of
+R14 was balanced to the slices' latest clock path and put that mean at
+574.4 ps at SS (sign-off). Since R15 the tree is balanced to the mean
+arrival at the slices' registers, which brought it down to 480.4 ps at SS in
+R15 and 477.4 ps in R16.
 
 3 Slice partition
 =================
@@ -185,17 +199,30 @@ of the C0 register and hold buffering.
 
 The skew between the registers on either side of a slice port is held to
 42 ps, 5% of the period and a choice of the project. The top's tree is
-balanced to the mean arrival at the slices' registers for it (329.4 ps from
-the slice's clock pin at SS, written by the slice's views step in R15). In
-R15 that skew was at most 36.5 ps at SS and 41.8 ps at FF.
+balanced to the mean arrival at the slices' registers for it (296.0 ps from
+the slice's clock pin at SS, written by the slice's views step in R16, and
+329.4 ps in R15). In R16 that skew was at most 35.3 ps at SS and at FF, and
+in R15 at most 36.5 ps at SS and 41.8 ps at FF.
 
 3.3 Flat timing
 ---------------
 
 Flat timing reads the top and the four slices from their netlists and
-parasitics and times every boundary path without budgets. In R15 it gave
-setup +2.9 ps at SS, on a path from ``u_west_line_out0`` into the staging
-macro ``u_stage_q_hi``, and hold +21.2 ps at SS and +5.4 ps at FF. That
-worst path ends at a macro whose setup comes from its typical view only,
-derated by 10%, so the setup figure is an estimate. In the closing run,
-flat timing gave setup R16 at SS, and hold R16 at SS and R16 at FF.
+parasitics and times every boundary path without budgets. The following
+table gives its worst slacks in the closing run R16 and in R15.
+
+=================================  =====================  =====================
+Figure                             R15                    R16
+=================================  =====================  =====================
+Setup, SS                          +2.9 ps                +4.5 ps
+Worst setup path                   ``u_west_line_out0``   Inside ``u_slice2``
+                                   into ``u_stage_q_hi``
+Worst boundary setup path, SS      Not recorded           +8.9 ps
+Hold, SS                           +21.2 ps               +27.2 ps
+Hold, FF                           +5.4 ps                +5.9 ps
+=================================  =====================  =====================
+
+The worst boundary path of R16 runs from the ``out_p`` register of lane 5
+in ``u_slice0`` to ``u_west_line_out0``. The worst path of R15 ended at a
+macro whose setup comes from its typical view only, derated by 10%, so that
+setup figure is an estimate.
