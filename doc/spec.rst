@@ -1162,14 +1162,49 @@ fed only at the points where the M7 straps of the top cross its M6 straps,
 not along whole straps, so the M7 pitch is chosen with that run to hold the
 1.0% of the slice.
 
+The M8 and M9 straps of the top carry the current of all four slices from
+the bumps, so they are 2.0 um wide, the widest that the deck allows, and
+1.2 um apart. Each rail thus has a strap every 6.4 um on each layer.
+
 The bump pitch follows from the share of the top. For a uniform load, the
 drop of the top grows with the power density and with the square of the
-bump pitch. The first drop run of the top uses a trial pitch of 50 um for
-each rail, with the power of the workload and the bumps as its only sources,
-and the pitch is then set to 50 um x sqrt(1.5% / d), where d is the drop of
-that run, rounded down to the bump grid. M9 is thin, so each bump feeds the
-straps over its whole pad rather than at one point. The trial pitch is a
-starting figure, and the pitch from that run replaces it.
+bump pitch. A drop run of a trial plan gives the drop d of the worse rail,
+and the pitch is then set to the trial pitch x sqrt(1.5% / d), rounded down
+to the bump grid, with the rows closed up in proportion. Sign-off's own drop
+check takes each slice as one point load, so the run is the project's
+stand-in, which draws each slice's sign-off power at the slice's supply
+points and the top's cells at their own power. M9 is thin, so each bump
+feeds the straps under its whole pad rather than at one point.
+
+The first plan had each rail's bumps 48 um apart along the rows and
+44.4 um between its rows. On the layout of run R14 the stand-in read 4.28%
+on VSS, so the rule gives 48 um x sqrt(1.5% / 4.28%) = 28.4 um. The plan is
+given in the following table.
+
+=====================  ====================================================
+Item                   Plan
+=====================  ====================================================
+Pads                   16 um, on the M9 straps of their own net
+Rows                   12.95 um apart, alternating between VDD and VSS
+Bumps in a row         28 um apart, the VSS rows shifted by 14 um
+Pitch of each rail     28 um along the rows, 25.9 um across them
+Bumps                  252 on VDD, 216 on VSS
+=====================  ====================================================
+
+The drop of each level on this plan is given in the following table, from
+the closing run R16. The top is 0.05% of the supply over its share on VSS.
+Its worst points lie next to the slices' pin edges, where the top has no M7
+ground strap on the edge itself, because that strap took the tracks and
+vias by which the router reaches the slices' M6 pins. This is open
+(section 14).
+
+==================================  ======  =======  =======
+Level                               Share   VDD      VSS
+==================================  ======  =======  =======
+Top, stand-in, at the slice points  1.5%    1.37%    1.55%
+Top, its own cells                  1.5%    0.79%    0.86%
+Slice, sign-off                     1.0%    0.975%   0.850%
+==================================  ======  =======  =======
 
 10 Clock structure
 ==================
@@ -1187,7 +1222,9 @@ The registers of the top on slice paths are balanced to the internal
 insertion delay of the slice, taken from its timing views, so a top register
 and the slice register at the other end of a port see the same clock
 arrival. Port budgets count from the mean clock arrival, and sign-off holds
-the registers on port paths near it.
+the registers on port paths near it. The slice's views hold the slice's own
+derates in their setup and hold arcs only. Their clock to output arcs carry
+none, so the top derates them as it derates its own cells.
 
 SRAM clock pins are disconnected before the tree is built and joined to the
 register tree afterwards, so each macro is clocked with the registers around
@@ -1206,8 +1243,13 @@ register.
 =======
 
 Scan is full scan. The plain flops are swapped for scan flops (SDFH) after
-the floorplan and stitched by location after the first global placement. The
-chains are given in the following table.
+the floorplan and stitched by location after the first global placement.
+After the clock tree is built, each level puts its chains in the order of
+the tree's leaves, so that the flops of one leaf net follow each other and
+few scan hops cross between clock nets, and no chain ends on the first
+stage of a synchronizer. At the top this cut the hold buffers after the tree
+from 18,807 in a trial with the stitch order to 6,001 in run R16. The chains
+are given in the following table.
 
 ========  ==========================  ==========  =============================
 Chains    Level                       Clock       Ports
@@ -1246,9 +1288,9 @@ Chain end          No chain ends on the first stage of a synchronizer, whose
                    output must not also drive the route to a scan output port.
 =================  ============================================================
 
-A pattern takes as many shift cycles as its longest chain has flops, and
-in the mode ``shift`` both clocks run at 100 MHz. The chains of run R14
-give the shift of one pattern in the following table. At the top the 32
+A pattern takes as many shift cycles as its longest chain has flops, and in
+the mode ``shift`` both clocks run at 100 MHz. The chains of runs R14 and
+R16 give the shift of one pattern in the following table. At the top the 32
 slice chains shift in the same cycles as the top's own chains, so a pattern
 of the whole block takes 4,573 cycles.
 
@@ -1348,6 +1390,7 @@ Scan shift a pattern          Not estimated       3,187 cycles a slice,     R14
                                                   4,573 at the top
 Write rate                    76.8 GB/s           76.83 GB/s                R05
 Largest merge latency         14 cycles           13 cycles                 R05
+Bump pitch of each rail       50 um               28 um by 25.9 um          R16
 ============================  ==================  ========================  ====
 
 The other figures are still estimates, each to be replaced by the figure of
@@ -1364,7 +1407,6 @@ Outside path of a slice port    130 ps                Timing of the slice and
 North and south pin layers      M5 and M7             Floorplan of the top
 Logic power                     None yet              Workload power on the
                                                       routed netlist
-Bump pitch                      50 um a rail          First drop run of the top
 M7 strap pitch                  None yet              Drop run of the slice fed
                                                       at the crossings
 ==============================  ====================  =========================
@@ -1394,17 +1436,23 @@ Top ports               Section 8.7 and Parity-delta write cache interface,
 Slice ports             Section 5.1
 Slice port budgets      Section 12: 300 ps outside each port in func, 3.6 ns in
                         shift
-Bump pitch              50 um for each rail (section 9). The judged drop run of
-                        the top's own cells read 0.85% (R14), which by the rule
-                        of section 9 would allow 66 um, but the run with the
-                        slices' power read 2.06%, so the trial pitch stays
+Bump plan               28 um along the rows and 25.9 um across them for each
+                        rail (section 9, run R16)
 ======================  =======================================================
 
-One open item may still call for an RTL change under the rule above:
+Since the freeze one RTL change has been made. In commit 70e7acd the reset
+synchronizer asserts from its second stage only, because sign-off's
+crossing report of R15 found the raw reset pins at the data pins of
+registers with a synchronous reset, through the gate by which the
+synchronizer asserted at the pin (section 2.3). Run R16 is the first layout
+with it.
 
-- The reset crossing. The reset pins assert the internal resets through a
-  gate (section 2.3), so a raw reset reaches the data pins of the registers
-  with a synchronous reset, and sign-off's crossing check fails on it at the
-  top. The interface asks for asynchronous assertion, and the kit has no
-  scan flop with a clear, so the two cannot both hold without a change of
-  that requirement.
+The items that were open after R15 are closed in R16: the reset crossing,
+the unbounded path of the constrained check through ``scan_in[39]``, M4.W.3
+at the slice grid's via pads over the tag macros, the endpoints that the
+layout's constraints left unconstrained, the scan chain length (section 11)
+and the cell limits (section 7.2). One item is open, and it calls for no
+RTL change:
+
+- The top's drop. The stand-in of section 9 reads 1.55% on VSS against the
+  top's share of 1.5% (R16), at the slices' pin edges.
