@@ -70,7 +70,7 @@ R16  pdwc        flat timing      +4.5      --        +5.9 FF    --        --   
 =======================
 
 Two records of R16 hold analyses made on R14's layouts, whose changes the
-closing run carries. Record r16_view_arcs finds why the slice views' clock
-to output arcs read up to 28 ps short at the top, and record r16_top_drop
-measures the top's drop with the slices' current at their supply points.
-Record r16_closure gives the outcome of both on R16's layouts.
+closing run carries. The record on the slice views' clock to output arcs
+finds why those arcs read up to 28 ps short at the top, and the record on
+the top's drop measures it with the slices' current at their supply points.
+The record of the closing run gives the outcome of both on R16's layouts.

@@ -55,12 +55,12 @@ the top's floorplan, where it found 35 before.
 1.4 Slice views
 ---------------
 
-The slice's views hold its derates in their check arcs only, and their
-clock to output arcs carry none, which was the 28 ps between flat timing
-and the views (record r16_view_arcs, on R14's layouts). The constraints no
-longer set the pdwc_slice cell's derates to 1.0, so the top's 5% cell
-derates reach those arcs, and the layout's 1.05 margin on the slices' late
-arcs is gone (commit 66894a5).
+The slice's views hold its derates in their check arcs only, and their clock
+to output arcs carry none, which was the 28 ps between flat timing and the
+views (R16 record on the slice views' arcs, on R14's layouts). The
+constraints no longer set the pdwc_slice cell's derates to 1.0, so the top's
+5% cell derates reach those arcs, and the layout's 1.05 margin on the
+slices' late arcs is gone (commit 66894a5).
 
 1.5 Scan order of the top
 -------------------------
@@ -86,17 +86,17 @@ scan paths, against 19,721 on R14's top (section 4).
 1.6 Top grid and bumps
 ----------------------
 
-The drop stand-in with the slices' current at their supply points read
-2.70% on VDD and 4.28% on VSS on R14's layout, against 1.5% (record
-r16_top_drop). Most of it lay in the M8 and M9 mesh. The M8 and M9 straps
-are now 2.0 um wide with each rail every 6.4 um (1.6 um every 8.0 um
-before), the widest that the deck allows. The bump plan was set by the rule
-of Parity-delta write cache specification, section 9. Applied to R14's
-stand-in, with each rail's bumps 48 um apart in rows 44.4 um apart and
-4.28% on VSS, the rule gives 48 x sqrt(1.5 / 4.28) = 28.4 um. The plan
-takes 28 um in rows 12.95 um apart (each rail 28 um by 25.9 um), with 252
-VDD and 216 VSS bumps where there were 84 and 80. The following table gives
-the stand-in's worst drop for each plan.
+The drop stand-in with the slices' current at their supply points read 2.70%
+on VDD and 4.28% on VSS on R14's layout, against 1.5% (R16 record on the
+top's drop). Most of it lay in the M8 and M9 mesh. The M8 and M9 straps are
+now 2.0 um wide with each rail every 6.4 um (1.6 um every 8.0 um before),
+the widest that the deck allows. The bump plan was set by the rule of
+Parity-delta write cache specification, section 9. Applied to R14's
+stand-in, with each rail's bumps 48 um apart in rows 44.4 um apart and 4.28%
+on VSS, the rule gives 48 x sqrt(1.5 / 4.28) = 28.4 um. The plan takes 28 um
+in rows 12.95 um apart (each rail 28 um by 25.9 um), with 252 VDD and 216
+VSS bumps where there were 84 and 80. The following table gives the
+stand-in's worst drop for each plan.
 
 ====================================  ========  ============  ===============
 Layout and plan                       VDD       VSS           Top's own cells

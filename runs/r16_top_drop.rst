@@ -170,7 +170,7 @@ bumps stand 28 um apart in rows 12.95 um apart, 252 on VDD and 216 on VSS,
 by the rule of Parity-delta write cache specification, section 9, applied
 to the 4.28% of section 2 with R14's 48 um. A step at 32 um in rows 14.8 um
 apart read 2.15% on VDD. The following table gives the stand-in on the
-final layout of R16 (record r16_closure, section 4).
+final layout of R16 (R16 record of the closing run, section 4).
 
 ====  ===============  ===========  ===================  ==================  ===============
 Rail  Worst            Slice point  Top frame (um)       Slice's frame (um)  Top's own cells

@@ -192,8 +192,8 @@ timing's report within 1.7 ps, that same hold path aside.
 The top of R16 was laid out with the change, against views in which the
 slice's derates sit in the check arcs only. Its routed ECO ended at setup
 +7.85 ps and hold +5.92 ps. Flat timing of R16 passed both modes, and the
-following table gives its worst boundary paths at SS (record r16_closure,
-section 4).
+following table gives its worst boundary paths at SS (R16 record of the
+closing run, section 4).
 
 =====  =================================  ============================  =======
 Check  From                               To                            Slack
