@@ -263,7 +263,6 @@ Draws                        Windows         Over a macro    Over a tag macro
                              (of 333)        (of 144)        (of 8)
 ===========================  ==============  ==============  ===================
 Default                      67              Not recorded    Not recorded
-Default, seeds 2 and 3       159             49              3
 Default, seeds 2, 3 and 4    189             59              3
 ===========================  ==============  ==============  ===================
 
@@ -284,9 +283,10 @@ this record was written. Its figures follow here.
   straps on the slices' pin edges are left out, and that part is open. The
   stand-in drew 835.2 mW for the four slices, four times the slice's power
   of R14, while R16's slice drew 208.7 mW.
-- The bump plan was not checked against the package's rules. With 16 um
-  pads, the nearest bumps of the two rails stand 16.1 um apart, centre to
-  centre, in the committed plan.
+- The bump plan was not checked against the package's rules. Placed as
+  flow/top/bumps.py places them, the nearest bumps of the two rails stand
+  16.1 um apart, centre to centre, so round 16 um pads would leave 0.1 um
+  between them and square ones would overlap.
 - The slice's drc covered 189 of 333 windows with four draws, and only 3
   of the 8 windows over the tag macros. More seeds may be run on it.
 - The top's drc with seeds beyond its default draw was not run.
