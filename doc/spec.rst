@@ -100,9 +100,10 @@ output is the second stage alone, so the internal reset is asserted and
 released two rising edges of the domain's clock after its input changes. No
 flip-flop with an asynchronous clear is used, because ASAP7 has no scan flop
 of that kind. The synchronizer flops are therefore ordinary flops, and the
-flow makes them scan flops like every other flop. In run R14 the top's chains
-38 and 39 hold them, and the chain stitch never ends a chain on a first
-stage, whose input comes from a pin or from the other clock. Control and
+flow makes them scan flops like every other flop. In runs R14 and R16 the
+top's chains 38 and 39 hold them, and neither the chain stitch nor the
+order after the clock tree ends a chain on a first stage, whose input comes
+from a pin or from the other clock. Control and
 valid registers reset synchronously from the synchronized reset. Datapath
 registers have no reset, since their valid bits qualify them. In functional
 operation the raw reset pins reach only the first stages and the gate of the
