@@ -255,20 +255,28 @@ same five mutants as in R14 survived (18, 90, 95, 100 and 105).
 =====================================
 
 The drc check draws 67 of the slice's 333 windows. It was run alone on the
-same layout with seeds 2, 3 and 4, and each run passed, in 527 to 563 s.
-The following table gives the windows that the draws covered together.
+same layout with further seeds, each with its own output folder. Seeds 2, 3
+and 4 were run in turn. After them, each further seed was started and kept
+only if its draw held a window over a tag macro that no kept draw held: the
+runs of seeds 5, 7, 9, 10 and 12 to 21 were stopped once their windows were
+written, before the deck ran, and judged nothing. Every kept run passed, in
+527 to 937 s with 4 jobs. The following table gives the windows that the
+draws covered together, counted from the windows that each run wrote.
 
 ===========================  ==============  ==============  ===================
 Draws                        Windows         Over a macro    Over a tag macro
                              (of 333)        (of 144)        (of 8)
 ===========================  ==============  ==============  ===================
-Default                      67              Not recorded    Not recorded
+Default                      66              20              1
 Default, seeds 2, 3 and 4    189             59              3
+Default, seeds 2, 3, 4, 6,   245             78              7
+8 and 11
 ===========================  ==============  ==============  ===================
 
-Five of the eight windows over the tag macros, where R15's M4.W.3 markers
-lay, were not drawn: (35, 7), (35, 8), (36, 0), (36, 7) and (36, 8). Nor were
-85 of the windows over a macro.
+One window over a tag macro, (35, 8) in columns and rows of the 37 by 9
+grid, and 66 of the windows over a macro were not drawn. The default draw
+counts 66 here against the 67 that the check reports, because two of its
+windows map to one cell of this grid.
 
 7 Top sign-off
 ==============
@@ -281,14 +289,15 @@ this record was written. Its figures follow here.
 
 - The drop stand-in fails on VSS at 1.55% against 1.5%. The top's M7 ground
   straps on the slices' pin edges are left out, and that part is open. The
-  stand-in drew 835.2 mW for the four slices, four times the slice's power
-  of R14, while R16's slice drew 208.7 mW.
+  first stand-in run drew 835.2 mW for the four slices, four times R14's
+  208.8 mW. Run again with R16's 208.7 mW (834.9 mW), it gave the same
+  1.37% and 1.55%.
 - The bump plan was not checked against the package's rules. Placed as
   flow/top/bumps.py places them, the nearest bumps of the two rails stand
   16.1 um apart, centre to centre, so round 16 um pads would leave 0.1 um
   between them and square ones would overlap.
-- The slice's drc covered 189 of 333 windows with four draws, and only 3
-  of the 8 windows over the tag macros. More seeds may be run on it.
+- The slice's drc covered 245 of 333 windows with seven draws, 7 of the 8
+  windows over the tag macros and 78 of the 144 over a macro (section 6).
 - The top's drc with seeds beyond its default draw was not run.
 - The trial of the stitch order ran with 4 threads. It was not repeated, and
   whether the thread count moves the hold repair was not checked.
