@@ -64,6 +64,7 @@ R16  pdwc        clock tree       +11.77    0         +9.45      --        --   
 R16  pdwc        global route     -15.36    -0.04     +10.02     750       --   --          r16_closure
 R16  pdwc        routed ECO       +7.85     0         +5.92      --        0    --          r16_closure
 R16  pdwc        flat timing      +4.5      --        +5.9 FF    --        --   --          r16_closure
+R16  pdwc        whole sign-off   +15.5     0         +5.7       --        0    20,209      r16_closure
 ===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================
 
 2 Records without a row

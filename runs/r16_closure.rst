@@ -281,8 +281,41 @@ windows map to one cell of this grid.
 7 Top sign-off
 ==============
 
-The whole sign-off run of the top on this layout was still running when
-this record was written. Its figures follow here.
+The whole sign-off run of the top on this layout ran with 8 jobs and
+``--record``, in 79 minutes (excerpts/r16_pdwc_signoff.txt). It ended
+SIGNOFF FAIL: 27 checks passed, ir failed on its pending row, and clocks
+failed. An earlier start of the same run was stopped after its crossings
+check, once that check had shown that the reset row and a static crossing
+entry no longer matched anything; both were removed before this run.
+
+==========================  ===================  ===================
+Figure                      R15                  R16
+==========================  ===================  ===================
+Setup, worst of all modes   +20.0 ps             +15.5 ps
+and corners
+Hold, worst                 +5.3 ps              +5.7 ps
+Power (typical corner)      906.7 mW             906 mW
+Cell area                   21,726 um2           20,209 um2
+Synthesized cells           71,003               70,941
+DRC (368 of 1,836 windows)  115 markers          0 markers
+                            (M4.W.3)
+Crossings                   reset row open       pass
+Constrained                 scan_in[39] row      pass
+                            open
+Drop (point loads, tool     6.6% / 8.9% (R14)    4.44% / 6.36%
+row)
+==========================  ===================  ===================
+
+The clocks check failed on clock slew at TT: 17 of the 32,100 register clock
+pins are over the 60 ps limit, the worst at 78.42 ps on
+u_appender.gen_stage_meta[5].meta_q[49], in both modes. Those pins hang on
+the leaf clknet_leaf_2_u_appender__07138_, 13 pins on one BUFx8 behind a
+clock gate of the log appender. The leaf carries 18.5 fF at TT, less than
+other leaves that pass (up to 24.7 fF), so the slew comes from its input
+side, which was not traced. The flow's routed ECO repairs no clock net. The
+two items stand on new rows of signoff/pending. The next step is a scripted
+ECO on the routed top that resizes or splits that leaf and its branch,
+followed by a whole run.
 
 8 Failed or not checked
 =======================
