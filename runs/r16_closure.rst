@@ -310,12 +310,15 @@ The clocks check failed on clock slew at TT: 17 of the 32,100 register clock
 pins are over the 60 ps limit, the worst at 78.42 ps on
 u_appender.gen_stage_meta[5].meta_q[49], in both modes. Those pins hang on
 the leaf clknet_leaf_2_u_appender__07138_, 13 pins on one BUFx8 behind a
-clock gate of the log appender. The leaf carries 18.5 fF at TT, less than
-other leaves that pass (up to 24.7 fF), so the slew comes from its input
-side, which was not traced. The flow's routed ECO repairs no clock net. The
+clock gate of the log appender. A timing session on the run's TT
+parasitics, after the run, gave 53.5 ps at the buffer's input and 31.3 ps at
+its output, against 78.4 ps at the far pin: the slew is lost along the
+leaf's wire (18.5 fF), whose pins span about 18 by 23 um. The gate's other
+leaves that pass are driven by BUFx12f. The flow's routed ECO repairs no
+clock net. The
 two items stand on new rows of signoff/pending. The next step is a scripted
-ECO on the routed top that resizes or splits that leaf and its branch,
-followed by a whole run.
+ECO on the routed top that splits that leaf or routes it on wider or higher
+wires, followed by a whole run.
 
 8 Failed or not checked
 =======================
