@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# post_route_top.tcl    Routed ECO of the top, without noise buffering
+# post_route_top.tcl    Routed ECO of the top, without noise buffering, with its margins
 # ---------------------------------------------------------------------------
 
 # The repair buffers nets into and over the slices against switching
@@ -10,8 +10,10 @@ set_signoff_parts -noise_cures 0
 
 # scan_mode is held by case analysis, so the limit repair passes its net by
 # unless told.  After routing it reached u_slice2 at 0.337 ns of slew
-# (sign-off's electrical check on run R13).
-set ::post_route_design_args {-case_ports}
+# (sign-off's electrical check on run R13).  The repair keeps 10% of each
+# slew limit in hand: on run R17a it left rebuffer107166/A at 340 ps, 6%
+# over the 320 ps limit, and sign-off's electrical check failed on it.
+set design_args {-case_ports -slew_margin 10}
 
 # A net behind a constant carries no slew in the timer: with scan_mode held,
 # the ECO read 223 ps at u_slice2/scan_mode where sign-off, which times the
@@ -19,8 +21,26 @@ set ::post_route_design_args {-case_ports}
 # with the port free, and the port is held again for the stage's slack and
 # the saved constraints.  Freeing it adds only the scan-mode leg of the reset
 # synchronizers' bypass, which the constraints bound like the gate's leg.
+#
+# The repair aims 10 ps over the period, where the slice's (tools/post_route.tcl)
+# aims 2 ps over it: sign-off read run R16's top 7.6 ps better than the flow
+# and run R17a's 8.2 ps worse (-0.5 ps on a path from the east line output
+# to the west write data), on its own extraction.
 unset_case_analysis [get_ports scan_mode]
-source tools/post_route.tcl
+repair_routed_timing -setup_margin 10 -hold_margin 2 -design_args $design_args \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# Markers that the router left after the ECO's routing
+set remaining [finish_route]
+utl::metric_int "route__drc_errors" $remaining
+puts "Router violations after the ECO: $remaining"
+
+# Slack on the extracted parasitics of the result, for the stage's log
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_2_route.spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_2_route.spef
+}
 set_case_analysis 0 [get_ports scan_mode]
 
 # Slack with the port held, which the flow's check reads as the stage's
@@ -31,3 +51,8 @@ report_worst_slack -min -digits 2
 unset_case_analysis [get_ports scan_mode]
 report_check_types -max_slew -violators
 set_case_analysis 0 [get_ports scan_mode]
+
+# Clock leaves over the split's limit on the extracted parasitics, for the
+# stage's log (flow/top/clock_leaves.tcl splits them on the global routes)
+source flow/top/clock_leaves.tcl
+report_slow_clock_leaves "Routed" $::env(CLOCK_LEAF_SLEW_PS)

@@ -60,6 +60,17 @@ export TOP_CHANNEL_UM       = 12
 export TOP_KEEPOUT_UM       = 35
 export TOP_INDEX_CHANNEL_UM = 12
 export TOP_INDEX_BAND_UM    = 4
+# A ground strap of the top's M7 lies this far inside each slice's pin edge
+# (flow/top/pdn.tcl), and the slice's supply points include it
+# (flow/slice/supply_points.py)
+export TOP_EDGE_STRAP_UM    = 2.7
+# The slices' own grids add M7 straps between the core grid's, this far
+# clear of each slice's edges at least (flow/top/pdn.tcl)
+export TOP_SLICE_STRAP_MARGIN_UM = 4
+# Clock leaves over this slew at the slow corner on the global routes are
+# split (flow/top/clock_leaves.tcl); sign-off allows 60 ps at the typical
+# corner at register clock pins
+export CLOCK_LEAF_SLEW_PS   = 55
 export TOP_STAGE_GAP_UM     = 1.08
 
 export MACRO_PLACEMENT_TCL  = flow/top/floorplan.tcl

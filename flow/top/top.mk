@@ -40,8 +40,8 @@ pdwc_place_FILES      = flow/top/guides.tcl flow/top/guides_release.tcl flow/com
                         flow/common/scan_stitch.tcl tools/case_ports.tcl
 pdwc_cts_FILES        = flow/common/scan_order.tcl flow/top/clock.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl \
                         constraints/pdwc_func.sdc $(SLICE_VIEWS)/pdwc_slice_insertion.txt
-pdwc_grt_FILES        = flow/top/global_route.tcl flow/top/post_global_route.tcl
-pdwc_route_FILES      = tools/post_route_top.tcl tools/post_route.tcl
+pdwc_grt_FILES        = flow/top/global_route.tcl flow/top/post_global_route.tcl flow/top/clock_leaves.tcl
+pdwc_route_FILES      = tools/post_route_top.tcl flow/top/clock_leaves.tcl
 pdwc_final_FILES      = flow/top/final_report.tcl
 pdwc_views_FILES      = flow/top/views.tcl $(pdwc_SDC) $(SLICE_VIEW_FILES)
 
