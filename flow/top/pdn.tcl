@@ -100,10 +100,56 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Slices
 # ---------------------------------------------------------------------------
 
-# The slices' supply pins are their M6 straps, which the core grid's M7
-# straps cross.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells {pdwc_slice}
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+# The slices' supply pins are their M6 straps, which M7 straps cross.  No
+# signal of the top runs on M7 over a slice but for short ways into pins at
+# its edges (1,281 of the 241,317 um of M7 wire in run R17a).
+# So each slice's own grid draws its M7 straps twice as dense as the core
+# grid, every 2.7 um, and pdngen leaves the core grid's M7 off the slices.
+# Over a slice the nets run, from the die's centre line out: power at 0,
+# ground at 2.7 and 5.4, power at 8.1 and 10.8, and so on, so the core
+# grid's straps keep their places and nets, and the straps lie symmetric
+# about the centre line: every slice, mirrored or not, sees them at the same
+# places.  They keep TOP_SLICE_STRAP_MARGIN_UM clear of the slice's edges.
+# The ground strap that would lie on the pin edge is missing, so a ground
+# strap of its own lies TOP_EDGE_STRAP_UM inside that edge.  With the core
+# grid's straps alone, and the one inside the pin edge, the drop stand-in
+# read 1.52% on VSS (make top-ir on run R17a).  The slices'
+# supply points follow these straps (flow/slice/supply_points.py).
+set margin $::env(TOP_SLICE_STRAP_MARGIN_UM)
+set inset  $::env(TOP_EDGE_STRAP_UM)
+foreach side {west east} {
+    set instances {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "pdwc_slice"} continue
+        set box [$inst getBBox]
+        if {([$box xMax] / double($units) < $middle) == ($side eq "west")} {
+            lappend instances [$inst getName]
+            set left  [expr {[$box xMin] / double($units)}]
+            set right [expr {[$box xMax] / double($units)}]
+        }
+    }
+    define_pdn_grid -name slices_$side -voltage_domains CORE -macro -instances $instances -halo {0 0 0 0}
+    # Straps at 2.7 um * n from the centre line: power where n mod 4 is 0
+    # or 3, ground where it is 1 or 2
+    foreach {net phase} {VDD 0 VSS 1 VSS 2 VDD 3} {
+        set places {}
+        for {set n $phase} {$n * 2.7 < $middle} {incr n 4} {
+            set distance [expr {$n * 2.7}]
+            set x [expr {$side eq "west" ? $middle - $distance : $middle + $distance}]
+            if {$x >= $left + $margin && $x <= $right - $margin} {
+                lappend places $x
+            }
+        }
+        set places [lsort -real $places]
+        add_pdn_stripe -grid slices_$side -layer M7 -width 0.544 -pitch 10.8 \
+            -offset [expr {[lindex $places 0] - $left}] -number_of_straps [llength $places] -nets $net
+    }
+    set edge [expr {$side eq "west" ? $right - $inset : $left + $inset}]
+    add_pdn_stripe -grid slices_$side -layer M7 -width 0.544 -pitch 10.8 \
+        -offset [expr {$edge - $left}] -number_of_straps 1 -nets VSS
+    add_pdn_connect -grid slices_$side -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid slices_$side -layers {M7 M8}
+}
 
 # ---------------------------------------------------------------------------
 # Log index column
