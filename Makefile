@@ -227,10 +227,13 @@ slice: pdwc_slice-final pdwc_slice-views
 # Every level from RTL to GDS and its hand-off, then the sign-off command and
 # the project's own checks.  HANDOFF_RUN names the run in the hand-off's
 # manifest.  Each sign-off run empties its folder, so each has its own.
+# SIGNOFF_ARGS passes options to both runs, such as --record for a run
+# whose figures go into runs/signoff.csv.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: slice pdwc-final pdwc-views handoff
-	signoff run signoff/pdwc_slice.toml --out $(BUILD)/signoff/pdwc_slice
-	signoff run signoff/pdwc.toml --out $(BUILD)/signoff/pdwc
+	signoff run signoff/pdwc_slice.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pdwc_slice
+	signoff run signoff/pdwc.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pdwc
 	$(MAKE) -k --no-print-directory check-floorplan-slice check-floorplan-top xcheck \
 	  scan-shift-pdwc_slice scan-shift-pdwc scan-shift-fails scan-shift-fails-top vt-share vt-share-fails
 	$(MAKE) -k --no-print-directory flat-timing clock-report top-ir FLAT_TOP_PARASITICS=extracted
