@@ -123,23 +123,24 @@ corner, which a register and a buffer at the pin give.
 The budgets count from the arrival at the register nearest the mean of the
 block's registers, given in the following table with the run that measured
 each figure. Flat timing loads SS and FF only, so the TT figure of ``clk``
-for R16 is not given here.
+for R17 is not given here.
 
 ============  =========  =========  =========  ==========================
 Clock         SS         TT         FF         Run
 ============  =========  =========  =========  ==========================
-``clk``       477.4 ps   --         283.8 ps   R16, flat timing
+``clk``       480.6 ps   --         287.6 ps   R17, flat timing
 ``apb_pclk``  220.8 ps   173.0 ps   145.9 ps   R14, sign-off
 ============  =========  =========  =========  ==========================
 
-In R16 the budgets of ``clk`` count from
-``u_west_write_data.gen_hold[0].q_q[119]`` at SS and from
-``u_west_read_port.port_q[248]`` at FF, and the 1,692 port registers of
-``clk`` lie within 13.2 ps of the mean at SS and 8.4 ps at FF. The tree of
+In R17 the budgets of ``clk`` count from
+``u_east_line_out3.q_q[101]`` at SS and from
+``u_west_read_port.port_q[10]`` at FF, and the 1,692 port registers of
+``clk`` lie within 20.1 ps of the mean at SS and 11.7 ps at FF (R16: 13.2 ps
+and 8.4 ps). The tree of
 R14 was balanced to the slices' latest clock path and put that mean at
 574.4 ps at SS (sign-off). Since R15 the tree is balanced to the mean
 arrival at the slices' registers, which brought it down to 480.4 ps at SS in
-R15 and 477.4 ps in R16.
+R15, 477.4 ps in R16 and 480.6 ps in R17.
 
 3 Slice partition
 =================
@@ -200,29 +201,32 @@ of the C0 register and hold buffering.
 The skew between the registers on either side of a slice port is held to
 42 ps, 5% of the period and a choice of the project. The top's tree is
 balanced to the mean arrival at the slices' registers for it (296.0 ps from
-the slice's clock pin at SS, written by the slice's views step in R16, and
-329.4 ps in R15). In R16 that skew was at most 35.3 ps at SS and at FF, and
-in R15 at most 36.5 ps at SS and 41.8 ps at FF.
+the slice's clock pin at SS, written by the slice's views step in R16 and R17,
+and 329.4 ps in R15). In R17 that skew was at most 37.1 ps at SS and
+30.2 ps at FF, in R16 at most 35.3 ps at SS and at FF, and in R15 at most
+36.5 ps at SS and 41.8 ps at FF.
 
 3.3 Flat timing
 ---------------
 
 Flat timing reads the top and the four slices from their netlists and
 parasitics and times every boundary path without budgets. The following
-table gives its worst slacks in the closing run R16 and in R15.
+table gives its worst slacks in the closing run R17 and in R16.
 
 =================================  =====================  =====================
-Figure                             R15                    R16
+Figure                             R16                    R17
 =================================  =====================  =====================
-Setup, SS                          +2.9 ps                +4.5 ps
-Worst setup path                   ``u_west_line_out0``   Inside ``u_slice2``
-                                   into ``u_stage_q_hi``
-Worst boundary setup path, SS      Not recorded           +8.9 ps
-Hold, SS                           +21.2 ps               +27.2 ps
-Hold, FF                           +5.4 ps                +5.9 ps
+Setup, SS                          +4.5 ps                +4.5 ps
+Worst setup path                   Inside ``u_slice2``    Inside ``u_slice0``
+Worst boundary setup path, SS      +8.9 ps                +45.6 ps
+Hold, SS                           +27.2 ps               +30.7 ps
+Hold, FF                           +5.9 ps                +3.7 ps
 =================================  =====================  =====================
 
-The worst boundary path of R16 runs from the ``out_p`` register of lane 5
-in ``u_slice0`` to ``u_west_line_out0``. The worst path of R15 ended at a
-macro whose setup comes from its typical view only, derated by 10%, so that
-setup figure is an estimate.
+The worst setup path of both runs lies inside a slice, from
+``gen_lane[3].u_lane.history_p_w1[36]`` to ``write_check_p[0]``. The worst
+boundary path of R17 runs from ``u_arbiter.out_credit[3]`` into lane 1 of
+``u_slice3``, and that of R16 from the ``out_p`` register of lane 5 in
+``u_slice0`` to ``u_west_line_out0``. The worst hold path of R17 at FF lies
+in the top, on a scan input from ``u_west_old_data`` to
+``u_west_delta_data``.

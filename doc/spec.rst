@@ -1193,18 +1193,22 @@ Bumps                  252 on VDD, 216 on VSS
 =====================  ====================================================
 
 The drop of each level on this plan is given in the following table, from
-the closing run R16. The top is 0.05% of the supply over its share on VSS.
-Its worst points lie next to the slices' pin edges, where the top has no M7
-ground strap on the edge itself, because that strap took the tracks and
-vias by which the router reaches the slices' M6 pins. This is open
-(section 14).
+the closing run R17. Over each slice the top draws its M7 straps twice as
+dense as over its own cells, every 2.7 um: no signal of the top runs on M7
+over a slice but for short ways into pins at its edges. The ground strap
+that would lie on a slice's pin edge is left out, because it took the
+tracks and vias by which the router reaches the slices' M6 pins, so a
+ground strap of its own lies 2.7 um inside that edge. Each slice then takes
+its current at 1,913 supply points. With the core grid's M7 alone over the
+slices the top's stand-in read 1.55% on VSS (R16), and with the strap inside
+the pin edge added 1.52% (R17a).
 
 ==================================  ======  =======  =======
 Level                               Share   VDD      VSS
 ==================================  ======  =======  =======
-Top, stand-in, at the slice points  1.5%    1.37%    1.55%
-Top, its own cells                  1.5%    0.79%    0.86%
-Slice, sign-off                     1.0%    0.975%   0.850%
+Top, stand-in, at the slice points  1.5%    1.36%    1.42%
+Top, its own cells                  1.5%    0.86%    1.00%
+Slice, sign-off                     1.0%    0.849%   0.801%
 ==================================  ======  =======  =======
 
 10 Clock structure
@@ -1239,6 +1243,20 @@ and no clock gate, because a gated clock arrives after the mean clock
 arrival from which the port budgets count (70 ps late in run R02).
 ``apb_pclk`` has a small tree of its own for the APB bridge and the interrupt
 register.
+
+Sign-off holds every register clock pin to 60 ps of slew at the typical
+corner. The tree builder sizes each leaf for a wire estimated on M5, and
+where the global routes lead a leaf's wire round crowded rows, as beside the
+index column, the edge at the far registers came out slower: up to 78.4 ps
+at 17 register clock pins of the log appender in R16. The top's flow
+therefore splits, after global routing, each clock leaf whose slowest
+register clock pin is over 55 ps at the slow corner on the routes'
+parasitics: a copy of the leaf's buffer, fed from the same net and standing
+beside it, takes the half of the registers farther from it. A second pass
+splits what is still over. In R17 the first pass split 27 leaves and the
+second none, and the slowest register clock pin read 46.2 ps at the typical
+corner on the routed layout (a timing session of the project on the final
+database and the flow's parasitics).
 
 11 Scan
 =======
@@ -1438,7 +1456,7 @@ Slice ports             Section 5.1
 Slice port budgets      Section 12: 300 ps outside each port in func, 3.6 ns in
                         shift
 Bump plan               28 um along the rows and 25.9 um across them for each
-                        rail (section 9, run R16)
+                        rail (section 9, runs R16 and R17)
 ======================  =======================================================
 
 Since the freeze one RTL change has been made. In commit 70e7acd the reset
@@ -1452,8 +1470,8 @@ The items that were open after R15 are closed in R16: the reset crossing,
 the unbounded path of the constrained check through ``scan_in[39]``, M4.W.3
 at the slice grid's via pads over the tag macros, the endpoints that the
 layout's constraints left unconstrained, the scan chain length (section 11)
-and the cell limits (section 7.2). One item is open, and it calls for no
-RTL change:
-
-- The top's drop. The stand-in of section 9 reads 1.55% on VSS against the
-  top's share of 1.5% (R16), at the slices' pin edges.
+and the cell limits (section 7.2). The two items that were open after R16
+are closed in R17 without RTL change: the top's drop, which the stand-in of
+section 9 reads at 1.42% on VSS against the top's share of 1.5%, and the
+clock slew at the registers of the top, where the flow now splits the clock
+leaves that the global routes lead round crowded rows (section 10).
