@@ -65,6 +65,15 @@ R16  pdwc        global route     -15.36    -0.04     +10.02     750       --   
 R16  pdwc        routed ECO       +7.85     0         +5.92      --        0    --          r16_closure
 R16  pdwc        flat timing      +4.5      --        +5.9 FF    --        --   --          r16_closure
 R16  pdwc        whole sign-off   +15.5     0         +5.7       --        0    20,209      r16_closure
+R17  pdwc_slice  whole sign-off   +14.3     0         +10.2      --        0    15,381      r17_closure
+R17a pdwc        global route     -22.70    --        +10.04     --        --   --          r17_closure
+R17a pdwc        routed ECO       +7.69     0         +6.59      --        0    --          r17_closure
+R17a pdwc        sign-off timing  -0.5      --        --         --        --   --          r17_closure
+R17  pdwc        clock tree       +12.41    0         +9.79      --        --   --          r17_closure
+R17  pdwc        global route     -17.03    -0.04     +10.56     3,149     --   --          r17_closure
+R17  pdwc        routed ECO       +14.86    0         +3.69      --        0    --          r17_closure
+R17  pdwc        flat timing      +4.5      --        +3.7 FF    --        --   --          r17_closure
+R17  pdwc        whole sign-off   +26.9     0         +3.6       --        0    19,935      r17_closure
 ===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================
 
 2 Records without a row

@@ -11,40 +11,47 @@ of one hardened slice partition (`pdwc_slice`, 128 lines each) around a top
 level (`pdwc`) that holds pairing, dispatch, merge, the log appender and
 index, and the APB configuration, with 86 SRAM macros in all.
 
-![The top after routing, run R16: the four slices as abstracts in the corners, the log index column and the staging macros in the centre](runs/pdwc_final_r16.png)
+![The top after routing, run R17: the four slices as abstracts in the corners, the log index column and the staging macros in the centre](runs/pdwc_final_r17.png)
 
-**Status: the slice is signed off, the top is not.** Both levels were laid
-out again from the files of commit `f9b78d2` in the closing run R16, whose record is
-runs/r16_closure.rst. The slice's whole sign-off run ended SIGNOFF PASS.
-The top's whole sign-off run ended SIGNOFF FAIL: 27 checks passed, among them slack, drc, crossings and constrained, and it failed on clock slew at TT (17 of 32,100 clock pins, now on rows of
-`signoff/pending`), with ir open on its `tool:` row. Every figure below names the run that made it, and
-runs/README.rst lists the runs. The documents and records after `f9b78d2`
-change no input of the layouts.
+**Status: the slice is signed off; the top passes every check of its own
+but is not yet signed off.** Both levels were laid out from the files of
+commit `2d0b4ee` in the closing run R17, whose record is
+runs/r17_closure.rst. The slice's whole sign-off run ended SIGNOFF PASS. The
+top's whole sign-off run ended SIGNOFF FAIL with 27 checks passed and ir
+open on its `tool:` row: its clocks check passed every clock item (no clock
+pin over 60 ps at TT, the slowest at 44.35 ps) and failed only on the two
+rows of `signoff/pending` for clock slew, under which nothing failed any
+more. Those rows are now gone. A run of the clocks check alone on the same layout without them had not ended when this was written. A whole run of the top
+without them has not been made. Every figure below names the run that made
+it, and runs/README.rst lists the runs. The figures come from commit
+`2d0b4ee`; the commits after it change documents, records and the
+`signoff/pending` rows, and no input of the layouts.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps and top +15.5 ps by sign-off; flat across both levels +4.5 ps | R16 |
-| Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps and top +5.7 ps by sign-off; flat +27.2 ps at SS and +5.9 ps at FF | R16 |
-| Power | none set | 208.7 mW a slice, 906.0 mW for the block (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views) | R16 |
-| Throughput | at least 76.8 GB/s | 76.83 GB/s (bench workload) | R16 (sign-off bench) |
-| Merge latency | at most 15 cycles | 13 cycles, largest over all bench runs | R16 (sign-off bench) |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels; the answers to survivors are in doc/verification.rst | R16 |
-| Coverage | 90% of lines and branches | pass at both levels | R16 |
-| Cells | planned 65,000 a slice and 71,003 at the top (the estimate corrected to the measured size) | 65,574 a slice after synthesis, 85,246 placed with taps and buffers; the top's added cells are counted by cause in `make added-cells` (46,534 without fill and decap) | R16 |
-| SRAMs | 86 | 20 a slice and 6 at the top | R16 |
-| Slice start utilization | 63% with macros | 63%, outline 361.152 x 82.08 um; 66.9% after placement | R02, R16 (floorplan check) |
-| Die | about four times as long as tall | 1016.064 x 178.2 um (5.7 : 1), the outline fixed at freeze and locked as die area goals. At the plan's 178.2 um height the four slices alone span 722 um (4.05 : 1); a 4 : 1 outline of this area would be 851 x 213 um (doc/spec.rst, section 8) | R06, R16 |
-| Channels between slices | at most 12 um | 11.88 um | R16 (floorplan check) |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 (sign-off routing and floorplan checks) | R16 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.975% VDD and 0.850% VSS (sign-off); top 1.37% VDD and 1.55% VSS with each slice's current at its supply points (`make top-ir`, VSS open); sign-off's top figure is open (tool row) | R16 |
-| SLVT share | at most 32% of cells | slice 8.0%, top 15.4% of the cells with logic (`make vt-share`) | R16 |
-| Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops (31.9 us a pattern at 100 MHz); top chains 32 to 38 of 4,572 or 4,573 and chain 39 (apb_pclk) of 94 (45.7 us); every chain shifts in simulation | R16 (floorplan check, scan shift) |
-| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | at most 35.3 ps at SS and at FF | R16 (`make clock-report`) |
-| Routing | no router violation, no overflow | 0 violations at both levels | R16 |
-| DRC | no class of error beyond a stock block's | no marker at either level (slice on 245 of its 333 windows over seven draws, top on its default draw of 368 of 1,836 windows); M4.W.3 of R15 is gone | R16 |
-| CI | well inside 180 minutes | 17 passed, 0 failed, 57.4 minutes from a clean clone, run beside the top's sign-off run; its routes equal R16's bit for bit (45.2 minutes for `0bbc6c6` on an idle machine) | CI trial of `00bfd8b` |
+| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps and top +26.9 ps by sign-off; flat across both levels +4.5 ps | R17 |
+| Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps and top +3.6 ps by sign-off; flat +30.7 ps at SS and +3.7 ps at FF | R17 |
+| Power | none set | 208.7 mW a slice, 904.8 mW for the block (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views) | R17 |
+| Throughput | at least 76.8 GB/s | 76.83 GB/s (bench workload) | R17 (sign-off bench) |
+| Merge latency | at most 15 cycles | 13 cycles, largest over all bench runs | R17 (sign-off bench) |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels; the answers to survivors are in doc/verification.rst | R17 |
+| Coverage | 90% of lines and branches | pass at both levels | R17 |
+| Cells | planned 65,000 a slice and 71,003 at the top (the estimate corrected to the measured size) | 65,574 a slice after synthesis, 85,246 placed with taps and buffers; the top's added cells are counted by cause in `make added-cells` (42,488 without fill and decap) | R17 |
+| SRAMs | 86 | 20 a slice and 6 at the top | R17 |
+| Slice start utilization | 63% with macros | 63%, outline 361.152 x 82.08 um; 66.9% after placement | R02, R17 (floorplan check) |
+| Die | about four times as long as tall | 1016.064 x 178.2 um (5.7 : 1), the outline fixed at freeze and locked as die area goals. At the plan's 178.2 um height the four slices alone span 722 um (4.05 : 1); a 4 : 1 outline of this area would be 851 x 213 um (doc/spec.rst, section 8) | R06, R17 |
+| Channels between slices | at most 12 um | 11.88 um | R17 (floorplan check) |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 (sign-off routing and floorplan checks) | R17 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% VDD and 0.801% VSS (sign-off); top 1.36% VDD and 1.42% VSS with each slice's current at its supply points (`make top-ir`); sign-off's top figure takes each slice as one point load, 4.05% and 3.60% at the slices' centres (tool row) | R17 |
+| Clock slew | 60 ps at the typical corner at register clock pins (sign-off's ASAP7 limit) | slowest register clock pin 44.35 ps, 0 of 32,100 over (sign-off); R16 had 17 over, up to 78.42 ps | R17 |
+| SLVT share | at most 32% of cells | slice 8.0%, top 11.8% of the cells with logic (`make vt-share`) | R17 |
+| Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops (31.9 us a pattern at 100 MHz); top chains 32 to 38 of 4,572 or 4,573 and chain 39 (apb_pclk) of 94 (45.7 us); every chain shifts in simulation | R17 (floorplan check, scan shift) |
+| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | at most 37.1 ps at SS and 30.2 ps at FF | R17 (`make clock-report`) |
+| Routing | no router violation, no overflow | 0 violations at both levels | R17 |
+| DRC | no class of error beyond a stock block's | no marker at either level (the slice on 245 of its 333 windows over seven draws of R16's slice layout, which R17 keeps bit for bit; the top on its default draw of 368 of 1,836 windows) | R16, R17 |
+| CI | well inside 180 minutes | 17 passed, 0 failed, 26.5 minutes from a clean clone, beside the slice's whole sign-off run; its routes equal R17's bit for bit | CI trial of `2d0b4ee` |
 
 ## What is closed and what is open
 
@@ -54,41 +61,43 @@ at full size (frozen, doc/spec.rst section 14, with the one change of R16 to
 the reset synchronizer named there), the self-checking testbench, both
 levels' layouts to GDS with no router violation, the slice's whole sign-off
 run (SIGNOFF PASS), flat timing across the hierarchy with extracted
-parasitics, the clock report, scan shift of every chain, the four-state
-check, the floorplan checks, the SLVT share, the hand-off views
-(`make handoff`, run R16) and CI at full size.
+parasitics, the clock report, the top's drop stand-in, scan shift of every
+chain, the four-state check, the floorplan checks, the SLVT share, the
+hand-off views (`make handoff`, run R17) and CI at full size.
 
-Closed in R16, each at its cause (runs/r16_closure.rst):
+Closed in R17, each at its cause (runs/r17_closure.rst):
 
-- DRC M4.W.3 on the slice grid's via pads over the tag macros: the pads are
-  trimmed to their row of cuts (flow/slice/via_pads.tcl).
-- The reset crossing: each reset pin reaches only the first stages of its
-  synchronizers, and the logic resets from their second stages.
-- The unbounded scan_in[39] path: the apb_pclk chain's ports count from
-  apb_pclk. The flow's own constraints leave no endpoint unconstrained.
-- The slices' clock to output, which flat timing read up to 28 ps later than
-  the views: the views carry the slice's derates in their check arcs only,
-  so the top now derates their delay arcs, and the layout margin is gone.
-- The scan chain rule and the cell counts, which the specification now
-  derives (sections 7.2 and 11).
+- Clock slew at the top's register clock pins (R16: 17 pins over 60 ps at
+  TT, up to 78.42 ps): leaves whose wires the global routes lead round the
+  crowded rows beside the index column are split on the global routes
+  (flow/top/clock_leaves.tcl).
+- The top's drop stand-in on VSS (R16: 1.55%): the top's M7 straps over the
+  slices are twice as dense, with a ground strap inside each pin edge, and
+  each slice takes its current at 1,913 points (1.42% in R17).
+
+Closed in R16 (runs/r16_closure.rst): DRC M4.W.3 on the slice grid's via
+pads, the reset crossing, the unbounded scan_in[39] path and the flow's
+unconstrained endpoints, the slices' clock to output in the views, and the
+scan chain rule and cell counts.
 
 Open:
 
-- Clock slew at TT (rows `pdwc:clocks:slew/func/TT` and `/shift/TT`): 17
-  clock pins over the 60 ps limit, worst 78.42 ps, on one leaf of a clock
-  gate in the log appender (R16). The routed ECO repairs no clock net. The
-  next step is a scripted ECO on that leaf, then a whole run.
+- The top's sign-off (no row left but ir's `tool:` row): its whole run R17
+  failed only on the two stale clocks rows above, and every other check of
+  that run passed or is open on the ir row. The next step is a whole run of
+  the top without those rows, and then release 1.0, which waits for it.
 - The top's IR check (row reason `tool:`): the command takes each hardened
-  slice's whole power at one node (4.44% and 6.36% at the slices' centres,
-  R16). `make top-ir` stands in for it.
-- The top's drop stand-in misses on VSS: 1.55% against 1.5% (R16), at slice
-  supply points next to the slices' pin edges, where the top leaves out the
-  M7 ground strap that would lie on each edge. Wider M8 and M9 straps and
-  bumps at 28 um took it from 4.28% (R14's layout). The next step is an M7
-  ground strap beside each pin edge, which needs a layout run of its own.
-- The slice's drc was drawn with seeds 2, 3, 4, 6, 8 and 11 besides the
-  default, each passing: 7 of the 8 windows over the tag macros and 78 of the
-  144 over a macro were drawn. The top's drc ran with its default draw only.
+  slice's whole power at one node, 4.05% on VDD and 3.60% on VSS at the
+  slices' centres (R17), and a run of `--only ir` gives the slices no power.
+  `make top-ir` stands in for it (1.36% and 1.42%, R17).
+- The top's drc ran with its default draw only (368 of 1,836 windows, R17; a run with seed 2 had not ended when this was written). The slice's
+  drc was drawn with seeds 2, 3, 4, 6, 8 and 11 besides the default on R16's
+  slice layout, which R17 keeps bit for bit, each passing: 7 of the 8
+  windows over the tag macros and 78 of the 144 over a macro were drawn.
+- The layouts were built stage by stage in one build folder that started
+  empty, and both whole sign-off runs were made on them; the single
+  `make signoff` from a clean checkout was not run. CI's run from a clean
+  clone rebuilt the same global routes and routed parasitics bit for bit.
 - The nearest bumps of the two rails stand 16.1 um apart, centre to centre,
   with 16 um pads. The package's rules were not read.
 - A write on APB cut off by `apb_presetn` after its second edge with
@@ -106,7 +115,7 @@ placed designs, equivalence of the last netlist of each level with the RTL,
 the floorplan checks, the four-state check, the tests of the project's own
 checks and the reference model's tests. It ends with a count of passed and
 failed steps, and a miss passes only where `signoff/pending` lists it.
-A run from a clean clone of commit `00bfd8b` on this machine ended with 17 passed and 0 failed in 57.4 minutes, while the top's whole sign-off run took most of the machine beside it. The later commits change documents, records and `signoff/pending` rows of checks that CI does not run.
+A run from a clean clone of commit `2d0b4ee` on this machine ended with 17 passed and 0 failed in 26.5 minutes, beside the slice's whole sign-off run; its global routes, routed parasitics and constraints equal those of R17 bit for bit. The later commits change documents, records and the `signoff/pending` rows, which CI's sign-off steps do not judge.
 
 | Command | What it does |
 |---|---|
