@@ -186,6 +186,8 @@ minutes and a run of the clocks check alone for its last 28) ended SIGNOFF FAIL 
 - The block drew 904.8 mW at TT with the bench's workload, and the cell area
   is 19,934.6 um2.
 
-A run of the clocks check alone (``--only clocks``) on the same layout, with
-the rows removed, had not ended when this record was written. A run of
-the drc check with seed 2 had not ended either.
+A run of the clocks check alone (``--only clocks``, 56 minutes at ``-j 4``)
+on the same layout, with the rows removed, passed all 16 items
+(runs/excerpts/r17_pdwc_clocks_only.txt). It is no sign-off: a whole run of
+the top without the rows has not been made. A run of the drc check with
+seed 2 had not ended when this record was written, and judged nothing.

@@ -21,7 +21,7 @@ top's whole sign-off run ended SIGNOFF FAIL with 27 checks passed and ir
 open on its `tool:` row: its clocks check passed every clock item (no clock
 pin over 60 ps at TT, the slowest at 44.35 ps) and failed only on the two
 rows of `signoff/pending` for clock slew, under which nothing failed any
-more. Those rows are now gone. A run of the clocks check alone on the same layout without them had not ended when this was written. A whole run of the top
+more. Those rows are now gone. A run of the clocks check alone on the same layout without them passed all 16 items (`--only clocks`, runs/excerpts/r17_pdwc_clocks_only.txt). A whole run of the top
 without them has not been made. Every figure below names the run that made
 it, and runs/README.rst lists the runs. The figures come from commit
 `2d0b4ee`; the commits after it change documents, records and the
