@@ -211,7 +211,9 @@ and 329.4 ps in R15). In R17 that skew was at most 37.1 ps at SS and
 
 Flat timing reads the top and the four slices from their netlists and
 parasitics and times every boundary path without budgets. The following
-table gives its worst slacks in the closing run R17 and in R16.
+table gives its worst slacks in R17 and in R16. The closing run R18, built
+from a clean checkout, rebuilt R17's layouts bit for bit and gave the same
+flat-timing figures.
 
 =================================  =====================  =====================
 Figure                             R16                    R17

@@ -1475,3 +1475,9 @@ are closed in R17 without RTL change: the top's drop, which the stand-in of
 section 9 reads at 1.42% on VSS against the top's share of 1.5%, and the
 clock slew at the registers of the top, where the flow now splits the clock
 leaves that the global routes lead round crowded rows (section 10).
+
+The closing run R18, ``make signoff`` from a clean checkout of commit
+``1b2dc6e``, rebuilt R17's layouts bit for bit. Its whole sign-off runs gave
+SIGNOFF PASS on the slice and SIGNOFF OPEN on the top, whose one open item is
+the ir check's row with a reason that starts with ``tool:`` (section 9).
+Release 1.0 is tagged on the commit that records R18.

@@ -74,6 +74,9 @@ R17  pdwc        global route     -17.03    -0.04     +10.56     3,149     --   
 R17  pdwc        routed ECO       +14.86    0         +3.69      --        0    --          r17_closure
 R17  pdwc        flat timing      +4.5      --        +3.7 FF    --        --   --          r17_closure
 R17  pdwc        whole sign-off   +26.9     0         +3.6       --        0    19,935      r17_closure
+R18  pdwc_slice  whole sign-off   +14.3     0         +10.2      --        0    15,381      r18_release
+R18  pdwc        flat timing      +4.5      --        +3.7 FF    --        --   --          r18_release
+R18  pdwc        whole sign-off   +26.9     0         +3.6       --        0    19,935      r18_release
 ===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================
 
 2 Records without a row

@@ -11,46 +11,46 @@ of one hardened slice partition (`pdwc_slice`, 128 lines each) around a top
 level (`pdwc`) that holds pairing, dispatch, merge, the log appender and
 index, and the APB configuration, with 86 SRAM macros in all.
 
-![The top after routing, run R17: the four slices as abstracts in the corners, the log index column and the staging macros in the centre](runs/pdwc_final_r17.png)
+![The top after routing, run R17, whose layout R18 rebuilt bit for bit: the four slices as abstracts in the corners, the log index column and the staging macros in the centre](runs/pdwc_final_r17.png)
 
-**Status: the slice is signed off; the top passes every check of its own
-but is not yet signed off.** Both levels were laid out from the files of
-commit `2d0b4ee` in the closing run R17, whose record is
-runs/r17_closure.rst. The slice's whole sign-off run ended SIGNOFF PASS. The
-top's whole sign-off run ended SIGNOFF FAIL with 27 checks passed and ir
-open on its `tool:` row: its clocks check passed every clock item (no clock
-pin over 60 ps at TT, the slowest at 44.35 ps) and failed only on the two
-rows of `signoff/pending` for clock slew, under which nothing failed any
-more. Those rows are now gone. A run of the clocks check alone on the same layout without them passed all 16 items (`--only clocks`, runs/excerpts/r17_pdwc_clocks_only.txt). A whole run of the top
-without them has not been made. Every figure below names the run that made
-it, and runs/README.rst lists the runs. The figures come from commit
-`2d0b4ee`; the commits after it change documents, records and the
-`signoff/pending` rows, and no input of the layouts.
+**Status: the slice is signed off (SIGNOFF PASS); the top is open on one
+row whose reason starts with `tool:` (SIGNOFF OPEN), for which the project's
+own drop check stands in.** Both come from the closing run R18: `make
+signoff` from a clean clone of commit `1b2dc6e` with an empty build folder,
+which built both levels from RTL to GDS, the hand-off, both whole sign-off
+runs and the project's own checks (record runs/r18_release.rst). The top's
+only open item is sign-off's ir check, which takes each hardened slice's
+whole power at one node (row pdwc:ir). R18's layouts equal those of R17,
+laid out from commit `2d0b4ee` (runs/r17_closure.rst), bit for bit; the
+commits after `2d0b4ee` change documents, records and the rows of
+`signoff/pending`, and no input of a layout. Every figure below names the
+run that made it, and runs/README.rst lists the runs. Release 1.0 is
+described at the end of this file.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps and top +26.9 ps by sign-off; flat across both levels +4.5 ps | R17 |
-| Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps and top +3.6 ps by sign-off; flat +30.7 ps at SS and +3.7 ps at FF | R17 |
-| Power | none set | 208.7 mW a slice, 904.8 mW for the block (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views) | R17 |
-| Throughput | at least 76.8 GB/s | 76.83 GB/s (bench workload) | R17 (sign-off bench) |
-| Merge latency | at most 15 cycles | 13 cycles, largest over all bench runs | R17 (sign-off bench) |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels; the answers to survivors are in doc/verification.rst | R17 |
-| Coverage | 90% of lines and branches | pass at both levels | R17 |
-| Cells | planned 65,000 a slice and 71,003 at the top (the estimate corrected to the measured size) | 65,574 a slice after synthesis, 85,246 placed with taps and buffers; the top's added cells are counted by cause in `make added-cells` (42,488 without fill and decap) | R17 |
-| SRAMs | 86 | 20 a slice and 6 at the top | R17 |
-| Slice start utilization | 63% with macros | 63%, outline 361.152 x 82.08 um; 66.9% after placement | R02, R17 (floorplan check) |
-| Die | about four times as long as tall | 1016.064 x 178.2 um (5.7 : 1), the outline fixed at freeze and locked as die area goals. At the plan's 178.2 um height the four slices alone span 722 um (4.05 : 1); a 4 : 1 outline of this area would be 851 x 213 um (doc/spec.rst, section 8) | R06, R17 |
-| Channels between slices | at most 12 um | 11.88 um | R17 (floorplan check) |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 (sign-off routing and floorplan checks) | R17 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% VDD and 0.801% VSS (sign-off); top 1.36% VDD and 1.42% VSS with each slice's current at its supply points (`make top-ir`); sign-off's top figure takes each slice as one point load, 4.05% and 3.60% at the slices' centres (tool row) | R17 |
-| Clock slew | 60 ps at the typical corner at register clock pins (sign-off's ASAP7 limit) | slowest register clock pin 44.35 ps, 0 of 32,100 over (sign-off); R16 had 17 over, up to 78.42 ps | R17 |
-| SLVT share | at most 32% of cells | slice 8.0%, top 11.8% of the cells with logic (`make vt-share`) | R17 |
-| Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops (31.9 us a pattern at 100 MHz); top chains 32 to 38 of 4,572 or 4,573 and chain 39 (apb_pclk) of 94 (45.7 us); every chain shifts in simulation | R17 (floorplan check, scan shift) |
-| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | at most 37.1 ps at SS and 30.2 ps at FF | R17 (`make clock-report`) |
-| Routing | no router violation, no overflow | 0 violations at both levels | R17 |
-| DRC | no class of error beyond a stock block's | no marker at either level (the slice on 245 of its 333 windows over seven draws of R16's slice layout, which R17 keeps bit for bit; the top on its default draw of 368 of 1,836 windows) | R16, R17 |
+| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps and top +26.9 ps by sign-off; flat across both levels +4.5 ps | R18 |
+| Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps and top +3.6 ps by sign-off; flat +30.7 ps at SS and +3.7 ps at FF | R18 |
+| Power | none set | 208.7 mW a slice, 904.8 mW for the block (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views) | R18 |
+| Throughput | at least 76.8 GB/s | 76.83 GB/s (bench workload) | R18 (sign-off bench) |
+| Merge latency | at most 15 cycles | 13 cycles, largest over all bench runs | R18 (sign-off bench) |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels; the answers to survivors are in doc/verification.rst | R18 |
+| Coverage | 90% of lines and branches | pass at both levels | R18 |
+| Cells | planned 65,000 a slice and 71,003 at the top (the estimate corrected to the measured size) | 65,574 a slice after synthesis, 85,246 placed with taps and buffers; the top's added cells are counted by cause in `make added-cells` (42,488 without fill and decap) | R18 |
+| SRAMs | 86 | 20 a slice and 6 at the top | R18 |
+| Slice start utilization | 63% with macros | 63%, outline 361.152 x 82.08 um; 66.9% after placement | R02, R18 (floorplan check) |
+| Die | about four times as long as tall | 1016.064 x 178.2 um (5.7 : 1), the outline fixed at freeze and locked as die area goals. At the plan's 178.2 um height the four slices alone span 722 um (4.05 : 1); a 4 : 1 outline of this area would be 851 x 213 um (doc/spec.rst, section 8) | R06, R18 |
+| Channels between slices | at most 12 um | 11.88 um | R18 (floorplan check) |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 (sign-off routing and floorplan checks) | R18 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% VDD and 0.801% VSS (sign-off); top 1.36% VDD and 1.42% VSS with each slice's current at its supply points (`make top-ir`); sign-off's top figure takes each slice as one point load, 4.05% and 3.60% at the slices' centres (tool row) | R18 |
+| Clock slew | 60 ps at the typical corner at register clock pins (sign-off's ASAP7 limit) | slowest register clock pin 44.35 ps, 0 of 32,100 over (sign-off); R16 had 17 over, up to 78.42 ps | R18 |
+| SLVT share | at most 32% of cells | slice 8.0%, top 11.8% of the cells with logic (`make vt-share`) | R18 |
+| Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops (31.9 us a pattern at 100 MHz); top chains 32 to 38 of 4,572 or 4,573 and chain 39 (apb_pclk) of 94 (45.7 us); every chain shifts in simulation | R18 (floorplan check, scan shift) |
+| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | at most 37.1 ps at SS and 30.2 ps at FF | R18 (`make clock-report`) |
+| Routing | no router violation, no overflow | 0 violations at both levels | R18 |
+| DRC | no class of error beyond a stock block's | no marker at either level (the slice on 245 of its 333 windows over seven draws of R16's slice layout, which R18 keeps bit for bit; the top on its default draw and the draw of seed 2, 368 of 1,836 windows each and about 490 distinct; the draw of seed 3 was running when this was written) | R16, R18 |
 | CI | well inside 180 minutes | 17 passed, 0 failed, 26.5 minutes from a clean clone, beside the slice's whole sign-off run; its routes equal R17's bit for bit | CI trial of `2d0b4ee` |
 
 ## What is closed and what is open
@@ -60,10 +60,16 @@ table, the reference model and both protocol models, the RTL of both levels
 at full size (frozen, doc/spec.rst section 14, with the one change of R16 to
 the reset synchronizer named there), the self-checking testbench, both
 levels' layouts to GDS with no router violation, the slice's whole sign-off
-run (SIGNOFF PASS), flat timing across the hierarchy with extracted
-parasitics, the clock report, the top's drop stand-in, scan shift of every
-chain, the four-state check, the floorplan checks, the SLVT share, the
-hand-off views (`make handoff`, run R17) and CI at full size.
+run (SIGNOFF PASS), the top's whole sign-off run with every check passed but
+ir (SIGNOFF OPEN on its `tool:` row), flat timing across the hierarchy with
+extracted parasitics, the clock report, the top's drop stand-in, scan shift
+of every chain, the four-state check, the floorplan checks, the SLVT share,
+the hand-off views (`make handoff`), the single `make signoff` from a clean
+checkout (R18) and CI at full size.
+
+Closed in R18 (runs/r18_release.rst): the top's whole sign-off run without
+the stale clocks rows, which R17 had read at its start (SIGNOFF OPEN, clocks
+16 of 16), and the closing run from a clean checkout.
 
 Closed in R17, each at its cause (runs/r17_closure.rst):
 
@@ -73,7 +79,7 @@ Closed in R17, each at its cause (runs/r17_closure.rst):
   (flow/top/clock_leaves.tcl).
 - The top's drop stand-in on VSS (R16: 1.55%): the top's M7 straps over the
   slices are twice as dense, with a ground strap inside each pin edge, and
-  each slice takes its current at 1,913 points (1.42% in R17).
+  each slice takes its current at 1,913 points (1.42% in R17 and R18).
 
 Closed in R16 (runs/r16_closure.rst): DRC M4.W.3 on the slice grid's via
 pads, the reset crossing, the unbounded scan_in[39] path and the flow's
@@ -82,22 +88,21 @@ scan chain rule and cell counts.
 
 Open:
 
-- The top's sign-off (no row left but ir's `tool:` row): its whole run R17
-  failed only on the two stale clocks rows above, and every other check of
-  that run passed or is open on the ir row. The next step is a whole run of
-  the top without those rows, and then release 1.0, which waits for it.
-- The top's IR check (row reason `tool:`): the command takes each hardened
-  slice's whole power at one node, 4.05% on VDD and 3.60% on VSS at the
-  slices' centres (R17), and a run of `--only ir` gives the slices no power.
-  `make top-ir` stands in for it (1.36% and 1.42%, R17).
-- The top's drc ran with its default draw only (368 of 1,836 windows, R17; a run with seed 2 had not ended when this was written). The slice's
-  drc was drawn with seeds 2, 3, 4, 6, 8 and 11 besides the default on R16's
-  slice layout, which R17 keeps bit for bit, each passing: 7 of the 8
+- The top's IR check (row pdwc:ir, reason `tool:`): the command takes each
+  hardened slice's whole power at one node, 4.05% on VDD and 3.60% on VSS
+  at the slices' centres (R18, as in R17), and a run of `--only ir` gives
+  the slices no power. `make top-ir` stands in for it (1.36% and 1.42%
+  against 1.5%, R18). This is why the top is SIGNOFF OPEN and not PASS.
+- The drc check judges a draw of windows. The top's default draw and the
+  draw of seed 2 passed, 368 of 1,836 windows each, about 490 distinct
+  (R18); the draw of seed 3 was running when this was written. The slice's
+  drc was drawn with seeds 2, 3, 4, 6, 8 and 11 besides the default on
+  R16's slice layout, which R18 keeps bit for bit, each passing: 7 of the 8
   windows over the tag macros and 78 of the 144 over a macro were drawn.
-- The layouts were built stage by stage in one build folder that started
-  empty, and both whole sign-off runs were made on them; the single
-  `make signoff` from a clean checkout was not run. CI's run from a clean
-  clone rebuilt the same global routes and routed parasitics bit for bit.
+- Hold at FF at the top is thin: +3.6 ps by sign-off and +3.7 ps in flat
+  timing, on a scan input from `u_west_old_data` to `u_west_delta_data`.
+- The slices' clock pins read 60 to 67 ps of slew at TT in the project's
+  timing session; sign-off's slew item judges register clock pins only.
 - The nearest bumps of the two rails stand 16.1 um apart, centre to centre,
   with 16 um pads. The package's rules were not read.
 - A write on APB cut off by `apb_presetn` after its second edge with
@@ -143,3 +148,22 @@ link to a cache folder and is never committed.
 - doc/protocol.rst: the protocol models and what they found
 - doc/verification.rst: the testbench's runs and checks
 - runs/README.rst: the table of runs and a record of each
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It adds to commit `1b2dc6e` the
+records and excerpts of the closing run and this section; no input of a
+layout or of a check changed after commit `2d0b4ee`.
+
+| Item | Release 1.0 |
+|---|---|
+| Closing run | R18: `make signoff NUM_CORES=8 HANDOFF_RUN=R18 SIGNOFF_ARGS="--record -j 8"` from a clean clone of `1b2dc6e` with an empty build folder (runs/r18_release.rst) |
+| `pdwc_slice` | SIGNOFF PASS, 28 checks passed (runs/excerpts/r18_pdwc_slice_signoff.txt) |
+| `pdwc` | SIGNOFF OPEN, 28 checks passed, ir open (runs/excerpts/r18_pdwc_signoff.txt) |
+| Open row | pdwc:ir, `tool:` the command takes each hardened slice's whole power at one node (4.05% and 3.60%); `make top-ir` stands in (1.36% and 1.42% against 1.5%) |
+| Own checks | flat timing, clock report, drop stand-in, scan shift, four-state check, SLVT share, floorplan checks and hand-off all pass (R18) |
+| Release bars | `signoff run --release`, which fails any open item, was not applied, since the ir row is open |
+
+A second `make signoff` from a clean clone of `v1.0` (R19) compares its
+verdicts and figures with this section; its outcome is given in
+runs/r18_release.rst, section 6.
