@@ -117,14 +117,15 @@ Draw     Run                    Markers judged    Stock markers (not judged)
 =======  =====================  ================  ===========================
 default  R18 whole run          0                 515,763
 seed 2   ``--only drc``, -j 4   0                 511,580
-seed 3   ``--only drc``, -j 4   running           running
+seed 3   ``--only drc``, -j 4   0                 505,711
 =======  =====================  ================  ===========================
 
-The check gives no list of its windows. Their places were estimated from
+Seed 2 took 105 minutes and seed 3 105 minutes at ``-j 4``, beside the
+whole runs of R18 and R19. The check gives no list of its windows. Their places were estimated from
 each window's GDS (the middle of the extents that its shapes' layers have in
 common, with the layers that span the die left out) on a grid of 102 by 18
-windows: the default draw and seed 2 then hold about 490 distinct windows.
-The estimate puts a few windows of one
+windows: the default draw and seed 2 then hold about 490 distinct windows,
+and the three draws about 567. The estimate puts a few windows of one
 draw on the same place, so these counts are approximate.
 
 6 Release 1.0

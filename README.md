@@ -29,28 +29,28 @@ described at the end of this file.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps and top +26.9 ps by sign-off; flat across both levels +4.5 ps | R18 |
-| Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps and top +3.6 ps by sign-off; flat +30.7 ps at SS and +3.7 ps at FF | R18 |
-| Power | none set | 208.7 mW a slice, 904.8 mW for the block (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views) | R18 |
-| Throughput | at least 76.8 GB/s | 76.83 GB/s (bench workload) | R18 (sign-off bench) |
-| Merge latency | at most 15 cycles | 13 cycles, largest over all bench runs | R18 (sign-off bench) |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels; the answers to survivors are in doc/verification.rst | R18 |
-| Coverage | 90% of lines and branches | pass at both levels | R18 |
-| Cells | planned 65,000 a slice and 71,003 at the top (the estimate corrected to the measured size) | 65,574 a slice after synthesis, 85,246 placed with taps and buffers; the top's added cells are counted by cause in `make added-cells` (42,488 without fill and decap) | R18 |
-| SRAMs | 86 | 20 a slice and 6 at the top | R18 |
-| Slice start utilization | 63% with macros | 63%, outline 361.152 x 82.08 um; 66.9% after placement | R02, R18 (floorplan check) |
-| Die | about four times as long as tall | 1016.064 x 178.2 um (5.7 : 1), the outline fixed at freeze and locked as die area goals. At the plan's 178.2 um height the four slices alone span 722 um (4.05 : 1); a 4 : 1 outline of this area would be 851 x 213 um (doc/spec.rst, section 8) | R06, R18 |
-| Channels between slices | at most 12 um | 11.88 um | R18 (floorplan check) |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 (sign-off routing and floorplan checks) | R18 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% VDD and 0.801% VSS (sign-off); top 1.36% VDD and 1.42% VSS with each slice's current at its supply points (`make top-ir`); sign-off's top figure takes each slice as one point load, 4.05% and 3.60% at the slices' centres (tool row) | R18 |
-| Clock slew | 60 ps at the typical corner at register clock pins (sign-off's ASAP7 limit) | slowest register clock pin 44.35 ps, 0 of 32,100 over (sign-off); R16 had 17 over, up to 78.42 ps | R18 |
-| SLVT share | at most 32% of cells | slice 8.0%, top 11.8% of the cells with logic (`make vt-share`) | R18 |
-| Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops (31.9 us a pattern at 100 MHz); top chains 32 to 38 of 4,572 or 4,573 and chain 39 (apb_pclk) of 94 (45.7 us); every chain shifts in simulation | R18 (floorplan check, scan shift) |
-| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | at most 37.1 ps at SS and 30.2 ps at FF | R18 (`make clock-report`) |
-| Routing | no router violation, no overflow | 0 violations at both levels | R18 |
-| DRC | no class of error beyond a stock block's | no marker at either level (the slice on 245 of its 333 windows over seven draws of R16's slice layout, which R18 keeps bit for bit; the top on its default draw and the draw of seed 2, 368 of 1,836 windows each and about 490 distinct; the draw of seed 3 was running when this was written) | R16, R18 |
+| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps and top +26.9 ps by sign-off; flat across both levels +4.5 ps | R18 (`1b2dc6e`) |
+| Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps and top +3.6 ps by sign-off; flat +30.7 ps at SS and +3.7 ps at FF | R18 (`1b2dc6e`) |
+| Power | none set | 208.7 mW a slice, 904.8 mW for the block (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views) | R18 (`1b2dc6e`) |
+| Throughput | at least 76.8 GB/s | 76.83 GB/s (bench workload) | R18 (`1b2dc6e`) (sign-off bench) |
+| Merge latency | at most 15 cycles | 13 cycles, largest over all bench runs | R18 (`1b2dc6e`) (sign-off bench) |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels; the answers to survivors are in doc/verification.rst | R18 (`1b2dc6e`) |
+| Coverage | 90% of lines and branches | pass at both levels | R18 (`1b2dc6e`) |
+| Cells | planned 65,000 a slice and 71,003 at the top (the estimate corrected to the measured size) | 65,574 a slice after synthesis, 85,246 placed with taps and buffers; the top's added cells are counted by cause in `make added-cells` (42,488 without fill and decap) | R18 (`1b2dc6e`) |
+| SRAMs | 86 | 20 a slice and 6 at the top | R18 (`1b2dc6e`) |
+| Slice start utilization | 63% with macros | 63%, outline 361.152 x 82.08 um; 66.9% after placement | R02, R18 (`1b2dc6e`) (floorplan check) |
+| Die | about four times as long as tall | 1016.064 x 178.2 um (5.7 : 1), the outline fixed at freeze and locked as die area goals. At the plan's 178.2 um height the four slices alone span 722 um (4.05 : 1); a 4 : 1 outline of this area would be 851 x 213 um (doc/spec.rst, section 8) | R06, R18 (`1b2dc6e`) |
+| Channels between slices | at most 12 um | 11.88 um | R18 (`1b2dc6e`) (floorplan check) |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 (sign-off routing and floorplan checks) | R18 (`1b2dc6e`) |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% VDD and 0.801% VSS (sign-off); top 1.36% VDD and 1.42% VSS with each slice's current at its supply points (`make top-ir`); sign-off's top figure takes each slice as one point load, 4.05% and 3.60% at the slices' centres (tool row) | R18 (`1b2dc6e`) |
+| Clock slew | 60 ps at the typical corner at register clock pins (sign-off's ASAP7 limit) | slowest register clock pin 44.35 ps, 0 of 32,100 over (sign-off); R16 had 17 over, up to 78.42 ps | R18 (`1b2dc6e`) |
+| SLVT share | at most 32% of cells | slice 8.0%, top 11.8% of the cells with logic (`make vt-share`) | R18 (`1b2dc6e`) |
+| Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops (31.9 us a pattern at 100 MHz); top chains 32 to 38 of 4,572 or 4,573 and chain 39 (apb_pclk) of 94 (45.7 us); every chain shifts in simulation | R18 (`1b2dc6e`) (floorplan check, scan shift) |
+| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | at most 37.1 ps at SS and 30.2 ps at FF | R18 (`1b2dc6e`) (`make clock-report`) |
+| Routing | no router violation, no overflow | 0 violations at both levels | R18 (`1b2dc6e`) |
+| DRC | no class of error beyond a stock block's | no marker at either level (the slice on 245 of its 333 windows over seven draws of R16's slice layout, which R18 keeps bit for bit; the top on its default draw and the draws of seeds 2 and 3, 368 of 1,836 windows each and about 567 distinct) | R16, R18 (`1b2dc6e`) |
 | CI | well inside 180 minutes | 17 passed, 0 failed, 26.5 minutes from a clean clone, beside the slice's whole sign-off run; its routes equal R17's bit for bit | CI trial of `2d0b4ee` |
 
 ## What is closed and what is open
@@ -94,8 +94,8 @@ Open:
   the slices no power. `make top-ir` stands in for it (1.36% and 1.42%
   against 1.5%, R18). This is why the top is SIGNOFF OPEN and not PASS.
 - The drc check judges a draw of windows. The top's default draw and the
-  draw of seed 2 passed, 368 of 1,836 windows each, about 490 distinct
-  (R18); the draw of seed 3 was running when this was written. The slice's
+  draws of seeds 2 and 3 passed with no marker, 368 of 1,836 windows each,
+  about 567 distinct (R18's layout); the rest of the top was not drawn. The slice's
   drc was drawn with seeds 2, 3, 4, 6, 8 and 11 besides the default on
   R16's slice layout, which R18 keeps bit for bit, each passing: 7 of the 8
   windows over the tag macros and 78 of the 144 over a macro were drawn.
