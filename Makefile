@@ -216,6 +216,7 @@ pdwc_slice-supply: $(BUILD)/pdwc_slice/stamps/floorplan.done
 include flow/top/top.mk
 include flow/common/flat.mk
 include flow/common/handoff.mk
+include flow/common/drc_standin.mk
 
 # ===========================================================================
 # Whole design
