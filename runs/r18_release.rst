@@ -12,7 +12,7 @@ the hand-off, both whole sign-off runs and the project's own checks. The
 inputs of the layouts are those of R17 (commit ``2d0b4ee``); the commits
 after it change documents, records and the rows of ``signoff/pending``.
 R19 is the same command from a clean clone of the release commit, tagged
-``v1.0``.
+``v1.0``; it did not end, and R20 and R21 took its place (section 6).
 
 1 How R18 was run
 =================
@@ -139,6 +139,7 @@ pdwc:ir, whose reason starts with ``tool:`` (the command takes each slice's
 power at one node), and for which ``make top-ir`` stands in. ``--release``,
 which fails an open item, was not applied.
 
-R19, ``make signoff`` once more from a clean clone of ``v1.0``, compares its
-verdicts and figures with the README. It had not ended when this section
-was written.
+R19, ``make signoff`` once more from a clean clone of ``v1.0``, did not end:
+its machine was shut down during the top's sign-off run, and its logs went
+with it. R20 and R21 repeated it on the machine that replaced it, and their
+comparison with the README is in runs/r20_r21_rerun.rst.

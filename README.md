@@ -164,6 +164,17 @@ layout or of a check changed after commit `2d0b4ee`.
 | Own checks | flat timing, clock report, drop stand-in, scan shift, four-state check, SLVT share, floorplan checks and hand-off all pass (R18) |
 | Release bars | `signoff run --release`, which fails any open item, was not applied, since the ir row is open |
 
-A second `make signoff` from a clean clone of `v1.0` (R19) compares its
-verdicts and figures with this section; its outcome is given in
-runs/r18_release.rst, section 6.
+`make signoff` from a clean clone of `v1.0` (commit `8ad2550`) was run
+again on a replaced machine (runs/r20_r21_rerun.rst). R19 was lost with the
+old machine, and R20's own checks are void (a stray make call rebuilt its
+slice under them). R21 gave the same layouts as R20 (md5; GDS equal by
+LayoutDiff), and its sign-off output equals R18's line for line at both
+levels: `pdwc_slice` SIGNOFF PASS (28 checks), `pdwc` SIGNOFF OPEN on the ir
+`tool:` row only (28 checks); every own check passed with R18's figures.
+R21's top run was started again in its folder after the disk filled.
+
+The slice's drc: 13 more seeds ran to their end with no marker (R20's
+layout), so 123 of the 144 windows over a macro were judged by the command.
+The other 21, which a register file mostly covers, are never drawn by the
+command; `make drc-standin` runs the platform's deck on them (0 markers
+outside the stock rules), and `make drc-standin-fails` sees it fail.
