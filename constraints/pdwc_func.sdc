@@ -86,16 +86,10 @@ set_output_delay {*}$core_clock -min 0   $south_outputs
 # ---------------------------------------------------------------------------
 
 # rst_n is asynchronous and reaches only the first stages of the reset
-# synchronizers of both domains and the gates of the two ready outputs. Its
-# arrival is bounded to one core period, and hold is not checked because the
-# input has no clock.
+# synchronizers of both domains. Its arrival is bounded to one core period,
+# and hold is not checked because the input has no clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# host_ready and rd_ready fall through one gate in the cycle in which rst_n
-# is asserted. The bound includes their output delay, so the path inside
-# the block gets the same time as a registered output.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {host_ready rd_ready}]
 
 # ---------------------------------------------------------------------------
 # apb_pclk: APB and interrupt, west edge

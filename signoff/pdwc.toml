@@ -94,7 +94,7 @@ reason = "scan inputs, held still in functional operation while scan_en is low"
 scheme = "reset"
 from   = ["rst_n", "apb_presetn"]
 modes  = ["func"]
-reason = "outside resets, each taken only by the first stages of the two-stage reset synchronizers of the domains it clears; the logic resets synchronously from their second stages"
+reason = "outside resets, each taken only by the first stages of the two-stage reset synchronizers of the domains it clears; the logic resets synchronously from their second stages, and the core logic from a register after its second stage, which the ready outputs take one edge earlier"
 
 # The APB half of the link is released by the APB reset and the core reset
 # together, and the core half only after the APB half.

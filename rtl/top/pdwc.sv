@@ -49,6 +49,7 @@ module pdwc (
   // ===========================================================================
 
   logic core_rst_n;
+  logic ready_rst_n;
   logic slice_rst_n;
   logic apb_rst_n;
   logic apb_link_rst_n;
@@ -61,6 +62,7 @@ module pdwc (
     .apb_presetn     (apb_presetn),
     .scan_mode       (scan_mode),
     .core_rst_n      (core_rst_n),
+    .ready_rst_n     (ready_rst_n),
     .slice_rst_n     (slice_rst_n),
     .apb_rst_n       (apb_rst_n),
     .apb_link_rst_n  (apb_link_rst_n),
@@ -208,6 +210,7 @@ module pdwc (
   pdwc_pairing u_pairing (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .ready_rst_n      (ready_rst_n),
     .scan_en          (scan_en),
     .host_valid       (host_valid),
     .host_meta        (host_meta),
@@ -244,9 +247,8 @@ module pdwc (
     .unmatched_event  (unmatched_event)
   );
 
-  // both readies fall with the reset pin, before its synchronizer
-  assign host_ready = host_ready_reg && rst_n;
-  assign rd_ready   = rd_ready_reg && rst_n;
+  assign host_ready = host_ready_reg;
+  assign rd_ready   = rd_ready_reg;
 
   // ===========================================================================
   // Host, old data and delta halves
@@ -510,7 +512,7 @@ module pdwc (
   logic [3:0]         sts_idle;
   logic               lines_idle;
   logic [6:0]         stage_count;
-  logic [3:0]         index_used;
+  logic [6:0]         index_used;
 
   pdwc_dispatch u_dispatch (
     .clk              (clk),

@@ -22,7 +22,7 @@ module pdwc_line_arbiter (
   input  logic               lookup_pending,
   input  logic [1:0]         pending_slice,
   input  logic [6:0]         stage_count,
-  input  logic [3:0]         index_used,
+  input  logic [6:0]         index_used,
   input  logic               grant_enable,
 
   // line taken by the log appender or the merge unit
@@ -36,7 +36,7 @@ module pdwc_line_arbiter (
 );
 
   localparam int STAGE_RECORDS  = 64;
-  localparam int INDEX_ENTRIES  = 8;
+  localparam int INDEX_ENTRIES  = 64;
   localparam int LOOKUP_RESERVE = 2;
 
   // ===========================================================================
@@ -109,9 +109,9 @@ module pdwc_line_arbiter (
 
   assign in_flight     = 2'(|out_credit) + 2'(|grant_previous) + 2'(any_landed);
   assign room          = 8'(stage_count) + 8'(in_flight) < 8'(STAGE_RECORDS)
-                      && 5'(index_used) + 5'(in_flight) < 5'(INDEX_ENTRIES);
+                      && 8'(index_used) + 8'(in_flight) < 8'(INDEX_ENTRIES);
   assign room_reserved = 8'(stage_count) + 8'(in_flight) < 8'(STAGE_RECORDS - LOOKUP_RESERVE)
-                      && 5'(index_used) + 5'(in_flight) < 5'(INDEX_ENTRIES - LOOKUP_RESERVE);
+                      && 8'(index_used) + 8'(in_flight) < 8'(INDEX_ENTRIES - LOOKUP_RESERVE);
 
   // While a lookup is open, the other slices leave two staging records and
   // two index entries free for the slice of the lookup. Their evictions

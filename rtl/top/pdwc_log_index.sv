@@ -29,7 +29,7 @@ module pdwc_log_index (
   input  logic             inject_double,
   output logic             inject_done,
   output logic             clear_running,
-  output logic [3:0]       index_used,
+  output logic [6:0]       index_used,
   output logic [1:0]       corrected_count,
   output logic [1:0]       uncorrectable_count,
 
@@ -41,7 +41,7 @@ module pdwc_log_index (
   input  logic [1:0][38:0] mem_read_data
 );
 
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 64;
 
   localparam logic [1:0] OWNER_NONE   = 2'd0;
   localparam logic [1:0] OWNER_RECORD = 2'd1;
@@ -171,8 +171,8 @@ module pdwc_log_index (
   logic [ENTRIES-1:0]        allocate;
   logic [ENTRIES-1:0]        drained;
   logic [ENTRIES-1:0]        pending_next;
-  logic [3:0]                pending_count;
-  logic [3:0]                used_q;
+  logic [6:0]                pending_count;
+  logic [6:0]                used_q;
   logic [1:0]                record_read;
 
   always_comb begin
@@ -223,7 +223,7 @@ module pdwc_log_index (
   always_comb begin
     pending_count = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      pending_count = pending_count + 4'(pending_valid[entry]);
+      pending_count = pending_count + 7'(pending_valid[entry]);
     end
   end
 
@@ -233,9 +233,9 @@ module pdwc_log_index (
   // below the entries that are taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      used_q <= 4'd0;
+      used_q <= 7'd0;
     end else begin
-      used_q <= pending_count + 4'(request_q) + 4'(record_request);
+      used_q <= pending_count + 7'(request_q) + 7'(record_request);
     end
   end
 

@@ -5,6 +5,7 @@
 module pdwc_pairing (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         ready_rst_n,
   input  logic         scan_en,
 
   // host write beats
@@ -97,7 +98,7 @@ module pdwc_pairing (
   // The port register then never waits for a full queue while a beat is
   // arriving.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !ready_rst_n) begin
       host_ready_reg <= 1'b0;
     end else begin
       host_ready_reg <= host_open
@@ -156,7 +157,7 @@ module pdwc_pairing (
   assign old_space = 4'(old_count) + 4'(old_push) <= 4'(OLD_DEPTH - 1);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !ready_rst_n) begin
       rd_ready_reg <= 1'b0;
     end else begin
       rd_ready_reg <= read_open && !read_stall && !merge_hold_next

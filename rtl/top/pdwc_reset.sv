@@ -10,18 +10,29 @@ module pdwc_reset (
   input  logic scan_mode,
 
   output logic core_rst_n,
+  output logic ready_rst_n,
   output logic slice_rst_n,
   output logic apb_rst_n,
   output logic apb_link_rst_n,
   output logic core_link_rst_n
 );
 
+  logic core_delay_n;
+
   pdwc_reset_sync u_core_sync (
     .clk       (clk),
     .arst_n    (rst_n),
     .scan_mode (scan_mode),
-    .rst_n     (core_rst_n)
+    .rst_n     (ready_rst_n)
   );
+
+  // The ready outputs take the reset one edge ahead of the logic behind
+  // them, so no port takes a beat at an edge at which that logic resets.
+  always_ff @(posedge clk) begin
+    core_delay_n <= ready_rst_n;
+  end
+
+  assign core_rst_n = scan_mode ? rst_n : core_delay_n;
 
   pdwc_reset_sync u_apb_sync (
     .clk       (apb_pclk),
