@@ -35,14 +35,15 @@ R1    High      A full-stripe write over two data     The line-out bus carries a
                 the 128 beats take about 184 cycles   free again in the cycle of its grant,
                 (53 GB/s).                            so one slice can evict a line every
                                                       cycle.
-R2    High      Old P arrives in the first idle       The lookup goes to a one-entry slot in  merge (old P after a
-                cycle after a run of evicting         the slice and overtakes queued and      64-miss run and with a
-                misses. Its lookup waits behind       stalled deltas at C1 with a line-out    staging backlog, latency
-                misses stalled at the tag stage and   slot of its own. The arbiter grants     assertion on every
-                victims on the line-out bus, and new  its slice first, and new parity goes    merge)
-                P behind staged records, which gives  ahead of records. The path takes 14
-                16 to 54 cycles.                      cycles against 15 (S6 gives the
-                                                      acceptance rule).
+R2    High      Old P arrives in the first idle       The lookup overtakes queued deltas at   merge (old P after a
+                cycle after a run of evicting         C1 with a line-out slot of its own.     64-miss run and with a
+                misses. Its lookup waits behind       Behind a delta or flush stalled in C1   staging backlog, latency
+                misses stalled at the tag stage and   it waits in a one-entry slot until a    assertion on every
+                victims on the line-out bus, and new  grant lets that command move on. The    merge)
+                P behind staged records, which gives  arbiter grants its slice first, and
+                16 to 54 cycles.                      new parity goes ahead of records. The
+                                                      path takes 14 cycles against 15 (S6
+                                                      gives the acceptance rule).
 R3    High      After an odd number of accesses both  A four-phase request and acknowledge.   reset (each domain
                 toggles of the APB toggle handshake   Each reset is synchronized into the     alone, after odd and
                 are 1. A core reset alone clears the  other domain and holds both halves of   even access counts, in
@@ -136,10 +137,10 @@ S5    High      A host beat is accepted and the core  CTRL.HOST_EN resets to 0. 
 S6    High      Accepting old P only when its         Every old P beat is registered on       merge (latency assertion
                 slice's command queue is empty makes  arrival, so rd_ready depends only on    on every merge), timing
                 rd_ready depend on rd_meta in the     registered state. Its lookup overtakes  of rd_ready at top
-                same cycle, which leaves 58 ps of     queued and stalled deltas at C1, where  sign-off
-                the period after both port budgets    merge order is defined, and the deltas
-                and the uncertainty. Registering the  it overtakes start a new line.
-                beat first starts the 15 cycles
+                same cycle, which leaves 58 ps of     queued deltas at C1, where merge order  sign-off
+                the period after both port budgets    is defined, and waits for a command
+                and the uncertainty. Registering the  stalled there. The deltas it overtakes
+                beat first starts the 15 cycles       start a new line.
                 early, and deltas entering the slice
                 meanwhile push the latency to about
                 18.

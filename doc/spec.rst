@@ -435,9 +435,13 @@ C0     Command register at the pin edge. Deltas and flushes go to the command
 C1     Tag compare over the four ways, with the valid bits and the three
        pseudo-LRU bits of each set in flip-flops. Hit, allocation or victim
        choice, with forwarding of tag state that has not been written yet
-       (section 4.4). A lookup goes before the queue head and invalidates the
-       line that it hits. A command that will emit a line reserves a line-out
-       slot (section 4.3), and the stage stalls when none is free.
+       (section 4.4). A command that will emit a line reserves a line-out
+       slot (section 4.3), and the stage stalls when none is free. A lookup in
+       C0 in cycle t is in C1 in cycle t+1, ahead of every command still in
+       the command queue, unless a delta or flush is stalled in C1 in cycle
+       t. The lookup then waits in the lookup slot and enters C1 at the edge
+       at which that command moves on to C2. A lookup invalidates the line
+       that it hits.
 C2     Data read address ``{set, way}`` to the 18 line macros. Tag write.
        Delta data read from the lane queues. Coefficient g^disk looked up in a
        constant table of 256 entries by the disk index.
@@ -506,8 +510,10 @@ the cycle after the one in which ``out_credit`` grants the line in it.
 The stall is decided before the tag compare, to keep it off the tag-compare
 path. A delta into a set whose four ways are all valid waits in C1 until one
 of the 7 slots is free, even if it then hits, and takes the slot only when it
-evicts. Every flush needs one of the 7 slots, and a lookup may use the
-eighth, so a lookup never stalls.
+evicts. Every flush needs one of the 7 slots. A lookup may use the eighth,
+so a lookup in C1 never stalls. A lookup that reaches C0 while a delta or
+flush is stalled in C1 waits behind it in the lookup slot, until a grant on
+``out_credit`` frees one of the 7 slots and that command moves on.
 
 The slot rule sets the eviction rate of a slice. A slot reserved in C1 in
 cycle u holds a line that enters the queue at the end of C5 in cycle u+4, is
@@ -647,8 +653,8 @@ The timing of the slice outputs is given in the following table.
 =====================  ========================================================
 Output                 Timing
 =====================  ========================================================
-``cmd_credit``         Registered pulse in the cycle after the command enters
-                       C1
+``cmd_credit``         Registered pulse, high in the first cycle in which the
+                       command is in C1
 ``sts_lines``          Counts a line from C6, because the line enters the
                        queue at the end of C5
 ``out_valid``          Cycle t+1 for a grant on ``out_credit`` in cycle t. A
@@ -880,6 +886,13 @@ earlier evictions of the slice as they are granted, which is the staging
 condition of Parity-delta write cache interface, section 5.3. Those
 evictions do not delay the response, because they reserved their slots in C1
 before it and are granted one a cycle from the dispatch of the lookup on.
+
+When C1 holds a delta or flush stalled for a line-out slot as the lookup
+reaches C0 in cycle 3 (during a flush, for example), the lookup waits in the
+lookup slot (section 4.1). The grant of cycle 3 to the slice frees a slot,
+the stalled command leaves C1 at the end of cycle 4, and the lookup is in C1
+in cycle 5. Such a merge takes one cycle more, 14 cycles, or 15 when the Q
+half of a record must go first.
 
 Three steps of the top share a cycle with a wire crossing: the stripe hash on
 the way to the dispatch register, the arbiter decision from the
