@@ -69,12 +69,13 @@ R6    Medium    g = 2 has order 255 over 0x11D, so    Disk indices are 0 to 254.
                 g^255 = g^0 and a delta for disk 255  disk 255 is not folded, is counted in   and 255)
                 folds into Q as one for disk 0.       DISK_ERR_COUNT and raises the
                                                       interrupt.
-R7    Medium    A first synthesis of 72,000 or        Only 4 and 8 split a beat evenly, and   sameline (back-to-back
-                75,000 cells at 8 lanes, with a rule  only 8 takes a beat to one line every   beats to one line),
-                that picks the lane count nearest to  cycle. LANES stays 8 unless a slice     first slice synthesis
-                65,000 cells, picks 7 lanes. A beat   outgrows one sign-off level, and the
-                then takes two cycles and a stream    estimate is corrected instead.
-                to one stripe slows down.             Datapath registers carry no reset.
+R7    Medium    A first synthesis of 72,000 or        Only 4 and 8 split a beat evenly. A     sameline (back-to-back
+                75,000 cells at 8 lanes, with a rule  lane holds 8 / LANES words, so either   beats to one line),
+                that picks the lane count nearest to  takes a beat to one line every cycle.   first slice synthesis
+                65,000 cells, picks 7 lanes. A beat   LANES stays 8 unless a slice outgrows
+                then takes two cycles and a stream    one sign-off level, and the estimate
+                to one stripe slows down.             is corrected instead. Datapath
+                                                      registers carry no reset.
 R8    Medium    Four 64x256 macros hold the P and Q   A flop FIFO beside the staging macros   log (metadata of every
                 data of 64 records and nothing more,  holds key, status, record number and    record checked), top
                 and each record also needs its key,   previous record of each staged record,  placement

@@ -721,15 +721,15 @@ Instances                                 Contents
 7.1 Lanes
 ---------
 
-The parameter ``LANES`` sets the lanes of a slice, 8 bytes each, and a slice
-absorbs ``LANES`` x 8 bytes a cycle. The value is 8, and the accepted range
-is 4 to 8. A 64-byte beat must take a whole number of cycles, so 8 /
-``LANES`` must be an integer, which leaves 4 and 8 in the range. Only 8
-takes a beat to one line every cycle. With 4 a beat takes two cycles, and a
-stream to one stripe runs at half the rate. ``LANES`` stays 8 unless a slice
-outgrows what one sign-off level holds (about 110,000 synthesized cells on
-ASAP7). If the first count is far from the estimate, the estimate is
-corrected and the lane count is kept.
+The parameter ``LANES`` sets the lanes of a slice, and each lane holds 8 /
+``LANES`` of the eight 64-bit words of P and of Q. The value is 8, and the
+accepted range is 4 to 8, in which only 4 and 8 divide the words evenly.
+With 4, each lane holds two words with their check bytes and Q scaling, and
+the slice still takes a 64-byte delta every cycle, to one line or to many.
+The lanes' copies of the stage controls (section 4.1) are then halved.
+``LANES`` stays 8 unless a slice outgrows what one sign-off level holds
+(about 110,000 synthesized cells on ASAP7). If the first count is far from
+the estimate, the estimate is corrected and the lane count is kept.
 
 7.2 Registers and cells
 -----------------------
