@@ -253,7 +253,7 @@ Case                              Outcome
 d = 0, disk and chunk equal,      Both beats form a delta
 disk < 255
 d = 0, disk and chunk equal,      Both beats are discarded, DISK_ERR counts
-disk = 255
+disk = 255                        once
 d = 0, disk or chunk differ       Both beats are discarded, PAIR_ERR counts
 0 < d < 2^15                      The host beat is discarded (its old data is
                                   taken as lost), PAIR_ERR counts
@@ -276,10 +276,13 @@ accepted, and its lookup goes to the key's slice ahead of every queued delta.
 The lookup takes the line as it is at that moment and invalidates it. Deltas
 that the slice has not yet folded at that moment start a new line, and so
 appear in a later record or a later merge. Every delta is in exactly one new
-parity beat or one log record. When ``host_ready``, ``wr_ready`` and the
-staging buffer have not held traffic back in the 40 cycles before the old P
-beat, every delta whose host beat was accepted more than 40 cycles before the
-old P beat is in this merge's new parity or in an earlier record.
+parity beat or one log record. When no host beat and no write port beat
+waited with its ready low in the 40 cycles before the old P beat, and
+``wr_valid`` was low in at least one of the 50 cycles before it, every delta
+whose host beat was accepted more than 40 cycles before the old P beat is in
+this merge's new parity or in an earlier record. The second condition keeps
+the staging buffer from holding traffic back, because staging is almost empty
+when ``wr_valid`` is low and takes at most one record a cycle.
 
 New P leaves on the write port with the key, the hit flag and the newest
 record number of the key's bucket. Every record that holds an earlier delta
@@ -317,7 +320,9 @@ record with the flushed status bit set, and invalidates it. ``host_ready`` is
 low from the write until the flush ends. The flush waits until every host
 beat in the host queue has been paired before it flushes any line, so
 software writes CTRL.FLUSH only when the controller has no old data
-outstanding. The flush pauses while the log
+outstanding. A host beat whose old data never comes holds the flush, and
+``host_ready`` low, until a later old-data beat discards it (section 5.2) or
+a core reset. The flush pauses while the log
 space rule of section 5.5 holds it. CTRL.FLUSH reads 1 until the last flushed
 record has been numbered, and then FLUSH_DONE is raised.
 
@@ -400,7 +405,7 @@ Core half of the crossing  Released at edge 3 of ``clk`` counted from the
 =========================  ===================================================
 
 After the clear, every read return beat is discarded (UNMATCHED for old data,
-no count for parity beats) until the first write of HOST_EN = 1 after the
+no count for other kinds) until the first write of HOST_EN = 1 after the
 core reset. Software makes that write once the controller has no read
 outstanding from before the reset. Clearing HOST_EN later only lowers
 ``host_ready``, and read return beats are not discarded again. A host beat or
@@ -454,8 +459,9 @@ Registers are 32 bits wide at word addresses. An access to any other address
 completes with ``apb_pslverr`` high, reads 0 and has no effect. Every access
 takes wait states. It holds ``apb_penable`` high for 6 to 7 ``apb_pclk``
 cycles, the last of them with ``apb_pready`` high. Counters are 16 bits,
-saturate at 0xFFFF, and any write clears them. The registers are listed in the
-following table.
+saturate at 0xFFFF, and any write clears them. Bits that no field names read
+0 and ignore writes. A write to an RO register completes normally and has no
+effect. The registers are listed in the following table.
 
 =======  ================  ====  ==========  ==================================
 Offset   Name              Type  Reset       Fields
@@ -473,7 +479,7 @@ Offset   Name              Type  Reset       Fields
 0x01C    REC_NEXT          RW    0           [30:0] next record number.
                                              Write only while no line is on
                                              its way to the log
-0x020    DISK_ERR_COUNT    CNT   0           Beats with disk 255
+0x020    DISK_ERR_COUNT    CNT   0           Pairs discarded for disk 255
 0x024    PAIR_ERR_COUNT    CNT   0           Pairing mismatches
 0x028    UNMATCHED_COUNT   CNT   0           Discarded old-data beats
 0x02C    ECC_CORR_COUNT    CNT   0           Line or index reads with a
@@ -505,7 +511,8 @@ Bit   Name          Event
 3     ECC_CORR      A corrected error in a line or in the log index
 4     ECC_UNCORR    An uncorrectable error in a line or in the log index
 5     ORDER_ERR     A parity beat was out of order
-6     LOG_FULL      ``host_ready`` was held low for log space
+6     LOG_FULL      Fewer than 256 records of the log ring are free (section
+                    5.5), whatever HOST_EN
 7     FLUSH_DONE    A flush completed
 ====  ============  ===========================================================
 
@@ -520,7 +527,10 @@ log index write flips bit 0 or bits 0 and 1 of the stored entry. Bits 8, 9,
 value. A line error shows at the next read
 of that line, also when that read takes the line from the pipeline's bypass
 rather than from the macro. An index error shows at the next read of that
-entry that comes at least 4 cycles after the write.
+entry that comes at least 4 cycles after the write. An index entry read with
+a double-bit error is used as read, so the newest record of new P and the
+previous record of a log Q half may then be any number that passes the
+liveness check (section 5.1), or none.
 
 8 Ordering rules
 ================

@@ -381,7 +381,10 @@ whenever its valid bit is 0.
 An injected index error flips stored bit 0 (single) or bits 0 and 1
 (double) of the first drain or sweep write, macro 0 first. ECC_CORR_COUNT
 and ECC_UNCORR_COUNT count the record, merge and sweep reads of the index
-together with the pulses of the four slices, up to 6 events a cycle.
+together with the pulses of the four slices, up to 6 events a cycle. An
+entry read with a double-bit error is used as read, so the merge's newest
+record and a record's previous record may then be any number that passes the
+liveness check.
 
 3.7 Registers and crossing
 --------------------------
