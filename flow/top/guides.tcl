@@ -17,10 +17,12 @@ set side_patterns {
     east {u_east_*}
 }
 
-# The log index logic goes with the appender, its busiest neighbour (some
-# 650 nets), and only its one index macro's pins then cross.
+# The log index logic takes no side. Its pending buffer of 48 entries is
+# about 16,500 cells, and held in the west region with the appender it
+# overflowed global routing in front of the slices' pin edges. Unguided, the
+# placer still puts it beside the appender, but takes the room it needs.
 set control_patterns {u_reset.* u_bridge.* u_config.* u_pairing.* u_merge.* u_dispatch.* u_arbiter.*
-                      u_appender.* u_index.*}
+                      u_appender.*}
 
 proc name_side {name} {
     foreach {side patterns} $::guide_side_patterns {

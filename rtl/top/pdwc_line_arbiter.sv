@@ -36,7 +36,7 @@ module pdwc_line_arbiter (
 );
 
   localparam int STAGE_RECORDS  = 64;
-  localparam int INDEX_ENTRIES  = 64;
+  localparam int INDEX_ENTRIES  = 48;
   localparam int LOOKUP_RESERVE = 2;
 
   // ===========================================================================
@@ -101,17 +101,27 @@ module pdwc_line_arbiter (
   logic [3:0] available;
   logic [3:0] eligible;
   logic [1:0] in_flight;
+  logic [3:0] room_by_flight;
+  logic [3:0] reserved_by_flight;
   logic       room;
   logic       room_reserved;
   logic [3:0] lookup_slice;
   logic [1:0] round_robin;
   logic [3:0] grant_next;
 
-  assign in_flight     = 2'(|out_credit) + 2'(|grant_previous) + 2'(any_landed);
-  assign room          = 8'(stage_count) + 8'(in_flight) < 8'(STAGE_RECORDS)
-                      && 8'(index_used) + 8'(in_flight) < 8'(INDEX_ENTRIES);
-  assign room_reserved = 8'(stage_count) + 8'(in_flight) < 8'(STAGE_RECORDS - LOOKUP_RESERVE)
-                      && 8'(index_used) + 8'(in_flight) < 8'(INDEX_ENTRIES - LOOKUP_RESERVE);
+  // The registered counts are compared with each bound for 0 to 3 lines in
+  // flight, so the sum of the lines in flight only selects a result.
+  assign in_flight = 2'(|out_credit) + 2'(|grant_previous) + 2'(any_landed);
+
+  for (genvar flight = 0; flight < 4; flight++) begin : gen_room
+    assign room_by_flight[flight]     = 8'(stage_count) < 8'(STAGE_RECORDS - flight)
+                                     && 8'(index_used) < 8'(INDEX_ENTRIES - flight);
+    assign reserved_by_flight[flight] = 8'(stage_count) < 8'(STAGE_RECORDS - LOOKUP_RESERVE - flight)
+                                     && 8'(index_used) < 8'(INDEX_ENTRIES - LOOKUP_RESERVE - flight);
+  end
+
+  assign room          = room_by_flight[in_flight];
+  assign room_reserved = reserved_by_flight[in_flight];
 
   // While a lookup is open, the other slices leave two staging records and
   // two index entries free for the slice of the lookup. Their evictions

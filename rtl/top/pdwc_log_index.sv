@@ -41,7 +41,7 @@ module pdwc_log_index (
   input  logic [1:0][38:0] mem_read_data
 );
 
-  localparam int ENTRIES = 64;
+  localparam int ENTRIES = 48;
 
   localparam logic [1:0] OWNER_NONE   = 2'd0;
   localparam logic [1:0] OWNER_RECORD = 2'd1;
@@ -163,6 +163,9 @@ module pdwc_log_index (
   logic [ENTRIES-1:0][11:0]  pending_bucket;
   logic [ENTRIES-1:0][30:0]  pending_number;
   logic [ENTRIES-1:0][6:0]   pending_check;
+  logic [ENTRIES-1:0]        record_same;
+  logic [ENTRIES-1:0]        record_same_next;
+  logic                      bucket_repeats;
   logic [ENTRIES-1:0]        record_match;
   logic                      record_hit;
   logic [30:0]               hit_number;
@@ -175,11 +178,26 @@ module pdwc_log_index (
   logic [6:0]                used_q;
   logic [1:0]                record_read;
 
+  // Whether each entry holds the bucket of the record register is decided a
+  // cycle ahead, from the bucket that the entry will hold, to keep the
+  // compare off the paths to the entries and the memory ports.
+  assign bucket_repeats = bucket_q == record_bucket;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      record_same_next[entry] = load[entry] ? bucket_repeats : pending_bucket[entry] == record_bucket;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_same <= record_same_next;
+  end
+
   always_comb begin
     record_match = '0;
     hit_number   = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      record_match[entry] = pending_valid[entry] && pending_bucket[entry] == bucket_q;
+      record_match[entry] = pending_valid[entry] && record_same[entry];
       hit_number          = hit_number | (pending_number[entry] & {31{record_match[entry]}});
     end
   end
@@ -313,14 +331,7 @@ module pdwc_log_index (
   logic [1:0]  sweep_write;
   logic        sweep_dead;
   logic        sweep_result;
-  logic [ENTRIES-1:0] sweep_same;
   logic [1:0]  sweep_drained;
-
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      sweep_same[entry] = pending_bucket[entry] == sweep_bucket;
-    end
-  end
 
   // ===========================================================================
   // Memory ports
@@ -365,7 +376,7 @@ module pdwc_log_index (
                              && !busy_high[macro] && candidates == '0 && newest_read == 2'd0;
     assign sweep_write[macro] = sweep_state == SWEEP_WRITE && !sweep_conflict && sweep_bucket[0] == 1'(macro)
                              && !busy_high[macro] && candidates == '0;
-    assign sweep_drained[macro] = drain[macro] && (drain_select[macro] & sweep_same) != '0;
+    assign sweep_drained[macro] = drain[macro] && drain_bucket == sweep_bucket;
 
     // The word is 0 when the macro has no pending entry. A sweep writes only
     // then, and 0 is the invalid entry it writes.
