@@ -51,15 +51,15 @@ R3    High      After an odd number of accesses both  A four-phase request and a
                 replayed. An APB reset alone clears                                           the first cycle after
                 the request toggle and the core sees                                          the reset)
                 a new request.
-R4    High      With synchronous resets the ready     host_ready and rd_ready fall in the     reset (core reset in
-                outputs stay high one edge after      cycle in which rst_n is asserted. Host  mid-traffic with stale
-                rst_n falls, and the controller       beats carry a 16-bit write tag, and     old data, swapped old
-                still returns old data for beats      old-data beats carry tag, disk and      data)
-                accepted before the reset. In a       chunk. A mismatch is discarded,
-                full-stripe write consecutive beats   counted and raises the interrupt.
-                share a key, so old data of disk 5
-                pairs with new data of disk 6
-                unnoticed.
+R4    High      With synchronous resets the ready     host_ready and rd_ready are registers   reset (core reset in
+                outputs stay high one edge after      that fall after edge 3, one edge        mid-traffic with stale
+                rst_n falls, and the controller       before the logic behind them takes the  old data, swapped old
+                still returns old data for beats      reset, so a beat taken at edges 1 to 3  data, rst_n falling
+                accepted before the reset. In a       is dropped with it. Host beats carry a  between clock edges)
+                full-stripe write consecutive beats   16-bit write tag, and old-data beats
+                share a key, so old data of disk 5    carry tag, disk and chunk. A mismatch
+                pairs with new data of disk 6         is discarded, counted and raises the
+                unnoticed.                            interrupt.
 R5    Medium    16-bit record numbers wrap in 109 us  31-bit record numbers in the log P      log (record number
                 at one record every two cycles, so a  half and the previous record in the Q   preset near the wrap,
                 bucket left alone reports a number    half, a log tail register, and idle     tail moved, every

@@ -343,15 +343,16 @@ two-stage synchronizer passes the pin to the logic of its domain, so a reset
 takes effect and is released two rising edges of its clock after the pin
 changes, and both clocks must run meanwhile. The cycles in this section are
 counted in rising edges, edge 1 being the first edge of the clock named that
-samples the pin at its new level. ``rst_n`` must stay low for at least 3
-edges of ``clk`` and 2 of ``apb_pclk``, and ``apb_presetn`` for at least 2
-edges of ``apb_pclk``. A shorter core reset can let ``host_ready`` rise
-before the logic behind the host port has taken the reset, and can pass
-unseen by the APB half of the register crossing.
+samples the pin at its new level. ``rst_n`` must stay low for at least 2
+edges of ``apb_pclk``, and ``apb_presetn`` for at least 2 edges of
+``apb_pclk``. A shorter core reset can pass unseen by the APB half of the
+register crossing.
 
 No port takes a transfer while the logic behind it is in reset.
-``host_ready`` and ``rd_ready`` fall as soon as ``rst_n`` is low, and stay low
-until the release and the index clear are over. An APB access reaches the
+``host_ready`` and ``rd_ready`` change only after rising edges of ``clk``,
+also when ``rst_n`` falls between edges. They are low from edge 3, one edge
+before the logic behind them takes the reset, and stay low until the release
+and the index clear are over. An APB access reaches the
 core registers only through the core half of the crossing, which takes the
 core reset with them and is released after them. The APB bridge starts no
 access at an edge at which it is in reset.
@@ -366,19 +367,19 @@ dropped, and the core registers return to their reset values.
 =========================  ===================================================
 Part                       Effect of ``rst_n`` low
 =========================  ===================================================
-``host_ready``,            Low in the cycle in which the pin falls, through a
-``rd_ready``               gate on the pin. No beat is taken at edge 1 or
-                           later
-Core registers of the top  Reset values from edge 3 of ``clk``
+``host_ready``,            Low after edge 3 of ``clk``. A beat taken at edge
+``rd_ready``               1, 2 or 3 is dropped by the reset at edge 4, and no
+                           beat is taken at edge 4 or later
+Core registers of the top  Reset values from edge 4 of ``clk``
 Core half of the APB       Held in reset from edge 3 of ``clk``
 crossing
-``wr_valid``               Low from edge 3 of ``clk``. A beat may still be
-                           taken at edges 1 to 3, so a record or new parity
+``wr_valid``               Low from edge 4 of ``clk``. A beat may still be
+                           taken at edges 1 to 4, so a record or new parity
                            cut by the reset may lack its second beat
-Slices                     Reset from edge 5 of ``clk``
+Slices                     Reset from edge 6 of ``clk``
 APB half of the crossing   Held in reset from edge 3 of ``apb_pclk``
 ``irq``                    Low from the second edge of ``apb_pclk`` after
-                           edge 3 of ``clk``
+                           edge 4 of ``clk``
 APB accesses               An access set up after ``rst_n`` falls completes
                            with ``apb_pslverr`` high, reads 0 and has no
                            effect
@@ -390,12 +391,12 @@ of ``clk`` unless another clock is named.
 =========================  ===================================================
 Part                       Effect of ``rst_n`` high
 =========================  ===================================================
-Core registers of the top  Released, first updated at edge 3
-Slices                     Released, first updated at edge 5
-Log index clear            Edges 3 to 2050 (2048 cycles), STATUS bit 0 set.
+Core registers of the top  Released, first updated at edge 4
+Slices                     Released, first updated at edge 6
+Log index clear            Edges 4 to 2051 (2048 cycles), STATUS bit 0 set.
                            ``host_ready`` and ``rd_ready`` stay low
-``rd_ready``               High from edge 2051, so a read return beat offered
-                           throughout is taken at edge 2052
+``rd_ready``               High from edge 2052, so a read return beat offered
+                           throughout is taken at edge 2053
 APB half of the crossing   Released at edge 3 of ``apb_pclk``
 Core half of the crossing  Released at edge 3 of ``clk`` counted from the
                            release of the APB half, so always after the core

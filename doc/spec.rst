@@ -106,8 +106,8 @@ order after the clock tree ends a chain on a first stage, whose input comes
 from a pin or from the other clock. Control and
 valid registers reset synchronously from the synchronized reset. Datapath
 registers have no reset, since their valid bits qualify them. In functional
-operation the raw reset pins reach only the first stages and the gate of the
-ready outputs below, and no data pin of a register with a synchronous reset.
+operation the raw reset pins reach only the first stages, and no data pin of
+a register with a synchronous reset or any output.
 
 The four synchronizers of ``pdwc_reset`` are listed in the following table.
 
@@ -125,9 +125,13 @@ Instance              Clock         Input                        Holds in reset
                                     ``u_apb_link_sync``          crossing
 ====================  ============  ===========================  =================
 
-The top drives the ``rst_n`` of each slice from a register, and the slice
-registers it once more at its pin edge before use, so a slice takes the core
-reset two cycles after the top and sees it as an ordinary synchronous input.
+The output of ``u_core_sync`` is the ready reset, which clears the
+``host_ready`` and ``rd_ready`` registers. One more register after it gives
+the core reset of the top's logic, so the two ready outputs are low one edge
+before the logic behind them takes the reset. The top drives the ``rst_n``
+of each slice from a register, and the slice registers it once more at its
+pin edge before use, so a slice takes the core reset two cycles after the top
+and sees it as an ordinary synchronous input.
 Counted in rising edges of ``clk``, edge 1 being the first that samples
 ``rst_n`` at its new level, the core reset takes the steps of the following
 table.
@@ -136,38 +140,36 @@ table.
 Edge    ``rst_n`` falls                           ``rst_n`` rises
 ======  ========================================  ==============================
 1       First stages sample the pin               First stages sample the pin
-2       Core reset and core half of the           Core reset released
+2       Ready reset and core half of the          Ready reset released
         crossing asserted
-3       Top registers take their reset values,    Top registers first updated,
+3       ``host_ready`` and ``rd_ready`` low       Core reset released
+        after this edge, core reset asserted
+4       Top registers take their reset values,    Top registers first updated,
         ``wr_valid`` low after this edge          index clear starts
-4       ``slice_rst_n`` low                       ``slice_rst_n`` high
-5       Slice registers take their reset values   Slice registers first updated
-2050                                              Last cycle of the index clear
-2051                                              ``rd_ready`` register set
-2052                                              First read return beat taken
+5       ``slice_rst_n`` low                       ``slice_rst_n`` high
+6       Slice registers take their reset values   Slice registers first updated
+2051                                              Last cycle of the index clear
+2052                                              ``rd_ready`` register set
+2053                                              First read return beat taken
 ======  ========================================  ==============================
 
 The APB reset takes the same two edges of ``apb_pclk`` to reach the bridge.
 Each reset holds both halves of the crossing. The core reset holds the core
-half from edge 3 with the core registers, and the APB half from edge 3 of
-``apb_pclk``. The APB reset holds the APB half from its edge 3, and the core
-half from the third edge of ``clk`` after that. The core half is released
-only after the APB half, so after the core registers (section 3.7).
-``rst_n`` must stay low for 3 edges of ``clk`` and 2 of ``apb_pclk``. With 2
-edges or fewer the pin gate below opens again while the top still takes the
-reset, and a host or read return beat could be taken into logic that the
-reset then clears. What each reset does at the ports is given in
-Parity-delta write cache interface, section 6.
+half from edge 3, and the APB half from edge 3 of ``apb_pclk``. The APB reset
+holds the APB half from its edge 3, and the core half from the third edge of
+``clk`` after that. The core half is released only after the APB half, so
+after the core registers (section 3.7). ``rst_n`` must stay low for 2 edges
+of ``apb_pclk``, so that the APB half of the crossing sees it. What each
+reset does at the ports is given in Parity-delta write cache interface,
+section 6.
 
-``host_ready`` and ``rd_ready`` are each their registered ready term ANDed
-with the ``rst_n`` pin, so they fall in the cycle in which the pin falls, two
-cycles before the logic behind them takes the reset. The pairing logic
-takes beats on the registered terms, so a beat offered at edge 1 or 2 can
-still enter the host or read-return register, and the reset at edge 3 drops
-it without a trace at the ports. The registered terms are cleared at edge 3
-and stay low through the index clear. This one path from a reset pin to
-outputs is bounded by a maximum delay in the constraints, which gives it
-one core period including the output delay, the time of a registered output.
+``host_ready`` and ``rd_ready`` are the pairing unit's registers alone, so
+they change only after rising edges of ``clk``. They are cleared while the
+ready reset or the core reset is asserted, so they are low from edge 3 until
+the release and the index clear are over, whatever the length of the pulse
+on the pin. A beat offered at edge 1, 2 or 3 can still enter the host or
+read-return register, and the reset at edge 4 drops it without a trace at
+the ports.
 
 In ``scan_mode`` each synchronizer passes its input straight through. The
 pins then drive the internal resets directly: ``rst_n`` the core reset,
@@ -224,8 +226,8 @@ key and its disk to the dispatch register beside the pin edge of that slice,
 provided that it holds a command credit for the slice.
 
 ``host_ready`` and ``rd_ready`` are registered, each from a conservative
-count of the free entries of its queue, and each is ANDed with the raw
-``rst_n`` pin (section 2.3). After a core reset, read return beats are
+count of the free entries of its queue, and are cleared by the ready reset
+(section 2.3). After a core reset, read return beats are
 dropped until the first write of CTRL.HOST_EN = 1, and ``host_ready`` rises
 2 cycles after that write. Clearing HOST_EN later only lowers
 ``host_ready``, and read return beats are then taken as usual.
@@ -351,9 +353,10 @@ content of an SRAM is undefined after power-up.
 
 A record reaches the index in a register, one cycle after it is numbered,
 and its previous record is known 4 cycles after it was numbered. New entries
-wait in a pending buffer of 8 entries, which combines writes to one bucket. A read of a bucket that hits the buffer takes its value from
-there and needs no macro read. Each macro serves one access a cycle, in the
-priority order of the following table.
+wait in a pending buffer of 48 entries, which combines writes to one bucket.
+A read of a bucket that hits the buffer takes its value from there and needs
+no macro read. Each macro serves one access a cycle, in the priority order of
+the following table.
 
 ========  =====================================================================
 Priority  Access
@@ -365,11 +368,20 @@ Priority  Access
           longer live
 ========  =====================================================================
 
+A record that misses the buffer needs two accesses of its macro, the read
+and later the drain, and a macro drains only in a cycle in which no record or
+merge reads it. Records that land one a cycle therefore fill the buffer by
+about the number of records that one macro takes beyond the other. The
+line-out arbiter grants a line only while the entries in use and the lines
+on their way stay below 48 (below 46 for the other slices while a lookup is
+open), so grants go on while the surplus of one macro stays within 40
+records (section 7.3). The count of entries in use includes the
+record register and the record being numbered. It is registered, so it
+frees a drained entry one cycle late.
+
 The merge's newest-record value is replaced by every record of its bucket
 that is numbered after the merge starts, in the cycle in which it is
-numbered. The count of entries in use that the line-out arbiter reserves
-against includes the record register and the record being numbered. It is
-registered, so it frees a drained entry one cycle late. The sweep takes one bucket at a
+numbered. The sweep takes one bucket at a
 time and writes the entry invalid when its record is no longer live. It
 does not correct a single-bit error in place.
 
