@@ -68,12 +68,23 @@ module pdwc_tb;
   // the simulators wakes a virtual interface member on every write, so a
   // design output wired to one never settles. Inputs change only at rising
   // edges, so the copy equals the value seen at the next rising edge.
-  always @(negedge clk) begin
+  function automatic void copy_core_outputs();
     bus.host_ready = host_ready;
     bus.rd_ready   = rd_ready;
     bus.wr_valid   = wr_valid;
     bus.wr_data    = wr_data;
     bus.wr_meta    = wr_meta;
+  endfunction
+
+  always @(negedge clk)
+    copy_core_outputs();
+
+  // A core reset may fall after the falling edge. The outputs are copied
+  // again 1 ps later, so that a ready output that moves with the pin is
+  // seen as it is at the next rising edge.
+  always @(negedge bus.rst_n) begin
+    #0.001;
+    copy_core_outputs();
   end
 
   always @(negedge apb_pclk) begin
@@ -81,6 +92,30 @@ module pdwc_tb;
     bus.apb_pready  = apb_pready;
     bus.apb_pslverr = apb_pslverr;
     bus.irq         = irq;
+  end
+
+  // =========================================================================
+  // Ready outputs change only right after a rising edge of clk
+  // =========================================================================
+
+  realtime clk_rise_time = -1.0;
+  logic    host_ready_seen;
+  logic    rd_ready_seen;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  always @(host_ready or rd_ready) begin
+    if (clk_rise_time >= 0.0 && $realtime != clk_rise_time) begin
+      if (host_ready !== host_ready_seen)
+        score.fail($sformatf("host_ready went to %b %.3f ns after a rising edge of clk, between two edges (%s)",
+                             host_ready, $realtime - clk_rise_time, score.phase_name));
+      if (rd_ready !== rd_ready_seen)
+        score.fail($sformatf("rd_ready went to %b %.3f ns after a rising edge of clk, between two edges (%s)",
+                             rd_ready, $realtime - clk_rise_time, score.phase_name));
+    end
+    host_ready_seen = host_ready;
+    rd_ready_seen   = rd_ready;
   end
 
   // =========================================================================

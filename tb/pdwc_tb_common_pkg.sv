@@ -82,6 +82,7 @@ package pdwc_tb_common_pkg;
   localparam int STAGING_RECORDS     = 64;
 
   // Reset timing, edges counted from the first edge that samples the pin
+  localparam int PORT_CLOSED_EDGE    = 1;
   localparam int CORE_RESET_EDGE     = 3;
   localparam int APB_RESET_EDGE      = 3;
   localparam int READ_OPEN_EDGE      = 2052;

@@ -104,6 +104,7 @@ package pdwc_tb_model_pkg;
 
     int          errors;
     longint      now;
+    string       phase_name;
 
     int          expected_disk_err;
     int          expected_pair_err;
@@ -174,6 +175,7 @@ package pdwc_tb_model_pkg;
     function new();
       errors                = 0;
       now                   = 0;
+      phase_name            = "start";
       largest_latency       = 0;
       largest_other_latency = 0;
       merges_total          = 0;
@@ -558,8 +560,8 @@ package pdwc_tb_model_pkg;
           assert (merges[m].latency <= MERGE_LATENCY_LIMIT)
           else begin
             errors++;
-            $display("ERROR cycle %0d: merge of key %h: new P valid %0d cycles (wr_ready high) after old P at cycle %0d",
-                     now, merges[m].key, merges[m].latency, merges[m].t_p);
+            $display("ERROR cycle %0d: merge of key %h: new P valid %0d cycles (wr_ready high) after old P at cycle %0d (%s)",
+                     now, merges[m].key, merges[m].latency, merges[m].t_p, phase_name);
             $display("BENCH FAIL");
             $error("merge latency %0d exceeds %0d", merges[m].latency, MERGE_LATENCY_LIMIT);
           end

@@ -473,10 +473,16 @@ package pdwc_tb_port_pkg;
         reset_edges++;
         release_edges = 0;
         if (checks_on) begin
-          if (vif.host_ready)
-            fail("host_ready is high at an edge where rst_n is low");
-          if (vif.rd_ready)
-            fail("rd_ready is high at an edge where rst_n is low");
+          if (reset_edges >= PORT_CLOSED_EDGE && vif.host_ready)
+            fail($sformatf("host_ready is high at an edge where rst_n is low (edge %0d)", reset_edges));
+          if (reset_edges >= PORT_CLOSED_EDGE && vif.rd_ready)
+            fail($sformatf("rd_ready is high at an edge where rst_n is low (edge %0d)", reset_edges));
+          if (reset_edges >= CORE_RESET_EDGE && vif.host_valid && vif.host_ready)
+            fail($sformatf("a host beat was taken at edge %0d of a core reset, with the port logic in reset from edge %0d",
+                           reset_edges, CORE_RESET_EDGE));
+          if (reset_edges >= CORE_RESET_EDGE && vif.rd_valid && vif.rd_ready)
+            fail($sformatf("a read return beat was taken at edge %0d of a core reset, with the port logic in reset from edge %0d",
+                           reset_edges, CORE_RESET_EDGE));
           if (reset_edges > CORE_RESET_EDGE && vif.wr_valid)
             fail($sformatf("wr_valid is high at edge %0d of a core reset", reset_edges));
         end

@@ -15,6 +15,9 @@ package pdwc_tb_test_pkg;
     localparam real APB_PERIOD_NS = 10.0;
     localparam int  RESET_SETTLE  = 9;
 
+    // Core resets off the clock edge, in ps of an 833 ps period
+    localparam real RESET_OFFSETS_PS[4] = '{178.0, 421.0, 551.0, 721.0};
+
     virtual pdwc_tb_if  vif;
     pdwc_tb_host_driver host;
     pdwc_tb_controller  ctrl;
@@ -55,6 +58,7 @@ package pdwc_tb_test_pkg;
 
     function void phase(input string name);
       $display("INFO cycle %0d: %s", mon.cycle, name);
+      score.phase_name = name;
     endfunction
 
     // =========================================================================
@@ -222,10 +226,14 @@ package pdwc_tb_test_pkg;
     // Resets, index clear and start of traffic
     // =========================================================================
 
-    task core_reset_assert(input bit mid_cycle);
+    // Dropped between two rising edges of clk, the given time after one
+    task core_reset_assert(input real delay_ns);
       @(posedge vif.clk);
-      if (mid_cycle)
-        #(period_ns * 0.3);
+      #(delay_ns);
+      core_reset_drop();
+    endtask
+
+    function void core_reset_drop();
       vif.rst_n = 1'b0;
       score.core_reset();
       mon.host_enable_known = 0;
@@ -238,7 +246,7 @@ package pdwc_tb_test_pkg;
       ecc_corr_max          = 0;
       ecc_uncorr_min        = 0;
       ecc_uncorr_max        = 0;
-    endtask
+    endfunction
 
     task core_reset_release();
       @(posedge vif.clk);
@@ -691,7 +699,7 @@ package pdwc_tb_test_pkg;
       // Asserted between edges, with beats offered on both ports. Accesses
       // that start more than 8 apb_pclk cycles from either edge get PSLVERR.
       phase({"Core reset in traffic ", label});
-      core_reset_assert(1);
+      core_reset_assert(period_ns * 0.3);
       repeat (IRQ_RESET_PCLK) @(posedge vif.apb_pclk);
       if (vif.irq)
         fail($sformatf("irq is still high %0d apb_pclk edges after rst_n fell %s", IRQ_RESET_PCLK, label));
@@ -726,6 +734,40 @@ package pdwc_tb_test_pkg;
       reg_expect(REG_ORDER_ERR_COUNT, 32'd0, 32'hFFFF_FFFF, {" after the clear ", label});
       enable_host();
       wait_host_taken();
+    endtask
+
+    // Core reset dropped off the clock edge, in the cycle after beats were
+    // taken on both ports, with the next beats offered on both
+    task core_reset_off_edge(input real delay_ns);
+      string label;
+      int    waited;
+
+      label = $sformatf("%.3f ns after a rising edge of clk", delay_ns);
+      traffic_burst(2);
+      waited = 0;
+      do begin
+        @(posedge vif.clk);
+        waited++;
+      end while (!(vif.host_valid && vif.host_ready && vif.rd_valid && vif.rd_ready &&
+                   vif.rd_meta[1:0] == RD_OLD_DATA) && waited < 400);
+      if (waited >= 400)
+        fail($sformatf("bench: no cycle with beats taken on both ports before the core reset %s", label));
+      phase({"Core reset ", label, ", beats offered on both ports"});
+      #(delay_ns);
+      if (!vif.host_valid || !vif.rd_valid)
+        fail($sformatf("bench: no beat offered on the host or read return port at the core reset %s", label));
+      core_reset_drop();
+      repeat (4) @(posedge vif.apb_pclk);
+      core_reset_release();
+
+      repeat (RESET_SETTLE) @(posedge vif.apb_pclk);
+      wait_index_clear(1);
+      while (ctrl.backlog() != 0)
+        @(posedge vif.clk);
+      wait_cycles(20);
+      enable_host();
+      wait_host_taken();
+      wait_quiet(40);
     endtask
 
     task apb_reset_in_traffic(input bit odd, input string label);
@@ -848,6 +890,10 @@ package pdwc_tb_test_pkg;
       apb_reset_in_access();
 
       core_reset_in_traffic(0, "after an even access count");
+
+      // Both sides of the falling edge of clk
+      foreach (RESET_OFFSETS_PS[i])
+        core_reset_off_edge(period_ns * RESET_OFFSETS_PS[i] / 833.0);
       traffic_burst(4);
     endtask
 
