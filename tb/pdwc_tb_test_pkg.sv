@@ -33,6 +33,8 @@ package pdwc_tb_test_pkg;
     int          ecc_uncorr_min;
     int          ecc_uncorr_max;
     int          apb_count_base;
+    real         window_gbps[$];
+    bit          used_keys[int];
 
     function new(virtual pdwc_tb_if vif, pdwc_tb_host_driver host, pdwc_tb_controller ctrl,
                  pdwc_tb_apb_master apb, pdwc_tb_monitor mon, real period_ns, string test_name);
@@ -108,6 +110,51 @@ package pdwc_tb_test_pkg;
         end
       end
     endtask
+
+    // The monitor times host beats first to last of a window
+    function void open_window(input longint skip, input longint beats);
+      mon.window_first_beat  = mon.host_accepts + skip + 1;
+      mon.window_last_beat   = mon.window_first_beat + beats - 1;
+      mon.window_first_cycle = 0;
+      mon.window_last_cycle  = 0;
+    endfunction
+
+    function longint window_beats();
+      return mon.window_last_beat - mon.window_first_beat + 1;
+    endfunction
+
+    function longint window_cycles();
+      return (mon.window_last_cycle > 0) ? mon.window_last_cycle - mon.window_first_cycle + 1 : 0;
+    endfunction
+
+    function void close_window(input string name);
+      real gbps;
+      if (window_cycles() == 0) begin
+        fail($sformatf("bench: the write window of %s did not end", name));
+        return;
+      end
+      gbps = real'(window_beats()) * 64.0 / (real'(window_cycles()) * period_ns);
+      $display("INFO write window, %s: %0d beats in %0d cycles, %.4f a cycle, %.2f GB/s", name, window_beats(),
+               window_cycles(), real'(window_beats()) / real'(window_cycles()), gbps);
+      window_gbps.push_back(gbps);
+    endfunction
+
+    // One host beat a cycle through the whole window
+    function void expect_full_rate(input string name);
+      if (window_cycles() > window_beats())
+        fail($sformatf("%s: %0d host beats in %0d cycles, %.4f a cycle (host_ready low in %0d cycles), one a cycle required",
+                       name, window_beats(), window_cycles(), real'(window_beats()) / real'(window_cycles()),
+                       window_cycles() - window_beats()));
+    endfunction
+
+    function logic [29:0] new_key_in_set(input int slice, input logic [4:0] set);
+      logic [29:0] key;
+      do
+        key = key_in_set(24'($urandom()), 2'(slice), set, 1'($urandom()));
+      while (used_keys.exists(int'(key)));
+      used_keys[int'(key)] = 1;
+      return key;
+    endfunction
 
     function logic [23:0] random_stripe(input int slice);
       return stripe_in_slice(24'($urandom()), 2'(slice));
@@ -446,11 +493,8 @@ package pdwc_tb_test_pkg;
       $display("INFO previous records: %0d live and named, %0d older than the tail and dropped",
                score.chain_live, score.chain_dead);
       $display("INFO line-out grant order checked for %0d slices in flushes", score.grant_checks);
-      if (mon.window_last_cycle > 0) begin
-        gbps = real'(mon.window_last_beat - mon.window_first_beat + 1) * 64.0 /
-               (real'(mon.window_last_cycle - mon.window_first_cycle + 1) * period_ns);
-        $display("INFO write window: %0d beats in %0d cycles", mon.window_last_beat - mon.window_first_beat + 1,
-                 mon.window_last_cycle - mon.window_first_cycle + 1);
+      if (window_gbps.size() != 0) begin
+        gbps = window_gbps.min()[0];
         $display("FIGURE write_gbps %.2f", gbps);
       end
       if (score.merges_total > 0) begin
@@ -483,14 +527,14 @@ package pdwc_tb_test_pkg;
 
       // Steady window after one more stripe
       phase("Steady window after one more stripe");
-      mon.window_first_beat = mon.host_accepts + 8 * 128 + 128 + 1;
-      mon.window_last_beat  = mon.window_first_beat + 4096 - 1;
+      open_window(8 * 128 + 128, 4096);
       for (int i = 0; i < 36; i++) begin
         stripe = random_stripe(i % 4);
         stripes.push_back(stripe);
         full_stripe(stripe, random_disk(), random_disk());
       end
       wait_host_taken();
+      close_window("full stripes into a warm cache");
       wait_quiet(40);
 
       // A few merges on keys of recent stripes, cached or evicted
@@ -503,6 +547,85 @@ package pdwc_tb_test_pkg;
         wait_merges(merges);
         wait_quiet(40);
       end
+
+      two_deltas_in_one_slice();
+      stripes_over_distinct_lines(12, 12);
+      stripes_over_distinct_lines(1, 6);
+    endtask
+
+    // Four lines of distinct keys in every set of the slices given
+    task fill_sets(input logic [3:0] slices);
+      for (int s = 0; s < 4; s++)
+        if (slices[s])
+          for (int w = 0; w < 4; w++)
+            for (int set = 0; set < 32; set++)
+              host.push(new_key_in_set(s, 5'(set)), random_disk());
+      wait_host_taken();
+      wait_quiet(40);
+    endtask
+
+    // A host beat every cycle into one full slice: groups of 16 new keys in
+    // 16 sets and buckets, each written twice, so every new line evicts one
+    // and takes two deltas, and records fill the write port
+    task two_deltas_in_one_slice();
+      localparam int GROUPS = 130;
+      localparam int GROUP  = 16;
+      logic [29:0] keys[GROUP];
+      logic [4:0]  sets[$];
+      logic [11:0] buckets[$];
+      logic [4:0]  set;
+      int          slice;
+
+      slice = $urandom_range(3, 0);
+      phase($sformatf("Two deltas a line in slice %0d, a host beat every cycle", slice));
+      ctrl.latency_min = 12;
+      ctrl.latency_max = 12;
+      fill_sets(4'b0001 << slice);
+
+      open_window(2 * 2 * GROUP, (GROUPS - 2) * 2 * GROUP);
+      for (int g = 0; g < GROUPS; g++) begin
+        sets.delete();
+        buckets.delete();
+        for (int k = 0; k < GROUP; k++) begin
+          do
+            set = 5'($urandom());
+          while (set inside {sets});
+          sets.push_back(set);
+          do
+            keys[k] = new_key_in_set(slice, set);
+          while (bucket_of(keys[k]) inside {buckets});
+          buckets.push_back(bucket_of(keys[k]));
+        end
+        for (int pass = 0; pass < 2; pass++)
+          for (int k = 0; k < GROUP; k++)
+            host.push(keys[k], random_disk());
+      end
+      wait_host_taken();
+      close_window($sformatf("two deltas a line in slice %0d", slice));
+      expect_full_rate($sformatf("Two deltas a line in slice %0d", slice));
+      wait_quiet(40);
+    endtask
+
+    // Full-stripe writes over two disks into a cache whose lines all have
+    // distinct keys and buckets, so the first stripes of each slice evict
+    // lines of many buckets at a line a cycle
+    task stripes_over_distinct_lines(input int latency_min, input int latency_max);
+      string name;
+
+      name = $sformatf("Full stripes over lines of distinct buckets, old data after %0d to %0d cycles", latency_min,
+                       latency_max);
+      phase(name);
+      ctrl.latency_min = latency_min;
+      ctrl.latency_max = latency_max;
+      fill_sets(4'b1111);
+
+      open_window(0, 16 * 128);
+      for (int i = 0; i < 16; i++)
+        full_stripe(random_stripe(i % 4), random_disk(), random_disk());
+      wait_host_taken();
+      close_window(name);
+      expect_full_rate(name);
+      wait_quiet(40);
     endtask
 
     // =========================================================================
