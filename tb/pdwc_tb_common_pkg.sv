@@ -81,6 +81,10 @@ package pdwc_tb_common_pkg;
   localparam int LOG_FULL_MARGIN     = 256;
   localparam int STAGING_RECORDS     = 64;
 
+  // New P through an unloaded merge pipeline, one cycle more when the Q
+  // half of a record goes first
+  localparam int PIPELINE_LATENCY    = 13;
+
   // Reset timing, edges counted from the first edge that samples the pin
   localparam int PORT_CLOSED_EDGE    = 1;
   localparam int CORE_RESET_EDGE     = 3;

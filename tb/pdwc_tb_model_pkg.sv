@@ -61,6 +61,8 @@ package pdwc_tb_model_pkg;
     int          stalls;
     int          latency;
     bit          qualified;
+    bit          behind_q_half;
+    longint      staging_at_p;
     bit          early_rule;
     int          pos_lo;
     int          pos_hi;
@@ -168,6 +170,8 @@ package pdwc_tb_model_pkg;
     longint      index_poison_time;
     bit          half_pending;
     record_t     half;
+    longint      last_write_time;
+    logic [1:0]  last_write_kind;
     bit          size_written;
     longint      largest_order;
     set_model_t  sets [128];
@@ -287,6 +291,8 @@ package pdwc_tb_model_pkg;
         slice_injected[s] = 0;
       index_poison_time = NEVER;
       half_pending      = 0;
+      last_write_time   = -1;
+      last_write_kind   = WR_LOG_P;
     endfunction
 
     function void core_reset();
@@ -456,6 +462,7 @@ package pdwc_tb_model_pkg;
             merge.key          = meta[31:2];
             merge.old_p        = data;
             merge.t_p          = now;
+            merge.staging_at_p = staging_bound();
             merge.qualified    = drained && !flush_active && staging_bound() <= longint'(STAGING_RECORDS - 16);
             merge.early_rule   = merge.qualified && now - last_hold > longint'(LOOKUP_WINDOW);
             key_merged[int'(merge.key)] = 1;
@@ -550,9 +557,10 @@ package pdwc_tb_model_pkg;
       if (merges[m].seen_valid_p || now <= merges[m].t_p)
         return;
       if (valid && meta[1:0] == WR_NEW_P) begin
-        merges[m].seen_valid_p = 1;
-        merges[m].t_valid_p    = now;
-        merges[m].latency      = int'(now - merges[m].t_p) - merges[m].stalls;
+        merges[m].seen_valid_p  = 1;
+        merges[m].t_valid_p     = now;
+        merges[m].latency       = int'(now - merges[m].t_p) - merges[m].stalls;
+        merges[m].behind_q_half = last_write_time == now - 1 && last_write_kind == WR_LOG_Q;
         if (merges[m].qualified) begin
           qualified_merges++;
           if (merges[m].latency > largest_latency)
@@ -575,6 +583,8 @@ package pdwc_tb_model_pkg;
 
     function void write_accept(logic [63:0] meta, line_t data);
       int m;
+      last_write_time = now;
+      last_write_kind = meta[1:0];
       case (meta[1:0])
         WR_LOG_P: begin
           if (half_pending)
@@ -708,6 +718,22 @@ package pdwc_tb_model_pkg;
 
     function logic [2:0] merge_status(int m);
       return merges[m].status;
+    endfunction
+
+    function int merge_latency(int m);
+      return merges[m].seen_valid_p ? merges[m].latency : -1;
+    endfunction
+
+    function bit merge_qualified(int m);
+      return merges[m].qualified;
+    endfunction
+
+    function bit merge_behind_q_half(int m);
+      return merges[m].behind_q_half;
+    endfunction
+
+    function longint merge_staging_bound(int m);
+      return merges[m].staging_at_p;
     endfunction
 
     function logic merge_hit(int m);

@@ -783,6 +783,104 @@ package pdwc_tb_test_pkg;
         wait_host_taken();
         wait_quiet(40);
       end
+
+      merge_after_eviction_run();
+      merges_in_eviction_stream();
+    endtask
+
+    // Eight evictions into one slice in eight cycles from an idle write
+    // port, then old P of another key of the slice. Every key has an even
+    // bucket, so the records and the lookup share index memory 0.
+    task merge_after_eviction_run();
+      logic [29:0] merged[13];
+      logic [4:0]  sets[$];
+      logic [4:0]  set;
+      int          slice;
+      int          m;
+      int          latency;
+      int          bound;
+
+      phase("Old P 0 to 12 cycles after eight evictions in eight cycles, one index memory");
+      ctrl.latency_min = 3;
+      ctrl.latency_max = 3;
+      slice = $urandom_range(3, 0);
+      while (sets.size() < 8 + 13) begin
+        set = 5'($urandom());
+        if (!(set inside {sets}))
+          sets.push_back(set);
+      end
+      for (int j = 0; j < 8; j++)
+        for (int w = 0; w < 4; w++)
+          host.push(key_in_bucket(even_bucket(slice), sets[j], 1'(w % 2)), random_disk());
+      for (int d = 0; d < 13; d++) begin
+        merged[d] = key_in_bucket(even_bucket(slice), sets[8 + d], 1'($urandom()));
+        host.push(merged[d], random_disk());
+      end
+      wait_host_taken();
+
+      for (int d = 0; d < 13; d++) begin
+        wait_quiet(40);
+        for (int j = 0; j < 8; j++)
+          host.push(key_in_bucket(even_bucket(slice), sets[j], 1'($urandom())), random_disk());
+        wait_host_taken();
+        ctrl.send_parity(RD_OLD_P, merged[d], random_line(), longint'(ctrl.latency_max + d));
+        ctrl.send_parity(RD_OLD_Q, merged[d], random_line(), longint'(ctrl.latency_max + d + 2));
+        wait_merges(score.merges_total + 1);
+        m       = score.merge_count() - 1;
+        latency = score.merge_latency(m);
+        bound   = PIPELINE_LATENCY + (score.merge_behind_q_half(m) ? 1 : 0);
+        if (bound > MERGE_LATENCY_LIMIT)
+          bound = MERGE_LATENCY_LIMIT;
+        if (!score.merge_qualified(m))
+          fail($sformatf("bench: the merge %0d cycles after eight evictions was not timed", d));
+        else if (latency > bound)
+          fail($sformatf("old P %0d cycles after eight evictions in one index memory: new P valid %0d cycles after old P, more than the %0d of the merge pipeline%s",
+                         d, latency, bound, score.merge_behind_q_half(m) ? " behind the Q half of a record" : ""));
+      end
+      wait_quiet(40);
+    endtask
+
+    // Host beats every cycle on nine keys of one set, all with even
+    // buckets, so that most of them evict. Each stream starts from a
+    // drained design and old P comes 40 to 60 cycles into it, while the
+    // bench can still show that staging has room.
+    task merges_in_eviction_stream();
+      logic [29:0] keys[9];
+      logic [4:0]  set;
+      int          slice;
+      int          m;
+      int          latency;
+      int          worst;
+
+      phase("Merges in a stream of evictions to one set, one index memory");
+      ctrl.latency_min = 3;
+      ctrl.latency_max = 3;
+      slice = $urandom_range(3, 0);
+      set   = 5'($urandom());
+      for (int k = 0; k < 9; k++)
+        keys[k] = key_in_bucket(even_bucket(slice), set, 1'($urandom()));
+      worst = 0;
+      for (int round = 0; round < 16; round++) begin
+        wait_quiet(40);
+        for (int i = 0; i < 100; i++)
+          host.push(keys[$urandom_range(8, 0)], random_disk());
+        wait_cycles($urandom_range(60, 40));
+        merge_key(keys[$urandom_range(8, 0)], $urandom_range(6, 2));
+        wait_merges(score.merges_total + 1);
+        m       = score.merge_count() - 1;
+        latency = score.merge_latency(m);
+        if (!score.merge_qualified(m))
+          fail($sformatf("bench: merge %0d in the eviction stream was not timed, up to %0d records may have been held",
+                         round, score.merge_staging_bound(m)));
+        else if (latency > MERGE_LATENCY_LIMIT)
+          fail($sformatf("merge %0d in a stream of evictions to one set: new P valid %0d cycles after old P, more than %0d",
+                         round, latency, MERGE_LATENCY_LIMIT));
+        if (latency > worst)
+          worst = latency;
+        wait_host_taken();
+      end
+      wait_quiet(40);
+      $display("INFO merges in the eviction stream: largest latency %0d cycles", worst);
     endtask
 
     // =========================================================================
