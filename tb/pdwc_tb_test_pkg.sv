@@ -958,19 +958,27 @@ package pdwc_tb_test_pkg;
     endtask
 
     // Core reset dropped off the clock edge, in the cycle after beats were
-    // taken on both ports, with the next beats offered on both
+    // taken on both ports, with the next beats offered on both. A fixed
+    // old-data latency keeps the read return port busy every cycle.
     task core_reset_off_edge(input real delay_ns);
       string label;
       int    waited;
+      int    latency_min;
+      int    latency_max;
 
-      label = $sformatf("%.3f ns after a rising edge of clk", delay_ns);
+      label       = $sformatf("%.3f ns after a rising edge of clk", delay_ns);
+      latency_min = ctrl.latency_min;
+      latency_max = ctrl.latency_max;
+      ctrl.latency_min = 6;
+      ctrl.latency_max = 6;
       traffic_burst(2);
       waited = 0;
       do begin
         @(posedge vif.clk);
         waited++;
       end while (!(vif.host_valid && vif.host_ready && vif.rd_valid && vif.rd_ready &&
-                   vif.rd_meta[1:0] == RD_OLD_DATA) && waited < 400);
+                   vif.rd_meta[1:0] == RD_OLD_DATA && host.backlog() > 1 && ctrl.backlog() > 1) &&
+                 waited < 400);
       if (waited >= 400)
         fail($sformatf("bench: no cycle with beats taken on both ports before the core reset %s", label));
       phase({"Core reset ", label, ", beats offered on both ports"});
@@ -978,6 +986,8 @@ package pdwc_tb_test_pkg;
       if (!vif.host_valid || !vif.rd_valid)
         fail($sformatf("bench: no beat offered on the host or read return port at the core reset %s", label));
       core_reset_drop();
+      ctrl.latency_min = latency_min;
+      ctrl.latency_max = latency_max;
       repeat (4) @(posedge vif.apb_pclk);
       core_reset_release();
 
