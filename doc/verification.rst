@@ -44,9 +44,17 @@ beat was accepted, and returns old P and old Q beats to start merges. It
 drives ``wr_ready`` high, randomly low, or low for a set time. Design outputs
 reach the bench classes through copies taken at the falling clock edge,
 because one of the simulators never settles when a design output drives a
-virtual interface member. Bench inputs change only at rising edges and core
-resets are asserted 0.3 periods after a rising edge, so the copies equal the
-values at the next rising edge.
+virtual interface member. Bench inputs change only at rising edges, so the
+copies equal the values at the next rising edge. Core resets fall between
+two rising edges, 0.3 periods after one or 178, 421, 551 and 721 ps after
+one at the 833 ps period. The outputs are copied once more 1 ps after
+``rst_n`` falls, so that an output that moves with the pin after the falling
+edge is still seen as it is at the next rising edge.
+
+A monitor in the top module watches ``host_ready`` and ``rd_ready`` in every
+run. Either may change only in the time step of a rising edge of ``clk``,
+and a change at any other time fails with the output, its new value, the
+time since the last rising edge and the phase.
 
 2 Reference model
 =================
@@ -102,8 +110,19 @@ Parity order             Order errors counted as the model counts them, and
                          the next old P accepted only after new Q left.
 Merge latency            New P valid at most 15 cycles, counted with
                          ``wr_ready`` high, after old P, for every merge where
-                         the staging buffer provably has room (below).
-Resets                   Ready outputs low at every edge with ``rst_n`` low,
+                         the staging buffer provably has room (below). After
+                         eight evictions from an idle write port, at most
+                         ``PIPELINE_LATENCY`` (13) cycles, one more when the
+                         beat before new P is the Q half of a record.
+Host rate                One host beat every cycle through each timed window
+                         of the workload run's one-slice stream and
+                         full-stripe phases over lines of distinct buckets.
+                         ``FIGURE write_gbps`` is the lowest rate over all
+                         timed windows of the run.
+Resets                   Ready outputs low at every edge with ``rst_n`` low
+                         from ``PORT_CLOSED_EDGE`` (1), no beat taken on
+                         either port from ``CORE_RESET_EDGE`` (3), ready
+                         outputs changed only at rising edges of ``clk``,
                          ``wr_valid`` low from edge 4, ``rd_ready`` low
                          until edge 2052 after the release and high at it,
                          ``host_ready`` and ``wr_valid`` low until HOST_EN,
@@ -130,7 +149,10 @@ the key's last delta. The number of such deltas, plus unpaired host beats,
 less the records that left, bounds the staged and pending records. The
 latency bound is asserted when that number is at most 48, so that at least 16
 of the 64 staging entries are free. Other merges are checked for data and
-order, and their largest latency is printed for information.
+order, and their largest latency is printed for information. The merge run's
+phases of section 3 that time old P after evictions in one index memory
+start each stream from a drained design, and a merge of theirs that this
+bound leaves untimed fails the bench.
 
 The bench sees line-out grants only as record numbers, and sees no cycle in
 which a slice offers a line. A flush gives it one: each slice gets one flush
@@ -155,10 +177,20 @@ Run                             What it checks                                Co
 ==============================  ============================================  ===========================
 ``+test=workload``              One host beat a cycle, full-stripe writes     R1, R7, R8. Two deltas to
                                 over two disks into a warm cache (64          one line, order of records
-                                evicting misses, then 64 hits), 36 stripes.   on the write port
-                                Prints ``FIGURE write_gbps`` over 4,096
-                                beats after 1,152 beats of warm-up. Gives
-                                the activity for power.
+                                evicting misses, then 64 hits), 36 stripes,   on the write port
+                                4,096 beats timed after 1,152 beats of
+                                warm-up. Then one slice filled with
+                                distinct keys and a host beat every cycle
+                                on groups of 16 new keys in 16 sets and
+                                buckets, each written twice, old data after
+                                12 cycles (4,096 beats timed), and every
+                                slice filled with distinct keys before 16
+                                full stripes, with old data after 12
+                                cycles and after 1 to 6 (2,048 beats timed
+                                each). These three take one beat every
+                                cycle. Prints ``FIGURE write_gbps``, the
+                                lowest rate of the four windows. Gives the
+                                activity for power.
 ``+test=merge``                 Old P right after 64 evicting misses in       R2, S3, S6. Delta and merge
                                 each slice, old P with 40 staged records      lookup on one key
                                 behind a held write port, merges in
@@ -167,6 +199,14 @@ Run                             What it checks                                Co
                                 of the parity order table, STATUS bit 3,
                                 old P at 12 offsets into a run of 17
                                 evictions to buckets of one index memory.
+                                Old P 0 to 12 cycles after eight evictions
+                                in eight cycles from an idle write port,
+                                all in index memory 0, timed against
+                                ``PIPELINE_LATENCY``. Sixteen streams of a
+                                host beat every cycle on nine keys of one
+                                set, all in index memory 0, old data after
+                                3 cycles, each with old P 40 to 60 cycles
+                                in.
 ``+test=reset``                 Core reset in traffic after an odd and an     R3, R4, S5. Core reset in
                                 even APB access count, with stale old data,   mid-traffic, access after a
                                 an open merge and ``irq`` high, PSLVERR       reset or the index clear,
@@ -177,7 +217,11 @@ Run                             What it checks                                Co
                                 with host traffic flowing, APB reset in the
                                 setup phase of a write, and after each of
                                 the first six edges of its access phase
-                                with a held and a cleared bus.
+                                with a held and a cleared bus. Core resets
+                                178, 421, 551 and 721 ps after a rising
+                                edge of ``clk``, with beats taken on both
+                                ports at that edge and offered at the
+                                fall.
 ``+test=pairing``               Disks 0, 1, 254 and 255, each row of the      R4, R6
                                 pairing table including swapped old data,
                                 counters, write-1-to-clear, a write to
@@ -229,11 +273,20 @@ Run                             What it checks                                Co
 =====================
 
 Each class of check was run against outputs corrupted on purpose, by a
-wrapper that stood between the bench and an unchanged copy of the design.
-The checks added since were seen to fail on a mutant of the sign-off draw
-or on an edited copy of the RTL outside the repository, as the rows from
-top mutant 107 on give. The runs and the first message of each are listed
-in the following table.
+wrapper that stood between the bench and an unchanged copy of the design. The
+checks added since were seen to fail on a mutant of the sign-off draw or on
+an edited copy of the RTL outside the repository, as the rows from top mutant
+107 on give. The checks of the one-slice stream, the full stripes over lines
+of distinct buckets, the merges after evictions in one index memory and the
+ready outputs off the clock edge fail on the RTL of commit f0f3314 itself, as
+the last rows give. Of those, the rows of the full stripes and of the stream
+of evictions come from runs carried past their first failure, with
+Verilator's error limit raised, since a run otherwise ends at its first
+failed check. With a copy of that RTL outside the repository whose ready
+outputs are gated by a register of the pin instead of the pin, the reset run
+passes once ``PORT_CLOSED_EDGE`` is 2, since a ready output that changes only
+after a rising edge is still high at edge 1. The runs and the first message
+of each are listed in the following table.
 
 =========================================  ===============  ====================================================
 Corruption                                 Run              First message
@@ -275,6 +328,22 @@ Reset synchronizer of before commit        reset            IRQ_ENABLE reads 000
 Top mutant 16 (bit 1 of ``round_robin``    workload, flush  flush at cycle 10354: the line of slice 0 at set 0
 stuck at 1, in an edited copy)                              way 0 waited for 253 grants to other slices, more
                                                             than 3
+RTL of commit f0f3314, one-slice stream    workload         Two deltas a line in slice 3: 4096 host beats in
+                                                            4187 cycles, 0.9783 a cycle (host_ready low in 91
+                                                            cycles), one a cycle required
+RTL of commit f0f3314, full stripes over   workload         Full stripes over lines of distinct buckets, old
+lines of distinct buckets                                   data after 12 to 12 cycles: 2048 host beats in
+                                                            2137 cycles, 0.9584 a cycle (host_ready low in 89
+                                                            cycles), one a cycle required
+RTL of commit f0f3314, old P after eight   merge            merge of key 07bb1e86: new P valid 20 cycles
+evictions in one index memory                               (wr_ready high) after old P at cycle 10033 (Old P
+                                                            0 to 12 cycles after eight evictions in eight
+                                                            cycles, one index memory)
+RTL of commit f0f3314, old P in a stream   merge            merge 6 in a stream of evictions to one set: new P
+of evictions to one set                                     valid 16 cycles after old P, more than 15
+RTL of commit f0f3314, ready outputs       reset            host_ready went to 0 0.250 ns after a rising edge
+gated by the ``rst_n`` pin                                  of clk, between two edges (Core reset in traffic
+                                                            after an odd access count)
 =========================================  ===============  ====================================================
 
 5 Surviving mutants
@@ -358,8 +427,13 @@ Slice branches             97.3 %           98.6 %           not run
 
 The twelve runs took 13.8 s of simulation in Verilator (14.1 s before), and
 the bench check 34 s in all. On commit a18c8cc, with the added reset steps,
-they took 14.2 s and the bench check 32 s. The points that no run reaches are listed in
-the following table, with the reason.
+they took 14.2 s and the bench check 32 s. The phases of the last rows of
+section 4 lengthen three runs: ``workload`` from 13,118 to 24,391 cycles,
+``merge`` from 12,362 to 16,671 and ``reset`` from 22,470 to 32,218. Run one
+after another and carried to their end, the twelve runs took about 20 s of
+CPU in Verilator against about 17 to 19 s before, on a shared machine. The
+points that no run reaches are listed in the following table, with the
+reason.
 
 =================================  ==================================================================
 Point                              Reason
