@@ -15,6 +15,9 @@ package pdwc_tb_test_pkg;
     localparam real APB_PERIOD_NS = 10.0;
     localparam int  RESET_SETTLE  = 9;
 
+    // Core resets off the clock edge, in ps of an 833 ps period
+    localparam real RESET_OFFSETS_PS[4] = '{178.0, 421.0, 551.0, 721.0};
+
     virtual pdwc_tb_if  vif;
     pdwc_tb_host_driver host;
     pdwc_tb_controller  ctrl;
@@ -30,6 +33,8 @@ package pdwc_tb_test_pkg;
     int          ecc_uncorr_min;
     int          ecc_uncorr_max;
     int          apb_count_base;
+    real         window_gbps[$];
+    bit          used_keys[int];
 
     function new(virtual pdwc_tb_if vif, pdwc_tb_host_driver host, pdwc_tb_controller ctrl,
                  pdwc_tb_apb_master apb, pdwc_tb_monitor mon, real period_ns, string test_name);
@@ -55,6 +60,7 @@ package pdwc_tb_test_pkg;
 
     function void phase(input string name);
       $display("INFO cycle %0d: %s", mon.cycle, name);
+      score.phase_name = name;
     endfunction
 
     // =========================================================================
@@ -104,6 +110,51 @@ package pdwc_tb_test_pkg;
         end
       end
     endtask
+
+    // The monitor times host beats first to last of a window
+    function void open_window(input longint skip, input longint beats);
+      mon.window_first_beat  = mon.host_accepts + skip + 1;
+      mon.window_last_beat   = mon.window_first_beat + beats - 1;
+      mon.window_first_cycle = 0;
+      mon.window_last_cycle  = 0;
+    endfunction
+
+    function longint window_beats();
+      return mon.window_last_beat - mon.window_first_beat + 1;
+    endfunction
+
+    function longint window_cycles();
+      return (mon.window_last_cycle > 0) ? mon.window_last_cycle - mon.window_first_cycle + 1 : 0;
+    endfunction
+
+    function void close_window(input string name);
+      real gbps;
+      if (window_cycles() == 0) begin
+        fail($sformatf("bench: the write window of %s did not end", name));
+        return;
+      end
+      gbps = real'(window_beats()) * 64.0 / (real'(window_cycles()) * period_ns);
+      $display("INFO write window, %s: %0d beats in %0d cycles, %.4f a cycle, %.2f GB/s", name, window_beats(),
+               window_cycles(), real'(window_beats()) / real'(window_cycles()), gbps);
+      window_gbps.push_back(gbps);
+    endfunction
+
+    // One host beat a cycle through the whole window
+    function void expect_full_rate(input string name);
+      if (window_cycles() > window_beats())
+        fail($sformatf("%s: %0d host beats in %0d cycles, %.4f a cycle (host_ready low in %0d cycles), one a cycle required",
+                       name, window_beats(), window_cycles(), real'(window_beats()) / real'(window_cycles()),
+                       window_cycles() - window_beats()));
+    endfunction
+
+    function logic [29:0] new_key_in_set(input int slice, input logic [4:0] set);
+      logic [29:0] key;
+      do
+        key = key_in_set(24'($urandom()), 2'(slice), set, 1'($urandom()));
+      while (used_keys.exists(int'(key)));
+      used_keys[int'(key)] = 1;
+      return key;
+    endfunction
 
     function logic [23:0] random_stripe(input int slice);
       return stripe_in_slice(24'($urandom()), 2'(slice));
@@ -222,10 +273,14 @@ package pdwc_tb_test_pkg;
     // Resets, index clear and start of traffic
     // =========================================================================
 
-    task core_reset_assert(input bit mid_cycle);
+    // Dropped between two rising edges of clk, the given time after one
+    task core_reset_assert(input real delay_ns);
       @(posedge vif.clk);
-      if (mid_cycle)
-        #(period_ns * 0.3);
+      #(delay_ns);
+      core_reset_drop();
+    endtask
+
+    function void core_reset_drop();
       vif.rst_n = 1'b0;
       score.core_reset();
       mon.host_enable_known = 0;
@@ -238,7 +293,7 @@ package pdwc_tb_test_pkg;
       ecc_corr_max          = 0;
       ecc_uncorr_min        = 0;
       ecc_uncorr_max        = 0;
-    endtask
+    endfunction
 
     task core_reset_release();
       @(posedge vif.clk);
@@ -438,11 +493,8 @@ package pdwc_tb_test_pkg;
       $display("INFO previous records: %0d live and named, %0d older than the tail and dropped",
                score.chain_live, score.chain_dead);
       $display("INFO line-out grant order checked for %0d slices in flushes", score.grant_checks);
-      if (mon.window_last_cycle > 0) begin
-        gbps = real'(mon.window_last_beat - mon.window_first_beat + 1) * 64.0 /
-               (real'(mon.window_last_cycle - mon.window_first_cycle + 1) * period_ns);
-        $display("INFO write window: %0d beats in %0d cycles", mon.window_last_beat - mon.window_first_beat + 1,
-                 mon.window_last_cycle - mon.window_first_cycle + 1);
+      if (window_gbps.size() != 0) begin
+        gbps = window_gbps.min()[0];
         $display("FIGURE write_gbps %.2f", gbps);
       end
       if (score.merges_total > 0) begin
@@ -475,14 +527,14 @@ package pdwc_tb_test_pkg;
 
       // Steady window after one more stripe
       phase("Steady window after one more stripe");
-      mon.window_first_beat = mon.host_accepts + 8 * 128 + 128 + 1;
-      mon.window_last_beat  = mon.window_first_beat + 4096 - 1;
+      open_window(8 * 128 + 128, 4096);
       for (int i = 0; i < 36; i++) begin
         stripe = random_stripe(i % 4);
         stripes.push_back(stripe);
         full_stripe(stripe, random_disk(), random_disk());
       end
       wait_host_taken();
+      close_window("full stripes into a warm cache");
       wait_quiet(40);
 
       // A few merges on keys of recent stripes, cached or evicted
@@ -495,6 +547,85 @@ package pdwc_tb_test_pkg;
         wait_merges(merges);
         wait_quiet(40);
       end
+
+      two_deltas_in_one_slice();
+      stripes_over_distinct_lines(12, 12);
+      stripes_over_distinct_lines(1, 6);
+    endtask
+
+    // Four lines of distinct keys in every set of the slices given
+    task fill_sets(input logic [3:0] slices);
+      for (int s = 0; s < 4; s++)
+        if (slices[s])
+          for (int w = 0; w < 4; w++)
+            for (int set = 0; set < 32; set++)
+              host.push(new_key_in_set(s, 5'(set)), random_disk());
+      wait_host_taken();
+      wait_quiet(40);
+    endtask
+
+    // A host beat every cycle into one full slice: groups of 16 new keys in
+    // 16 sets and buckets, each written twice, so every new line evicts one
+    // and takes two deltas, and records fill the write port
+    task two_deltas_in_one_slice();
+      localparam int GROUPS = 130;
+      localparam int GROUP  = 16;
+      logic [29:0] keys[GROUP];
+      logic [4:0]  sets[$];
+      logic [11:0] buckets[$];
+      logic [4:0]  set;
+      int          slice;
+
+      slice = $urandom_range(3, 0);
+      phase($sformatf("Two deltas a line in slice %0d, a host beat every cycle", slice));
+      ctrl.latency_min = 12;
+      ctrl.latency_max = 12;
+      fill_sets(4'b0001 << slice);
+
+      open_window(2 * 2 * GROUP, (GROUPS - 2) * 2 * GROUP);
+      for (int g = 0; g < GROUPS; g++) begin
+        sets.delete();
+        buckets.delete();
+        for (int k = 0; k < GROUP; k++) begin
+          do
+            set = 5'($urandom());
+          while (set inside {sets});
+          sets.push_back(set);
+          do
+            keys[k] = new_key_in_set(slice, set);
+          while (bucket_of(keys[k]) inside {buckets});
+          buckets.push_back(bucket_of(keys[k]));
+        end
+        for (int pass = 0; pass < 2; pass++)
+          for (int k = 0; k < GROUP; k++)
+            host.push(keys[k], random_disk());
+      end
+      wait_host_taken();
+      close_window($sformatf("two deltas a line in slice %0d", slice));
+      expect_full_rate($sformatf("Two deltas a line in slice %0d", slice));
+      wait_quiet(40);
+    endtask
+
+    // Full-stripe writes over two disks into a cache whose lines all have
+    // distinct keys and buckets, so the first stripes of each slice evict
+    // lines of many buckets at a line a cycle
+    task stripes_over_distinct_lines(input int latency_min, input int latency_max);
+      string name;
+
+      name = $sformatf("Full stripes over lines of distinct buckets, old data after %0d to %0d cycles", latency_min,
+                       latency_max);
+      phase(name);
+      ctrl.latency_min = latency_min;
+      ctrl.latency_max = latency_max;
+      fill_sets(4'b1111);
+
+      open_window(0, 16 * 128);
+      for (int i = 0; i < 16; i++)
+        full_stripe(random_stripe(i % 4), random_disk(), random_disk());
+      wait_host_taken();
+      close_window(name);
+      expect_full_rate(name);
+      wait_quiet(40);
     endtask
 
     // =========================================================================
@@ -652,6 +783,104 @@ package pdwc_tb_test_pkg;
         wait_host_taken();
         wait_quiet(40);
       end
+
+      merge_after_eviction_run();
+      merges_in_eviction_stream();
+    endtask
+
+    // Eight evictions into one slice in eight cycles from an idle write
+    // port, then old P of another key of the slice. Every key has an even
+    // bucket, so the records and the lookup share index memory 0.
+    task merge_after_eviction_run();
+      logic [29:0] merged[13];
+      logic [4:0]  sets[$];
+      logic [4:0]  set;
+      int          slice;
+      int          m;
+      int          latency;
+      int          bound;
+
+      phase("Old P 0 to 12 cycles after eight evictions in eight cycles, one index memory");
+      ctrl.latency_min = 3;
+      ctrl.latency_max = 3;
+      slice = $urandom_range(3, 0);
+      while (sets.size() < 8 + 13) begin
+        set = 5'($urandom());
+        if (!(set inside {sets}))
+          sets.push_back(set);
+      end
+      for (int j = 0; j < 8; j++)
+        for (int w = 0; w < 4; w++)
+          host.push(key_in_bucket(even_bucket(slice), sets[j], 1'(w % 2)), random_disk());
+      for (int d = 0; d < 13; d++) begin
+        merged[d] = key_in_bucket(even_bucket(slice), sets[8 + d], 1'($urandom()));
+        host.push(merged[d], random_disk());
+      end
+      wait_host_taken();
+
+      for (int d = 0; d < 13; d++) begin
+        wait_quiet(40);
+        for (int j = 0; j < 8; j++)
+          host.push(key_in_bucket(even_bucket(slice), sets[j], 1'($urandom())), random_disk());
+        wait_host_taken();
+        ctrl.send_parity(RD_OLD_P, merged[d], random_line(), longint'(ctrl.latency_max + d));
+        ctrl.send_parity(RD_OLD_Q, merged[d], random_line(), longint'(ctrl.latency_max + d + 2));
+        wait_merges(score.merges_total + 1);
+        m       = score.merge_count() - 1;
+        latency = score.merge_latency(m);
+        bound   = PIPELINE_LATENCY + (score.merge_behind_q_half(m) ? 1 : 0);
+        if (bound > MERGE_LATENCY_LIMIT)
+          bound = MERGE_LATENCY_LIMIT;
+        if (!score.merge_qualified(m))
+          fail($sformatf("bench: the merge %0d cycles after eight evictions was not timed", d));
+        else if (latency > bound)
+          fail($sformatf("old P %0d cycles after eight evictions in one index memory: new P valid %0d cycles after old P, more than the %0d of the merge pipeline%s",
+                         d, latency, bound, score.merge_behind_q_half(m) ? " behind the Q half of a record" : ""));
+      end
+      wait_quiet(40);
+    endtask
+
+    // Host beats every cycle on nine keys of one set, all with even
+    // buckets, so that most of them evict. Each stream starts from a
+    // drained design and old P comes 40 to 60 cycles into it, while the
+    // bench can still show that staging has room.
+    task merges_in_eviction_stream();
+      logic [29:0] keys[9];
+      logic [4:0]  set;
+      int          slice;
+      int          m;
+      int          latency;
+      int          worst;
+
+      phase("Merges in a stream of evictions to one set, one index memory");
+      ctrl.latency_min = 3;
+      ctrl.latency_max = 3;
+      slice = $urandom_range(3, 0);
+      set   = 5'($urandom());
+      for (int k = 0; k < 9; k++)
+        keys[k] = key_in_bucket(even_bucket(slice), set, 1'($urandom()));
+      worst = 0;
+      for (int round = 0; round < 16; round++) begin
+        wait_quiet(40);
+        for (int i = 0; i < 100; i++)
+          host.push(keys[$urandom_range(8, 0)], random_disk());
+        wait_cycles($urandom_range(60, 40));
+        merge_key(keys[$urandom_range(8, 0)], $urandom_range(6, 2));
+        wait_merges(score.merges_total + 1);
+        m       = score.merge_count() - 1;
+        latency = score.merge_latency(m);
+        if (!score.merge_qualified(m))
+          fail($sformatf("bench: merge %0d in the eviction stream was not timed, up to %0d records may have been held",
+                         round, score.merge_staging_bound(m)));
+        else if (latency > MERGE_LATENCY_LIMIT)
+          fail($sformatf("merge %0d in a stream of evictions to one set: new P valid %0d cycles after old P, more than %0d",
+                         round, latency, MERGE_LATENCY_LIMIT));
+        if (latency > worst)
+          worst = latency;
+        wait_host_taken();
+      end
+      wait_quiet(40);
+      $display("INFO merges in the eviction stream: largest latency %0d cycles", worst);
     endtask
 
     // =========================================================================
@@ -691,7 +920,7 @@ package pdwc_tb_test_pkg;
       // Asserted between edges, with beats offered on both ports. Accesses
       // that start more than 8 apb_pclk cycles from either edge get PSLVERR.
       phase({"Core reset in traffic ", label});
-      core_reset_assert(1);
+      core_reset_assert(period_ns * 0.3);
       repeat (IRQ_RESET_PCLK) @(posedge vif.apb_pclk);
       if (vif.irq)
         fail($sformatf("irq is still high %0d apb_pclk edges after rst_n fell %s", IRQ_RESET_PCLK, label));
@@ -726,6 +955,50 @@ package pdwc_tb_test_pkg;
       reg_expect(REG_ORDER_ERR_COUNT, 32'd0, 32'hFFFF_FFFF, {" after the clear ", label});
       enable_host();
       wait_host_taken();
+    endtask
+
+    // Core reset dropped off the clock edge, in the cycle after beats were
+    // taken on both ports, with the next beats offered on both. A fixed
+    // old-data latency keeps the read return port busy every cycle.
+    task core_reset_off_edge(input real delay_ns);
+      string label;
+      int    waited;
+      int    latency_min;
+      int    latency_max;
+
+      label       = $sformatf("%.3f ns after a rising edge of clk", delay_ns);
+      latency_min = ctrl.latency_min;
+      latency_max = ctrl.latency_max;
+      ctrl.latency_min = 6;
+      ctrl.latency_max = 6;
+      traffic_burst(2);
+      waited = 0;
+      do begin
+        @(posedge vif.clk);
+        waited++;
+      end while (!(vif.host_valid && vif.host_ready && vif.rd_valid && vif.rd_ready &&
+                   vif.rd_meta[1:0] == RD_OLD_DATA && host.backlog() > 1 && ctrl.backlog() > 1) &&
+                 waited < 400);
+      if (waited >= 400)
+        fail($sformatf("bench: no cycle with beats taken on both ports before the core reset %s", label));
+      phase({"Core reset ", label, ", beats offered on both ports"});
+      #(delay_ns);
+      if (!vif.host_valid || !vif.rd_valid)
+        fail($sformatf("bench: no beat offered on the host or read return port at the core reset %s", label));
+      core_reset_drop();
+      ctrl.latency_min = latency_min;
+      ctrl.latency_max = latency_max;
+      repeat (4) @(posedge vif.apb_pclk);
+      core_reset_release();
+
+      repeat (RESET_SETTLE) @(posedge vif.apb_pclk);
+      wait_index_clear(1);
+      while (ctrl.backlog() != 0)
+        @(posedge vif.clk);
+      wait_cycles(20);
+      enable_host();
+      wait_host_taken();
+      wait_quiet(40);
     endtask
 
     task apb_reset_in_traffic(input bit odd, input string label);
@@ -848,6 +1121,10 @@ package pdwc_tb_test_pkg;
       apb_reset_in_access();
 
       core_reset_in_traffic(0, "after an even access count");
+
+      // Both sides of the falling edge of clk
+      foreach (RESET_OFFSETS_PS[i])
+        core_reset_off_edge(period_ns * RESET_OFFSETS_PS[i] / 833.0);
       traffic_burst(4);
     endtask
 
