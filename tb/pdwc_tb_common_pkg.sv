@@ -86,10 +86,10 @@ package pdwc_tb_common_pkg;
   localparam int PIPELINE_LATENCY    = 13;
 
   // Reset timing, edges counted from the first edge that samples the pin
-  localparam int PORT_CLOSED_EDGE    = 1;
-  localparam int CORE_RESET_EDGE     = 3;
+  localparam int PORT_CLOSED_EDGE    = 4;
+  localparam int CORE_RESET_EDGE     = 4;
   localparam int APB_RESET_EDGE      = 3;
-  localparam int READ_OPEN_EDGE      = 2052;
+  localparam int READ_OPEN_EDGE      = 2053;
   localparam int IRQ_RESET_PCLK      = 4;
 
   // Line-out grants to other slices while a slice has a line

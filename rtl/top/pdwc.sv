@@ -513,6 +513,8 @@ module pdwc (
   logic               lines_idle;
   logic [6:0]         stage_count;
   logic [6:0]         index_used;
+  logic               newest_held;
+  logic               merge_gap;
 
   pdwc_dispatch u_dispatch (
     .clk              (clk),
@@ -811,6 +813,8 @@ module pdwc (
     .pending_slice  (pending_slice),
     .stage_count    (stage_count),
     .index_used     (index_used),
+    .newest_held    (newest_held),
+    .merge_gap      (merge_gap),
     .grant_enable   (!clear_running),
     .record_valid   (record_valid),
     .response_valid (response_valid),
@@ -868,6 +872,7 @@ module pdwc (
     .stage_write        (stage_write),
     .stage_address      (stage_address),
     .stage_count        (stage_count),
+    .merge_gap          (merge_gap),
     .new_p_request      (new_p_request),
     .new_p_meta         (new_p_meta),
     .new_p_pushed       (new_p_pushed),
@@ -1008,6 +1013,7 @@ module pdwc (
     .inject_done         (index_inject_done),
     .clear_running       (clear_running),
     .index_used          (index_used),
+    .newest_held         (newest_held),
     .corrected_count     (index_corrected),
     .uncorrectable_count (index_uncorrectable),
     .mem_enable          (index_enable),

@@ -23,6 +23,8 @@ module pdwc_line_arbiter (
   input  logic [1:0]         pending_slice,
   input  logic [6:0]         stage_count,
   input  logic [6:0]         index_used,
+  input  logic               newest_held,
+  output logic               merge_gap,
   input  logic               grant_enable,
 
   // line taken by the log appender or the merge unit
@@ -139,9 +141,27 @@ module pdwc_line_arbiter (
                            && (lookup_pending && !lookup_slice[slice] ? room_reserved : room);
   end
 
+  // One cycle without a grant lets the merge's index read in, once a
+  // lookup. The line that it holds back lands one cycle later.
+  logic gap;
+  logic gap_done;
+
+  assign gap       = lookup_pending && newest_held && !gap_done;
+  assign merge_gap = gap_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap_done <= 1'b0;
+    end else begin
+      gap_done <= lookup_pending && (gap_done || gap);
+    end
+  end
+
   always_comb begin
     grant_next = 4'd0;
-    if (lookup_pending && eligible[pending_slice]) begin
+    if (gap) begin
+      grant_next = 4'd0;
+    end else if (lookup_pending && eligible[pending_slice]) begin
       grant_next[pending_slice] = 1'b1;
     end else begin
       for (int offset = 3; offset >= 0; offset--) begin

@@ -37,6 +37,7 @@ module pdwc_log_appender (
   output logic [6:0]   stage_count,
 
   // new parity from the merge unit
+  input  logic         merge_gap,
   input  logic         new_p_request,
   input  logic [63:0]  new_p_meta,
   output logic         new_p_pushed,
@@ -361,6 +362,10 @@ module pdwc_log_appender (
   assign port_space = !spare_valid;
   assign hold_pick  = hold_eligible[hold_older] ? hold_older : !hold_older;
 
+  // A merge that took a grant gap has its response one cycle late, so no
+  // record starts until the response has landed, to keep a Q half from
+  // going ahead of its new P.
+
   always_comb begin
     new_p_pushed  = 1'b0;
     new_q_pushed  = 1'b0;
@@ -377,9 +382,9 @@ module pdwc_log_appender (
         new_p_pushed = 1'b1;
       end else if (new_q_request) begin
         new_q_pushed = 1'b1;
-      end else if (hold_eligible != 2'b00) begin
+      end else if (hold_eligible != 2'b00 && !merge_gap) begin
         hold_p_push[hold_pick] = 1'b1;
-      end else if (staged_valid) begin
+      end else if (staged_valid && !merge_gap) begin
         staged_p_push = 1'b1;
       end
     end

@@ -30,6 +30,7 @@ module pdwc_log_index (
   output logic             inject_done,
   output logic             clear_running,
   output logic [6:0]       index_used,
+  output logic             newest_held,
   output logic [1:0]       corrected_count,
   output logic [1:0]       uncorrectable_count,
 
@@ -319,6 +320,24 @@ module pdwc_log_index (
 
   assign newest_read[0] = trk_need_read && trk_match == '0 && !trk_bucket[0] && !record_read[0];
   assign newest_read[1] = trk_need_read && trk_match == '0 && trk_bucket[0] && !record_read[1];
+
+  // A merge read held back by record reads in two cycles in a row asks the
+  // line-out arbiter for a cycle without a record. Records of one macro
+  // landing every cycle would else hold it until after the response.
+  logic newest_blocked;
+  logic newest_blocked_q;
+
+  assign newest_blocked = trk_need_read && trk_match == '0 && newest_read == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest_blocked_q <= 1'b0;
+      newest_held      <= 1'b0;
+    end else begin
+      newest_blocked_q <= newest_blocked;
+      newest_held      <= newest_blocked && newest_blocked_q;
+    end
+  end
 
   // ===========================================================================
   // Sweep of entries older than the tail
