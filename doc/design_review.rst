@@ -16,7 +16,8 @@ and budgets, and gave ten findings (R1 to R10). The second gave six cases
 (S1 to S6). Every finding held for the plan, and each was fixed in the
 specification. The tables give the failing case, its severity, the fix and
 the test or run that covers it. Bench runs are named by their test name,
-and flow runs by level and stage.
+and flow runs by level and stage. A third review, of later changes to the log index and
+the resets, is given in section 4.
 
 2 First review
 ==============
@@ -145,4 +146,53 @@ S6    High      Accepting old P only when its         Every old P beat is regist
                 early, and deltas entering the slice
                 meanwhile push the latency to about
                 18.
+====  ========  ====================================  ======================================  ========================
+
+4 Review of the index and reset changes
+=======================================
+
+The pending buffer of the log index was enlarged to 48 entries, and the
+ready outputs became registers that take the reset one edge ahead of the
+logic behind them (commit c150c6b). Both changes were reviewed from the
+requirements and the plan alone, before the layout that carries them. The
+findings are listed in the following table. D3 and D4 remain open (README).
+
+====  ========  ====================================  ======================================  ========================
+ID    Severity  Failing case                          Fix                                     Covered by
+====  ========  ====================================  ======================================  ========================
+D1    High      Records of one index macro decided    The index flags a merge read held back  merge (eight evictions
+                in every cycle from -3 to 8 hold the  in cycles 2 and 3, the arbiter grants   into one macro before
+                merge's read of the newest record     no line in cycle 4, and the read        old P, evictions to one
+                back until cycle 13, so new P comes   issues by cycle 8. No record starts     set and one macro), 14
+                in cycle 17.                          after the gap until the response has    cycles at most
+                                                      landed (commit 043588d).
+D2    High      A sweep reads bucket B, a record of   None needed in the RTL: the sweep       not reached by a bench
+                B then reads and drains, and the      skips its write when a record of the    run; RTL read
+                sweep write erases the live entry.    bucket reaches the record register or
+                                                      the bucket drains after its read. The
+                                                      plan now says so.
+D3    Medium    A burst into one macro fills the      None. The latency limit holds when the  open
+                buffer to 47 entries; the response    index's pending buffer has room for
+                of a merge of that slice waits for    the slice's evictions, as for staging
+                drains and new P comes in cycle 17    (interface, section 5.3).
+                or later.
+D4    Medium    Victims whose buckets all fall in     None within single-port index macros,   open
+                one macro need a read and a drain     which serve one access a cycle. The
+                each; a round of 64 misses and 64     rate assumes buckets spread over both
+                hits takes at least 144 cycles, at    macros, and the derived bound is given
+                most 68.3 GB/s.                       (specification 7.3, interface 8).
+D5    Low       A core reset of 1 or 2 edges of clk   The reset must stay low for 2 edges of  not simulated
+                releases the top before the slices    apb_pclk. Shorter pulses are not
+                take it, leaving stale credits.       allowed (interface, section 6).
+D6    Low       The plan said the core reset comes    The register is bypassed in scan_mode   scan shift of the top
+                straight from the pin in scan_mode,   in the RTL. The plan now says so.
+                but it is one register after the
+                synchronizer.
+D7    Low       An APB access set up before rst_n     The access may complete either way      not simulated
+                rises can complete normally, against  when it is in progress as the pin
+                the promise of an error response.     falls or rises (interface, 6.1).
+D8    Low       apb_presetn falling between the       Either way for a fall between the       not simulated
+                first and second enable edges races   first and second enable edges
+                the hand-over, so the write may be    (interface, section 6.2).
+                made.
 ====  ========  ====================================  ======================================  ========================

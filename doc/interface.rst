@@ -210,9 +210,11 @@ tags, disks and chunks are equal. The delta is dispatched to the command
 queue of its slice, and the slice folds it into a line. With one host beat and
 one old-data beat each cycle, the block takes one host beat each cycle,
 76.8 GB/s, provided that lines average two deltas, that the old data of a host
-beat arrives after the host beat is accepted and within 12 cycles of it, and
-that the write port is ready. When every beat evicts a line, the write port
-carries two beats for each host beat and the rate halves.
+beat arrives after the host beat is accepted and within 12 cycles of it,
+that the write port is ready, and that the log buckets of the evicted lines
+spread over both log index memories (section 8). When every beat evicts a
+line, the write port carries two beats for each host beat and the rate
+halves.
 
 Evicted lines are numbered in the order in which the log appender takes them,
 starting from the record number register and wrapping modulo 2^31. A record
@@ -230,8 +232,10 @@ is granted at most 12 lines in that time: at most 8 ahead of the response in
 the slice's in-order line-out queue, the response, and at most 3 behind it.
 The round robin starts again after each of these grants, so each can let 2
 further grants to other slices pass a waiting slice, and each lookup adds at
-most 36 grants to the wait. Records of the slices are numbered in the order
-of their grants.
+most 36 grants to the wait. Once in each lookup, the arbiter may grant no
+line for one cycle, to let the log index read the newest record of the
+merge's bucket. Records of the slices are numbered in the order of their
+grants.
 
 Each record carries the number of the previous record of the same bucket
 (section 4.2) in its Q half, or previous valid 0 when the bucket has no live
@@ -293,7 +297,8 @@ the Q half of a record always follows its P half.
 
 New P is valid on the write port at most 15 cycles after the cycle in which
 the old P beat was accepted, counted with ``wr_ready`` high, when the staging
-buffer has room for the key's slice's pending evictions. New Q follows when
+buffer and the log index's pending buffer have room for the key's slice's
+pending evictions. New Q follows when
 the old Q beat has been accepted. The block accepts the next old P beat only
 after new Q has left, because it holds ``rd_ready`` low from the acceptance
 of the old Q beat until then.
@@ -414,8 +419,8 @@ read return beat offered from the first cycle after the release is taken in
 the first cycle in which its ready output is high, and processed normally.
 
 The APB side learns of the core reset through a synchronizer. An access that
-is in progress when ``rst_n`` falls, or that starts within 8 ``apb_pclk``
-cycles after it rises, may complete either way: normally, or with
+is in progress when ``rst_n`` falls or rises, or that starts within 8
+``apb_pclk`` cycles after it rises, may complete either way: normally, or with
 ``apb_pslverr`` high, read data 0 and no effect. One that completes normally
 reads the register as it was before the reset, or its reset value after the
 release.
@@ -437,9 +442,11 @@ of the crossing            first updated at edge 3 after it rises
 ``apb_pslverr``
 Core half of the crossing  Held in reset from edge 3 of ``clk`` counted from
                            the reset of the APB half, and released likewise
-Access cut off by the      No effect when the pin falls before the second
-reset                      edge with ``apb_penable`` high. When it falls
-                           later the access is made, because the bridge
+Access cut off by the      No effect when the pin falls before the first
+reset                      edge with ``apb_penable`` high, and either way
+                           when it falls between the first and the second
+                           such edge. When it falls later the access is
+                           made, because the bridge
                            hands it to the core at the third such edge, also
                            when that edge follows the fall, with
                            ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata``
@@ -557,6 +564,14 @@ Two records in one bucket              The later one names the earlier as
 Staging full                           The appender stops taking lines. The
                                        slices stall, then ``host_ready``
                                        falls. Nothing is lost
+Records of one log index memory        Each record needs a read and a write
+                                       of its bucket's memory. When 40 or
+                                       more records have gone to one memory
+                                       beyond the other faster than it
+                                       drains, line-out grants wait as for
+                                       staging full, and a burst of 64
+                                       records of one memory takes at least
+                                       79 cycles
 ``wr_ready`` low                       The beat on the port is held. Work
                                        backs up as for staging full
 Order of records on the write port     Free within the grant order of

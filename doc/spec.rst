@@ -128,7 +128,8 @@ Instance              Clock         Input                        Holds in reset
 The output of ``u_core_sync`` is the ready reset, which clears the
 ``host_ready`` and ``rd_ready`` registers. One more register after it gives
 the core reset of the top's logic, so the two ready outputs are low one edge
-before the logic behind them takes the reset. The top drives the ``rst_n``
+before the logic behind them takes the reset. ``scan_mode`` bypasses that
+register as well. The top drives the ``rst_n``
 of each slice from a register, and the slice registers it once more at its
 pin edge before use, so a slice takes the core reset two cycles after the top
 and sees it as an ordinary synchronous input.
@@ -166,8 +167,9 @@ section 6.
 ``host_ready`` and ``rd_ready`` are the pairing unit's registers alone, so
 they change only after rising edges of ``clk``. They are cleared while the
 ready reset or the core reset is asserted, so they are low from edge 3 until
-the release and the index clear are over, whatever the length of the pulse
-on the pin. A beat offered at edge 1, 2 or 3 can still enter the host or
+the release and the index clear are over. A shorter pulse than the 2 edges
+of ``apb_pclk`` above can release the top before the slices have taken the
+reset, which leaves stale command credits, and is not allowed. A beat offered at edge 1, 2 or 3 can still enter the host or
 read-return register, and the reset at edge 4 drops it without a trace at
 the ports.
 
@@ -336,7 +338,10 @@ The port has a pair of output registers, the one that drives the port and a
 spare that takes a beat pushed while the port holds. ``wr_ready`` therefore
 drives only the enables of their clock gates and no arbiter logic. The merge
 latency is 13 cycles (section 7.4), and 14 when the P half of a record was
-pushed in the cycle before new P, because its Q half must go first.
+pushed in the cycle before new P, because its Q half must go first. After a
+grant gap for the merge's index read (section 3.6) no record P half starts
+until the merge's response has landed, so that case cannot add to the
+cycle that the gap may cost.
 
 3.6 Log index
 -------------
@@ -381,9 +386,16 @@ frees a drained entry one cycle late.
 
 The merge's newest-record value is replaced by every record of its bucket
 that is numbered after the merge starts, in the cycle in which it is
-numbered. The sweep takes one bucket at a
-time and writes the entry invalid when its record is no longer live. It
-does not correct a single-bit error in place.
+numbered. A merge read that record reads have held back in two cycles in a
+row raises a request, and the line-out arbiter then grants no line for one
+cycle, once a lookup. That gap reaches the index four cycles later as a
+cycle without a record read, so the merge read issues by cycle 8 of the
+merge (section 7.4).
+
+The sweep takes one bucket at a time and writes the entry invalid when its
+record is no longer live. It skips the write when a record of the bucket
+reaches the record register, or the bucket drains, between its read and its
+write. It does not correct a single-bit error in place.
 
 The liveness of a record's previous record is checked against the record's
 own number and LOG_TAIL, and that of the merge's newest record and of a
@@ -848,8 +860,9 @@ Staging           1 record in or  Up to 0.5     32 of 64 records held
                   out             record in
                                   and out
 Write port        1 beat          1 beat
-Log index         1 access a      0.5 read,
-                  macro           0.5 write
+Log index         1 access a      0.5 read,     1 read a cycle, drains in the
+                  macro           0.5 write     other macro, up to 40 entries
+                                                pending
 ================  ==============  ============  ===============================
 
 Two deltas a line means one eviction every two cycles, and each record is two
@@ -864,6 +877,19 @@ of which go to the write port through the holding registers and half into
 staging, so staging
 holds at most 32 records and drains during the 64 hits. One slice can evict
 a line a cycle only with the slot rule of section 4.3.
+
+Each record of the burst reads its bucket's index macro, and a macro drains
+only in a cycle in which no record reads it, so the pending buffer grows by
+the records that one macro takes beyond the other (section 3.6). With
+buckets that fall on either macro with equal chance, that surplus is a
+random walk. In a model of 2,000,000 bursts of 64 records it exceeded 32 in
+8 in 100,000 bursts and 40 in 1 in 2,000,000, against the 40 that the
+arbiter's bound leaves for it. The buffer drains during the 64 hits. The
+rate therefore assumes that the buckets of the evicted lines spread over
+both macros. When most of them fall in one macro, that macro must serve a
+read and a drain for each record. A burst of 64 misses whose buckets all
+fall in one macro then takes at least 79 cycles, and two deltas a line give
+at most about 68 GB/s.
 
 7.4 Merge latency
 -----------------
@@ -895,19 +921,29 @@ Cycle   Step
 
 New P is valid 13 cycles after the old P beat was accepted, against the limit
 of 15. It takes 14 cycles when the P half of a record was pushed in cycle
-12, because its Q half must go first. The largest latency over all bench
-runs was 13 cycles (run R05). The count holds when the appender can take the
-earlier evictions of the slice as they are granted, which is the staging
-condition of Parity-delta write cache interface, section 5.3. Those
-evictions do not delay the response, because they reserved their slots in C1
-before it and are granted one a cycle from the dispatch of the lookup on.
+12, because its Q half must go first. The count holds when the appender and
+the log index can take the earlier evictions of the slice as they are
+granted, which is the condition of Parity-delta write cache interface,
+section 5.3. Those evictions do not delay the response, because they
+reserved their slots in C1 before it and are granted one a cycle from the
+dispatch of the lookup on.
+
+The index reads the newest record of the merge's bucket from cycle 2. When
+record reads of its macro hold that read back in cycles 2 and 3, the
+arbiter grants no line in cycle 4 (section 3.6), the read issues in cycle 8
+at the latest, and its value is known in cycle 12. The gap puts the response
+one cycle later when the slice has a line for every grant up to it, and new
+P then takes 14 cycles. A record's Q half cannot add a further cycle, since
+no record starts after the gap until the response has landed. The largest
+latency over the bench runs of commit 043588d was 14 cycles, in the runs
+with records of one index macro landing every cycle.
 
 When C1 holds a delta or flush stalled for a line-out slot as the lookup
 reaches C0 in cycle 3 (during a flush, for example), the lookup waits in the
 lookup slot (section 4.1). The grant of cycle 3 to the slice frees a slot,
 the stalled command leaves C1 at the end of cycle 4, and the lookup is in C1
 in cycle 5. Such a merge takes one cycle more, 14 cycles, or 15 when the Q
-half of a record must go first.
+half of a record goes first or a grant gap delays the response.
 
 Three steps of the top share a cycle with a wire crossing: the stripe hash on
 the way to the dispatch register, the arbiter decision from the

@@ -120,11 +120,11 @@ Host rate                One host beat every cycle through each timed window
                          ``FIGURE write_gbps`` is the lowest rate over all
                          timed windows of the run.
 Resets                   Ready outputs low at every edge with ``rst_n`` low
-                         from ``PORT_CLOSED_EDGE`` (1), no beat taken on
-                         either port from ``CORE_RESET_EDGE`` (3), ready
+                         from ``PORT_CLOSED_EDGE`` (4), no beat taken on
+                         either port from ``CORE_RESET_EDGE`` (4), ready
                          outputs changed only at rising edges of ``clk``,
-                         ``wr_valid`` low from edge 4, ``rd_ready`` low
-                         until edge 2052 after the release and high at it,
+                         ``wr_valid`` low from edge 5, ``rd_ready`` low
+                         until edge 2053 after the release and high at it,
                          ``host_ready`` and ``wr_valid`` low until HOST_EN,
                          ``irq`` low 4 ``apb_pclk`` edges after ``rst_n``
                          falls, ``apb_pready`` low from edge 4 of an APB
@@ -282,11 +282,12 @@ ready outputs off the clock edge fail on the RTL of commit f0f3314 itself, as
 the last rows give. Of those, the rows of the full stripes and of the stream
 of evictions come from runs carried past their first failure, with
 Verilator's error limit raised, since a run otherwise ends at its first
-failed check. With a copy of that RTL outside the repository whose ready
-outputs are gated by a register of the pin instead of the pin, the reset run
-passes once ``PORT_CLOSED_EDGE`` is 2, since a ready output that changes only
-after a rising edge is still high at edge 1. The runs and the first message
-of each are listed in the following table.
+failed check. Every row of the table was run on RTL before commit c150c6b,
+whose logic took the core reset at edge 3, and the rows of corrupted
+outputs and edited copies were not repeated since. On the
+RTL of commit 043588d every run passes, with ``PORT_CLOSED_EDGE`` and
+``CORE_RESET_EDGE`` at 4. The runs and the first message of each are listed
+in the following table.
 
 =========================================  ===============  ====================================================
 Corruption                                 Run              First message
