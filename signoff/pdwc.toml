@@ -5,6 +5,12 @@
 include = ["signoff/pdwc.limits.toml", "signoff/pdwc_bumps.toml"]
 design  = "designs/pdwc.json"
 
+# The timing audit behind the sdc, exceptions, clocks and constrained checks
+# runs on one thread. A run of the clocks check alone took 56 minutes at
+# -j 4 (R17), close to the 60-minute time-out of each tool, so every
+# time-out is tripled.
+patience = 3
+
 [vars]
 top_layout  = "build/pdwc/results/asap7/pdwc/base/6_final"
 slice_views = "build/pdwc_slice/views"
