@@ -1356,6 +1356,7 @@ package pdwc_tb_test_pkg;
       wait_quiet(40);
 
       number_boundaries();
+      entries_read_after_drain();
     endtask
 
     // Records on both sides of 2^28 are looked up by merges while the tail
@@ -1428,6 +1429,77 @@ package pdwc_tb_test_pkg;
         wait_merges(score.merges_total + 2);
       end
       wait_quiet(40);
+    endtask
+
+    function logic [29:0] new_key_in_bucket(input logic [11:0] bucket, input logic [4:0] set);
+      logic [29:0] key;
+      do
+        key = key_in_bucket(bucket, set, 1'($urandom()));
+      while (used_keys.exists(int'(key)));
+      used_keys[int'(key)] = 1;
+      return key;
+    endfunction
+
+    // Three rounds of 48 misses, four in each of three sets of every slice,
+    // each way of a set with a bucket of its own in index memory 0. The
+    // second round evicts the first and the third round the second, so every
+    // bucket gets a record in a run of 48, whose record reads keep the memory
+    // from draining until the run ends, and later a second record that reads
+    // the drained entry. Merges of unwritten keys read each entry in between.
+    task entries_read_after_drain();
+      localparam int SETS = 3;
+      logic [11:0] buckets[4][SETS][4];
+      logic [4:0]  sets[SETS];
+      logic [4:0]  set_base;
+      bit          chosen[int];
+      int          first;
+      int          found;
+      int          merges;
+
+      phase("Index entries that waited behind a run of record reads, read back");
+      ctrl.latency_min = 3;
+      ctrl.latency_max = 3;
+      set_base = 5'($urandom());
+      for (int k = 0; k < SETS; k++)
+        sets[k] = set_base + 5'(11 * k);
+      for (int s = 0; s < 4; s++)
+        for (int k = 0; k < SETS; k++)
+          for (int w = 0; w < 4; w++) begin
+            do
+              buckets[s][k][w] = even_bucket(s);
+            while (chosen.exists(int'(buckets[s][k][w])));
+            chosen[int'(buckets[s][k][w])] = 1;
+          end
+
+      for (int round = 0; round < 3; round++) begin
+        // newest record of every bucket, read from the index memory
+        if (round == 2) begin
+          merges = score.merges_total;
+          foreach (buckets[s, k, w]) begin
+            merge_key(new_key_in_bucket(buckets[s][k][w], sets[k] ^ 5'd16));
+            merges++;
+          end
+          wait_merges(merges, 10000);
+          wait_quiet(40);
+        end
+
+        first = score.record_count();
+        for (int w = 0; w < 4; w++)
+          for (int k = 0; k < SETS; k++)
+            for (int s = 0; s < 4; s++)
+              host.push(new_key_in_bucket(buckets[s][k][w], sets[k]), random_disk());
+        wait_host_taken();
+        wait_quiet(40);
+
+        found = 0;
+        for (int r = first; r < score.record_count(); r++)
+          if (chosen.exists(int'(bucket_of(score.record_key(r)))))
+            found++;
+        if (round > 0 && found != 4 * SETS * 4)
+          fail($sformatf("bench: round %0d of misses gave %0d records in its buckets, not %0d", round, found,
+                         4 * SETS * 4));
+      end
+      check_counters("after the entries that waited to drain were read back");
     endtask
 
     // =========================================================================
