@@ -229,14 +229,23 @@ Run                             What it checks                                Co
                                 the map, HOST_EN cleared after the start
                                 with a host beat offered.
 ``+test=log``                   REC_NEXT 456 records below the 2^31 wrap,     R5, R8, S1. Two records in
-                                LOG_SIZE 400, log full with merges still      one bucket
-                                taken, the tail moved forward four times,
+                                LOG_SIZE 400, log full with merges still      one bucket, records of one
+                                taken, the tail moved forward four times,     log index memory
                                 reused buckets whose records fell behind
                                 the tail. Then 32 flushed records on both
                                 sides of 2^28, looked up by merges with the
                                 tail below them, with the tail 4,096 ahead
                                 of next, and after REC_NEXT and the tail
-                                are moved to 0x8000.
+                                are moved to 0x8000. Last, three rounds of
+                                48 evictions, each to a bucket of its own
+                                in index memory 0 and each round evicting
+                                the round before, with a merge of an
+                                unwritten key of every bucket before the
+                                third. The first record of each bucket
+                                waits to drain behind the record reads of
+                                its run, and is then read back as the
+                                newest record and as the previous record
+                                of the second, with the ECC counters at 0.
 ``+test=ecc``                   ERR_INJECT single and double on a line of     Section 7.2 of the
                                 one slice, on two slices at once, on an       interface description
                                 evicted line, and on the log index; status
@@ -282,9 +291,10 @@ ready outputs off the clock edge fail on the RTL of commit f0f3314 itself, as
 the last rows give. Of those, the rows of the full stripes and of the stream
 of evictions come from runs carried past their first failure, with
 Verilator's error limit raised, since a run otherwise ends at its first
-failed check. Every row of the table was run on RTL before commit c150c6b,
-whose logic took the core reset at edge 3, and the rows of corrupted
-outputs and edited copies were not repeated since. On the
+failed check. Every row of the table but that of top mutant 96 was run on
+RTL before commit c150c6b, whose logic took the core reset at edge 3, and
+the rows of corrupted outputs and edited copies were not repeated since.
+Top mutant 96 was edited into a copy of the RTL of commit 043588d. On the
 RTL of commit 043588d every run passes, with ``PORT_CLOSED_EDGE`` and
 ``CORE_RESET_EDGE`` at 4. The runs and the first message of each are listed
 in the following table.
@@ -329,6 +339,10 @@ Reset synchronizer of before commit        reset            IRQ_ENABLE reads 000
 Top mutant 16 (bit 1 of ``round_robin``    workload, flush  flush at cycle 10354: the line of slice 0 at set 0
 stuck at 1, in an edited copy)                              way 0 waited for 253 grants to other slices, more
                                                             than 3
+Top mutant 96 (entry 30 of the log index   log              record 32834 of key 35422524: names record 32816 as
+pending buffer takes the record register                    previous, the previous record of bucket 000005c4 is
+in cycles without a match, in an edited                     32798
+copy)
 RTL of commit f0f3314, one-slice stream    workload         Two deltas a line in slice 3: 4096 host beats in
                                                             4187 cycles, 0.9783 a cycle (host_ready low in 91
                                                             cycles), one a cycle required
@@ -364,6 +378,39 @@ newest record named as valid must still be live (Parity-delta write cache
 specification, section 3.3), and is caught as "reports newest record ... as valid,
 but it is no longer live". The slice survivors of the lookup slot and of
 the slot rule are caught by the stall phase of the ``backpressure`` run.
+
+The top-level draw on the RTL of commit 043588d left mutant 96 as its one
+survivor. In the mutated netlist the inverted term
+``request_q && record_match[entry]`` enables the number and the check bits
+of entry 30 of the log index's pending buffer, so the entry takes the
+number in the record register in every cycle without a match. An entry that
+waits two or more cycles to drain is then written with a later number, and
+with check bits that fit it, which shows only when its bucket is read
+again. Entry 30 is taken only while entries 0 to 29 are all pending, and
+the longest run of records to distinct buckets of one index memory that the
+other phases aim for has 17 (``merge`` run). The last phase of the ``log``
+run (section 3) answers it. The copies of the following table are edited
+copies of the RTL outside the repository, and the message is the first of
+the failing run unless the row says otherwise.
+
+====================================  =========  ==========================================================
+Run                                   Bench      Outcome
+====================================  =========  ==========================================================
+Copy with the term inverted for       b9d0d36    ``log``, ``merge`` and ``random +seed=1`` pass (no other
+entry 30 alone, three runs                       run was made)
+Same copy, bench check                916c6bb    ``log`` fails, the other eleven runs pass: "record 32834
+                                                 of key 35422524: names record 32816 as previous, the
+                                                 previous record of bucket 000005c4 is 32798"
+Same copy, ``log`` with Verilator's   916c6bb    Also fails the third record of another bucket, and the
+error limit raised                               merge of bucket 000005c4, which "reports newest record
+                                                 32816, which belongs to bucket 01e"
+Copy that refreshes only the check    916c6bb    ``log`` fails at the phase's counter check:
+bits of every entry without a match              "ECC_CORR_COUNT reads 321 after the entries that waited
+(one reading of the mutant's                     to drain were read back"
+description), ``log``
+Mutation check of the top, ``-j 3``   916c6bb    Mutant 96 caught in ``log`` with the message of the copy;
+                                                 30 of 30 and 20 of 20 caught
+====================================  =========  ==========================================================
 
 The mutants that still survive are answered in the following table.
 
@@ -407,24 +454,25 @@ not set by a pending index entry        then read from the index memory after th
 
 The figures before the added phases come from the sign-off runs on commit
 b76670a, and those after from the same runs on commit cd5961c, which
-changes only the bench. The last column is the top's mutation check alone
-on commit 2748a7e, after the reset synchronizer change of commit 70e7acd,
-which draws anew. Each was made with ``signoff run CONFIG --only mutants``
-or ``--only coverage``, with ``-j 4``. They are listed in the following
-table.
+changes only the bench. The column of commit 2748a7e is the top's mutation
+check alone, after the reset synchronizer change of commit 70e7acd, which
+draws anew, and that of commit 916c6bb the same check on the RTL of commit
+043588d with the last phase of the ``log`` run. Each was made with
+``signoff run CONFIG --only mutants`` or ``--only coverage``, with ``-j 4``,
+except the last, with ``-j 3``. They are listed in the following table.
 
-=========================  ===============  ===============  ===============
-Figure                     b76670a          cd5961c          2748a7e
-=========================  ===============  ===============  ===============
-Top mutants, all           28 of 30         29 of 30         30 of 30
-Top mutants, control       17 of 20         20 of 20         20 of 20
-Slice mutants, all         29 of 30         29 of 30         not run
-Slice mutants, control     14 of 20         16 of 20         not run
-Top lines                  98.7 %           99.2 %           not run
-Top branches               97.0 %           98.6 %           not run
-Slice lines                98.1 %           99.8 %           not run
-Slice branches             97.3 %           98.6 %           not run
-=========================  ===============  ===============  ===============
+=========================  ===============  ===============  ===============  ===============
+Figure                     b76670a          cd5961c          2748a7e          916c6bb
+=========================  ===============  ===============  ===============  ===============
+Top mutants, all           28 of 30         29 of 30         30 of 30         30 of 30
+Top mutants, control       17 of 20         20 of 20         20 of 20         20 of 20
+Slice mutants, all         29 of 30         29 of 30         not run          not run
+Slice mutants, control     14 of 20         16 of 20         not run          not run
+Top lines                  98.7 %           99.2 %           not run          not run
+Top branches               97.0 %           98.6 %           not run          not run
+Slice lines                98.1 %           99.8 %           not run          not run
+Slice branches             97.3 %           98.6 %           not run          not run
+=========================  ===============  ===============  ===============  ===============
 
 The twelve runs took 13.8 s of simulation in Verilator (14.1 s before), and
 the bench check 34 s in all. On commit a18c8cc, with the added reset steps,
@@ -432,8 +480,15 @@ they took 14.2 s and the bench check 32 s. The phases of the last rows of
 section 4 lengthen three runs: ``workload`` from 13,118 to 24,391 cycles,
 ``merge`` from 12,362 to 16,671 and ``reset`` from 22,470 to 32,218. Run one
 after another and carried to their end, the twelve runs took about 20 s of
-CPU in Verilator against about 17 to 19 s before, on a shared machine. The
-points that no run reaches are listed in the following table, with the
+CPU in Verilator against about 17 to 19 s before, on a shared machine.
+
+The last phase of the ``log`` run lengthens it from 14,583 to 16,359
+cycles. In the bench check at ``-j 3`` on commit 916c6bb, the twelve runs
+took 15.8 s of simulation and the check 42 s, against 18.5 s and 45 s on
+commit b9d0d36 just before. Run one after another, three times each on the
+shared machine, they took 14.6 to 15.4 s of CPU against 14.0 to 16.3 s.
+
+The points that no run reaches are listed in the following table, with the
 reason.
 
 =================================  ==================================================================
