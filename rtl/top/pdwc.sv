@@ -994,6 +994,7 @@ module pdwc (
   pdwc_log_index u_index (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .record_request      (index_request),
     .record_bucket       (index_bucket),
     .record_number       (index_number),

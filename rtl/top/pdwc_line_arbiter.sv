@@ -38,7 +38,7 @@ module pdwc_line_arbiter (
 );
 
   localparam int STAGE_RECORDS  = 64;
-  localparam int INDEX_ENTRIES  = 48;
+  localparam int INDEX_ENTRIES  = 40;
   localparam int LOOKUP_RESERVE = 2;
 
   // ===========================================================================

@@ -5,6 +5,7 @@
 module pdwc_log_index (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // record lookup and update, one a cycle
   input  logic             record_request,
@@ -42,7 +43,7 @@ module pdwc_log_index (
   input  logic [1:0][38:0] mem_read_data
 );
 
-  localparam int ENTRIES = 48;
+  localparam int ENTRIES = 40;
 
   localparam logic [1:0] OWNER_NONE   = 2'd0;
   localparam logic [1:0] OWNER_RECORD = 2'd1;
@@ -132,15 +133,11 @@ module pdwc_log_index (
   // ===========================================================================
 
   // A record is looked up and entered from this register, one cycle after it
-  // is numbered, and its check bits are made on the way in. Only the merge's
-  // newest record follows the record as it is numbered.
+  // is numbered. Only the merge's newest record follows the record as it is
+  // numbered.
   logic        request_q;
   logic [11:0] bucket_q;
   logic [30:0] number_q;
-  logic [6:0]  check_q;
-  logic [38:0] record_word;
-
-  assign record_word = encode({1'b1, record_number});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -153,7 +150,6 @@ module pdwc_log_index (
   always_ff @(posedge clk) begin
     bucket_q <= record_bucket;
     number_q <= record_number;
-    check_q  <= record_word[38:32];
   end
 
   // ===========================================================================
@@ -163,7 +159,6 @@ module pdwc_log_index (
   logic [ENTRIES-1:0]        pending_valid;
   logic [ENTRIES-1:0][11:0]  pending_bucket;
   logic [ENTRIES-1:0][30:0]  pending_number;
-  logic [ENTRIES-1:0][6:0]   pending_check;
   logic [ENTRIES-1:0]        record_same;
   logic [ENTRIES-1:0]        record_same_next;
   logic                      bucket_repeats;
@@ -260,16 +255,28 @@ module pdwc_log_index (
 
   assign index_used = used_q;
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (load[entry]) begin
-        pending_bucket[entry] <= bucket_q;
-      end
-      if (load[entry] || (request_q && record_match[entry])) begin
-        pending_number[entry] <= number_q;
-        pending_check[entry]  <= check_q;
-      end
+  // Each entry's registers run on a gated clock, since a record loads or
+  // updates at most one entry a cycle. An update rewrites the bucket with the
+  // same value.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
+    logic        entry_clk;
+    logic [11:0] bucket;
+    logic [30:0] number;
+
+    pdwc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[entry] || (request_q && record_match[entry])),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bucket <= bucket_q;
+      number <= number_q;
     end
+
+    assign pending_bucket[entry] = bucket;
+    assign pending_number[entry] = number;
   end
 
   // ===========================================================================
@@ -367,7 +374,7 @@ module pdwc_log_index (
   for (genvar macro = 0; macro < 2; macro++) begin : gen_port
     logic [ENTRIES-1:0] candidates;
     logic [11:0]        drain_bucket;
-    logic [38:0]        drain_word;
+    logic [30:0]        drain_number;
 
     always_comb begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -381,11 +388,10 @@ module pdwc_log_index (
         end
       end
       drain_bucket = '0;
-      drain_word   = '0;
+      drain_number = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         drain_bucket = drain_bucket | (pending_bucket[entry] & {12{drain_select[macro][entry]}});
-        drain_word   = drain_word | ({pending_check[entry], 1'b1, pending_number[entry]}
-                                     & {39{drain_select[macro][entry]}});
+        drain_number = drain_number | (pending_number[entry] & {31{drain_select[macro][entry]}});
       end
     end
 
@@ -397,9 +403,10 @@ module pdwc_log_index (
                              && !busy_high[macro] && candidates == '0;
     assign sweep_drained[macro] = drain[macro] && drain_bucket == sweep_bucket;
 
-    // The word is 0 when the macro has no pending entry. A sweep writes only
-    // then, and 0 is the invalid entry it writes.
-    assign write_word[macro] = drain_word;
+    // The check bits are made as the entry drains. The word is 0 when the
+    // macro has no pending entry. A sweep writes only then, and 0 is the
+    // invalid entry it writes.
+    assign write_word[macro] = candidates != '0 ? encode({1'b1, drain_number}) : 39'd0;
 
     always_comb begin
       mem_enable[macro] = clear_active || record_read[macro] || newest_read[macro]
