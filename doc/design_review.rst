@@ -151,8 +151,8 @@ S6    High      Accepting old P only when its         Every old P beat is regist
 4 Review of the index and reset changes
 =======================================
 
-The pending buffer of the log index was enlarged to 48 entries, and the
-ready outputs became registers that take the reset one edge ahead of the
+The pending buffer of the log index was enlarged to 48 entries (40 since
+commit 90b7905), and the ready outputs became registers that take the reset one edge ahead of the
 logic behind them (commit c150c6b). Both changes were reviewed from the
 requirements and the plan alone, before the layout that carries them. The
 findings are listed in the following table. D3 and D4 remain open (README).
@@ -179,8 +179,8 @@ D3    Medium    A burst into one macro fills the      None. The latency limit ho
 D4    Medium    Victims whose buckets all fall in     None within single-port index macros,   open
                 one macro need a read and a drain     which serve one access a cycle. The
                 each; a round of 64 misses and 64     rate assumes buckets spread over both
-                hits takes at least 144 cycles, at    macros, and the derived bound is given
-                most 68.3 GB/s.                       (specification 7.3, interface 8).
+                hits takes at least 144 cycles, at    macros. With 40 entries the bound is
+                most 68.3 GB/s.                       about 65 GB/s (specification 7.3).
 D5    Low       A core reset of 1 or 2 edges of clk   The reset must stay low for 2 edges of  not simulated
                 releases the top before the slices    apb_pclk. Shorter pulses are not
                 take it, leaving stale credits.       allowed (interface, section 6).

@@ -565,13 +565,13 @@ Staging full                           The appender stops taking lines. The
                                        slices stall, then ``host_ready``
                                        falls. Nothing is lost
 Records of one log index memory        Each record needs a read and a write
-                                       of its bucket's memory. When 40 or
-                                       more records have gone to one memory
-                                       beyond the other faster than it
-                                       drains, line-out grants wait as for
+                                       of its bucket's memory. When about
+                                       34 more records have gone to one
+                                       memory than to the other, faster than
+                                       it drains, line-out grants wait as for
                                        staging full, and a burst of 64
                                        records of one memory takes at least
-                                       79 cycles
+                                       87 cycles
 ``wr_ready`` low                       The beat on the port is held. Work
                                        backs up as for staging full
 Order of records on the write port     Free within the grant order of

@@ -358,8 +358,9 @@ content of an SRAM is undefined after power-up.
 
 A record reaches the index in a register, one cycle after it is numbered,
 and its previous record is known 4 cycles after it was numbered. New entries
-wait in a pending buffer of 48 entries, which combines writes to one bucket.
-A read of a bucket that hits the buffer takes its value from there and needs
+wait in a pending buffer of 40 entries, which combines writes to one bucket.
+An entry holds the bucket and the record number on a clock gated by its load
+or update, and its check bits are made as it drains. A read of a bucket that hits the buffer takes its value from there and needs
 no macro read. Each macro serves one access a cycle, in the priority order of
 the following table.
 
@@ -378,8 +379,8 @@ and later the drain, and a macro drains only in a cycle in which no record or
 merge reads it. Records that land one a cycle therefore fill the buffer by
 about the number of records that one macro takes beyond the other. The
 line-out arbiter grants a line only while the entries in use and the lines
-on their way stay below 48 (below 46 for the other slices while a lookup is
-open), so grants go on while the surplus of one macro stays within 40
+on their way stay below 40 (below 38 for the other slices while a lookup is
+open), so grants go on while the surplus of one macro stays within about 34
 records (section 7.3). The count of entries in use includes the
 record register and the record being numbered. It is registered, so it
 frees a drained entry one cycle late.
@@ -861,7 +862,7 @@ Staging           1 record in or  Up to 0.5     32 of 64 records held
                                   and out
 Write port        1 beat          1 beat
 Log index         1 access a      0.5 read,     1 read a cycle, drains in the
-                  macro           0.5 write     other macro, up to 40 entries
+                  macro           0.5 write     other macro, up to 34 entries
                                                 pending
 ================  ==============  ============  ===============================
 
@@ -883,13 +884,14 @@ only in a cycle in which no record reads it, so the pending buffer grows by
 the records that one macro takes beyond the other (section 3.6). With
 buckets that fall on either macro with equal chance, that surplus is a
 random walk. In a model of 2,000,000 bursts of 64 records it exceeded 32 in
-8 in 100,000 bursts and 40 in 1 in 2,000,000, against the 40 that the
+8 in 100,000 bursts and 34 in 2.4 in 100,000, against the about 34 that the
 arbiter's bound leaves for it. The buffer drains during the 64 hits. The
 rate therefore assumes that the buckets of the evicted lines spread over
 both macros. When most of them fall in one macro, that macro must serve a
 read and a drain for each record. A burst of 64 misses whose buckets all
-fall in one macro then takes at least 79 cycles, and two deltas a line give
-at most about 68 GB/s.
+fall in one macro then takes at least 87 cycles to be granted, since at
+most 39 of its records can be outstanding when the last is granted, and two
+deltas a line give at most about 65 GB/s.
 
 7.4 Merge latency
 -----------------
@@ -1302,7 +1304,8 @@ valid bit of their stage through ``pdwc_clock_gate``, which instantiates the
 kit cell ``ICGx1_ASAP7_75t_R`` and whose test enable is tied to ``scan_en``,
 so every gated register shifts in the mode ``shift``. In a slice the
 internal banks of C3 to C6, the history of the fold bypass and the queues
-are gated. Registers that drive or capture slice ports have plain enables
+are gated. At the top, each of the 40 entries of the log index's pending
+buffer has a gate of its own. Registers that drive or capture slice ports have plain enables
 and no clock gate, because a gated clock arrives after the mean clock
 arrival from which the port budgets count (70 ps late in run R02).
 ``apb_pclk`` has a small tree of its own for the APB bridge and the interrupt
