@@ -26,6 +26,20 @@ set design_args {-case_ports -slew_margin 10}
 # aims 2 ps over it: sign-off read run R16's top 7.6 ps better than the flow
 # and run R17a's 8.2 ps worse (-0.5 ps on a path from the east line output
 # to the west write data), on its own extraction.
+# The arbiter's grant registers clocked about 471 ps at the slow corner in
+# the layout of 90b7905, against up to 516 ps at the line-out registers that
+# their out_credit pins load: 45 ps of skew against the 42 ps that each side
+# of a slice port may take (flow/common/flat.mk).  One buffer on the clock
+# pin of each grant register moves it about 25 ps later, and the repair's
+# routing takes the new nets.  u_slice2's registers clock 12 to 15 ps
+# earlier than the other slices', so its grant register keeps its leaf: with
+# a buffer its skew went to -46.1 ps.
+source flow/top/clock_leaves.tcl
+global_route -start_incremental
+delay_register_clocks {^u_arbiter\.out_credit\\?\[[013]\\?\]} $::env(CTS_DELAY_BUFFER)
+detailed_placement
+global_route -end_incremental
+
 unset_case_analysis [get_ports scan_mode]
 repair_routed_timing -setup_margin 10 -hold_margin 2 -design_args $design_args \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]

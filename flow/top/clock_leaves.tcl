@@ -139,3 +139,41 @@ proc split_slow_clock_leaves {limit} {
     utl::info FLW 964 "Clock leaves split: $split"
     return $split
 }
+
+# Gives each register whose name matches a regular expression a clock buffer
+# of its own between its leaf and its clock pin; returns the number of
+# buffers
+proc delay_register_clocks {pattern master_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 974 "No cell $master_name for the clock delays."
+    }
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![regexp $pattern [$inst getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            utl::error FLW 975 "Register [$inst getName] has no clock net to delay."
+        }
+        set leaf [$clock_pin getNet]
+        incr added
+        set buffer [odb::dbInst_create $block $master clock_delay_$added]
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clock_delay_net_$added]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $leaf
+        [$buffer findITerm Y] connect $net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        utl::info FLW 976 "Clock of [$inst getName] delayed through clock_delay_$added on [$leaf getName]."
+    }
+    if {$added == 0} {
+        utl::error FLW 977 "No register matches $pattern for a clock delay."
+    }
+    return $added
+}
