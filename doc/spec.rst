@@ -1325,6 +1325,17 @@ second none, and the slowest register clock pin read 46.2 ps at the typical
 corner on the routed layout (a timing session of the project on the final
 database and the flow's parasitics).
 
+Each side of a slice port may take 42 ps of skew from the mean arrival (5%
+of the period). The arbiter's grant registers drive ``out_credit``, which
+loads every line-out register of a slice, so their pairs reach the slice's
+latest registers. In the layout of commit 90b7905 those of ``u_slice1`` and
+``u_slice3`` clocked at 471 ps at the slow corner against up to 516 ps, 43.1
+and 44.8 ps of skew. The routed ECO of the top therefore gives the grant
+registers of ``u_slice0``, ``u_slice1`` and ``u_slice3`` a clock buffer of
+their own, about 25 ps later. That of ``u_slice2`` keeps its leaf, because
+that slice's registers clock 12 to 15 ps earlier and a buffer took its skew
+to -46.1 ps.
+
 11 Scan
 =======
 
