@@ -1,19 +1,19 @@
 name,figure,value
 pdwc,bench_merge_latency_cycles,13
 pdwc,bench_write_gbps,76.83
-pdwc,cell_area_um2,19934.6
+pdwc,cell_area_um2,21146.4
 pdwc,core_area_um2,178488
 pdwc,die_area_um2,181063
-pdwc,excepted_endpoints,2152
-pdwc,exceptions,23
-pdwc,hold_slack_ns,0.003587
+pdwc,excepted_endpoints,2218
+pdwc,exceptions,22
+pdwc,hold_slack_ns,0.003065
 pdwc,max_delays_ns,10.833
 pdwc,period_ns,0.833
-pdwc,power_mw,904.783
-pdwc,setup_slack_ns,0.026937
-pdwc,synth_cells,70941
-pdwc,timed_endpoints,136789
-pdwc,wire_length_um,1.9571e+06
+pdwc,power_mw,919.382
+pdwc,setup_slack_ns,0.029293
+pdwc,synth_cells,76463
+pdwc,timed_endpoints,142562
+pdwc,wire_length_um,2.06623e+06
 pdwc_slice,bench_merge_latency_cycles,13
 pdwc_slice,bench_write_gbps,76.83
 pdwc_slice,cell_area_um2,15380.6

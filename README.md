@@ -11,104 +11,102 @@ of one hardened slice partition (`pdwc_slice`, 128 lines each) around a top
 level (`pdwc`) that holds pairing, dispatch, merge, the log appender and
 index, and the APB configuration, with 86 SRAM macros in all.
 
-![The top after routing, run R17, whose layout R18 rebuilt bit for bit: the four slices as abstracts in the corners, the log index column and the staging macros in the centre](runs/pdwc_final_r17.png)
+![The top after routing, run R22: the four slices as abstracts in the corners, the log index column and the staging macros in the centre, the west half denser with the control and the log index logic](runs/pdwc_final_r22.png)
 
 **Status: the slice is signed off (SIGNOFF PASS); the top is open on one
 row whose reason starts with `tool:` (SIGNOFF OPEN), for which the project's
-own drop check stands in.** Both come from the closing run R18: `make
-signoff` from a clean clone of commit `1b2dc6e` with an empty build folder,
-which built both levels from RTL to GDS, the hand-off, both whole sign-off
-runs and the project's own checks (record runs/r18_release.rst). The top's
-only open item is sign-off's ir check, which takes each hardened slice's
-whole power at one node (row pdwc:ir). R18's layouts equal those of R17,
-laid out from commit `2d0b4ee` (runs/r17_closure.rst), bit for bit; the
-commits after `2d0b4ee` change documents, records and the rows of
-`signoff/pending`, and no input of a layout. Every figure below names the
-run that made it, and runs/README.rst lists the runs. Release 1.0 is
-described at the end of this file.
+own drop check stands in.****
+The figures below come from run R22 (runs/r22_index_reset.rst): the top
+laid out from commit `349bd38`, with a log index whose pending buffer holds
+40 entries, a cycle without a grant for a merge's held index read, and
+ready outputs that come from registers. The slice's RTL and flow are those
+of release 1.0; its layout was built again from them on this machine and its
+whole sign-off run repeated (SIGNOFF PASS, 29 checks). The commits after
+`349bd38` change documents and records. Every figure below names the run
+that made it, and runs/README.rst lists the runs. Release 1.0, whose top
+still has the faults that R22 mends, is described at the end of this file.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps and top +26.9 ps by sign-off; flat across both levels +4.5 ps | R18 (`1b2dc6e`) |
-| Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps and top +3.6 ps by sign-off; flat +30.7 ps at SS and +3.7 ps at FF | R18 (`1b2dc6e`) |
-| Power | none set | 208.7 mW a slice, 904.8 mW for the block (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views) | R18 (`1b2dc6e`) |
-| Throughput | at least 76.8 GB/s | 76.83 GB/s (bench workload) | R18 (`1b2dc6e`) (sign-off bench) |
-| Merge latency | at most 15 cycles | 13 cycles, largest over all bench runs | R18 (`1b2dc6e`) (sign-off bench) |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels; the answers to survivors are in doc/verification.rst | R18 (`1b2dc6e`) |
-| Coverage | 90% of lines and branches | pass at both levels | R18 (`1b2dc6e`) |
-| Cells | planned 65,000 a slice and 71,003 at the top (the estimate corrected to the measured size) | 65,574 a slice after synthesis, 85,246 placed with taps and buffers; the top's added cells are counted by cause in `make added-cells` (42,488 without fill and decap) | R18 (`1b2dc6e`) |
-| SRAMs | 86 | 20 a slice and 6 at the top | R18 (`1b2dc6e`) |
-| Slice start utilization | 63% with macros | 63%, outline 361.152 x 82.08 um; 66.9% after placement | R02, R18 (`1b2dc6e`) (floorplan check) |
-| Die | about four times as long as tall | 1016.064 x 178.2 um (5.7 : 1), the outline fixed at freeze and locked as die area goals. At the plan's 178.2 um height the four slices alone span 722 um (4.05 : 1); a 4 : 1 outline of this area would be 851 x 213 um (doc/spec.rst, section 8) | R06, R18 (`1b2dc6e`) |
-| Channels between slices | at most 12 um | 11.88 um | R18 (`1b2dc6e`) (floorplan check) |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 (sign-off routing and floorplan checks) | R18 (`1b2dc6e`) |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% VDD and 0.801% VSS (sign-off); top 1.36% VDD and 1.42% VSS with each slice's current at its supply points (`make top-ir`); sign-off's top figure takes each slice as one point load, 4.05% and 3.60% at the slices' centres (tool row) | R18 (`1b2dc6e`) |
-| Clock slew | 60 ps at the typical corner at register clock pins (sign-off's ASAP7 limit) | slowest register clock pin 44.35 ps, 0 of 32,100 over (sign-off); R16 had 17 over, up to 78.42 ps | R18 (`1b2dc6e`) |
-| SLVT share | at most 32% of cells | slice 8.0%, top 11.8% of the cells with logic (`make vt-share`) | R18 (`1b2dc6e`) |
-| Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops (31.9 us a pattern at 100 MHz); top chains 32 to 38 of 4,572 or 4,573 and chain 39 (apb_pclk) of 94 (45.7 us); every chain shifts in simulation | R18 (`1b2dc6e`) (floorplan check, scan shift) |
-| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | at most 37.1 ps at SS and 30.2 ps at FF | R18 (`1b2dc6e`) (`make clock-report`) |
-| Routing | no router violation, no overflow | 0 violations at both levels | R18 (`1b2dc6e`) |
-| DRC | no class of error beyond a stock block's | no marker at either level (the slice on 245 of its 333 windows over seven draws of R16's slice layout, which R18 keeps bit for bit; the top on its default draw and the draws of seeds 2 and 3, 368 of 1,836 windows each and about 567 distinct) | R16, R18 (`1b2dc6e`) |
-| CI | well inside 180 minutes | 17 passed, 0 failed, 26.5 minutes from a clean clone, beside the slice's whole sign-off run; its routes equal R17's bit for bit | CI trial of `2d0b4ee` |
+| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps and top +29.3 ps by sign-off; flat across both levels +4.5 ps | R22 (`349bd38`) |
+| Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps and top +3.1 ps by sign-off; flat +6.4 ps at SS and +2.6 ps at FF | R22 (`349bd38`) |
+| Power | none set | 209.1 mW a slice, 919.4 mW for the block (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views) | R22 (`349bd38`) |
+| Throughput | at least 76.8 GB/s | 76.83 GB/s, one host beat every cycle in each timed window of the workload run, among them a one-slice stream of two deltas a line and full stripes over lines of distinct buckets (bench); 28 further seeds of that run gave the same | R22 (`349bd38`) |
+| Merge latency | at most 15 cycles | 14 cycles, largest over all bench runs, with records of one index memory landing every cycle; 13 without them | R22 (`349bd38`) |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels; the answers to survivors are in doc/verification.rst | R22 (`349bd38`) |
+| Coverage | 90% of lines and branches | pass at both levels | R22 (`349bd38`) |
+| Cells | planned 65,000 a slice and 71,003 at the top | 65,574 a slice after synthesis, 85,246 placed with taps and buffers; the top 76,463 after synthesis (70,941 in release 1.0), 111,322 placed | R22 (`349bd38`) |
+| SRAMs | 86 | 20 a slice and 6 at the top | R22 (`349bd38`) |
+| Slice start utilization | 63% with macros | 63%, outline 361.152 x 82.08 um; 66.9% after placement | R02, R22 (floorplan check) |
+| Die | about four times as long as tall | 1016.064 x 178.2 um (5.7 : 1), the outline fixed at freeze and locked as die area goals. At the plan's 178.2 um height the four slices alone span 722 um (4.05 : 1); a 4 : 1 outline of this area would be 851 x 213 um (doc/spec.rst, section 8) | R06, R22 (floorplan check) |
+| Channels between slices | at most 12 um | 11.88 um | R22 (floorplan check) |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M6 (floorplan checks) | R22 (`349bd38`) |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% (sign-off); top 1.36% VDD and 1.45% VSS with each slice's current at its supply points (`make top-ir`); sign-off's top figure takes each slice as one point load, 4.06% and 3.60% at the slices' centres (tool row) | R22 (`349bd38`) |
+| Clock slew | 60 ps at the typical corner at register clock pins (sign-off's ASAP7 limit) | slowest register clock pin 36.95 ps (sign-off) | R22 (`349bd38`) |
+| SLVT share | at most 32% of cells | slice 8.0%, top 14.9% of the cells with logic (`make vt-share`) | R22 (`349bd38`) |
+| Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops; top chains 32 to 38 of 4,775 or 4,776 and chain 39 (apb_pclk) of 94; every chain shifts in simulation | R22 (`349bd38`) (floorplan check, scan shift) |
+| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | at most 36.2 ps at SS and 37.6 ps at FF, after the routed ECO gave three grant registers a clock buffer (43.1 and 44.8 ps at SS without it, layout of `90b7905`) | R22 (`349bd38`) (`make clock-report`) |
+| Routing | no router violation, no overflow | 0 violations at both levels | R22 (`349bd38`) |
+| DRC | no class of error beyond a stock block's | no marker at either level (the top on its default draw of 368 of 1,836 windows, R22; the slice on its default draw in R22 and on further seeds in R20 and R21) | R22 (`349bd38`) |
+| CI | well inside 180 minutes | passed in 1,336 s on commit `f0f3314`, before R22's changes | CI of `f0f3314` |
 
 ## What is closed and what is open
 
 Closed: the interface specification, the specification with its review
-table, the reference model and both protocol models, the RTL of both levels
-at full size (frozen, doc/spec.rst section 14, with the one change of R16 to
-the reset synchronizer named there), the self-checking testbench, both
-levels' layouts to GDS with no router violation, the slice's whole sign-off
-run (SIGNOFF PASS), the top's whole sign-off run with every check passed but
-ir (SIGNOFF OPEN on its `tool:` row), flat timing across the hierarchy with
-extracted parasitics, the clock report, the top's drop stand-in, scan shift
-of every chain, the four-state check, the floorplan checks, the SLVT share,
-the hand-off views (`make handoff`), the single `make signoff` from a clean
-checkout (R18) and CI at full size.
+tables, the reference model and both protocol models, the RTL of both
+levels at full size, the self-checking testbench, both levels' layouts to
+GDS with no router violation, the slice's whole sign-off run (SIGNOFF
+PASS), the top's whole sign-off run with every check passed but ir (SIGNOFF OPEN on its `tool:` row), flat timing across the hierarchy with extracted
+parasitics, the clock report, the top's drop stand-in, scan shift of every
+chain, the four-state check, the floorplan checks, the SLVT share,
+equivalence of the top's netlist with the RTL and the hand-off views (`make
+handoff`, 18 views, run R22).
 
-Closed in R18 (runs/r18_release.rst): the top's whole sign-off run without
-the stale clocks rows, which R17 had read at its start (SIGNOFF OPEN, clocks
-16 of 16), and the closing run from a clean checkout.
+Closed in R22 (runs/r22_index_reset.rst), each at its cause:
 
-Closed in R17, each at its cause (runs/r17_closure.rst):
-
-- Clock slew at the top's register clock pins (R16: 17 pins over 60 ps at
-  TT, up to 78.42 ps): leaves whose wires the global routes lead round the
-  crowded rows beside the index column are split on the global routes
-  (flow/top/clock_leaves.tcl).
-- The top's drop stand-in on VSS (R16: 1.55%): the top's M7 straps over the
-  slices are twice as dense, with a ground strap inside each pin edge, and
-  each slice takes its current at 1,913 points (1.42% in R17 and R18).
-
-Closed in R16 (runs/r16_closure.rst): DRC M4.W.3 on the slice grid's via
-pads, the reset crossing, the unbounded scan_in[39] path and the flow's
-unconstrained endpoints, the slices' clock to output in the views, and the
-scan chain rule and cell counts.
+- Line-out grants no longer stop while index records land one a cycle over
+  both memories: the pending buffer holds 40 entries, each on a gated clock,
+  and the host port takes a beat every cycle in the one-slice stream of two
+  deltas a line and the full-stripe burst (0.978 and 0.958 a cycle on the
+  RTL of release 1.0).
+- A merge's read of its bucket's newest record gets a cycle without a grant
+  when record reads hold it back, so new P comes within 14 cycles behind
+  evictions into one memory (16 to 20 before).
+- `host_ready` and `rd_ready` come from registers, which take the reset one
+  edge ahead of the logic behind them, so they change only after clock
+  edges. The constraints lost the maximum delay from `rst_n` to them.
+- The skew across the slice boundaries: the arbiter's grant registers of
+  three slices get a clock buffer of their own in the routed ECO.
 
 Open:
 
 - The top's IR check (row pdwc:ir, reason `tool:`): the command takes each
-  hardened slice's whole power at one node, 4.05% on VDD and 3.60% on VSS
-  at the slices' centres (R18, as in R17), and a run of `--only ir` gives
-  the slices no power. `make top-ir` stands in for it (1.36% and 1.42%
-  against 1.5%, R18). This is why the top is SIGNOFF OPEN and not PASS.
-- The drc check judges a draw of windows. The top's default draw and the
-  draws of seeds 2 and 3 passed with no marker, 368 of 1,836 windows each,
-  about 567 distinct (R18's layout); the rest of the top was not drawn. The slice's
-  drc was drawn with seeds 2, 3, 4, 6, 8 and 11 besides the default on
-  R16's slice layout, which R18 keeps bit for bit, each passing: 7 of the 8
-  windows over the tag macros and 78 of the 144 over a macro were drawn.
-- Hold at FF at the top is thin: +3.6 ps by sign-off and +3.7 ps in flat
-  timing, on a scan input from `u_west_old_data` to `u_west_delta_data`.
+  hardened slice's whole power at one node, 4.06% on VDD and 3.60% on VSS at
+  the slices' centres (R22), and a run of `--only ir` gives the slices no
+  power. `make top-ir` stands in for it (1.36% and 1.45% against 1.5%, R22).
+  This is why the top is SIGNOFF OPEN and not PASS.
+- Index memories are single-port, so each record needs a read and a write
+  of its bucket's memory. When the evicted lines' buckets fall mostly in
+  one memory, line-out grants wait: a burst of 64 records of one memory
+  takes at least 87 cycles, and two deltas a line then give at most about
+  65 GB/s (design review D4, specification 7.3). The requirements set no
+  condition on the buckets.
+- A merge of a slice whose evictions have filled the index's pending buffer
+  waits for its drains, as for a full staging buffer (design review D3,
+  interface 5.3).
+- Hold at FF at the top is thin: +3.1 ps by sign-off and +2.6 ps in flat
+  timing, on a scan input of the appender's staging metadata.
 - The slices' clock pins read 60 to 67 ps of slew at TT in the project's
-  timing session; sign-off's slew item judges register clock pins only.
+  timing session (R18); sign-off's slew item judges register clock pins
+  only. Not measured again in R22.
 - The nearest bumps of the two rails stand 16.1 um apart, centre to centre,
   with 16 um pads. The package's rules were not read.
-- A write on APB cut off by `apb_presetn` after its second edge with
-  `apb_penable` high is still made (Parity-delta write cache interface,
-  section 6.2). The bench tests a master that holds or clears its bus in
-  reset, not one that changes it.
+- The drc check judges a draw of windows, not the whole layout (R22's drc
+  note). The slice's drc ran on further seeds in R20 and R21 (runs/r20_r21_rerun.rst).
+- The changes of R22 were not released: no tag was set after `v1.0`, and
+  `make signoff` from a clean checkout of the present commit was not run.
 
 ## Using the repository
 
