@@ -937,8 +937,8 @@ at the latest, and its value is known in cycle 12. The gap puts the response
 one cycle later when the slice has a line for every grant up to it, and new
 P then takes 14 cycles. A record's Q half cannot add a further cycle, since
 no record starts after the gap until the response has landed. The largest
-latency over the bench runs of commit 043588d was 14 cycles, in the runs
-with records of one index macro landing every cycle.
+latency over the bench runs of R22 (commit 349bd38) was 14 cycles, in the
+runs with records of one index macro landing every cycle.
 
 When C1 holds a delta or flush stalled for a line-out slot as the lookup
 reaches C0 in cycle 3 (during a flush, for example), the lookup waits in the
@@ -1537,12 +1537,17 @@ Bump plan               28 um along the rows and 25.9 um across them for each
                         rail (section 9, runs R16 and R17)
 ======================  =======================================================
 
-Since the freeze one RTL change has been made. In commit 70e7acd the reset
-synchronizer asserts from its second stage only, because sign-off's
+Since the freeze the RTL of the top has changed twice. In commit 70e7acd the
+reset synchronizer asserts from its second stage only, because sign-off's
 crossing report of R15 found the raw reset pins at the data pins of
 registers with a synchronous reset, through the gate by which the
 synchronizer asserted at the pin (section 2.3). Run R16 is the first layout
-with it.
+with it. Commits c150c6b to 90b7905 enlarge the log index's pending buffer
+(section 3.6), add the grant gap for a held merge read, and take the ready
+outputs from registers, because bench runs of a one-slice stream, a
+full-stripe burst and merges behind evictions into one index macro, and a
+reset pin falling between clock edges, failed on the RTL of release 1.0. Run
+R22 is the first layout with them. The slice's RTL has not changed.
 
 The items that were open after R15 are closed in R16: the reset crossing,
 the unbounded path of the constrained check through ``scan_in[39]``, M4.W.3
@@ -1558,4 +1563,6 @@ The closing run R18, ``make signoff`` from a clean checkout of commit
 ``1b2dc6e``, rebuilt R17's layouts bit for bit. Its whole sign-off runs gave
 SIGNOFF PASS on the slice and SIGNOFF OPEN on the top, whose one open item is
 the ir check's row with a reason that starts with ``tool:`` (section 9).
-Release 1.0 is tagged on the commit that records R18.
+Release 1.0 is tagged on the commit that records R18. R22, the layout of the
+top from commit 349bd38, gave the same verdicts: SIGNOFF PASS on the slice
+and SIGNOFF OPEN on the top, open only on that row.
