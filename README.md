@@ -50,7 +50,7 @@ still has the faults that R22 mends, is described at the end of this file.
 | Skew across the slice boundaries | at most 42 ps (the project's share of the period) | at most 36.2 ps at SS and 37.6 ps at FF, after the routed ECO gave three grant registers a clock buffer (43.1 and 44.8 ps at SS without it, layout of `90b7905`) | R22 (`349bd38`) (`make clock-report`) |
 | Routing | no router violation, no overflow | 0 violations at both levels | R22 (`349bd38`) |
 | DRC | no class of error beyond a stock block's | no marker at either level (the top on its default draw of 368 of 1,836 windows, R22; the slice on its default draw in R22 and on further seeds in R20 and R21) | R22 (`349bd38`) |
-| CI | well inside 180 minutes | 17 passed, 0 failed, about 46 minutes from a clean clone, beside the top's whole sign-off run; its top routes with hold 2.58 ps as R22's | CI trial of `7199715` |
+| CI | well inside 180 minutes | 17 passed, 0 failed, 42 minutes from a clean clone, beside the top's whole sign-off run; its top routes with hold 2.58 ps as R22's | CI trial of `7199715` |
 
 ## What is closed and what is open
 
@@ -119,7 +119,7 @@ the floorplan checks, the four-state check, the tests of the project's own
 checks and the reference model's tests. It ends with a count of passed and
 failed steps, and a miss passes only where `signoff/pending` lists it.
 A run from a clean clone of commit `7199715`, in a bare environment as CI
-runs, ended with 17 passed and 0 failed in about 46 minutes, beside the
+runs, ended with 17 passed and 0 failed in 42 minutes, beside the
 top's whole sign-off run (the top's flow took 23 minutes of it). The later
 commits change documents, records and the `signoff/pending` rows, which
 CI's steps do not judge.
