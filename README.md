@@ -15,8 +15,7 @@ index, and the APB configuration, with 86 SRAM macros in all.
 
 **Status: the slice is signed off (SIGNOFF PASS); the top is open on one
 row whose reason starts with `tool:` (SIGNOFF OPEN), for which the project's
-own drop check stands in.****
-The figures below come from run R22 (runs/r22_index_reset.rst): the top
+own drop check stands in.** The figures below come from run R22 (runs/r22_index_reset.rst): the top
 laid out from commit `349bd38`, with a log index whose pending buffer holds
 40 entries, a cycle without a grant for a merge's held index read, and
 ready outputs that come from registers. The slice's RTL and flow are those
