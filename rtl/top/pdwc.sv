@@ -512,9 +512,6 @@ module pdwc (
   logic [3:0]         sts_idle;
   logic               lines_idle;
   logic [6:0]         stage_count;
-  logic [6:0]         index_used;
-  logic               newest_held;
-  logic               merge_gap;
 
   pdwc_dispatch u_dispatch (
     .clk              (clk),
@@ -812,9 +809,6 @@ module pdwc (
     .lookup_pending (lookup_pending),
     .pending_slice  (pending_slice),
     .stage_count    (stage_count),
-    .index_used     (index_used),
-    .newest_held    (newest_held),
-    .merge_gap      (merge_gap),
     .grant_enable   (!clear_running),
     .record_valid   (record_valid),
     .response_valid (response_valid),
@@ -832,7 +826,9 @@ module pdwc (
   logic         index_request;
   logic [11:0]  index_bucket;
   logic [30:0]  index_number;
+  logic [1:0]   index_tag;
   logic         index_result_valid;
+  logic [1:0]   index_result_tag;
   logic         index_prev_valid;
   logic [30:0]  index_prev_number;
   logic         stage_enable;
@@ -865,14 +861,15 @@ module pdwc (
     .index_request      (index_request),
     .index_bucket       (index_bucket),
     .index_number       (index_number),
+    .index_tag          (index_tag),
     .index_result_valid (index_result_valid),
+    .index_result_tag   (index_result_tag),
     .index_prev_valid   (index_prev_valid),
     .index_prev_number  (index_prev_number),
     .stage_enable       (stage_enable),
     .stage_write        (stage_write),
     .stage_address      (stage_address),
     .stage_count        (stage_count),
-    .merge_gap          (merge_gap),
     .new_p_request      (new_p_request),
     .new_p_meta         (new_p_meta),
     .new_p_pushed       (new_p_pushed),
@@ -998,7 +995,9 @@ module pdwc (
     .record_request      (index_request),
     .record_bucket       (index_bucket),
     .record_number       (index_number),
+    .record_tag          (index_tag),
     .result_valid        (index_result_valid),
+    .result_tag          (index_result_tag),
     .result_prev_valid   (index_prev_valid),
     .result_prev_number  (index_prev_number),
     .newest_start        (newest_start),
@@ -1013,8 +1012,6 @@ module pdwc (
     .inject_double       (index_inject_double),
     .inject_done         (index_inject_done),
     .clear_running       (clear_running),
-    .index_used          (index_used),
-    .newest_held         (newest_held),
     .corrected_count     (index_corrected),
     .uncorrectable_count (index_uncorrectable),
     .mem_enable          (index_enable),

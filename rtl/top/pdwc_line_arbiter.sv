@@ -22,9 +22,6 @@ module pdwc_line_arbiter (
   input  logic               lookup_pending,
   input  logic [1:0]         pending_slice,
   input  logic [6:0]         stage_count,
-  input  logic [6:0]         index_used,
-  input  logic               newest_held,
-  output logic               merge_gap,
   input  logic               grant_enable,
 
   // line taken by the log appender or the merge unit
@@ -38,7 +35,6 @@ module pdwc_line_arbiter (
 );
 
   localparam int STAGE_RECORDS  = 64;
-  localparam int INDEX_ENTRIES  = 40;
   localparam int LOOKUP_RESERVE = 2;
 
   // ===========================================================================
@@ -111,25 +107,21 @@ module pdwc_line_arbiter (
   logic [1:0] round_robin;
   logic [3:0] grant_next;
 
-  // The registered counts are compared with each bound for 0 to 3 lines in
+  // The registered count is compared with each bound for 0 to 3 lines in
   // flight, so the sum of the lines in flight only selects a result.
   assign in_flight = 2'(|out_credit) + 2'(|grant_previous) + 2'(any_landed);
 
   for (genvar flight = 0; flight < 4; flight++) begin : gen_room
-    assign room_by_flight[flight]     = 8'(stage_count) < 8'(STAGE_RECORDS - flight)
-                                     && 8'(index_used) < 8'(INDEX_ENTRIES - flight);
-    assign reserved_by_flight[flight] = 8'(stage_count) < 8'(STAGE_RECORDS - LOOKUP_RESERVE - flight)
-                                     && 8'(index_used) < 8'(INDEX_ENTRIES - LOOKUP_RESERVE - flight);
+    assign room_by_flight[flight]     = 8'(stage_count) < 8'(STAGE_RECORDS - flight);
+    assign reserved_by_flight[flight] = 8'(stage_count) < 8'(STAGE_RECORDS - LOOKUP_RESERVE - flight);
   end
 
   assign room          = room_by_flight[in_flight];
   assign room_reserved = reserved_by_flight[in_flight];
 
-  // While a lookup is open, the other slices leave two staging records and
-  // two index entries free for the slice of the lookup. Their evictions
-  // would otherwise fill the pending buffer of the index, which cannot drain
-  // while records of one memory land every cycle, and hold the merge
-  // response back.
+  // While a lookup is open, the other slices leave two staging records free
+  // for the slice of the lookup, so their evictions cannot hold its response
+  // back.
   always_comb begin
     lookup_slice = 4'd0;
     lookup_slice[pending_slice] = lookup_pending;
@@ -141,27 +133,9 @@ module pdwc_line_arbiter (
                            && (lookup_pending && !lookup_slice[slice] ? room_reserved : room);
   end
 
-  // One cycle without a grant lets the merge's index read in, once a
-  // lookup. The line that it holds back lands one cycle later.
-  logic gap;
-  logic gap_done;
-
-  assign gap       = lookup_pending && newest_held && !gap_done;
-  assign merge_gap = gap_done;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gap_done <= 1'b0;
-    end else begin
-      gap_done <= lookup_pending && (gap_done || gap);
-    end
-  end
-
   always_comb begin
     grant_next = 4'd0;
-    if (gap) begin
-      grant_next = 4'd0;
-    end else if (lookup_pending && eligible[pending_slice]) begin
+    if (lookup_pending && eligible[pending_slice]) begin
       grant_next[pending_slice] = 1'b1;
     end else begin
       for (int offset = 3; offset >= 0; offset--) begin

@@ -26,7 +26,9 @@ module pdwc_log_appender (
   output logic         index_request,
   output logic [11:0]  index_bucket,
   output logic [30:0]  index_number,
+  output logic [1:0]   index_tag,
   input  logic         index_result_valid,
+  input  logic [1:0]   index_result_tag,
   input  logic         index_prev_valid,
   input  logic [30:0]  index_prev_number,
 
@@ -37,7 +39,6 @@ module pdwc_log_appender (
   output logic [6:0]   stage_count,
 
   // new parity from the merge unit
-  input  logic         merge_gap,
   input  logic         new_p_request,
   input  logic [63:0]  new_p_meta,
   output logic         new_p_pushed,
@@ -125,46 +126,16 @@ module pdwc_log_appender (
   assign hold_slot = hold_valid[0];
   assign to_stage  = take && hold_valid == 2'b11;
 
-  // ===========================================================================
-  // Metadata pipeline, aligned with the index result
-  // ===========================================================================
+  // The index returns each record's previous record with the destination
+  // given here, a holding register or the next staged record.
+  assign index_tag = {to_hold, hold_slot};
 
-  logic [3:0]       meta_valid;
-  logic [3:0]       meta_hold;
-  logic [3:0]       meta_slot;
-  logic [3:0][5:0]  meta_stage_slot;
-  logic [3:0][29:0] meta_key;
-  logic [3:0][2:0]  meta_status;
-  logic [3:0][30:0] meta_number;
+  logic [1:0] hold_result;
+  logic       stage_result;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      meta_valid <= 3'd0;
-    end else begin
-      meta_valid <= {meta_valid[2:0], take};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    meta_hold[0]       <= to_hold;
-    meta_slot[0]       <= hold_slot;
-    meta_stage_slot[0] <= stage_write_pointer;
-    meta_key[0]        <= line_key;
-    meta_status[0]     <= {line_flushed, line_status};
-    meta_number[0]     <= next_q;
-    for (int stage = 1; stage < 4; stage++) begin
-      meta_hold[stage]       <= meta_hold[stage-1];
-      meta_slot[stage]       <= meta_slot[stage-1];
-      meta_stage_slot[stage] <= meta_stage_slot[stage-1];
-      meta_key[stage]        <= meta_key[stage-1];
-      meta_status[stage]     <= meta_status[stage-1];
-      meta_number[stage]     <= meta_number[stage-1];
-    end
-  end
-
-  logic meta_done;
-
-  assign meta_done = meta_valid[3] && index_result_valid;
+  assign hold_result[0] = index_result_valid && index_result_tag == 2'b10;
+  assign hold_result[1] = index_result_valid && index_result_tag == 2'b11;
+  assign stage_result   = index_result_valid && !index_result_tag[1];
 
   // ===========================================================================
   // Holding registers
@@ -184,8 +155,7 @@ module pdwc_log_appender (
 
     // the P half may go once the index result is in the metadata stage,
     // so that the Q half finds it written in the next cycle
-    assign hold_eligible[slot] = hold_valid[slot]
-                              && (hold_ready[slot] || (meta_done && meta_hold[3] && meta_slot[3] == 1'(slot)));
+    assign hold_eligible[slot] = hold_valid[slot] && (hold_ready[slot] || hold_result[slot]);
 
     pdwc_clock_gate u_gate (
       .clk         (clk),
@@ -207,7 +177,7 @@ module pdwc_log_appender (
     end
 
     always_ff @(posedge clk) begin
-      if (meta_done && meta_hold[3] && meta_slot[3] == 1'(slot)) begin
+      if (hold_result[slot]) begin
         prev_valid_q <= index_prev_valid;
         prev_q       <= index_prev_number;
       end
@@ -230,7 +200,7 @@ module pdwc_log_appender (
         end else if (hold_q_push[slot]) begin
           hold_valid[slot] <= 1'b0;
           hold_ready[slot] <= 1'b0;
-        end else if (meta_done && meta_hold[3] && meta_slot[3] == 1'(slot)) begin
+        end else if (hold_result[slot]) begin
           hold_ready[slot] <= 1'b1;
         end
       end
@@ -253,33 +223,46 @@ module pdwc_log_appender (
 
   logic [STAGE_RECORDS-1:0]         stage_done;
   logic [STAGE_RECORDS-1:0]         stage_read_select;
+  logic [STAGE_RECORDS-1:0]         stage_write_select;
+  logic [STAGE_RECORDS-1:0]         stage_result_select;
   logic [95:0]                      stage_head_meta;
   logic                             stage_head_done;
   logic [STAGE_RECORDS-1:0][95:0]   stage_meta;
   logic                             stage_read;
   logic                             staged_valid;
   logic [95:0]                      staged_meta;
-  logic [95:0]                      stage_meta_in;
 
-  assign stage_meta_in = {meta_key[3], meta_status[3], meta_number[3], index_prev_valid, index_prev_number};
-
+  // The key, status and number are kept as the record is staged, and its
+  // previous record when the index returns it.
   for (genvar slot = 0; slot < STAGE_RECORDS; slot++) begin : gen_stage_meta
-    logic meta_clk;
+    logic        line_clk;
+    logic        result_clk;
+    logic [63:0] line_q;
+    logic [31:0] result_q;
 
-    pdwc_clock_gate u_gate (
+    pdwc_clock_gate u_line_gate (
       .clk         (clk),
-      .enable      (meta_done && !meta_hold[3] && meta_stage_slot[3] == 6'(slot)),
+      .enable      (to_stage && stage_write_select[slot]),
       .test_enable (scan_en),
-      .gated_clk   (meta_clk)
+      .gated_clk   (line_clk)
     );
 
-    logic [95:0] meta_q;
+    pdwc_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (stage_result && stage_result_select[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
 
-    always_ff @(posedge meta_clk) begin
-      meta_q <= stage_meta_in;
+    always_ff @(posedge line_clk) begin
+      line_q <= {line_key, line_flushed, line_status, next_q};
     end
 
-    assign stage_meta[slot] = meta_q;
+    always_ff @(posedge result_clk) begin
+      result_q <= {index_prev_valid, index_prev_number};
+    end
+
+    assign stage_meta[slot] = {line_q, result_q};
   end
 
   // A staged record is read whole into the memories' output registers, which
@@ -308,12 +291,18 @@ module pdwc_log_appender (
       stage_write_pointer <= 6'd0;
       stage_read_pointer  <= 6'd0;
       stage_read_select   <= STAGE_RECORDS'(1);
+      stage_write_select  <= STAGE_RECORDS'(1);
+      stage_result_select <= STAGE_RECORDS'(1);
       stage_count_q       <= 7'd0;
       stage_done          <= '0;
       staged_valid        <= 1'b0;
     end else begin
       if (to_stage) begin
         stage_write_pointer <= stage_write_pointer + 6'd1;
+        stage_write_select  <= {stage_write_select[STAGE_RECORDS-2:0], stage_write_select[STAGE_RECORDS-1]};
+      end
+      if (stage_result) begin
+        stage_result_select <= {stage_result_select[STAGE_RECORDS-2:0], stage_result_select[STAGE_RECORDS-1]};
       end
       if (stage_read) begin
         stage_read_pointer <= stage_read_pointer + 6'd1;
@@ -325,7 +314,7 @@ module pdwc_log_appender (
         stage_count_q <= stage_count_q - 7'd1;
       end
       for (int slot = 0; slot < STAGE_RECORDS; slot++) begin
-        if (meta_done && !meta_hold[3] && meta_stage_slot[3] == 6'(slot)) begin
+        if (stage_result && stage_result_select[slot]) begin
           stage_done[slot] <= 1'b1;
         end else if (stage_read && stage_read_select[slot]) begin
           stage_done[slot] <= 1'b0;
@@ -362,10 +351,6 @@ module pdwc_log_appender (
   assign port_space = !spare_valid;
   assign hold_pick  = hold_eligible[hold_older] ? hold_older : !hold_older;
 
-  // A merge that took a grant gap has its response one cycle late, so no
-  // record starts until the response has landed, to keep a Q half from
-  // going ahead of its new P.
-
   always_comb begin
     new_p_pushed  = 1'b0;
     new_q_pushed  = 1'b0;
@@ -382,9 +367,9 @@ module pdwc_log_appender (
         new_p_pushed = 1'b1;
       end else if (new_q_request) begin
         new_q_pushed = 1'b1;
-      end else if (hold_eligible != 2'b00 && !merge_gap) begin
+      end else if (hold_eligible != 2'b00) begin
         hold_p_push[hold_pick] = 1'b1;
-      end else if (staged_valid && !merge_gap) begin
+      end else if (staged_valid) begin
         staged_p_push = 1'b1;
       end
     end

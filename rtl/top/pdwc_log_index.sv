@@ -7,11 +7,13 @@ module pdwc_log_index (
   input  logic             rst_n,
   input  logic             scan_en,
 
-  // record lookup and update, one a cycle
+  // record lookup and update, in number order
   input  logic             record_request,
   input  logic [11:0]      record_bucket,
   input  logic [30:0]      record_number,
+  input  logic [1:0]       record_tag,
   output logic             result_valid,
+  output logic [1:0]       result_tag,
   output logic             result_prev_valid,
   output logic [30:0]      result_prev_number,
 
@@ -30,8 +32,6 @@ module pdwc_log_index (
   input  logic             inject_double,
   output logic             inject_done,
   output logic             clear_running,
-  output logic [6:0]       index_used,
-  output logic             newest_held,
   output logic [1:0]       corrected_count,
   output logic [1:0]       uncorrectable_count,
 
@@ -43,7 +43,8 @@ module pdwc_log_index (
   input  logic [1:0][38:0] mem_read_data
 );
 
-  localparam int ENTRIES = 40;
+  localparam int ENTRIES = 16;
+  localparam int QUEUE   = 66;
 
   localparam logic [1:0] OWNER_NONE   = 2'd0;
   localparam logic [1:0] OWNER_RECORD = 2'd1;
@@ -129,28 +130,131 @@ module pdwc_log_index (
   endfunction
 
   // ===========================================================================
-  // Record register
+  // Record queue
   // ===========================================================================
 
-  // A record is looked up and entered from this register, one cycle after it
-  // is numbered. Only the merge's newest record follows the record as it is
-  // numbered.
-  logic        request_q;
-  logic [11:0] bucket_q;
-  logic [30:0] number_q;
+  // Records wait here in number order until the record register takes them.
+  // Every record in the queue or the register is still in a holding register
+  // or in staging, since its Q half needs the previous record, so 65 entries
+  // are the most that can be in use.
+  logic                    request_q;
+  logic [11:0]             bucket_q;
+  logic [30:0]             number_q;
+  logic [1:0]              tag_q;
+  logic                    fire;
+  logic                    register_free;
+  logic                    queue_empty;
+  logic                    direct;
+  logic                    dequeue;
+  logic                    enqueue;
+  logic [6:0]              queue_count;
+  logic [6:0]              queue_head;
+  logic [QUEUE-1:0]        queue_head_select;
+  logic [QUEUE-1:0]        queue_tail_select;
+  logic [QUEUE-1:0]        queue_valid;
+  logic [QUEUE-1:0][11:0]  queue_bucket;
+  logic [QUEUE-1:0][1:0]   queue_tag;
+  logic [30:0]             queue_head_number;
+  logic [11:0]             head_bucket;
+  logic [1:0]              head_tag;
+  logic [11:0]             next_bucket;
+  logic                    clear_active;
+  logic [10:0]             clear_address;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_q <= 1'b0;
-    end else begin
-      request_q <= record_request;
+  assign register_free = !request_q || fire;
+  assign queue_empty   = queue_count == 7'd0;
+  assign direct        = record_request && queue_empty && register_free;
+  assign dequeue       = !queue_empty && register_free;
+  assign enqueue       = record_request && !direct;
+
+  always_comb begin
+    head_bucket = '0;
+    head_tag    = '0;
+    for (int slot = 0; slot < QUEUE; slot++) begin
+      head_bucket = head_bucket | (queue_bucket[slot] & {12{queue_head_select[slot]}});
+      head_tag    = head_tag | (queue_tag[slot] & {2{queue_head_select[slot]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    bucket_q <= record_bucket;
-    number_q <= record_number;
+    if (!rst_n) begin
+      queue_count       <= 7'd0;
+      queue_head        <= 7'd0;
+      queue_head_select <= QUEUE'(1);
+      queue_tail_select <= QUEUE'(1);
+      queue_valid       <= '0;
+    end else begin
+      queue_count <= queue_count + 7'(enqueue) - 7'(dequeue);
+      if (dequeue) begin
+        queue_head        <= queue_head == 7'(QUEUE - 1) ? 7'd0 : queue_head + 7'd1;
+        queue_head_select <= {queue_head_select[QUEUE-2:0], queue_head_select[QUEUE-1]};
+      end
+      if (enqueue) begin
+        queue_tail_select <= {queue_tail_select[QUEUE-2:0], queue_tail_select[QUEUE-1]};
+      end
+      queue_valid <= (queue_valid & ~(queue_head_select & {QUEUE{dequeue}}))
+                   | (queue_tail_select & {QUEUE{enqueue}});
+    end
   end
+
+  // the queue holds consecutive numbers, so only its head's is kept
+  always_ff @(posedge clk) begin
+    if (enqueue && (queue_empty || (queue_count == 7'd1 && dequeue))) begin
+      queue_head_number <= record_number;
+    end else if (dequeue) begin
+      queue_head_number <= queue_head_number + 31'd1;
+    end
+  end
+
+  for (genvar slot = 0; slot < QUEUE; slot++) begin : gen_queue
+    logic        slot_clk;
+    logic [11:0] bucket;
+    logic [1:0]  tag;
+
+    pdwc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enqueue && queue_tail_select[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      bucket <= record_bucket;
+      tag    <= record_tag;
+    end
+
+    assign queue_bucket[slot] = bucket;
+    assign queue_tag[slot]    = tag;
+  end
+
+  // ===========================================================================
+  // Record register
+  // ===========================================================================
+
+  // A record is looked up and entered from this register. It waits there
+  // while the merge reads its memory, or while it misses a full pending
+  // buffer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q <= 1'b0;
+    end else begin
+      request_q <= direct || dequeue || !register_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dequeue) begin
+      bucket_q <= head_bucket;
+      number_q <= queue_head_number;
+      tag_q    <= head_tag;
+    end else if (direct) begin
+      bucket_q <= record_bucket;
+      number_q <= record_number;
+      tag_q    <= record_tag;
+    end
+  end
+
+  assign next_bucket = dequeue ? head_bucket : direct ? record_bucket : bucket_q;
 
   // ===========================================================================
   // Pending updates
@@ -166,22 +270,22 @@ module pdwc_log_index (
   logic                      record_hit;
   logic [30:0]               hit_number;
   logic [ENTRIES-1:0]        first_free;
+  logic                      pending_full;
   logic [ENTRIES-1:0]        load;
   logic [ENTRIES-1:0]        allocate;
   logic [ENTRIES-1:0]        drained;
   logic [ENTRIES-1:0]        pending_next;
-  logic [6:0]                pending_count;
-  logic [6:0]                used_q;
   logic [1:0]                record_read;
+  logic [1:0]                newest_read;
 
   // Whether each entry holds the bucket of the record register is decided a
   // cycle ahead, from the bucket that the entry will hold, to keep the
   // compare off the paths to the entries and the memory ports.
-  assign bucket_repeats = bucket_q == record_bucket;
+  assign bucket_repeats = bucket_q == next_bucket;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      record_same_next[entry] = load[entry] ? bucket_repeats : pending_bucket[entry] == record_bucket;
+      record_same_next[entry] = load[entry] ? bucket_repeats : pending_bucket[entry] == next_bucket;
     end
   end
 
@@ -210,19 +314,27 @@ module pdwc_log_index (
     end
   end
 
-  // The first free entry takes every record, hit or miss, and is made valid
-  // on a miss only. The lookup is then off the path to the entry registers.
-  assign load     = first_free & {ENTRIES{request_q}};
-  assign allocate = load & {ENTRIES{!record_hit}};
+  assign pending_full = pending_valid == '1;
 
-  assign record_read[0] = request_q && !record_hit && !bucket_q[0];
-  assign record_read[1] = request_q && !record_hit && bucket_q[0];
+  // The merge's read goes ahead of a record's, and a record that misses
+  // needs a free entry, so the record register may wait.
+  assign record_read[0] = request_q && !record_hit && !bucket_q[0] && !newest_read[0]
+                       && !pending_full && !clear_active;
+  assign record_read[1] = request_q && !record_hit && bucket_q[0] && !newest_read[1]
+                       && !pending_full && !clear_active;
+
+  assign fire = request_q && !clear_active && (record_hit || record_read != 2'd0);
+
+  // The first free entry takes every record that goes, hit or miss, and is
+  // made valid on a miss only.
+  assign load     = first_free & {ENTRIES{fire}};
+  assign allocate = load & {ENTRIES{!record_hit}};
 
   // an entry updated in the cycle of its drain stays for the newer number
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       pending_next[entry] = allocate[entry]
-                         || (pending_valid[entry] && !(drained[entry] && !(request_q && record_match[entry])));
+                         || (pending_valid[entry] && !(drained[entry] && !(fire && record_match[entry])));
     end
   end
 
@@ -234,27 +346,6 @@ module pdwc_log_index (
     end
   end
 
-  always_comb begin
-    pending_count = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      pending_count = pending_count + 7'(pending_valid[entry]);
-    end
-  end
-
-  // Entries in use, to reserve one for each line on its way. The count is
-  // registered and takes in the records in the record register and those
-  // being numbered. It runs one cycle late for drains only, so it is never
-  // below the entries that are taken.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      used_q <= 7'd0;
-    end else begin
-      used_q <= pending_count + 7'(request_q) + 7'(record_request);
-    end
-  end
-
-  assign index_used = used_q;
-
   // Each entry's registers run on a gated clock, since a record loads or
   // updates at most one entry a cycle. An update rewrites the bucket with the
   // same value.
@@ -265,7 +356,7 @@ module pdwc_log_index (
 
     pdwc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load[entry] || (request_q && record_match[entry])),
+      .enable      (load[entry] || (fire && record_match[entry])),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -286,13 +377,17 @@ module pdwc_log_index (
   logic                trk_active;
   logic [11:0]         trk_bucket;
   logic                trk_need_read;
+  logic                trk_reading;
   logic                trk_overridden;
+  logic [30:0]         trk_override_number;
   logic [ENTRIES-1:0]  trk_same;
   logic [ENTRIES-1:0]  trk_same_next;
   logic [ENTRIES-1:0]  trk_match;
   logic [30:0]         trk_match_number;
   logic                trk_override;
-  logic [1:0]          newest_read;
+  logic                read_done;
+  logic                read_valid;
+  logic [30:0]         read_number;
 
   // Whether each entry's bucket is the merge's is registered, from the
   // bucket that each of the two will hold in the next cycle.
@@ -325,24 +420,92 @@ module pdwc_log_index (
                      && (newest_start ? record_bucket == newest_bucket
                                       : trk_active && record_bucket == trk_bucket);
 
-  assign newest_read[0] = trk_need_read && trk_match == '0 && !trk_bucket[0] && !record_read[0];
-  assign newest_read[1] = trk_need_read && trk_match == '0 && trk_bucket[0] && !record_read[1];
+  assign newest_read[0] = trk_need_read && trk_match == '0 && !trk_bucket[0];
+  assign newest_read[1] = trk_need_read && trk_match == '0 && trk_bucket[0];
 
-  // A merge read held back by record reads in two cycles in a row asks the
-  // line-out arbiter for a cycle without a record. Records of one macro
-  // landing every cycle would else hold it until after the response.
-  logic newest_blocked;
-  logic newest_blocked_q;
+  // Records numbered before the start that still wait in the queue or the
+  // record register are newer than every entry of the buffer and the
+  // memories. The queue is searched from its tail back to its head, in
+  // three registered steps.
+  logic [QUEUE-1:0]  scan_match;
+  logic              scan_register_match;
+  logic [30:0]       scan_register_number;
+  logic [6:0]        scan_head;
+  logic [30:0]       scan_head_number;
+  logic [QUEUE-1:0]  scan_wrapped;
+  logic [QUEUE-1:0]  scan_unwrapped;
+  logic [6:0]        scan_newer_slot;
+  logic [6:0]        scan_older_slot;
+  logic              scan_found;
+  logic              scan_in_wrap;
+  logic [6:0]        scan_slot;
+  logic [1:0]        scan_step;
+  logic              queue_found;
+  logic [30:0]       queue_number;
+  logic              queue_done;
 
-  assign newest_blocked = trk_need_read && trk_match == '0 && newest_read == 2'd0;
+  always_ff @(posedge clk) begin
+    if (newest_start) begin
+      for (int slot = 0; slot < QUEUE; slot++) begin
+        scan_match[slot] <= queue_valid[slot] && queue_bucket[slot] == newest_bucket;
+      end
+      scan_register_match  <= request_q && bucket_q == newest_bucket;
+      scan_register_number <= number_q;
+      scan_head            <= queue_head;
+      scan_head_number     <= queue_head_number;
+    end
+  end
+
+  // slots below the head were written after those at and above it
+  always_comb begin
+    for (int slot = 0; slot < QUEUE; slot++) begin
+      scan_wrapped[slot]   = scan_match[slot] && 7'(slot) < scan_head;
+      scan_unwrapped[slot] = scan_match[slot] && 7'(slot) >= scan_head;
+    end
+    scan_newer_slot = '0;
+    scan_older_slot = '0;
+    for (int slot = 0; slot < QUEUE; slot++) begin
+      if (scan_wrapped[slot]) begin
+        scan_newer_slot = 7'(slot);
+      end
+      if (scan_unwrapped[slot]) begin
+        scan_older_slot = 7'(slot);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      newest_blocked_q <= 1'b0;
-      newest_held      <= 1'b0;
+      scan_step  <= 2'd0;
+      queue_done <= 1'b0;
     end else begin
-      newest_blocked_q <= newest_blocked;
-      newest_held      <= newest_blocked && newest_blocked_q;
+      if (newest_start) begin
+        scan_step  <= 2'd1;
+        queue_done <= 1'b0;
+      end else if (scan_step == 2'd1) begin
+        scan_step <= 2'd2;
+      end else if (scan_step == 2'd2) begin
+        scan_step  <= 2'd0;
+        queue_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_step == 2'd1) begin
+      scan_found   <= scan_match != '0 || scan_register_match;
+      scan_in_wrap <= scan_wrapped != '0;
+      scan_slot    <= scan_wrapped != '0 ? scan_newer_slot : scan_older_slot;
+    end
+    if (scan_step == 2'd2) begin
+      queue_found <= scan_found;
+      if (scan_match == '0) begin
+        queue_number <= scan_register_number;
+      end else if (scan_in_wrap) begin
+        queue_number <= scan_head_number + 31'(scan_slot) + 31'(QUEUE) - 31'(scan_head);
+      end else begin
+        queue_number <= scan_head_number + 31'(scan_slot) - 31'(scan_head);
+      end
     end
   end
 
@@ -363,8 +526,6 @@ module pdwc_log_index (
   // Memory ports
   // ===========================================================================
 
-  logic                     clear_active;
-  logic [10:0]              clear_address;
   logic [1:0]               drain;
   logic [1:0][ENTRIES-1:0]  drain_select;
   logic [1:0][38:0]         write_word;
@@ -414,10 +575,10 @@ module pdwc_log_index (
       mem_write[macro]  = clear_active || drain[macro] || sweep_write[macro];
       if (clear_active) begin
         mem_address[macro] = clear_address;
-      end else if (record_read[macro]) begin
-        mem_address[macro] = bucket_q[11:1];
       end else if (newest_read[macro]) begin
         mem_address[macro] = trk_bucket[11:1];
+      end else if (record_read[macro]) begin
+        mem_address[macro] = bucket_q[11:1];
       end else if (drain[macro]) begin
         mem_address[macro] = drain_bucket[11:1];
       end else begin
@@ -478,10 +639,10 @@ module pdwc_log_index (
       decoded_owner <= '0;
     end else begin
       for (int macro = 0; macro < 2; macro++) begin
-        if (record_read[macro]) begin
-          owner[macro] <= OWNER_RECORD;
-        end else if (newest_read[macro]) begin
+        if (newest_read[macro]) begin
           owner[macro] <= OWNER_NEWEST;
+        end else if (record_read[macro]) begin
+          owner[macro] <= OWNER_RECORD;
         end else if (sweep_read[macro]) begin
           owner[macro] <= OWNER_SWEEP;
         end else begin
@@ -519,10 +680,12 @@ module pdwc_log_index (
   end
 
   // ===========================================================================
-  // Record result, three cycles after the record register
+  // Record result, three cycles after the record goes
   // ===========================================================================
 
   logic        first_valid;
+  logic [1:0]  first_tag;
+  logic [1:0]  second_tag;
   logic        first_hit;
   logic [30:0] first_hit_number;
   logic        first_macro;
@@ -543,17 +706,19 @@ module pdwc_log_index (
       second_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      first_valid  <= request_q;
+      first_valid  <= fire;
       second_valid <= first_valid;
       result_valid <= second_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    first_tag         <= tag_q;
     first_hit         <= record_hit;
     first_hit_number  <= hit_number;
     first_macro       <= bucket_q[0];
     first_number      <= number_q;
+    second_tag        <= first_tag;
     second_hit        <= first_hit;
     second_hit_number <= first_hit_number;
     second_macro      <= first_macro;
@@ -571,6 +736,7 @@ module pdwc_log_index (
   assign candidate_live = second_hit ? second_hit_live : decoded_live[second_macro];
 
   always_ff @(posedge clk) begin
+    result_tag         <= second_tag;
     result_prev_valid  <= candidate_live;
     result_prev_number <= (second_hit ? second_hit_number : decoded_data[second_macro][30:0])
                         & {31{candidate_live}};
@@ -620,35 +786,43 @@ module pdwc_log_index (
 
   assign late_live = late_wraps ? above_tail || below_newest : above_tail && below_newest;
 
+  // An override decides at once. Otherwise the queue's search decides when
+  // it found a record, and the buffer or the memory read when it did not.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      trk_active      <= 1'b0;
-      trk_need_read   <= 1'b0;
-      trk_overridden  <= 1'b0;
-      newest_resolved <= 1'b0;
+      trk_active     <= 1'b0;
+      trk_need_read  <= 1'b0;
+      trk_reading    <= 1'b0;
+      trk_overridden <= 1'b0;
+      read_done      <= 1'b0;
     end else begin
       if (newest_start) begin
-        trk_active      <= 1'b1;
-        trk_need_read   <= !trk_override;
-        trk_overridden  <= trk_override;
-        newest_resolved <= trk_override;
+        trk_active     <= 1'b1;
+        trk_need_read  <= !trk_override;
+        trk_reading    <= 1'b0;
+        trk_overridden <= trk_override;
+        read_done      <= 1'b0;
       end else if (newest_stop) begin
-        trk_active      <= 1'b0;
-        trk_need_read   <= 1'b0;
-        newest_resolved <= 1'b0;
-      end else if (trk_override) begin
-        trk_need_read   <= 1'b0;
-        trk_overridden  <= 1'b1;
-        newest_resolved <= 1'b1;
-      end else if (trk_need_read && trk_match != '0) begin
-        trk_need_read   <= 1'b0;
-        newest_resolved <= 1'b1;
+        trk_active     <= 1'b0;
+        trk_need_read  <= 1'b0;
+        trk_reading    <= 1'b0;
+        trk_overridden <= 1'b0;
       end else begin
-        if (newest_read != 2'd0) begin
+        if (trk_override) begin
+          trk_overridden <= 1'b1;
+        end
+        if (trk_override || (trk_need_read && trk_match != '0) || newest_read != 2'd0) begin
           trk_need_read <= 1'b0;
         end
-        if (late_valid && late_owner == OWNER_NEWEST && !trk_overridden && trk_active) begin
-          newest_resolved <= 1'b1;
+        if (trk_need_read && trk_match != '0) begin
+          read_done <= 1'b1;
+        end
+        if (newest_read != 2'd0) begin
+          trk_reading <= 1'b1;
+        end
+        if (trk_reading && late_valid && late_owner == OWNER_NEWEST) begin
+          trk_reading <= 1'b0;
+          read_done   <= 1'b1;
         end
       end
     end
@@ -659,16 +833,21 @@ module pdwc_log_index (
       trk_bucket <= newest_bucket;
     end
     if (trk_override) begin
-      newest_valid  <= 1'b1;
-      newest_number <= record_number;
-    end else if (trk_need_read && trk_match != '0) begin
-      newest_valid  <= 1'b1;
-      newest_number <= trk_match_number;
-    end else if (late_valid && late_owner == OWNER_NEWEST && !trk_overridden) begin
-      newest_valid  <= late_data[31] && late_live;
-      newest_number <= late_data[30:0];
+      trk_override_number <= record_number;
+    end
+    if (trk_need_read && trk_match != '0) begin
+      read_valid  <= 1'b1;
+      read_number <= trk_match_number;
+    end else if (trk_reading && late_valid && late_owner == OWNER_NEWEST) begin
+      read_valid  <= late_data[31] && late_live;
+      read_number <= late_data[30:0];
     end
   end
+
+  assign newest_resolved = trk_active && (trk_overridden || (queue_done && (queue_found || read_done)));
+  assign newest_valid    = trk_overridden || queue_found || read_valid;
+  assign newest_number   = trk_overridden ? trk_override_number
+                         : queue_found    ? queue_number : read_number;
 
   // the sweep skips its write if the bucket was numbered or drained meanwhile
   assign sweep_result = late_valid && late_owner == OWNER_SWEEP;
