@@ -513,6 +513,7 @@ package pdwc_tb_test_pkg;
       logic [23:0] stripes[$];
       logic [23:0] stripe;
       int          merges;
+      int          slice;
 
       ctrl.latency_min = 6;
       ctrl.latency_max = 6;
@@ -551,6 +552,12 @@ package pdwc_tb_test_pkg;
       two_deltas_in_one_slice();
       stripes_over_distinct_lines(12, 12);
       stripes_over_distinct_lines(1, 6);
+
+      // Both index memories, each in a slice of its own from an empty cache
+      run_flush();
+      slice = $urandom_range(3, 0);
+      burst_into_one_memory(slice, 0);
+      burst_into_one_memory((slice + $urandom_range(3, 1)) % 4, 1);
     endtask
 
     // Four lines of distinct keys in every set of the slices given
@@ -626,6 +633,94 @@ package pdwc_tb_test_pkg;
       close_window(name);
       expect_full_rate(name);
       wait_quiet(40);
+    endtask
+
+    // A bucket of one log index memory whose keys fall in the slice
+    function logic [11:0] bucket_in_memory(input int slice, input int memory);
+      logic [11:0] bucket;
+      bucket      = 12'($urandom());
+      bucket[0]   = 1'(memory);
+      bucket[3:2] = bucket[3:2] ^ fold2({12'd0, bucket}) ^ 2'(slice);
+      return bucket;
+    endfunction
+
+    // Four new keys in each set of the slice, each of a stripe and a bucket
+    // of its own, every bucket in one index memory
+    function void choose_warm_keys(input int slice, input int memory, ref logic [29:0] keys[$],
+                                   ref bit buckets[int]);
+      logic [11:0] bucket;
+      keys.delete();
+      buckets.delete();
+      for (int w = 0; w < 4; w++)
+        for (int set = 0; set < 32; set++) begin
+          do
+            bucket = bucket_in_memory(slice, memory);
+          while (buckets.exists(int'(bucket)));
+          buckets[int'(bucket)] = 1;
+          keys.push_back(new_key_in_bucket(bucket, 5'(set)));
+        end
+    endfunction
+
+    // Each key twice, over two different disks
+    function void push_twice(ref logic [29:0] keys[$]);
+      logic [7:0] disks[$];
+      foreach (keys[k]) begin
+        disks.push_back(random_disk());
+        host.push(keys[k], disks[k]);
+      end
+      foreach (keys[k])
+        host.push(keys[k], other_disk(disks[k]));
+    endfunction
+
+    function logic [7:0] other_disk(input logic [7:0] disk);
+      return 8'((int'(disk) + $urandom_range(254, 1)) % 255);
+    endfunction
+
+    // Two full stripes of the slice, each over two disks
+    task push_stripe_pair(input int slice);
+      logic [7:0] disk;
+      for (int i = 0; i < 2; i++) begin
+        disk = random_disk();
+        full_stripe(random_stripe(slice), disk, other_disk(disk));
+      end
+    endtask
+
+    // The empty sets of one slice take 128 warm lines of two deltas, each
+    // with a bucket of its own in one index memory. Two full stripes of the
+    // slice follow, a host beat every cycle with old data after 12 cycles.
+    // Their 128 misses evict every warm line, one record a cycle, and each
+    // record reads and later writes that one index memory.
+    task burst_into_one_memory(input int slice, input int memory);
+      logic [29:0] keys[$];
+      bit          buckets[int];
+      string       name;
+      int          first;
+      int          found;
+
+      name = $sformatf("Full stripes of slice %0d over warm lines of index memory %0d", slice, memory);
+      phase(name);
+      ctrl.latency_min = 12;
+      ctrl.latency_max = 12;
+      choose_warm_keys(slice, memory, keys, buckets);
+      push_twice(keys);
+      wait_host_taken();
+      wait_quiet(40);
+
+      first = score.record_count();
+      open_window(0, 256);
+      push_stripe_pair(slice);
+      wait_host_taken();
+      close_window(name);
+      expect_full_rate(name);
+      wait_quiet(40);
+
+      found = 0;
+      for (int r = first; r < score.record_count(); r++)
+        if (buckets.exists(int'(bucket_of(score.record_key(r)))))
+          found++;
+      if (found != 128)
+        fail($sformatf("bench: the stripes of slice %0d gave %0d records of the warm lines' buckets, not 128", slice,
+                       found));
     endtask
 
     // =========================================================================
