@@ -61,6 +61,7 @@ package pdwc_tb_model_pkg;
     int          stalls;
     int          latency;
     bit          qualified;
+    bit          timed;
     bit          behind_q_half;
     longint      staging_at_p;
     bit          early_rule;
@@ -133,7 +134,8 @@ package pdwc_tb_model_pkg;
     int          largest_latency;
     int          largest_other_latency;
     int          merges_total;
-    int          qualified_merges;
+    int          timed_merges;
+    bit          time_every_merge;
     int          records_total;
     int          deltas_total;
     int          slice_deltas [4];
@@ -183,7 +185,8 @@ package pdwc_tb_model_pkg;
       largest_latency       = 0;
       largest_other_latency = 0;
       merges_total          = 0;
-      qualified_merges      = 0;
+      timed_merges          = 0;
+      time_every_merge      = 0;
       records_total         = 0;
       deltas_total          = 0;
       epochs                = 0;
@@ -464,6 +467,7 @@ package pdwc_tb_model_pkg;
             merge.t_p          = now;
             merge.staging_at_p = staging_bound();
             merge.qualified    = drained && !flush_active && staging_bound() <= longint'(STAGING_RECORDS - 16);
+            merge.timed        = merge.qualified || time_every_merge;
             merge.early_rule   = merge.qualified && now - last_hold > longint'(LOOKUP_WINDOW);
             key_merged[int'(merge.key)] = 1;
             merge.pos_lo       = -1;
@@ -561,15 +565,16 @@ package pdwc_tb_model_pkg;
         merges[m].t_valid_p     = now;
         merges[m].latency       = int'(now - merges[m].t_p) - merges[m].stalls;
         merges[m].behind_q_half = last_write_time == now - 1 && last_write_kind == WR_LOG_Q;
-        if (merges[m].qualified) begin
-          qualified_merges++;
+        if (merges[m].timed) begin
+          timed_merges++;
           if (merges[m].latency > largest_latency)
             largest_latency = merges[m].latency;
           assert (merges[m].latency <= MERGE_LATENCY_LIMIT)
           else begin
             errors++;
-            $display("ERROR cycle %0d: merge of key %h: new P valid %0d cycles (wr_ready high) after old P at cycle %0d (%s)",
-                     now, merges[m].key, merges[m].latency, merges[m].t_p, phase_name);
+            $display("ERROR cycle %0d: merge of key %h: new P valid %0d cycles (wr_ready high) after old P at cycle %0d (%s%s)",
+                     now, merges[m].key, merges[m].latency, merges[m].t_p, phase_name,
+                     merges[m].qualified ? "" : $sformatf(", up to %0d records held", merges[m].staging_at_p));
             $display("BENCH FAIL");
             $error("merge latency %0d exceeds %0d", merges[m].latency, MERGE_LATENCY_LIMIT);
           end
@@ -726,6 +731,10 @@ package pdwc_tb_model_pkg;
 
     function bit merge_qualified(int m);
       return merges[m].qualified;
+    endfunction
+
+    function longint merge_old_p_time(int m);
+      return merges[m].t_p;
     endfunction
 
     function bit merge_behind_q_half(int m);

@@ -179,6 +179,23 @@ package pdwc_tb_port_pkg;
       schedule(beat, delay);
     endfunction
 
+    // Placed among the beats already scheduled, after those due no later,
+    // so that old data keeps its own latency around it
+    function void insert_parity(input logic [1:0] kind, input logic [29:0] key, input line_t data,
+                                input longint delay);
+      scheduled_t entry;
+      int         at;
+      entry.beat.meta = parity_meta(kind, key);
+      entry.beat.data = data;
+      entry.due       = cycle + delay;
+      at = scheduled.size();
+      while (at > 0 && scheduled[at - 1].due > entry.due)
+        at--;
+      scheduled.insert(at, entry);
+      if (entry.due > last_due)
+        last_due = entry.due;
+    endfunction
+
     function void send_raw(input logic [31:0] meta, input line_t data, input longint delay = 0);
       rd_beat_t beat;
       beat.meta = meta;

@@ -195,6 +195,13 @@ package pdwc_tb_test_pkg;
       ctrl.send_parity(RD_OLD_Q, key, random_line(), longint'(q_delay));
     endtask
 
+    // Old P due the given cycles from now and old Q 0 to 3 cycles behind it,
+    // both among the old-data beats of a running stream
+    function void merge_among_old_data(input logic [29:0] key, input int lead, input int q_delay);
+      ctrl.insert_parity(RD_OLD_P, key, random_line(), longint'(lead));
+      ctrl.insert_parity(RD_OLD_Q, key, random_line(), longint'(lead + q_delay));
+    endfunction
+
     // =========================================================================
     // Register access with the bookkeeping of the scoreboard
     // =========================================================================
@@ -487,7 +494,7 @@ package pdwc_tb_test_pkg;
 
       $display("INFO test %s: %0d cycles, %0d host beats, %0d deltas, %0d records, %0d merges (%0d timed), %0d epochs",
                test_name, mon.cycle, mon.host_accepts, score.deltas_total, score.records_total, score.merges_total,
-               score.qualified_merges, score.epochs);
+               score.timed_merges, score.epochs);
       $display("INFO checked: %0d records predicted by the cache model, %0d hit flags, %0d previous-record fields, %0d newest-record fields",
                score.predicted_outputs, score.hit_checks, score.chain_checks, score.newest_checks);
       $display("INFO previous records: %0d live and named, %0d older than the tail and dropped",
@@ -736,6 +743,7 @@ package pdwc_tb_test_pkg;
       logic [11:0] buckets[24];
       logic [4:0]  sets[24];
       int          merges;
+      int          memory;
 
       ctrl.latency_min = 3;
       ctrl.latency_max = 9;
@@ -881,6 +889,12 @@ package pdwc_tb_test_pkg;
 
       merge_after_eviction_run();
       merges_in_eviction_stream();
+
+      // Every slice in turn from an empty cache, over both index memories
+      run_flush();
+      memory = $urandom_range(1, 0);
+      for (int s = 0; s < 4; s++)
+        merges_in_one_memory_burst(s, (memory + s) % 2, s);
     endtask
 
     // Eight evictions into one slice in eight cycles from an idle write
@@ -976,6 +990,50 @@ package pdwc_tb_test_pkg;
       end
       wait_quiet(40);
       $display("INFO merges in the eviction stream: largest latency %0d cycles", worst);
+    endtask
+
+    // Warm lines and two full stripes as for the one-memory burst of the
+    // workload run, with old P of a warm key 20 to 80 cycles into each
+    // stripe and old Q 0 to 3 cycles behind it. The offset is drawn from a
+    // quarter of that range chosen by the round, so the four rounds spread
+    // over it. Each merge is timed whatever the staging bound.
+    task merges_in_one_memory_burst(input int slice, input int memory, input int round);
+      localparam int LEAD = 8;
+      logic [29:0] keys[$];
+      bit          buckets[int];
+      longint      accepts;
+      longint      start;
+      int          offset;
+      int          m;
+
+      phase($sformatf("Merges in full stripes of slice %0d over warm lines of index memory %0d", slice, memory));
+      ctrl.latency_min = 12;
+      ctrl.latency_max = 12;
+      choose_warm_keys(slice, memory, keys, buckets);
+      push_twice(keys);
+      wait_host_taken();
+      wait_quiet(40);
+
+      score.time_every_merge = 1;
+      accepts = mon.host_accepts;
+      push_stripe_pair(slice);
+      while (mon.host_accepts == accepts)
+        @(posedge vif.clk);
+      start = mon.cycle;
+      for (int stripe = 0; stripe < 2; stripe++) begin
+        offset = 20 + 15 * ((stripe == 0) ? round : 3 - round) + $urandom_range(14, 0);
+        while (mon.cycle < start + 128 * stripe + offset - LEAD)
+          @(posedge vif.clk);
+        merge_among_old_data(keys[$urandom_range(127, 0)], LEAD, $urandom_range(3, 0));
+        wait_merges(score.merges_total + 1);
+        m = score.merge_count() - 1;
+        $display("INFO old P %0d cycles into stripe %0d: new P valid %0d cycles after it (wr_ready high), up to %0d records held",
+                 score.merge_old_p_time(m) - start - 128 * stripe, stripe, score.merge_latency(m),
+                 score.merge_staging_bound(m));
+      end
+      score.time_every_merge = 0;
+      wait_host_taken();
+      wait_quiet(40);
     endtask
 
     // =========================================================================
