@@ -95,6 +95,13 @@ package pdwc_tb_common_pkg;
   // Line-out grants to other slices while a slice has a line
   localparam int GRANT_WAIT_LIMIT    = 3;
 
+  // Cycles the write port may stay idle with wr_ready high while a record
+  // or new parity is due. An evicting delta reaches the port about 18
+  // cycles after its old data (the 13 of the merge pipeline, pairing and the
+  // appender's holding register), so 32 leaves room for a grant gap and
+  // index drains.
+  localparam int IDLE_PORT_LIMIT     = 32;
+
   // =========================================================================
   // Types
   // =========================================================================

@@ -131,6 +131,11 @@ package pdwc_tb_model_pkg;
     bit          flush_active;
     longint      last_hold;
 
+    bit          eviction_watch;
+    longint      watch_deltas;
+    longint      watch_merges;
+    longint      watch_records;
+
     int          largest_latency;
     int          largest_other_latency;
     int          merges_total;
@@ -187,6 +192,10 @@ package pdwc_tb_model_pkg;
       merges_total          = 0;
       timed_merges          = 0;
       time_every_merge      = 0;
+      eviction_watch        = 0;
+      watch_deltas          = 0;
+      watch_merges          = 0;
+      watch_records         = 0;
       records_total         = 0;
       deltas_total          = 0;
       epochs                = 0;
@@ -421,6 +430,48 @@ package pdwc_tb_model_pkg;
              wait_new_q.size() == 0 && !half_pending;
     endfunction
 
+    // Started with every set of every slice full and drained, and followed
+    // only by new keys. Each delta then evicts a line, unless a merge has
+    // emptied a way of its set, so at least this many records are due.
+    function void start_eviction_watch();
+      eviction_watch = 1;
+      watch_deltas   = 0;
+      watch_merges   = 0;
+      watch_records  = 0;
+    endfunction
+
+    function void stop_eviction_watch();
+      eviction_watch = 0;
+    endfunction
+
+    function longint records_due();
+      longint due;
+      if (!eviction_watch)
+        return 0;
+      due = watch_deltas - watch_merges - watch_records;
+      return (due > 0) ? due : 0;
+    endfunction
+
+    function bit new_q_due();
+      return wait_new_q.size() != 0 && merges[wait_new_q[0]].got_q;
+    endfunction
+
+    function bit outputs_due();
+      return records_due() > 0 || wait_new_p.size() != 0 || new_q_due();
+    endfunction
+
+    function string outputs_due_text();
+      string text;
+      text = $sformatf("%0d records", records_due());
+      if (wait_new_p.size() != 0)
+        text = {text, $sformatf(" and the new P of the merge of key %h (old P at cycle %0d)",
+                                merges[wait_new_p[0]].key, merges[wait_new_p[0]].t_p)};
+      else if (new_q_due())
+        text = {text, $sformatf(" and the new Q of the merge of key %h (old Q at cycle %0d)",
+                                merges[wait_new_q[0]].key, merges[wait_new_q[0]].t_q)};
+      return text;
+    endfunction
+
     // ----------------------------------------------------------------------
     // Host and read return ports
     // ----------------------------------------------------------------------
@@ -469,6 +520,8 @@ package pdwc_tb_model_pkg;
             merge.qualified    = drained && !flush_active && staging_bound() <= longint'(STAGING_RECORDS - 16);
             merge.timed        = merge.qualified || time_every_merge;
             merge.early_rule   = merge.qualified && now - last_hold > longint'(LOOKUP_WINDOW);
+            if (eviction_watch)
+              watch_merges++;
             key_merged[int'(merge.key)] = 1;
             merge.pos_lo       = -1;
             merge.pos_hi       = -1;
@@ -542,6 +595,8 @@ package pdwc_tb_model_pkg;
       delta.t_host  = beat.t_accept;
       delta.ordinal = key_deltas.exists(key) ? key_deltas[key].size() : 0;
       deltas.push_back(delta);
+      if (eviction_watch)
+        watch_deltas++;
       key_deltas[key].push_back(deltas.size() - 1);
       count_possible_miss(beat.key);
       slice_deltas[slice_of(beat.key)]++;
@@ -700,6 +755,8 @@ package pdwc_tb_model_pkg;
       records_since_reset++;
       records_since_drain++;
       records_total++;
+      if (eviction_watch)
+        watch_records++;
       slice_outputs[slice_of(record.key)]++;
     endfunction
 

@@ -107,6 +107,8 @@ package pdwc_tb_port_pkg;
     int                write_low_burst_permille;
     int                write_low_burst_max;
     int                write_low_left;
+    bit                old_p_beside_q_half;
+    int                old_p_held;
 
     function new(virtual pdwc_tb_if vif);
       this.vif                 = vif;
@@ -122,6 +124,21 @@ package pdwc_tb_port_pkg;
       write_low_burst_permille = 0;
       write_low_burst_max      = 1;
       write_low_left           = 0;
+      old_p_beside_q_half      = 0;
+      old_p_held               = 0;
+    endfunction
+
+    // Old P is offered for the edge after a record's P half was taken, so
+    // that it is accepted beside the Q half, or after 16 cycles without one
+    function bit may_present(input rd_beat_t beat);
+      if (!old_p_beside_q_half || beat.meta[1:0] != RD_OLD_P)
+        return 1;
+      if ((vif.wr_valid && vif.wr_ready && vif.wr_meta[1:0] == WR_LOG_P) || old_p_held >= 16) begin
+        old_p_held = 0;
+        return 1;
+      end
+      old_p_held++;
+      return 0;
     endfunction
 
     function void schedule(input rd_beat_t beat, input longint delay);
@@ -219,7 +236,8 @@ package pdwc_tb_port_pkg;
           queue_out.push_back(scheduled[0].beat);
           void'(scheduled.pop_front());
         end
-        if (!presenting && queue_out.size() != 0 && ($urandom_range(99, 0) >= read_gap_percent)) begin
+        if (!presenting && queue_out.size() != 0 && may_present(queue_out[0]) &&
+            ($urandom_range(99, 0) >= read_gap_percent)) begin
           vif.rd_valid <= 1'b1;
           vif.rd_data  <= queue_out[0].data;
           vif.rd_meta  <= queue_out[0].meta;
@@ -409,6 +427,10 @@ package pdwc_tb_port_pkg;
     bit          backlog_watch;
     int          backlog_ready_low_edges;
 
+    bit          idle_watch;
+    int          idle_edges;
+    int          longest_idle;
+
     function new(virtual pdwc_tb_if vif, pdwc_tb_host_driver host, pdwc_tb_controller ctrl);
       this.vif                = vif;
       this.host               = host;
@@ -445,6 +467,9 @@ package pdwc_tb_port_pkg;
       log_full_edges          = 0;
       backlog_watch           = 0;
       backlog_ready_low_edges = 0;
+      idle_watch              = 0;
+      idle_edges              = 0;
+      longest_idle            = 0;
       for (int i = 0; i < 4; i++)
         next_seen_history[i] = '0;
     endfunction
@@ -583,6 +608,17 @@ package pdwc_tb_port_pkg;
 
         if (backlog_watch && vif.host_valid && !vif.host_ready)
           backlog_ready_low_edges++;
+
+        // Write port idle while records or new parity are due
+        if (idle_watch && vif.wr_ready && !vif.wr_valid && score.outputs_due())
+          idle_edges++;
+        else
+          idle_edges = 0;
+        if (idle_edges > longest_idle)
+          longest_idle = idle_edges;
+        if (idle_edges == IDLE_PORT_LIMIT)
+          fail($sformatf("the write port was idle for %0d cycles with wr_ready high while at least %s were due (%s)",
+                         IDLE_PORT_LIMIT, score.outputs_due_text(), score.phase_name));
 
         // Quiet: nothing offered, pending or leaving
         if (!vif.host_valid && !vif.rd_valid && !vif.wr_valid && host.backlog() == 0 && ctrl.backlog() == 0 &&

@@ -569,14 +569,23 @@ package pdwc_tb_test_pkg;
 
     // Four lines of distinct keys in every set of the slices given
     task fill_sets(input logic [3:0] slices);
-      for (int s = 0; s < 4; s++)
-        if (slices[s])
-          for (int w = 0; w < 4; w++)
-            for (int set = 0; set < 32; set++)
-              host.push(new_key_in_set(s, 5'(set)), random_disk());
+      logic [29:0] keys[$];
+      push_fill(slices, keys);
       wait_host_taken();
       wait_quiet(40);
     endtask
+
+    function void push_fill(input logic [3:0] slices, ref logic [29:0] keys[$]);
+      logic [29:0] key;
+      for (int s = 0; s < 4; s++)
+        if (slices[s])
+          for (int w = 0; w < 4; w++)
+            for (int set = 0; set < 32; set++) begin
+              key = new_key_in_set(s, 5'(set));
+              keys.push_back(key);
+              host.push(key, random_disk());
+            end
+    endfunction
 
     // A host beat every cycle into one full slice: groups of 16 new keys in
     // 16 sets and buckets, each written twice, so every new line evicts one
@@ -2057,6 +2066,7 @@ package pdwc_tb_test_pkg;
       host.gap_percent             = 0;
 
       lookup_behind_stall();
+      merges_while_every_beat_evicts();
     endtask
 
     // Slice 0 is left with seven lines that the held write port keeps from
@@ -2133,6 +2143,78 @@ package pdwc_tb_test_pkg;
       ctrl.write_hold_low = 0;
       wait_merges(merges + 1);
       wait_quiet(40);
+    endtask
+
+    // Every set of every slice is full, and each host beat brings a new key
+    // of a random slice and set with old data 4 cycles later, so every delta
+    // evicts a line. Records land about one a cycle and the write port takes
+    // one every two, so staging fills and host_ready is high about half the
+    // time. Old P of a written key is offered every 40 to 160 cycles, for
+    // the cycle in which the port carries the Q half of a record, and old Q
+    // 0 to 3 cycles behind it. The monitor fails a write port that stays
+    // idle while records or new parity are due.
+    task merges_while_every_beat_evicts();
+      localparam int BEATS = 2400;
+      logic [29:0] written[$];
+      logic [29:0] stream[$];
+      logic [29:0] key;
+      longint      accepts;
+      longint      taken;
+      longint      next_offer;
+      int          merges;
+      int          first_merge;
+      int          worst;
+
+      phase("Merges while every host beat evicts a line");
+      ctrl.latency_min = 4;
+      ctrl.latency_max = 4;
+      push_fill(4'b1111, written);
+      wait_host_taken();
+      wait_quiet(40);
+
+      score.start_eviction_watch();
+      mon.idle_edges           = 0;
+      mon.longest_idle         = 0;
+      mon.idle_watch           = 1;
+      ctrl.old_p_beside_q_half = 1;
+      merges      = score.merges_total;
+      first_merge = score.merge_count();
+      for (int i = 0; i < BEATS; i++) begin
+        key = new_key_in_set($urandom_range(3, 0), 5'($urandom()));
+        stream.push_back(key);
+        host.push(key, random_disk());
+      end
+      accepts = mon.host_accepts;
+      open_window(0, BEATS);
+      next_offer = mon.cycle + longint'($urandom_range(160, 40));
+      forever begin
+        while (mon.cycle < next_offer)
+          @(posedge vif.clk);
+        if (host.backlog() == 0)
+          break;
+        taken = mon.host_accepts - accepts;
+        if (taken > 0 && $urandom_range(1, 0) == 1)
+          key = stream[$urandom_range(int'(taken) - 1, 0)];
+        else
+          key = written[$urandom_range(written.size() - 1, 0)];
+        merge_among_old_data(key, 1, $urandom_range(3, 0));
+        next_offer = mon.cycle + longint'($urandom_range(160, 40));
+        merges++;
+        wait_merges(merges, 1000);
+      end
+      wait_host_taken();
+      wait_quiet(40);
+      mon.idle_watch           = 0;
+      ctrl.old_p_beside_q_half = 0;
+      score.stop_eviction_watch();
+
+      worst = 0;
+      for (int m = first_merge; m < score.merge_count(); m++)
+        if (score.merge_latency(m) > worst)
+          worst = score.merge_latency(m);
+      $display("INFO merges while every beat evicts: %0d host beats in %0d cycles, %.3f a cycle, %0d merges, largest latency %0d cycles, write port idle for at most %0d cycles with outputs due",
+               window_beats(), window_cycles(), real'(window_beats()) / real'(window_cycles()),
+               score.merge_count() - first_merge, worst, mon.longest_idle);
     endtask
 
     // =========================================================================
