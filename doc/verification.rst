@@ -39,9 +39,13 @@ checks of the model. The last line is ``BENCH PASS`` only when no check
 failed. A failed check prints ``BENCH FAIL`` and raises ``$error``. A
 watchdog ends a run after 40,000 core cycles.
 
-The controller model returns old data in order, 1 to 11 cycles after the host
-beat was accepted, and returns old P and old Q beats to start merges. It
-drives ``wr_ready`` high, randomly low, or low for a set time. Design outputs
+The controller model returns old data in order, 1 to 12 cycles after the host
+beat was accepted, and returns old P and old Q beats to start merges. Old P
+and old Q can also be placed among the old-data beats of a running stream by
+the cycle in which each is due, and old P can be held for up to 16 cycles
+until the cycle after a record's P half was taken, so that it is accepted
+beside the Q half.
+It drives ``wr_ready`` high, randomly low, or low for a set time. Design outputs
 reach the bench classes through copies taken at the falling clock edge,
 because one of the simulators never settles when a design output drives a
 virtual interface member. Bench inputs change only at rising edges, so the
@@ -109,16 +113,25 @@ Write port format        Q half always the next beat after its P half, unused
 Parity order             Order errors counted as the model counts them, and
                          the next old P accepted only after new Q left.
 Merge latency            New P valid at most 15 cycles, counted with
-                         ``wr_ready`` high, after old P, for every merge where
-                         the staging buffer provably has room (below). After
+                         ``wr_ready`` high, after old P, for every merge
+                         where the staging buffer provably has room (below)
+                         and for every merge in the merge run's full-stripe
+                         bursts over warm lines of one index memory. After
                          eight evictions from an idle write port, at most
                          ``PIPELINE_LATENCY`` (13) cycles, one more when the
                          beat before new P is the Q half of a record.
 Host rate                One host beat every cycle through each timed window
-                         of the workload run's one-slice stream and
-                         full-stripe phases over lines of distinct buckets.
-                         ``FIGURE write_gbps`` is the lowest rate over all
-                         timed windows of the run.
+                         of the workload run's one-slice stream, full-stripe
+                         phases over lines of distinct buckets and
+                         full-stripe bursts over warm lines of one index
+                         memory. ``FIGURE write_gbps`` is the lowest rate
+                         over all timed windows of the run.
+Write port progress      While every set of every slice is full and every
+                         host beat brings a new key (``backpressure`` run),
+                         ``wr_valid`` low with ``wr_ready`` high for fewer
+                         than ``IDLE_PORT_LIMIT`` (32) cycles in a row while
+                         a record or new parity is due, and every merge
+                         completed within 1,000 cycles.
 Resets                   Ready outputs low at every edge with ``rst_n`` low
                          from ``PORT_CLOSED_EDGE`` (4), no beat taken on
                          either port from ``CORE_RESET_EDGE`` (4), ready
@@ -152,7 +165,23 @@ of the 64 staging entries are free. Other merges are checked for data and
 order, and their largest latency is printed for information. The merge run's
 phases of section 3 that time old P after evictions in one index memory
 start each stream from a drained design, and a merge of theirs that this
-bound leaves untimed fails the bench.
+bound leaves untimed fails the bench. The merges in its full-stripe bursts
+over warm lines of one index memory are timed whatever the bound. Staging
+holds at most 32 records in such a burst (section 7.3 of the specification),
+but the bound counts every delta of the burst as a possible miss once
+another key of its set has missed.
+
+In the ``backpressure`` run's phase of evictions, every set of every slice
+holds four valid lines when the phase starts from a drained design, and every
+host beat brings a new key. Each delta therefore evicts a line, unless a
+merge has emptied a way of its set, so the deltas of the phase less its
+merges and its records are records still due. The write port must not stay
+idle for ``IDLE_PORT_LIMIT`` (32) cycles with ``wr_ready`` high while such a
+record, new P or the new Q of an accepted old Q is due. An evicting delta
+reaches the port about 18 cycles after its old data is accepted (the 13
+cycles of the merge pipeline of section 7.4 of the specification, the
+pairing and the appender's holding register), and new P comes within 15
+cycles of old P, so 32 leaves room for a grant gap and index drains.
 
 The bench sees line-out grants only as record numbers, and sees no cycle in
 which a slice offers a line. A flush gives it one: each slice gets one flush
@@ -177,36 +206,50 @@ Run                             What it checks                                Co
 ==============================  ============================================  ===========================
 ``+test=workload``              One host beat a cycle, full-stripe writes     R1, R7, R8. Two deltas to
                                 over two disks into a warm cache (64          one line, order of records
-                                evicting misses, then 64 hits), 36 stripes,   on the write port
-                                4,096 beats timed after 1,152 beats of
-                                warm-up. Then one slice filled with
-                                distinct keys and a host beat every cycle
-                                on groups of 16 new keys in 16 sets and
-                                buckets, each written twice, old data after
-                                12 cycles (4,096 beats timed), and every
-                                slice filled with distinct keys before 16
-                                full stripes, with old data after 12
-                                cycles and after 1 to 6 (2,048 beats timed
-                                each). These three take one beat every
-                                cycle. Prints ``FIGURE write_gbps``, the
-                                lowest rate of the four windows. Gives the
-                                activity for power.
-``+test=merge``                 Old P right after 64 evicting misses in       R2, S3, S6. Delta and merge
-                                each slice, old P with 40 staged records      lookup on one key
-                                behind a held write port, merges in
-                                traffic, two merges back to back, a key
-                                merged twice, an unwritten key, every row
-                                of the parity order table, STATUS bit 3,
-                                old P at 12 offsets into a run of 17
-                                evictions to buckets of one index memory.
-                                Old P 0 to 12 cycles after eight evictions
-                                in eight cycles from an idle write port,
-                                all in index memory 0, timed against
-                                ``PIPELINE_LATENCY``. Sixteen streams of a
-                                host beat every cycle on nine keys of one
-                                set, all in index memory 0, old data after
-                                3 cycles, each with old P 40 to 60 cycles
-                                in.
+                                evicting misses, then 64 hits), 36 stripes,   on the write port, records
+                                4,096 beats timed after 1,152 beats of        of one log index memory
+                                warm-up. Then one slice filled with distinct
+                                keys and a host beat every cycle on groups
+                                of 16 new keys in 16 sets and buckets, each
+                                written twice, old data after 12 cycles
+                                (4,096 beats timed), and every slice filled
+                                with distinct keys before 16 full stripes,
+                                with old data after 12 cycles and after 1 to
+                                6 (2,048 beats timed each). Last, after a
+                                flush, one slice takes 128 warm lines of two
+                                deltas, four in each set, with distinct
+                                buckets all in index memory 0, and then two
+                                full stripes of the slice over two disks
+                                each, old data after 12 cycles, whose 128
+                                misses evict the warm lines one a cycle (256
+                                beats timed). Another slice does the same
+                                with index memory 1. The windows after the
+                                first take one beat every cycle. Prints
+                                ``FIGURE write_gbps``, the lowest rate of
+                                the six windows. Gives the activity for
+                                power.
+``+test=merge``                 Old P right after 64 evicting misses in each  R2, S3, S6. Delta and merge
+                                slice, old P with 40 staged records behind a  lookup on one key, records
+                                held write port, merges in traffic, two       of one log index memory
+                                merges back to back, a key merged twice, an
+                                unwritten key, every row of the parity order
+                                table, STATUS bit 3, old P at 12 offsets
+                                into a run of 17 evictions to buckets of one
+                                index memory. Old P 0 to 12 cycles after
+                                eight evictions in eight cycles from an idle
+                                write port, all in index memory 0, timed
+                                against ``PIPELINE_LATENCY``. Sixteen
+                                streams of a host beat every cycle on nine
+                                keys of one set, all in index memory 0, old
+                                data after 3 cycles, each with old P 40 to
+                                60 cycles in. Last, after a flush, each
+                                slice in turn takes warm lines and two full
+                                stripes as in the last phase of the workload
+                                run, over index memories 0 and 1 in turn,
+                                with old P of a warm key 20 to 80 cycles
+                                into each stripe (each slice in its own
+                                quarter of that range) and old Q 0 to 3
+                                cycles behind it.
 ``+test=reset``                 Core reset in traffic after an odd and an     R3, R4, S5. Core reset in
                                 even APB access count, with stale old data,   mid-traffic, access after a
                                 an open merge and ``irq`` high, PSLVERR       reset or the index clear,
@@ -266,13 +309,21 @@ Run                             What it checks                                Co
                                 and latencies 1 to 11, the write port held    low
                                 for 400 cycles until ``host_ready`` falls.
                                 Then staging filled from slices 1 to 3
-                                behind a held write port and seven
-                                evictions in slice 0. Forty deltas into a
-                                set of slice 0 with a free way must be
-                                taken without holding the host, and a
-                                lookup behind a stalled eighth eviction
-                                waits in the slot while a delta to a line
-                                with its tag in another set passes.
+                                behind a held write port and seven evictions
+                                in slice 0. Forty deltas into a set of slice
+                                0 with a free way must be taken without
+                                holding the host, and a lookup behind a
+                                stalled eighth eviction waits in the slot
+                                while a delta to a line with its tag in
+                                another set passes. Last, every set of every
+                                slice filled with distinct keys, then 2,400
+                                host beats offered every cycle, each with a
+                                new key of a random slice and set and old
+                                data after 4 cycles, so every beat evicts
+                                and staging stays full. Old P of a written
+                                key comes every 40 to 160 cycles, accepted
+                                beside a record's Q half, and old Q 0 to 3
+                                cycles behind it.
 ``+test=random +seed=1`` to     400 hot keys, random disks (1% disk 255),     All rules of section 8
 ``+test=random +seed=3``        lost, wrong and stale old data, merges, a
                                 flush, random port timing.
@@ -487,6 +538,13 @@ cycles. In the bench check at ``-j 3`` on commit 916c6bb, the twelve runs
 took 15.8 s of simulation and the check 42 s, against 18.5 s and 45 s on
 commit b9d0d36 just before. Run one after another, three times each on the
 shared machine, they took 14.6 to 15.4 s of CPU against 14.0 to 16.3 s.
+
+The last phases of the ``workload``, ``merge`` and ``backpressure`` runs
+lengthen them from 24,113 to 26,058 cycles, from 16,706 to 20,584 and from
+10,824 to 17,211 (with ``+seed=8``). Run one after another and carried to
+their end, with ``backpressure`` at ``+seed=8``, the twelve runs took 17.9
+and 18.3 s of CPU against 16.2 and 17.5 s for the bench before them, on a
+shared machine. The bench check at ``-j 4`` took 47 s against 42 to 44 s.
 
 The points that no run reaches are listed in the following table, with the
 reason.
