@@ -195,6 +195,13 @@ package pdwc_tb_test_pkg;
       ctrl.send_parity(RD_OLD_Q, key, random_line(), longint'(q_delay));
     endtask
 
+    // Old P due the given cycles from now and old Q 0 to 3 cycles behind it,
+    // both among the old-data beats of a running stream
+    function void merge_among_old_data(input logic [29:0] key, input int lead, input int q_delay);
+      ctrl.insert_parity(RD_OLD_P, key, random_line(), longint'(lead));
+      ctrl.insert_parity(RD_OLD_Q, key, random_line(), longint'(lead + q_delay));
+    endfunction
+
     // =========================================================================
     // Register access with the bookkeeping of the scoreboard
     // =========================================================================
@@ -487,7 +494,7 @@ package pdwc_tb_test_pkg;
 
       $display("INFO test %s: %0d cycles, %0d host beats, %0d deltas, %0d records, %0d merges (%0d timed), %0d epochs",
                test_name, mon.cycle, mon.host_accepts, score.deltas_total, score.records_total, score.merges_total,
-               score.qualified_merges, score.epochs);
+               score.timed_merges, score.epochs);
       $display("INFO checked: %0d records predicted by the cache model, %0d hit flags, %0d previous-record fields, %0d newest-record fields",
                score.predicted_outputs, score.hit_checks, score.chain_checks, score.newest_checks);
       $display("INFO previous records: %0d live and named, %0d older than the tail and dropped",
@@ -513,6 +520,7 @@ package pdwc_tb_test_pkg;
       logic [23:0] stripes[$];
       logic [23:0] stripe;
       int          merges;
+      int          slice;
 
       ctrl.latency_min = 6;
       ctrl.latency_max = 6;
@@ -551,18 +559,33 @@ package pdwc_tb_test_pkg;
       two_deltas_in_one_slice();
       stripes_over_distinct_lines(12, 12);
       stripes_over_distinct_lines(1, 6);
+
+      // Both index memories, each in a slice of its own from an empty cache
+      run_flush();
+      slice = $urandom_range(3, 0);
+      burst_into_one_memory(slice, 0);
+      burst_into_one_memory((slice + $urandom_range(3, 1)) % 4, 1);
     endtask
 
     // Four lines of distinct keys in every set of the slices given
     task fill_sets(input logic [3:0] slices);
-      for (int s = 0; s < 4; s++)
-        if (slices[s])
-          for (int w = 0; w < 4; w++)
-            for (int set = 0; set < 32; set++)
-              host.push(new_key_in_set(s, 5'(set)), random_disk());
+      logic [29:0] keys[$];
+      push_fill(slices, keys);
       wait_host_taken();
       wait_quiet(40);
     endtask
+
+    function void push_fill(input logic [3:0] slices, ref logic [29:0] keys[$]);
+      logic [29:0] key;
+      for (int s = 0; s < 4; s++)
+        if (slices[s])
+          for (int w = 0; w < 4; w++)
+            for (int set = 0; set < 32; set++) begin
+              key = new_key_in_set(s, 5'(set));
+              keys.push_back(key);
+              host.push(key, random_disk());
+            end
+    endfunction
 
     // A host beat every cycle into one full slice: groups of 16 new keys in
     // 16 sets and buckets, each written twice, so every new line evicts one
@@ -628,6 +651,94 @@ package pdwc_tb_test_pkg;
       wait_quiet(40);
     endtask
 
+    // A bucket of one log index memory whose keys fall in the slice
+    function logic [11:0] bucket_in_memory(input int slice, input int memory);
+      logic [11:0] bucket;
+      bucket      = 12'($urandom());
+      bucket[0]   = 1'(memory);
+      bucket[3:2] = bucket[3:2] ^ fold2({12'd0, bucket}) ^ 2'(slice);
+      return bucket;
+    endfunction
+
+    // Four new keys in each set of the slice, each of a stripe and a bucket
+    // of its own, every bucket in one index memory
+    function void choose_warm_keys(input int slice, input int memory, ref logic [29:0] keys[$],
+                                   ref bit buckets[int]);
+      logic [11:0] bucket;
+      keys.delete();
+      buckets.delete();
+      for (int w = 0; w < 4; w++)
+        for (int set = 0; set < 32; set++) begin
+          do
+            bucket = bucket_in_memory(slice, memory);
+          while (buckets.exists(int'(bucket)));
+          buckets[int'(bucket)] = 1;
+          keys.push_back(new_key_in_bucket(bucket, 5'(set)));
+        end
+    endfunction
+
+    // Each key twice, over two different disks
+    function void push_twice(ref logic [29:0] keys[$]);
+      logic [7:0] disks[$];
+      foreach (keys[k]) begin
+        disks.push_back(random_disk());
+        host.push(keys[k], disks[k]);
+      end
+      foreach (keys[k])
+        host.push(keys[k], other_disk(disks[k]));
+    endfunction
+
+    function logic [7:0] other_disk(input logic [7:0] disk);
+      return 8'((int'(disk) + $urandom_range(254, 1)) % 255);
+    endfunction
+
+    // Two full stripes of the slice, each over two disks
+    task push_stripe_pair(input int slice);
+      logic [7:0] disk;
+      for (int i = 0; i < 2; i++) begin
+        disk = random_disk();
+        full_stripe(random_stripe(slice), disk, other_disk(disk));
+      end
+    endtask
+
+    // The empty sets of one slice take 128 warm lines of two deltas, each
+    // with a bucket of its own in one index memory. Two full stripes of the
+    // slice follow, a host beat every cycle with old data after 12 cycles.
+    // Their 128 misses evict every warm line, one record a cycle, and each
+    // record reads and later writes that one index memory.
+    task burst_into_one_memory(input int slice, input int memory);
+      logic [29:0] keys[$];
+      bit          buckets[int];
+      string       name;
+      int          first;
+      int          found;
+
+      name = $sformatf("Full stripes of slice %0d over warm lines of index memory %0d", slice, memory);
+      phase(name);
+      ctrl.latency_min = 12;
+      ctrl.latency_max = 12;
+      choose_warm_keys(slice, memory, keys, buckets);
+      push_twice(keys);
+      wait_host_taken();
+      wait_quiet(40);
+
+      first = score.record_count();
+      open_window(0, 256);
+      push_stripe_pair(slice);
+      wait_host_taken();
+      close_window(name);
+      expect_full_rate(name);
+      wait_quiet(40);
+
+      found = 0;
+      for (int r = first; r < score.record_count(); r++)
+        if (buckets.exists(int'(bucket_of(score.record_key(r)))))
+          found++;
+      if (found != 128)
+        fail($sformatf("bench: the stripes of slice %0d gave %0d records of the warm lines' buckets, not 128", slice,
+                       found));
+    endtask
+
     // =========================================================================
     // Test 2: merges behind miss runs and a staging backlog, parity order
     // =========================================================================
@@ -641,6 +752,7 @@ package pdwc_tb_test_pkg;
       logic [11:0] buckets[24];
       logic [4:0]  sets[24];
       int          merges;
+      int          memory;
 
       ctrl.latency_min = 3;
       ctrl.latency_max = 9;
@@ -786,6 +898,12 @@ package pdwc_tb_test_pkg;
 
       merge_after_eviction_run();
       merges_in_eviction_stream();
+
+      // Every slice in turn from an empty cache, over both index memories
+      run_flush();
+      memory = $urandom_range(1, 0);
+      for (int s = 0; s < 4; s++)
+        merges_in_one_memory_burst(s, (memory + s) % 2, s);
     endtask
 
     // Eight evictions into one slice in eight cycles from an idle write
@@ -881,6 +999,50 @@ package pdwc_tb_test_pkg;
       end
       wait_quiet(40);
       $display("INFO merges in the eviction stream: largest latency %0d cycles", worst);
+    endtask
+
+    // Warm lines and two full stripes as for the one-memory burst of the
+    // workload run, with old P of a warm key 20 to 80 cycles into each
+    // stripe and old Q 0 to 3 cycles behind it. The offset is drawn from a
+    // quarter of that range chosen by the round, so the four rounds spread
+    // over it. Each merge is timed whatever the staging bound.
+    task merges_in_one_memory_burst(input int slice, input int memory, input int round);
+      localparam int LEAD = 8;
+      logic [29:0] keys[$];
+      bit          buckets[int];
+      longint      accepts;
+      longint      start;
+      int          offset;
+      int          m;
+
+      phase($sformatf("Merges in full stripes of slice %0d over warm lines of index memory %0d", slice, memory));
+      ctrl.latency_min = 12;
+      ctrl.latency_max = 12;
+      choose_warm_keys(slice, memory, keys, buckets);
+      push_twice(keys);
+      wait_host_taken();
+      wait_quiet(40);
+
+      score.time_every_merge = 1;
+      accepts = mon.host_accepts;
+      push_stripe_pair(slice);
+      while (mon.host_accepts == accepts)
+        @(posedge vif.clk);
+      start = mon.cycle;
+      for (int stripe = 0; stripe < 2; stripe++) begin
+        offset = 20 + 15 * ((stripe == 0) ? round : 3 - round) + $urandom_range(14, 0);
+        while (mon.cycle < start + 128 * stripe + offset - LEAD)
+          @(posedge vif.clk);
+        merge_among_old_data(keys[$urandom_range(127, 0)], LEAD, $urandom_range(3, 0));
+        wait_merges(score.merges_total + 1);
+        m = score.merge_count() - 1;
+        $display("INFO old P %0d cycles into stripe %0d: new P valid %0d cycles after it (wr_ready high), up to %0d records held",
+                 score.merge_old_p_time(m) - start - 128 * stripe, stripe, score.merge_latency(m),
+                 score.merge_staging_bound(m));
+      end
+      score.time_every_merge = 0;
+      wait_host_taken();
+      wait_quiet(40);
     endtask
 
     // =========================================================================
@@ -1904,6 +2066,7 @@ package pdwc_tb_test_pkg;
       host.gap_percent             = 0;
 
       lookup_behind_stall();
+      merges_while_every_beat_evicts();
     endtask
 
     // Slice 0 is left with seven lines that the held write port keeps from
@@ -1980,6 +2143,78 @@ package pdwc_tb_test_pkg;
       ctrl.write_hold_low = 0;
       wait_merges(merges + 1);
       wait_quiet(40);
+    endtask
+
+    // Every set of every slice is full, and each host beat brings a new key
+    // of a random slice and set with old data 4 cycles later, so every delta
+    // evicts a line. Records land about one a cycle and the write port takes
+    // one every two, so staging fills and host_ready is high about half the
+    // time. Old P of a written key is offered every 40 to 160 cycles, for
+    // the cycle in which the port carries the Q half of a record, and old Q
+    // 0 to 3 cycles behind it. The monitor fails a write port that stays
+    // idle while records or new parity are due.
+    task merges_while_every_beat_evicts();
+      localparam int BEATS = 2400;
+      logic [29:0] written[$];
+      logic [29:0] stream[$];
+      logic [29:0] key;
+      longint      accepts;
+      longint      taken;
+      longint      next_offer;
+      int          merges;
+      int          first_merge;
+      int          worst;
+
+      phase("Merges while every host beat evicts a line");
+      ctrl.latency_min = 4;
+      ctrl.latency_max = 4;
+      push_fill(4'b1111, written);
+      wait_host_taken();
+      wait_quiet(40);
+
+      score.start_eviction_watch();
+      mon.idle_edges           = 0;
+      mon.longest_idle         = 0;
+      mon.idle_watch           = 1;
+      ctrl.old_p_beside_q_half = 1;
+      merges      = score.merges_total;
+      first_merge = score.merge_count();
+      for (int i = 0; i < BEATS; i++) begin
+        key = new_key_in_set($urandom_range(3, 0), 5'($urandom()));
+        stream.push_back(key);
+        host.push(key, random_disk());
+      end
+      accepts = mon.host_accepts;
+      open_window(0, BEATS);
+      next_offer = mon.cycle + longint'($urandom_range(160, 40));
+      forever begin
+        while (mon.cycle < next_offer)
+          @(posedge vif.clk);
+        if (host.backlog() == 0)
+          break;
+        taken = mon.host_accepts - accepts;
+        if (taken > 0 && $urandom_range(1, 0) == 1)
+          key = stream[$urandom_range(int'(taken) - 1, 0)];
+        else
+          key = written[$urandom_range(written.size() - 1, 0)];
+        merge_among_old_data(key, 1, $urandom_range(3, 0));
+        next_offer = mon.cycle + longint'($urandom_range(160, 40));
+        merges++;
+        wait_merges(merges, 1000);
+      end
+      wait_host_taken();
+      wait_quiet(40);
+      mon.idle_watch           = 0;
+      ctrl.old_p_beside_q_half = 0;
+      score.stop_eviction_watch();
+
+      worst = 0;
+      for (int m = first_merge; m < score.merge_count(); m++)
+        if (score.merge_latency(m) > worst)
+          worst = score.merge_latency(m);
+      $display("INFO merges while every beat evicts: %0d host beats in %0d cycles, %.3f a cycle, %0d merges, largest latency %0d cycles, write port idle for at most %0d cycles with outputs due",
+               window_beats(), window_cycles(), real'(window_beats()) / real'(window_cycles()),
+               score.merge_count() - first_merge, worst, mon.longest_idle);
     endtask
 
     // =========================================================================
