@@ -512,6 +512,8 @@ module pdwc (
   logic [3:0]         sts_idle;
   logic               lines_idle;
   logic [6:0]         stage_count;
+  logic [7:0]         index_used;
+  logic               renumber_hold;
 
   pdwc_dispatch u_dispatch (
     .clk              (clk),
@@ -809,7 +811,8 @@ module pdwc (
     .lookup_pending (lookup_pending),
     .pending_slice  (pending_slice),
     .stage_count    (stage_count),
-    .grant_enable   (!clear_running),
+    .index_used     (index_used),
+    .grant_enable   (!clear_running && !renumber_hold),
     .record_valid   (record_valid),
     .response_valid (response_valid),
     .line_flushed   (line_flushed),
@@ -1007,11 +1010,14 @@ module pdwc (
     .newest_valid        (newest_valid),
     .newest_number       (newest_number),
     .next_number         (next_number),
+    .next_write          (next_write),
     .log_tail            (log_tail),
     .inject_single       (index_inject_single),
     .inject_double       (index_inject_double),
     .inject_done         (index_inject_done),
     .clear_running       (clear_running),
+    .index_used          (index_used),
+    .renumber_hold       (renumber_hold),
     .corrected_count     (index_corrected),
     .uncorrectable_count (index_uncorrectable),
     .mem_enable          (index_enable),

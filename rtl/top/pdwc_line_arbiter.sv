@@ -22,6 +22,7 @@ module pdwc_line_arbiter (
   input  logic               lookup_pending,
   input  logic [1:0]         pending_slice,
   input  logic [6:0]         stage_count,
+  input  logic [7:0]         index_used,
   input  logic               grant_enable,
 
   // line taken by the log appender or the merge unit
@@ -35,6 +36,7 @@ module pdwc_line_arbiter (
 );
 
   localparam int STAGE_RECORDS  = 64;
+  localparam int INDEX_SLOTS    = 128;
   localparam int LOOKUP_RESERVE = 2;
 
   // ===========================================================================
@@ -107,21 +109,23 @@ module pdwc_line_arbiter (
   logic [1:0] round_robin;
   logic [3:0] grant_next;
 
-  // The registered count is compared with each bound for 0 to 3 lines in
+  // The registered counts are compared with each bound for 0 to 3 lines in
   // flight, so the sum of the lines in flight only selects a result.
   assign in_flight = 2'(|out_credit) + 2'(|grant_previous) + 2'(any_landed);
 
   for (genvar flight = 0; flight < 4; flight++) begin : gen_room
-    assign room_by_flight[flight]     = 8'(stage_count) < 8'(STAGE_RECORDS - flight);
-    assign reserved_by_flight[flight] = 8'(stage_count) < 8'(STAGE_RECORDS - LOOKUP_RESERVE - flight);
+    assign room_by_flight[flight]     = 8'(stage_count) < 8'(STAGE_RECORDS - flight)
+                                     && 9'(index_used) < 9'(INDEX_SLOTS - flight);
+    assign reserved_by_flight[flight] = 8'(stage_count) < 8'(STAGE_RECORDS - LOOKUP_RESERVE - flight)
+                                     && 9'(index_used) < 9'(INDEX_SLOTS - LOOKUP_RESERVE - flight);
   end
 
   assign room          = room_by_flight[in_flight];
   assign room_reserved = reserved_by_flight[in_flight];
 
-  // While a lookup is open, the other slices leave two staging records free
-  // for the slice of the lookup, so their evictions cannot hold its response
-  // back.
+  // While a lookup is open, the other slices leave two staging records and
+  // two index slots free for the slice of the lookup, so their evictions
+  // cannot hold its response back.
   always_comb begin
     lookup_slice = 4'd0;
     lookup_slice[pending_slice] = lookup_pending;

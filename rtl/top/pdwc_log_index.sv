@@ -27,11 +27,14 @@ module pdwc_log_index (
 
   // configuration and status
   input  logic [30:0]      next_number,
+  input  logic             next_write,
   input  logic [30:0]      log_tail,
   input  logic             inject_single,
   input  logic             inject_double,
   output logic             inject_done,
   output logic             clear_running,
+  output logic [7:0]       index_used,
+  output logic             renumber_hold,
   output logic [1:0]       corrected_count,
   output logic [1:0]       uncorrectable_count,
 
@@ -43,8 +46,8 @@ module pdwc_log_index (
   input  logic [1:0][38:0] mem_read_data
 );
 
-  localparam int ENTRIES = 16;
-  localparam int QUEUE   = 66;
+  localparam int RING  = 128;
+  localparam int QUEUE = 16;
 
   localparam logic [1:0] OWNER_NONE   = 2'd0;
   localparam logic [1:0] OWNER_RECORD = 2'd1;
@@ -129,111 +132,144 @@ module pdwc_log_index (
     return wraps ? above_tail || below_newest : above_tail && below_newest;
   endfunction
 
+
+  function automatic logic [RING-1:0] slot_decode(input logic [6:0] slot);
+    logic [RING-1:0] select;
+    select       = '0;
+    select[slot] = 1'b1;
+    return select;
+  endfunction
+
+  function automatic logic [RING-1:0] lowest_set(input logic [RING-1:0] slots);
+    return slots & (~slots + RING'(1));
+  endfunction
+
+  function automatic logic [RING-1:0] highest_set(input logic [RING-1:0] slots);
+    logic [RING-1:0] reversed;
+    logic [RING-1:0] first;
+    reversed = {<<{slots}};
+    first    = reversed & (~reversed + RING'(1));
+    return {<<{first}};
+  endfunction
+
+  function automatic logic [6:0] slot_of(input logic [RING-1:0] select);
+    logic [6:0] slot;
+    slot = '0;
+    for (int index = 0; index < RING; index++) begin
+      slot = slot | (7'(index) & {7{select[index]}});
+    end
+    return slot;
+  endfunction
+
+  // A slot's number has the slot as its low 7 bits. Its upper bits are those
+  // of the number given, less one when the slot lies at or above that
+  // number's slot, in the block of 128 before it.
+  function automatic logic [30:0] slot_number(input logic [30:0] after, input logic [6:0] slot);
+    return {after[30:7] - 24'(slot >= after[6:0]), slot};
+  endfunction
+
   // ===========================================================================
-  // Record queue
+  // Record slots
   // ===========================================================================
 
-  // Records wait here in number order until the record register takes them.
-  // Every record in the queue or the register is still in a holding register
-  // or in staging, since its Q half needs the previous record, so 65 entries
-  // are the most that can be in use.
-  logic                    request_q;
-  logic [11:0]             bucket_q;
-  logic [30:0]             number_q;
-  logic [1:0]              tag_q;
-  logic                    fire;
-  logic                    register_free;
-  logic                    queue_empty;
-  logic                    direct;
-  logic                    dequeue;
-  logic                    enqueue;
-  logic [6:0]              queue_count;
-  logic [6:0]              queue_head;
-  logic [QUEUE-1:0]        queue_head_select;
-  logic [QUEUE-1:0]        queue_tail_select;
-  logic [QUEUE-1:0]        queue_valid;
-  logic [QUEUE-1:0][11:0]  queue_bucket;
-  logic [QUEUE-1:0][1:0]   queue_tag;
-  logic [30:0]             queue_head_number;
-  logic [11:0]             head_bucket;
-  logic [1:0]              head_tag;
-  logic [11:0]             next_bucket;
-  logic                    clear_active;
-  logic [10:0]             clear_address;
+  // Every record takes the slot given by the low 7 bits of its number, from
+  // its numbering until its update has drained or a newer record of its
+  // bucket has replaced it. A slot's number is therefore known from its
+  // place, and only the bucket is stored. A record is queued until it is
+  // looked up, and pending after that.
+  logic                   clear_active;
+  logic [10:0]            clear_address;
+  logic [RING-1:0]        slot_queued;
+  logic [RING-1:0]        slot_pending;
+  logic [RING-1:0]        slot_busy;
+  logic [RING-1:0][11:0]  slot_bucket;
+  logic [RING-1:0]        number_select;
 
-  assign register_free = !request_q || fire;
-  assign queue_empty   = queue_count == 7'd0;
-  assign direct        = record_request && queue_empty && register_free;
-  assign dequeue       = !queue_empty && register_free;
-  assign enqueue       = record_request && !direct;
+  assign number_select = slot_decode(record_number[6:0]);
 
-  always_comb begin
-    head_bucket = '0;
-    head_tag    = '0;
-    for (int slot = 0; slot < QUEUE; slot++) begin
-      head_bucket = head_bucket | (queue_bucket[slot] & {12{queue_head_select[slot]}});
-      head_tag    = head_tag | (queue_tag[slot] & {2{queue_head_select[slot]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_count       <= 7'd0;
-      queue_head        <= 7'd0;
-      queue_head_select <= QUEUE'(1);
-      queue_tail_select <= QUEUE'(1);
-      queue_valid       <= '0;
-    end else begin
-      queue_count <= queue_count + 7'(enqueue) - 7'(dequeue);
-      if (dequeue) begin
-        queue_head        <= queue_head == 7'(QUEUE - 1) ? 7'd0 : queue_head + 7'd1;
-        queue_head_select <= {queue_head_select[QUEUE-2:0], queue_head_select[QUEUE-1]};
-      end
-      if (enqueue) begin
-        queue_tail_select <= {queue_tail_select[QUEUE-2:0], queue_tail_select[QUEUE-1]};
-      end
-      queue_valid <= (queue_valid & ~(queue_head_select & {QUEUE{dequeue}}))
-                   | (queue_tail_select & {QUEUE{enqueue}});
-    end
-  end
-
-  // the queue holds consecutive numbers, so only its head's is kept
-  always_ff @(posedge clk) begin
-    if (enqueue && (queue_empty || (queue_count == 7'd1 && dequeue))) begin
-      queue_head_number <= record_number;
-    end else if (dequeue) begin
-      queue_head_number <= queue_head_number + 31'd1;
-    end
-  end
-
-  for (genvar slot = 0; slot < QUEUE; slot++) begin : gen_queue
+  for (genvar slot = 0; slot < RING; slot++) begin : gen_slot
     logic        slot_clk;
     logic [11:0] bucket;
-    logic [1:0]  tag;
 
     pdwc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (enqueue && queue_tail_select[slot]),
+      .enable      (record_request && number_select[slot]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
       bucket <= record_bucket;
-      tag    <= record_tag;
     end
 
-    assign queue_bucket[slot] = bucket;
-    assign queue_tag[slot]    = tag;
+    assign slot_bucket[slot] = bucket;
   end
 
   // ===========================================================================
   // Record register
   // ===========================================================================
 
-  // A record is looked up and entered from this register. It waits there
-  // while the merge reads its memory, or while it misses a full pending
-  // buffer.
+  // Records are looked up in number order from this register. A record
+  // waits there only while the merge reads its memory, and the records
+  // numbered meanwhile wait in a queue of 16 behind it.
+  logic                   request_q;
+  logic [11:0]            bucket_q;
+  logic [30:0]            number_q;
+  logic [1:0]             tag_q;
+  logic [RING-1:0]        register_select;
+  logic                   fire;
+  logic                   register_free;
+  logic                   queue_empty;
+  logic                   queue_single;
+  logic [4:0]             queue_count;
+  logic [3:0]             queue_head;
+  logic [3:0]             queue_tail;
+  logic [QUEUE-1:0][11:0] queue_bucket;
+  logic [QUEUE-1:0][1:0]  queue_tag;
+  logic                   direct;
+  logic                   dequeue;
+  logic                   enqueue;
+  logic [30:0]            look_number;
+  logic [RING-1:0]        look_select;
+  logic [11:0]            head_bucket;
+  logic [1:0]             head_tag;
+  logic [11:0]            next_bucket;
+
+  assign look_select     = slot_decode(look_number[6:0]);
+  assign register_select = slot_decode(number_q[6:0]) & {RING{request_q}};
+  assign register_free   = !request_q || fire;
+  assign queue_empty     = queue_count == 5'd0;
+  assign queue_single    = queue_count == 5'd1;
+  assign direct          = record_request && queue_empty && register_free;
+  assign dequeue         = !queue_empty && register_free;
+  assign enqueue         = record_request && !direct;
+
+  assign head_bucket = queue_bucket[queue_head];
+  assign head_tag    = queue_tag[queue_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 5'd0;
+      queue_head  <= 4'd0;
+      queue_tail  <= 4'd0;
+    end else begin
+      queue_count <= queue_count + 5'(enqueue) - 5'(dequeue);
+      if (dequeue) begin
+        queue_head <= queue_head + 4'd1;
+      end
+      if (enqueue) begin
+        queue_tail <= queue_tail + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enqueue) begin
+      queue_bucket[queue_tail] <= record_bucket;
+      queue_tag[queue_tail]    <= record_tag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= 1'b0;
@@ -245,7 +281,7 @@ module pdwc_log_index (
   always_ff @(posedge clk) begin
     if (dequeue) begin
       bucket_q <= head_bucket;
-      number_q <= queue_head_number;
+      number_q <= look_number;
       tag_q    <= head_tag;
     end else if (direct) begin
       bucket_q <= record_bucket;
@@ -254,224 +290,290 @@ module pdwc_log_index (
     end
   end
 
+  // the oldest queued record, whose number follows on from the last taken
+  always_ff @(posedge clk) begin
+    if (enqueue && (queue_empty || (dequeue && queue_single))) begin
+      look_number <= record_number;
+    end else if (dequeue) begin
+      look_number <= look_number + 31'd1;
+    end
+  end
+
   assign next_bucket = dequeue ? head_bucket : direct ? record_bucket : bucket_q;
 
   // ===========================================================================
-  // Pending updates
+  // Bucket compare
   // ===========================================================================
 
-  logic [ENTRIES-1:0]        pending_valid;
-  logic [ENTRIES-1:0][11:0]  pending_bucket;
-  logic [ENTRIES-1:0][30:0]  pending_number;
-  logic [ENTRIES-1:0]        record_same;
-  logic [ENTRIES-1:0]        record_same_next;
-  logic                      bucket_repeats;
-  logic [ENTRIES-1:0]        record_match;
-  logic                      record_hit;
-  logic [30:0]               hit_number;
-  logic [ENTRIES-1:0]        first_free;
-  logic                      pending_full;
-  logic [ENTRIES-1:0]        load;
-  logic [ENTRIES-1:0]        allocate;
-  logic [ENTRIES-1:0]        drained;
-  logic [ENTRIES-1:0]        pending_next;
-  logic [1:0]                record_read;
-  logic [1:0]                newest_read;
+  // Every slot's bucket is compared with the bucket that the record register
+  // will hold, and the result is registered. In the cycle in which a merge
+  // starts, the compare takes the merge's bucket instead, and the record
+  // register waits one cycle.
+  logic [RING-1:0]  slot_same;
+  logic             same_for_record;
+  logic [11:0]      compare_bucket;
 
-  // Whether each entry holds the bucket of the record register is decided a
-  // cycle ahead, from the bucket that the entry will hold, to keep the
-  // compare off the paths to the entries and the memory ports.
-  assign bucket_repeats = bucket_q == next_bucket;
-
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      record_same_next[entry] = load[entry] ? bucket_repeats : pending_bucket[entry] == next_bucket;
-    end
-  end
+  assign compare_bucket = newest_start ? newest_bucket : next_bucket;
 
   always_ff @(posedge clk) begin
-    record_same <= record_same_next;
-  end
-
-  always_comb begin
-    record_match = '0;
-    hit_number   = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      record_match[entry] = pending_valid[entry] && record_same[entry];
-      hit_number          = hit_number | (pending_number[entry] & {31{record_match[entry]}});
-    end
-  end
-
-  assign record_hit = record_match != '0;
-
-  always_comb begin
-    first_free = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (!pending_valid[entry]) begin
-        first_free        = '0;
-        first_free[entry] = 1'b1;
-      end
-    end
-  end
-
-  assign pending_full = pending_valid == '1;
-
-  // The merge's read goes ahead of a record's, and a record that misses
-  // needs a free entry, so the record register may wait.
-  assign record_read[0] = request_q && !record_hit && !bucket_q[0] && !newest_read[0]
-                       && !pending_full && !clear_active;
-  assign record_read[1] = request_q && !record_hit && bucket_q[0] && !newest_read[1]
-                       && !pending_full && !clear_active;
-
-  assign fire = request_q && !clear_active && (record_hit || record_read != 2'd0);
-
-  // The first free entry takes every record that goes, hit or miss, and is
-  // made valid on a miss only.
-  assign load     = first_free & {ENTRIES{fire}};
-  assign allocate = load & {ENTRIES{!record_hit}};
-
-  // an entry updated in the cycle of its drain stays for the newer number
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      pending_next[entry] = allocate[entry]
-                         || (pending_valid[entry] && !(drained[entry] && !(fire && record_match[entry])));
+    for (int slot = 0; slot < RING; slot++) begin
+      slot_same[slot] <= slot_bucket[slot] == compare_bucket;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_valid <= '0;
+      same_for_record <= 1'b0;
     end else begin
-      pending_valid <= pending_next;
+      same_for_record <= !newest_start;
     end
   end
 
-  // Each entry's registers run on a gated clock, since a record loads or
-  // updates at most one entry a cycle. An update rewrites the bucket with the
-  // same value.
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
-    logic        entry_clk;
-    logic [11:0] bucket;
-    logic [30:0] number;
+  // ===========================================================================
+  // Lookup
+  // ===========================================================================
 
-    pdwc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load[entry] || (fire && record_match[entry])),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+  // At most one slot of a bucket is pending, so a hit names exactly one.
+  logic [RING-1:0]  record_match;
+  logic             record_hit;
+  logic [6:0]       hit_slot;
+  logic [1:0]       record_read;
+  logic [1:0]       newest_read;
+  logic [1:0]       drain;
+  logic [RING-1:0]  drained;
 
-    always_ff @(posedge entry_clk) begin
-      bucket <= bucket_q;
-      number <= number_q;
+  assign record_match = slot_same & slot_pending;
+  assign record_hit   = record_match != '0;
+
+  assign hit_slot = slot_of(record_match);
+
+  // the merge's read goes ahead of a record's
+  assign record_read[0] = request_q && same_for_record && !record_hit && !bucket_q[0]
+                       && !newest_read[0] && !clear_active;
+  assign record_read[1] = request_q && same_for_record && !record_hit && bucket_q[0]
+                       && !newest_read[1] && !clear_active;
+
+  assign fire = request_q && same_for_record && !clear_active && (record_hit || record_read != 2'd0);
+
+  // A record that goes becomes pending, and the slot that it hit is
+  // replaced.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_queued  <= '0;
+      slot_pending <= '0;
+    end else begin
+      slot_queued  <= (slot_queued & ~(look_select & {RING{dequeue}})) | (number_select & {RING{enqueue}});
+      slot_pending <= (slot_pending & ~drained & ~(record_match & {RING{fire}}))
+                    | (register_select & {RING{fire}});
+    end
+  end
+
+  assign slot_busy = slot_queued | slot_pending | register_select;
+
+  // ===========================================================================
+  // Ring space
+  // ===========================================================================
+
+  // Slot numbers count back from the number after the last record, which a
+  // REC_NEXT write does not move. After such a write, grants wait until
+  // every slot is free, so that the new numbers find the ring empty.
+  logic [30:0]  ring_next;
+  logic [23:0]  ring_block_before;
+  logic [30:0]  oldest;
+  logic         oldest_busy;
+  logic [7:0]   ring_used;
+  logic [7:0]   queue_used;
+
+  assign ring_block_before = ring_next[30:7] - 24'd1;
+  assign ring_used         = 8'(ring_next - oldest) + 8'(record_request);
+  assign queue_used        = 8'(queue_count) + 8'(record_request) + 8'(RING - QUEUE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_next     <= 31'd0;
+      renumber_hold <= 1'b0;
+    end else begin
+      if (record_request) begin
+        ring_next <= record_number + 31'd1;
+      end
+      if (next_write && (slot_busy != '0 || record_request)) begin
+        renumber_hold <= 1'b1;
+      end else if (slot_busy == '0 && !record_request) begin
+        renumber_hold <= 1'b0;
+      end
+    end
+  end
+
+  // The oldest number still in a slot moves on one a cycle. The count of
+  // slots from it to the next number is registered with the record being
+  // numbered, so it is never below the slots that are taken. The queue
+  // reports its entries as the top 16 of the 128, so that the arbiter's one
+  // bound keeps both.
+
+  always_comb begin
+    oldest_busy = 1'b0;
+    for (int slot = 0; slot < RING; slot++) begin
+      oldest_busy = oldest_busy | (slot_busy[slot] && oldest[6:0] == 7'(slot));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest     <= 31'd0;
+      index_used <= 8'd0;
+    end else begin
+      if (slot_busy == '0) begin
+        oldest <= record_request ? record_number : ring_next;
+      end else if (!oldest_busy && oldest != ring_next) begin
+        oldest <= oldest + 31'd1;
+      end
+      index_used <= ring_used > queue_used ? ring_used : queue_used;
+    end
+  end
+
+  // ===========================================================================
+  // Drain selection
+  // ===========================================================================
+
+  // One pending slot is chosen a cycle ahead, the oldest of the memory that
+  // the next record will not read, or of either memory in turn when no
+  // record comes. It drains in the next cycle if its memory is free and the
+  // slot is still pending, and is chosen again otherwise.
+  logic                    drain_valid;
+  logic                    drain_macro;
+  logic [6:0]              drain_slot;
+  logic [11:0]             drain_bucket;
+  logic [30:0]             drain_number;
+  logic                    drain_still;
+  logic                    drain_last;
+  logic [1:0]              pending_any;
+  logic [RING-1:0]         older_half;
+  logic [RING-1:0]         waiting;
+  logic [1:0][RING-1:0]    macro_chosen;
+  logic [1:0]              macro_older;
+  logic [1:0]              macro_found;
+  logic                    prefer;
+  logic                    target;
+  logic [RING-1:0]         chosen;
+  logic [11:0]             chosen_bucket;
+
+  // slots at and above the next number's slot hold the older numbers
+  always_comb begin
+    for (int slot = 0; slot < RING; slot++) begin
+      older_half[slot] = 7'(slot) >= ring_next[6:0];
+    end
+  end
+
+  assign waiting = slot_decode(drain_slot) & {RING{drain_valid}};
+
+  for (genvar macro = 0; macro < 2; macro++) begin : gen_drain
+    logic [RING-1:0] candidates;
+    logic [RING-1:0] older;
+    logic [RING-1:0] newer;
+
+    always_comb begin
+      for (int slot = 0; slot < RING; slot++) begin
+        candidates[slot] = slot_pending[slot] && slot_bucket[slot][0] == 1'(macro);
+      end
+      older = candidates & ~waiting & older_half;
+      newer = candidates & ~waiting & ~older_half;
     end
 
-    assign pending_bucket[entry] = bucket;
-    assign pending_number[entry] = number;
+    assign pending_any[macro]  = candidates != '0;
+    assign macro_found[macro]  = (older | newer) != '0;
+    assign macro_older[macro]  = older != '0;
+    assign macro_chosen[macro] = older != '0 ? lowest_set(older) : lowest_set(newer);
+  end
+
+  assign prefer = (direct || dequeue || !register_free) ? !next_bucket[0] : !drain_last;
+  assign target = macro_found[prefer] ? prefer : !prefer;
+  assign chosen = macro_chosen[target];
+
+  always_comb begin
+    chosen_bucket = '0;
+    for (int slot = 0; slot < RING; slot++) begin
+      chosen_bucket = chosen_bucket | (slot_bucket[slot] & {12{chosen[slot]}});
+    end
+  end
+
+  assign drain_still = (slot_pending & waiting) != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid <= 1'b0;
+      drain_last  <= 1'b0;
+    end else begin
+      drain_valid <= macro_found != 2'd0;
+      if (drain != 2'd0) begin
+        drain_last <= drain_macro;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_macro  <= target;
+    drain_slot   <= slot_of(chosen);
+    drain_bucket <= chosen_bucket;
+    drain_number <= {macro_older[target] ? ring_block_before : ring_next[30:7], slot_of(chosen)};
   end
 
   // ===========================================================================
   // Newest record of the merge's bucket
   // ===========================================================================
 
-  logic                trk_active;
-  logic [11:0]         trk_bucket;
-  logic                trk_need_read;
-  logic                trk_reading;
-  logic                trk_overridden;
-  logic [30:0]         trk_override_number;
-  logic [ENTRIES-1:0]  trk_same;
-  logic [ENTRIES-1:0]  trk_same_next;
-  logic [ENTRIES-1:0]  trk_match;
-  logic [30:0]         trk_match_number;
-  logic                trk_override;
-  logic                read_done;
-  logic                read_valid;
-  logic [30:0]         read_number;
+  logic         trk_active;
+  logic [11:0]  trk_bucket;
+  logic         trk_need_read;
+  logic         trk_reading;
+  logic         trk_overridden;
+  logic [30:0]  trk_override_number;
+  logic         trk_override;
+  logic         read_done;
+  logic         read_valid;
+  logic [30:0]  read_number;
 
-  // Whether each entry's bucket is the merge's is registered, from the
-  // bucket that each of the two will hold in the next cycle.
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (load[entry]) begin
-        trk_same_next[entry] = newest_start ? bucket_q == newest_bucket : bucket_q == trk_bucket;
-      end else begin
-        trk_same_next[entry] = newest_start ? pending_bucket[entry] == newest_bucket
-                                            : pending_bucket[entry] == trk_bucket;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    trk_same <= trk_same_next;
-  end
-
-  always_comb begin
-    trk_match        = '0;
-    trk_match_number = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      trk_match[entry] = pending_valid[entry] && trk_same[entry];
-      trk_match_number = trk_match_number | (pending_number[entry] & {31{trk_match[entry]}});
-    end
-  end
-
-  // a record of the bucket numbered at or after the start is the newest
+  // a record of the bucket numbered in or after the start cycle is the newest
   assign trk_override = record_request
                      && (newest_start ? record_bucket == newest_bucket
                                       : trk_active && record_bucket == trk_bucket);
 
-  assign newest_read[0] = trk_need_read && trk_match == '0 && !trk_bucket[0];
-  assign newest_read[1] = trk_need_read && trk_match == '0 && trk_bucket[0];
+  assign newest_read[0] = trk_need_read && !trk_bucket[0];
+  assign newest_read[1] = trk_need_read && trk_bucket[0];
 
-  // Records numbered before the start that still wait in the queue or the
-  // record register are newer than every entry of the buffer and the
-  // memories. The queue is searched from its tail back to its head, in
-  // three registered steps.
-  logic [QUEUE-1:0]  scan_match;
-  logic              scan_register_match;
-  logic [30:0]       scan_register_number;
-  logic [6:0]        scan_head;
-  logic [30:0]       scan_head_number;
-  logic [QUEUE-1:0]  scan_wrapped;
-  logic [QUEUE-1:0]  scan_unwrapped;
-  logic [6:0]        scan_newer_slot;
-  logic [6:0]        scan_older_slot;
-  logic              scan_found;
-  logic              scan_in_wrap;
-  logic [6:0]        scan_slot;
-  logic [1:0]        scan_step;
-  logic              queue_found;
-  logic [30:0]       queue_number;
-  logic              queue_done;
+  // The slots in use as the merge starts, queued, in the register or
+  // pending, hold records newer than every entry of the memories. The
+  // newest of them in the merge's bucket is found in two registered steps
+  // after the compare.
+  logic [RING-1:0]  scan_busy;
+  logic [30:0]      scan_next;
+  logic [RING-1:0]  scan_match;
+  logic [RING-1:0]  scan_newer;
+  logic [RING-1:0]  scan_older;
+  logic [6:0]       scan_newer_slot;
+  logic [6:0]       scan_older_slot;
+  logic             scan_found;
+  logic             scan_in_older;
+  logic [6:0]       scan_slot;
+  logic [1:0]       scan_step;
+  logic             queue_found;
+  logic [30:0]      queue_number;
+  logic             queue_done;
 
   always_ff @(posedge clk) begin
     if (newest_start) begin
-      for (int slot = 0; slot < QUEUE; slot++) begin
-        scan_match[slot] <= queue_valid[slot] && queue_bucket[slot] == newest_bucket;
-      end
-      scan_register_match  <= request_q && bucket_q == newest_bucket;
-      scan_register_number <= number_q;
-      scan_head            <= queue_head;
-      scan_head_number     <= queue_head_number;
+      scan_busy <= slot_busy;
+      scan_next <= ring_next;
     end
   end
 
-  // slots below the head were written after those at and above it
   always_comb begin
-    for (int slot = 0; slot < QUEUE; slot++) begin
-      scan_wrapped[slot]   = scan_match[slot] && 7'(slot) < scan_head;
-      scan_unwrapped[slot] = scan_match[slot] && 7'(slot) >= scan_head;
+    scan_match = slot_same & scan_busy;
+    for (int slot = 0; slot < RING; slot++) begin
+      scan_newer[slot] = scan_match[slot] && 7'(slot) < scan_next[6:0];
+      scan_older[slot] = scan_match[slot] && 7'(slot) >= scan_next[6:0];
     end
-    scan_newer_slot = '0;
-    scan_older_slot = '0;
-    for (int slot = 0; slot < QUEUE; slot++) begin
-      if (scan_wrapped[slot]) begin
-        scan_newer_slot = 7'(slot);
-      end
-      if (scan_unwrapped[slot]) begin
-        scan_older_slot = 7'(slot);
-      end
-    end
+    scan_newer_slot = slot_of(highest_set(scan_newer));
+    scan_older_slot = slot_of(highest_set(scan_older));
   end
 
   always_ff @(posedge clk) begin
@@ -493,19 +595,13 @@ module pdwc_log_index (
 
   always_ff @(posedge clk) begin
     if (scan_step == 2'd1) begin
-      scan_found   <= scan_match != '0 || scan_register_match;
-      scan_in_wrap <= scan_wrapped != '0;
-      scan_slot    <= scan_wrapped != '0 ? scan_newer_slot : scan_older_slot;
+      scan_found    <= scan_match != '0;
+      scan_in_older <= scan_newer == '0;
+      scan_slot     <= scan_newer != '0 ? scan_newer_slot : scan_older_slot;
     end
     if (scan_step == 2'd2) begin
-      queue_found <= scan_found;
-      if (scan_match == '0) begin
-        queue_number <= scan_register_number;
-      end else if (scan_in_wrap) begin
-        queue_number <= scan_head_number + 31'(scan_slot) + 31'(QUEUE) - 31'(scan_head);
-      end else begin
-        queue_number <= scan_head_number + 31'(scan_slot) - 31'(scan_head);
-      end
+      queue_found  <= scan_found;
+      queue_number <= {scan_next[30:7] - 24'(scan_in_older), scan_slot};
     end
   end
 
@@ -526,48 +622,24 @@ module pdwc_log_index (
   // Memory ports
   // ===========================================================================
 
-  logic [1:0]               drain;
-  logic [1:0][ENTRIES-1:0]  drain_select;
-  logic [1:0][38:0]         write_word;
-  logic [1:0]               inject_here;
-  logic [1:0]               busy_high;
+  logic [1:0][38:0]  write_word;
+  logic [1:0]        inject_here;
+  logic [1:0]        busy_high;
 
   for (genvar macro = 0; macro < 2; macro++) begin : gen_port
-    logic [ENTRIES-1:0] candidates;
-    logic [11:0]        drain_bucket;
-    logic [30:0]        drain_number;
-
-    always_comb begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        candidates[entry] = pending_valid[entry] && pending_bucket[entry][0] == 1'(macro);
-      end
-      drain_select[macro] = '0;
-      for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-        if (candidates[entry]) begin
-          drain_select[macro]        = '0;
-          drain_select[macro][entry] = 1'b1;
-        end
-      end
-      drain_bucket = '0;
-      drain_number = '0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        drain_bucket = drain_bucket | (pending_bucket[entry] & {12{drain_select[macro][entry]}});
-        drain_number = drain_number | (pending_number[entry] & {31{drain_select[macro][entry]}});
-      end
-    end
-
     assign busy_high[macro]   = clear_active || record_read[macro] || newest_read[macro];
-    assign drain[macro]       = candidates != '0 && !busy_high[macro];
+    assign drain[macro]       = drain_valid && drain_macro == 1'(macro) && drain_still && !busy_high[macro];
     assign sweep_read[macro]  = sweep_state == SWEEP_IDLE && !clear_active && sweep_bucket[0] == 1'(macro)
-                             && !busy_high[macro] && candidates == '0 && newest_read == 2'd0;
+                             && !busy_high[macro] && !pending_any[macro] && newest_read == 2'd0;
     assign sweep_write[macro] = sweep_state == SWEEP_WRITE && !sweep_conflict && sweep_bucket[0] == 1'(macro)
-                             && !busy_high[macro] && candidates == '0;
+                             && !busy_high[macro] && !pending_any[macro]
+                             && !(drain_valid && drain_macro == 1'(macro));
     assign sweep_drained[macro] = drain[macro] && drain_bucket == sweep_bucket;
 
-    // The check bits are made as the entry drains. The word is 0 when the
-    // macro has no pending entry. A sweep writes only then, and 0 is the
-    // invalid entry it writes.
-    assign write_word[macro] = candidates != '0 ? encode({1'b1, drain_number}) : 39'd0;
+    // The check bits are made as the slot drains. The word is 0 when no
+    // slot was chosen. A sweep writes only then, and 0 is the invalid entry
+    // it writes.
+    assign write_word[macro] = drain_valid && drain_macro == 1'(macro) ? encode({1'b1, drain_number}) : 39'd0;
 
     always_comb begin
       mem_enable[macro] = clear_active || record_read[macro] || newest_read[macro]
@@ -590,7 +662,7 @@ module pdwc_log_index (
     end
   end
 
-  assign drained = (drain_select[0] & {ENTRIES{drain[0]}}) | (drain_select[1] & {ENTRIES{drain[1]}});
+  assign drained = waiting & {RING{drain != 2'd0}};
 
   // the flip goes to the first write after the request, macro 0 first
   assign inject_here[0] = (inject_single || inject_double) && !clear_active && (drain[0] || sweep_write[0]);
@@ -687,7 +759,7 @@ module pdwc_log_index (
   logic [1:0]  first_tag;
   logic [1:0]  second_tag;
   logic        first_hit;
-  logic [30:0] first_hit_number;
+  logic [6:0]  first_hit_slot;
   logic        first_macro;
   logic [30:0] first_number;
   logic        second_valid;
@@ -715,17 +787,18 @@ module pdwc_log_index (
   always_ff @(posedge clk) begin
     first_tag         <= tag_q;
     first_hit         <= record_hit;
-    first_hit_number  <= hit_number;
+    first_hit_slot    <= hit_slot;
     first_macro       <= bucket_q[0];
     first_number      <= number_q;
     second_tag        <= first_tag;
     second_hit        <= first_hit;
-    second_hit_number <= first_hit_number;
+    second_hit_number <= slot_number(first_number, first_hit_slot);
     second_macro      <= first_macro;
     second_number     <= first_number;
     second_wraps      <= !at_least(first_number, log_tail);
-    second_hit_live   <= live(first_hit_number, log_tail, first_number, !at_least(first_number, log_tail));
   end
+
+  assign second_hit_live = live(second_hit_number, log_tail, second_number, second_wraps);
 
   // each memory's entry is checked on its own, so no select comes first
   for (genvar macro = 0; macro < 2; macro++) begin : gen_record_live
@@ -786,8 +859,8 @@ module pdwc_log_index (
 
   assign late_live = late_wraps ? above_tail || below_newest : above_tail && below_newest;
 
-  // An override decides at once. Otherwise the queue's search decides when
-  // it found a record, and the buffer or the memory read when it did not.
+  // An override decides at once. Otherwise the search of the slots decides
+  // when it found a record, and the memory read when it did not.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trk_active     <= 1'b0;
@@ -811,11 +884,8 @@ module pdwc_log_index (
         if (trk_override) begin
           trk_overridden <= 1'b1;
         end
-        if (trk_override || (trk_need_read && trk_match != '0) || newest_read != 2'd0) begin
+        if (trk_override || newest_read != 2'd0) begin
           trk_need_read <= 1'b0;
-        end
-        if (trk_need_read && trk_match != '0) begin
-          read_done <= 1'b1;
         end
         if (newest_read != 2'd0) begin
           trk_reading <= 1'b1;
@@ -835,10 +905,7 @@ module pdwc_log_index (
     if (trk_override) begin
       trk_override_number <= record_number;
     end
-    if (trk_need_read && trk_match != '0) begin
-      read_valid  <= 1'b1;
-      read_number <= trk_match_number;
-    end else if (trk_reading && late_valid && late_owner == OWNER_NEWEST) begin
+    if (trk_reading && late_valid && late_owner == OWNER_NEWEST) begin
       read_valid  <= late_data[31] && late_live;
       read_number <= late_data[30:0];
     end
