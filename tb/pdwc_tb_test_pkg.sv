@@ -2222,6 +2222,8 @@ package pdwc_tb_test_pkg;
     // =========================================================================
 
     task test_random();
+      localparam int BEATS    = 3000;
+      localparam int FLUSH_AT = 1500;
       logic [29:0] pool[$];
       logic [29:0] key;
       fault_t      fault;
@@ -2237,7 +2239,7 @@ package pdwc_tb_test_pkg;
 
       for (int i = 0; i < 400; i++)
         pool.push_back(make_key(random_stripe(i % 4), 6'($urandom_range(63, 0))));
-      for (int i = 0; i < 3000; i++) begin
+      for (int i = 0; i < BEATS; i++) begin
         roll = $urandom_range(999, 0);
         key  = pool[$urandom_range(pool.size() - 1, 0)];
         if (roll < 5)
@@ -2248,6 +2250,12 @@ package pdwc_tb_test_pkg;
           fault = FAULT_STALE;
         else
           fault = FAULT_NONE;
+
+        // Only the old data of a later beat discards a beat whose old data
+        // never comes, so the beats before the flush and the end get theirs
+        if (fault == FAULT_SKIP && (i == FLUSH_AT || i == BEATS - 1))
+          fault = FAULT_NONE;
+
         host.push(key, (roll >= 990) ? 8'd255 : random_disk(), fault);
         if (roll >= 500 && roll < 520)
           pool[$urandom_range(pool.size() - 1, 0)] = make_key(random_stripe(roll % 4), 6'($urandom_range(63, 0)));
@@ -2256,7 +2264,7 @@ package pdwc_tb_test_pkg;
           while (host.backlog() > 100)
             @(posedge vif.clk);
         end
-        if (i == 1500) begin
+        if (i == FLUSH_AT) begin
           wait_host_taken();
           run_flush(1);
         end
