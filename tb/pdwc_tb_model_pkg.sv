@@ -822,6 +822,14 @@ package pdwc_tb_model_pkg;
       return records[r].number;
     endfunction
 
+    function logic record_prev_valid(int r);
+      return records[r].prev_valid;
+    endfunction
+
+    function logic [30:0] record_prev(int r);
+      return records[r].prev;
+    endfunction
+
     function logic [30:0] next_number_seen();
       return number_at(largest_order + 1);
     endfunction

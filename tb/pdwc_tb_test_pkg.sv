@@ -520,7 +520,7 @@ package pdwc_tb_test_pkg;
       logic [23:0] stripes[$];
       logic [23:0] stripe;
       int          merges;
-      int          slice;
+      int          slices[$];
 
       ctrl.latency_min = 6;
       ctrl.latency_max = 6;
@@ -560,11 +560,16 @@ package pdwc_tb_test_pkg;
       stripes_over_distinct_lines(12, 12);
       stripes_over_distinct_lines(1, 6);
 
-      // Both index memories, each in a slice of its own from an empty cache
+      // Both index memories and a 3:1 skew, each in a slice of its own from
+      // an empty cache
       run_flush();
-      slice = $urandom_range(3, 0);
-      burst_into_one_memory(slice, 0);
-      burst_into_one_memory((slice + $urandom_range(3, 1)) % 4, 1);
+      for (int s = 0; s < 4; s++)
+        slices.push_back(s);
+      slices.shuffle();
+      burst_into_one_memory(slices[0], 0);
+      burst_into_one_memory(slices[1], 1);
+      burst_into_one_memory(slices[2], $urandom_range(1, 0), 1);
+      rounds_over_distinct_buckets(slices[3], $urandom_range(1, 0));
     endtask
 
     // Four lines of distinct keys in every set of the slices given
@@ -660,21 +665,33 @@ package pdwc_tb_test_pkg;
       return bucket;
     endfunction
 
+    // With skew, every fourth group takes the other memory
+    function int memory_of_group(input int memory, input bit skew, input int group);
+      return (skew && group % 4 == 3) ? 1 - memory : memory;
+    endfunction
+
     // Four new keys in each set of the slice, each of a stripe and a bucket
-    // of its own, every bucket in one index memory
+    // of its own, every bucket in one index memory or, with skew, the sets
+    // 3, 7, 11 and on in the other
     function void choose_warm_keys(input int slice, input int memory, ref logic [29:0] keys[$],
-                                   ref bit buckets[int]);
+                                   ref bit buckets[int], input bit skew = 0);
       logic [11:0] bucket;
       keys.delete();
       buckets.delete();
       for (int w = 0; w < 4; w++)
         for (int set = 0; set < 32; set++) begin
           do
-            bucket = bucket_in_memory(slice, memory);
+            bucket = bucket_in_memory(slice, memory_of_group(memory, skew, set));
           while (buckets.exists(int'(bucket)));
           buckets[int'(bucket)] = 1;
           keys.push_back(new_key_in_bucket(bucket, 5'(set)));
         end
+    endfunction
+
+    function logic [23:0] stripe_in_bucket(input logic [11:0] bucket);
+      logic [11:0] high;
+      high = 12'($urandom());
+      return {high, bucket ^ high};
     endfunction
 
     // Each key twice, over two different disks
@@ -702,42 +719,173 @@ package pdwc_tb_test_pkg;
     endtask
 
     // The empty sets of one slice take 128 warm lines of two deltas, each
-    // with a bucket of its own in one index memory. Two full stripes of the
-    // slice follow, a host beat every cycle with old data after 12 cycles.
-    // Their 128 misses evict every warm line, one record a cycle, and each
-    // record reads and later writes that one index memory.
-    task burst_into_one_memory(input int slice, input int memory);
+    // with a bucket of its own in one index memory. Eight full stripes of the
+    // slice follow, a host beat every cycle with old data after 12 cycles,
+    // each stripe with a bucket of its own in the same memory. The first two
+    // stripes evict the warm lines one record a cycle, and each record reads
+    // and later writes that memory. From the third on, each stripe evicts
+    // the 64 lines of the stripe two before it, a run of records of one
+    // bucket. With skew, one bucket in four is in the other memory.
+    task burst_into_one_memory(input int slice, input int memory, input bit skew = 0);
+      localparam int ROUNDS = 8;
       logic [29:0] keys[$];
+      logic [23:0] stripes[ROUNDS];
+      logic [11:0] bucket;
+      logic [7:0]  disk;
       bit          buckets[int];
       string       name;
       int          first;
       int          found;
+      int          in_memory;
 
-      name = $sformatf("Full stripes of slice %0d over warm lines of index memory %0d", slice, memory);
+      if (skew)
+        name = $sformatf("Full stripes of slice %0d over warm lines, three buckets in four in index memory %0d",
+                         slice, memory);
+      else
+        name = $sformatf("Full stripes of slice %0d over warm lines of index memory %0d", slice, memory);
       phase(name);
       ctrl.latency_min = 12;
       ctrl.latency_max = 12;
-      choose_warm_keys(slice, memory, keys, buckets);
+      choose_warm_keys(slice, memory, keys, buckets, skew);
       push_twice(keys);
       wait_host_taken();
       wait_quiet(40);
 
+      foreach (stripes[k]) begin
+        do
+          bucket = bucket_in_memory(slice, memory_of_group(memory, skew, k));
+        while (buckets.exists(int'(bucket)));
+        buckets[int'(bucket)] = 1;
+        stripes[k] = stripe_in_bucket(bucket);
+      end
+
       first = score.record_count();
-      open_window(0, 256);
-      push_stripe_pair(slice);
+      open_window(0, ROUNDS * 128);
+      foreach (stripes[k]) begin
+        disk = random_disk();
+        full_stripe(stripes[k], disk, other_disk(disk));
+      end
       wait_host_taken();
       close_window(name);
       expect_full_rate(name);
       wait_quiet(40);
 
-      found = 0;
-      for (int r = first; r < score.record_count(); r++)
-        if (buckets.exists(int'(bucket_of(score.record_key(r)))))
+      found     = 0;
+      in_memory = 0;
+      for (int r = first; r < score.record_count(); r++) begin
+        bucket = bucket_of(score.record_key(r));
+        if (buckets.exists(int'(bucket)))
           found++;
-      if (found != 128)
-        fail($sformatf("bench: the stripes of slice %0d gave %0d records of the warm lines' buckets, not 128", slice,
-                       found));
+        if (bucket[0] == 1'(memory))
+          in_memory++;
+      end
+      $display("INFO %s: %0d records, %0d in index memory %0d", name, score.record_count() - first, in_memory,
+               memory);
+      if (found != ROUNDS * 64 || (!skew && in_memory != found))
+        fail($sformatf("bench: the stripes of slice %0d gave %0d records of the chosen buckets, %0d in index memory %0d, not %0d",
+                       slice, found, in_memory, memory, ROUNDS * 64));
+      for (int k = 0; k + 2 < ROUNDS; k++)
+        check_bucket_run(first, bucket_of(make_key(stripes[k], 6'd0)), 64);
+      $display("INFO %s: %0d runs of 64 records of one bucket checked", name, ROUNDS - 2);
     endtask
+
+    // Rounds of 64 new keys in the slice, two in each set, each key of a
+    // stripe and a bucket of its own in one index memory and written twice
+    // (64 misses, then 64 hits), after warm lines as above. Each round
+    // evicts the lines of the round two before it, so every record reads and
+    // later writes that memory for a bucket that no cached line shares.
+    // Full stripes give that only once, since the 64 lines of a stripe share
+    // one bucket.
+    task rounds_over_distinct_buckets(input int slice, input int memory);
+      localparam int ROUNDS = 8;
+      logic [29:0] keys[$];
+      logic [11:0] chosen[ROUNDS][64];
+      logic [11:0] bucket;
+      bit          warm[int];
+      bit          cached[int];
+      string       name;
+      int          first;
+      int          in_memory;
+
+      name = $sformatf("Rounds of 64 misses and 64 hits in slice %0d over distinct buckets of index memory %0d",
+                       slice, memory);
+      phase(name);
+      ctrl.latency_min = 12;
+      ctrl.latency_max = 12;
+      choose_warm_keys(slice, memory, keys, warm);
+      push_twice(keys);
+      wait_host_taken();
+      wait_quiet(40);
+
+      first = score.record_count();
+      open_window(0, ROUNDS * 128);
+      for (int round = 0; round < ROUNDS; round++) begin
+        cached.delete();
+        if (round < 2)
+          cached = warm;
+        for (int back = 1; back <= 2 && back <= round; back++)
+          foreach (chosen[round - back][c])
+            cached[int'(chosen[round - back][c])] = 1;
+        keys.delete();
+        for (int c = 0; c < 64; c++) begin
+          do
+            bucket = bucket_in_memory(slice, memory);
+          while (cached.exists(int'(bucket)));
+          cached[int'(bucket)] = 1;
+          chosen[round][c] = bucket;
+          keys.push_back(new_key_in_bucket(bucket, 5'(c % 32)));
+        end
+        push_twice(keys);
+      end
+      wait_host_taken();
+      close_window(name);
+      expect_full_rate(name);
+      wait_quiet(40);
+
+      in_memory = 0;
+      for (int r = first; r < score.record_count(); r++)
+        if (bucket_of(score.record_key(r))[0] == 1'(memory))
+          in_memory++;
+      if (score.record_count() - first != ROUNDS * 64 || in_memory != ROUNDS * 64)
+        fail($sformatf("bench: the rounds in slice %0d gave %0d records, %0d in index memory %0d, not %0d", slice,
+                       score.record_count() - first, in_memory, memory, ROUNDS * 64));
+    endtask
+
+    // The records of one bucket from the given record on, numbered in a row,
+    // each naming the one numbered before it as previous
+    function void check_bucket_run(input int first, input logic [11:0] bucket, input int expected);
+      int          by_number[int];
+      int          number;
+      int          r;
+      logic [30:0] previous;
+      bit          started;
+
+      for (int i = first; i < score.record_count(); i++)
+        if (bucket_of(score.record_key(i)) == bucket)
+          by_number[int'(score.record_number(i))] = i;
+      if (by_number.size() != expected) begin
+        fail($sformatf("bench: bucket %h has %0d records, not the %0d of a run", bucket, by_number.size(), expected));
+        return;
+      end
+      started = 0;
+      if (by_number.first(number) != 0)
+        do begin
+          r = by_number[number];
+          if (started && score.record_number(r) != previous + 31'd1) begin
+            fail($sformatf("records of bucket %h are not numbered in a row: record %0d follows record %0d",
+                           bucket, score.record_number(r), previous));
+            return;
+          end
+          if (started && (!score.record_prev_valid(r) || score.record_prev(r) != previous)) begin
+            fail($sformatf("record %0d of bucket %h names record %0d (valid %0d) as previous, the record numbered just before it is %0d",
+                           score.record_number(r), bucket, score.record_prev(r), score.record_prev_valid(r),
+                           previous));
+            return;
+          end
+          previous = score.record_number(r);
+          started  = 1;
+        end while (by_number.next(number) != 0);
+    endfunction
 
     // =========================================================================
     // Test 2: merges behind miss runs and a staging backlog, parity order
