@@ -806,6 +806,14 @@ package pdwc_tb_model_pkg;
       return merges[m].hit;
     endfunction
 
+    function logic merge_newest_valid(int m);
+      return merges[m].newest_valid;
+    endfunction
+
+    function logic [30:0] merge_newest(int m);
+      return merges[m].newest;
+    endfunction
+
     function int record_count();
       return records.size();
     endfunction
@@ -828,6 +836,19 @@ package pdwc_tb_model_pkg;
 
     function logic [30:0] record_prev(int r);
       return records[r].prev;
+    endfunction
+
+    // With wr_ready high the P half left one cycle before the Q half
+    function longint record_p_half_time(int r);
+      return records[r].t_exit - 1;
+    endfunction
+
+    function int delta_count();
+      return deltas.size();
+    endfunction
+
+    function longint delta_pair_time(int g);
+      return deltas[g].t_pair;
     endfunction
 
     function logic [30:0] next_number_seen();

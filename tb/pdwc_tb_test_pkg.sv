@@ -1047,6 +1047,9 @@ package pdwc_tb_test_pkg;
       merge_after_eviction_run();
       merges_in_eviction_stream();
 
+      run_flush();
+      merges_as_own_line_leaves();
+
       // Every slice in turn from an empty cache, over both index memories
       run_flush();
       memory = $urandom_range(1, 0);
@@ -1147,6 +1150,119 @@ package pdwc_tb_test_pkg;
       end
       wait_quiet(40);
       $display("INFO merges in the eviction stream: largest latency %0d cycles", worst);
+    endtask
+
+    // Four keys of buckets of their own in an empty set of the slice, then a
+    // fifth, whose miss evicts the first. Returns once the fifth is taken.
+    task evict_first_of_set(input int slice, input logic [4:0] set, ref logic [29:0] keys[5],
+                            ref bit buckets[int]);
+      logic [11:0] bucket;
+      longint      accepts;
+      foreach (keys[k]) begin
+        do
+          bucket = bucket_in_memory(slice, $urandom_range(1, 0));
+        while (buckets.exists(int'(bucket)));
+        buckets[int'(bucket)] = 1;
+        keys[k] = new_key_in_bucket(bucket, set);
+      end
+      for (int k = 0; k < 4; k++)
+        host.push(keys[k], random_disk());
+      wait_host_taken();
+      wait_quiet(40);
+      accepts = mon.host_accepts;
+      host.push(keys[4], random_disk());
+      while (mon.host_accepts == accepts)
+        @(posedge vif.clk);
+    endtask
+
+    function int record_of_key(input int first, input logic [29:0] key);
+      for (int r = first; r < score.record_count(); r++)
+        if (score.record_key(r) == key)
+          return r;
+      return -1;
+    endfunction
+
+    // A merge of a key whose own line is evicted about when the merge
+    // starts. The bench cannot see the cycle in which a record is numbered.
+    // A first eviction without a merge gives the cycles from the old data of
+    // the miss to the P half of the record, and the record is taken as
+    // numbered 4 cycles before that, the fastest path through the holding
+    // registers. Old P then follows the old data of the miss by 1 cycle and
+    // on, to 4 cycles after the estimated numbering, one offset a set. The
+    // early offsets find the line still cached. Whenever the record of the
+    // merged key's line exists, new P must name it as the newest record of
+    // the bucket, whose other lines are all in other buckets.
+    task merges_as_own_line_leaves();
+      localparam int AHEAD_LOW = -4;
+      logic [29:0] keys[5];
+      bit          buckets[int];
+      longint      numbered;
+      int          slice;
+      int          to_numbered;
+      int          ahead;
+      int          first;
+      int          delta;
+      int          own;
+      int          m;
+      int          hits;
+      int          last_hit;
+
+      phase("Old P as the merged key's own line is evicted");
+      ctrl.latency_min = 3;
+      ctrl.latency_max = 3;
+      slice = $urandom_range(3, 0);
+
+      first = score.record_count();
+      delta = score.delta_count() + 4;
+      evict_first_of_set(slice, 5'd0, keys, buckets);
+      wait_host_taken();
+      wait_quiet(40);
+      own = record_of_key(first, keys[0]);
+      if (own < 0) begin
+        fail("bench: the fifth key of an empty set did not evict the first");
+        return;
+      end
+      to_numbered = int'(score.record_p_half_time(own) - score.delta_pair_time(delta)) - 4;
+      $display("INFO record of the evicted line taken as numbered %0d cycles after the old data of the miss",
+               to_numbered);
+      if (to_numbered - AHEAD_LOW > 31) begin
+        fail($sformatf("bench: %0d offsets do not fit in the sets of one slice", to_numbered - AHEAD_LOW));
+        return;
+      end
+
+      hits     = 0;
+      last_hit = -1;
+      for (int gap = 1; gap <= to_numbered - AHEAD_LOW; gap++) begin
+        first = score.record_count();
+        delta = score.delta_count() + 4;
+        evict_first_of_set(slice, 5'(gap), keys, buckets);
+        merge_among_old_data(keys[0], int'(ctrl.last_due - ctrl.cycle) + gap, 2);
+        wait_merges(score.merges_total + 1);
+        wait_host_taken();
+        wait_quiet(40);
+
+        own      = record_of_key(first, keys[0]);
+        m        = score.merge_count() - 1;
+        numbered = score.delta_pair_time(delta) + longint'(to_numbered);
+        ahead    = int'(numbered - score.merge_old_p_time(m));
+        if (own < 0) begin
+          hits++;
+          last_hit = gap;
+          $display("INFO old P %0d cycles after the old data of the miss: the lookup took the line", gap);
+          if (ahead <= 2)
+            fail($sformatf("bench: old P %0d cycles before the estimated numbering found the line still cached, so the offsets miss the numbering",
+                           ahead));
+          continue;
+        end
+        $display("INFO old P %0d cycles after the old data of the miss, %0d before the estimated numbering: record %0d, new P names record %0d (valid %0d)",
+                 gap, ahead, score.record_number(own), score.merge_newest(m), score.merge_newest_valid(m));
+        if (!score.merge_newest_valid(m) || score.merge_newest(m) != score.record_number(own))
+          fail($sformatf("merge of key %h, old P %0d cycles before the estimated numbering of the record of its own line: new P names record %0d (valid %0d), not record %0d",
+                         keys[0], ahead, score.merge_newest(m), score.merge_newest_valid(m),
+                         score.record_number(own)));
+      end
+      $display("INFO merges as their own line is evicted: %0d lookups took the line, the last with old P %0d cycles after the old data",
+               hits, last_hit);
     endtask
 
     // Warm lines and two full stripes as for the one-memory burst of the
