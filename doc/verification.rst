@@ -96,13 +96,20 @@ Record numbers           Unique, consecutive from each REC_NEXT write modulo
 Previous record          The previous record of the bucket, named when it
                          stayed live since it was numbered, not named when it
                          is older than the tail. The tail values possible in
-                         the numbering window of a record are all tried.
+                         the numbering window of a record are all tried. In
+                         the workload run's rounds of full stripes, the 64
+                         records of each run of one bucket are numbered in a
+                         row, and each names the record numbered just before
+                         it.
 Newest record            A record of the key's bucket, no older than any
                          record of the key before the lookup or any record of
                          the bucket that left before old P, valid when such a
                          record is live, and not valid when the record named
                          is no longer live. The REC_NEXT and LOG_TAIL values
-                         possible between old P and new P are all tried.
+                         possible between old P and new P are all tried. For
+                         a merge whose key's own line is evicted about when
+                         the merge starts (merge run), exactly the record of
+                         that line whenever it exists.
 Log ring                 No record numbered more than LOG_SIZE past the tail.
                          ``host_ready`` low while fewer than 256 records are
                          free.
@@ -122,10 +129,11 @@ Merge latency            New P valid at most 15 cycles, counted with
                          beat before new P is the Q half of a record.
 Host rate                One host beat every cycle through each timed window
                          of the workload run's one-slice stream, full-stripe
-                         phases over lines of distinct buckets and
-                         full-stripe bursts over warm lines of one index
-                         memory. ``FIGURE write_gbps`` is the lowest rate
-                         over all timed windows of the run.
+                         phases over lines of distinct buckets, rounds of
+                         full stripes over warm lines of one index memory or
+                         of a 3:1 skew, and rounds over distinct buckets of
+                         one index memory. ``FIGURE write_gbps`` is the
+                         lowest rate over all timed windows of the run.
 Write port progress      While every set of every slice is full and every
                          host beat brings a new key (``backpressure`` run),
                          ``wr_valid`` low with ``wr_ready`` high for fewer
@@ -183,6 +191,26 @@ cycles of the merge pipeline of section 7.4 of the specification, the
 pairing and the appender's holding register), and new P comes within 15
 cycles of old P, so 32 leaves room for a grant gap and index drains.
 
+The bench cannot see the cycle in which a record is numbered, so the merges
+of the ``merge`` run whose key's own line is evicted as the merge starts are
+placed by estimate. In an empty set of an idle slice, the first of four keys
+is the victim of a fifth key's miss. One such eviction without a merge gives
+the cycles from the old data of the miss to the record's P half (20 on the
+RTL of commit 4e64d5b), and the record is taken as numbered 4 cycles before
+its P half, the fastest path through the appender's holding registers
+(section 3.4 of the specification). Old P then comes 1 to 20 cycles after
+the old data of the miss, one offset a set, which runs from 15 cycles before
+the estimated numbering to 4 cycles after it. The lookup still finds the
+line at offsets 1 to 3. From offset 4 on the line has been evicted, and the
+8 cycles from C1 to the top's line-out register (section 7.4 of the
+specification) then put the numbering 15 or 16 cycles after the old data,
+within one cycle of the estimate. The merge opens in the cycle after old P,
+so on either estimate one offset numbers the record in that cycle, but the
+bench cannot show which. When the record exists, new P must name it, since
+the other lines of the set have buckets of their own. An offset within 2
+cycles of the estimate at which the lookup finds the line fails the bench,
+because the offsets would then miss the numbering.
+
 The bench sees line-out grants only as record numbers, and sees no cycle in
 which a slice offers a line. A flush gives it one: each slice gets one flush
 command a cycle in ``{set, way}`` order, so a slice lacks a line for at most
@@ -207,8 +235,8 @@ Run                             What it checks                                Co
 ``+test=workload``              One host beat a cycle, full-stripe writes     R1, R7, R8. Two deltas to
                                 over two disks into a warm cache (64          one line, order of records
                                 evicting misses, then 64 hits), 36 stripes,   on the write port, records
-                                4,096 beats timed after 1,152 beats of        of one log index memory
-                                warm-up. Then one slice filled with distinct
+                                4,096 beats timed after 1,152 beats of        of one log index memory,
+                                warm-up. Then one slice filled with distinct  two records in one bucket
                                 keys and a host beat every cycle on groups
                                 of 16 new keys in 16 sets and buckets, each
                                 written twice, old data after 12 cycles
@@ -218,21 +246,32 @@ Run                             What it checks                                Co
                                 6 (2,048 beats timed each). Last, after a
                                 flush, one slice takes 128 warm lines of two
                                 deltas, four in each set, with distinct
-                                buckets all in index memory 0, and then two
-                                full stripes of the slice over two disks
-                                each, old data after 12 cycles, whose 128
-                                misses evict the warm lines one a cycle (256
-                                beats timed). Another slice does the same
-                                with index memory 1. The windows after the
-                                first take one beat every cycle. Prints
-                                ``FIGURE write_gbps``, the lowest rate of
-                                the six windows. Gives the activity for
-                                power.
+                                buckets all in index memory 0, and then
+                                eight full stripes of the slice over two
+                                disks each, old data after 12 cycles, each
+                                stripe with a bucket of its own in index
+                                memory 0 (1,024 beats timed). The first two
+                                stripes evict the warm lines one a cycle,
+                                and each later stripe evicts the 64 lines of
+                                the stripe two before it, which share one
+                                bucket. Another slice does the same with
+                                index memory 1, and a third with one bucket
+                                in four in the other memory. The fourth
+                                slice takes warm lines and then eight rounds
+                                of 64 new keys, two in each set, each key of
+                                a bucket of its own in one index memory and
+                                written twice (1,024 beats timed), so that
+                                every record of the rounds reads and writes
+                                that memory for a bucket of its own. The
+                                windows after the first take one beat every
+                                cycle. Prints ``FIGURE write_gbps``, the
+                                lowest rate of the eight windows. Gives the
+                                activity for power.
 ``+test=merge``                 Old P right after 64 evicting misses in each  R2, S3, S6. Delta and merge
-                                slice, old P with 40 staged records behind a  lookup on one key, records
-                                held write port, merges in traffic, two       of one log index memory
-                                merges back to back, a key merged twice, an
-                                unwritten key, every row of the parity order
+                                slice, old P with 40 staged records behind a  lookup on one key, eviction
+                                held write port, merges in traffic, two       and merge of one key,
+                                merges back to back, a key merged twice, an   records of one log index
+                                unwritten key, every row of the parity order  memory
                                 table, STATUS bit 3, old P at 12 offsets
                                 into a run of 17 evictions to buckets of one
                                 index memory. Old P 0 to 12 cycles after
@@ -242,14 +281,17 @@ Run                             What it checks                                Co
                                 streams of a host beat every cycle on nine
                                 keys of one set, all in index memory 0, old
                                 data after 3 cycles, each with old P 40 to
-                                60 cycles in. Last, after a flush, each
-                                slice in turn takes warm lines and two full
-                                stripes as in the last phase of the workload
-                                run, over index memories 0 and 1 in turn,
-                                with old P of a warm key 20 to 80 cycles
-                                into each stripe (each slice in its own
-                                quarter of that range) and old Q 0 to 3
-                                cycles behind it.
+                                60 cycles in. After a flush, old P of a key
+                                1 to 20 cycles after the old data of the
+                                miss that evicts the key's own line, one
+                                offset a set (section 2). Last, after a
+                                flush, each slice in turn takes warm lines
+                                as in the last phase of the workload run and
+                                then two full stripes, over index memories 0
+                                and 1 in turn, with old P of a warm key 20
+                                to 80 cycles into each stripe (each slice in
+                                its own quarter of that range) and old Q 0
+                                to 3 cycles behind it.
 ``+test=reset``                 Core reset in traffic after an odd and an     R3, R4, S5. Core reset in
                                 even APB access count, with stale old data,   mid-traffic, access after a
                                 an open merge and ``irq`` high, PSLVERR       reset or the index clear,
@@ -326,7 +368,11 @@ Run                             What it checks                                Co
                                 cycles behind it.
 ``+test=random +seed=1`` to     400 hot keys, random disks (1% disk 255),     All rules of section 8
 ``+test=random +seed=3``        lost, wrong and stale old data, merges, a
-                                flush, random port timing.
+                                flush, random port timing. The beat before
+                                the flush and the last beat never lose their
+                                old data, because only the old data of a
+                                later beat discards a host beat whose old
+                                data is lost.
 ==============================  ============================================  ===========================
 
 4 Checks seen to fail
@@ -410,6 +456,45 @@ of evictions to one set                                     valid 16 cycles afte
 RTL of commit f0f3314, ready outputs       reset            host_ready went to 0 0.250 ns after a rising edge
 gated by the ``rst_n`` pin                                  of clk, between two edges (Core reset in traffic
                                                             after an odd access count)
+=========================================  ===============  ====================================================
+
+The checks of the rounds of full stripes and over distinct buckets, of the
+runs of records of one bucket and of the merges as the key's own line is
+evicted, and the end of the random run, were seen to fail on an edited copy
+of the bench outside the repository, run on the RTL of commit 4e64d5b with
+``+seed=1`` and one edit at a time. A value taken lower is changed as the
+bench reads it from the write port, which stands for a design that names an
+older record. The edits and the first message of each are listed in the
+following table.
+
+=========================================  ===============  ====================================================
+Edit                                       Run              First message
+=========================================  ===============  ====================================================
+``wr_ready`` high in 90% of the cycles of  workload         Full stripes of slice 3 over warm lines of index
+the rounds of full stripes                                  memory 0: 1024 host beats in 1051 cycles, 0.9743 a
+                                                            cycle (host_ready low in 27 cycles), one a cycle
+                                                            required
+``wr_ready`` high in 90% of the cycles of  workload         Rounds of 64 misses and 64 hits in slice 2 over
+the rounds over distinct buckets                            distinct buckets of index memory 0: 1024 host beats
+                                                            in 1072 cycles, 0.9552 a cycle (host_ready low in 48
+                                                            cycles), one a cycle required
+Sixth stripe of the rounds with a bucket   workload         bench: the stripes of slice 3 gave 512 records of
+in the other memory                                         the chosen buckets, 448 in index memory 0, not 512
+One key of the sixth round over distinct   workload         bench: the rounds in slice 2 gave 512 records, 511
+buckets in the other memory                                 in index memory 0, not 512
+Previous record of a log Q half taken one  workload         record 8222 of bucket 3cc names record 8220 (valid
+lower when it names the record numbered                     1) as previous, the record numbered just before it
+just before                                                 is 8221
+Newest record of new P taken one lower in  merge            merge of key 366f3910, old P 12 cycles before the
+the merges as the key's own line is                         estimated numbering of the record of its own line:
+evicted                                                     new P names record 2327 (valid 1), not record 2328
+Estimated numbering 14 cycles early        merge            bench: old P 1 cycles before the estimated numbering
+                                                            found the line still cached, so the offsets miss the
+                                                            numbering
+Old data of the last beat skipped,         random +seed=1   the design did not go quiet within 30000 cycles
+without the rule that keeps it             and +seed=2
+Old data of the last beat skipped, with    random +seed=1   passes
+the rule
 =========================================  ===============  ====================================================
 
 5 Surviving mutants
@@ -545,6 +630,14 @@ lengthen them from 24,113 to 26,058 cycles, from 16,706 to 20,584 and from
 their end, with ``backpressure`` at ``+seed=8``, the twelve runs took 17.9
 and 18.3 s of CPU against 16.2 and 17.5 s for the bench before them, on a
 shared machine. The bench check at ``-j 4`` took 47 s against 42 to 44 s.
+
+The rounds of the ``workload`` run and the merges as the key's own line is
+evicted lengthen ``workload`` from 26,023 to 30,945 cycles and ``merge`` from
+20,453 to 23,310, on the RTL of commit 4e64d5b. The random runs of seeds 1 to
+3 are unchanged. Run alone on one core, the best of four runs took 4.20 s of
+CPU against 3.33 s for ``workload``, and 2.85 s against 2.42 s for
+``merge``. Run one after another, the twelve runs took 25.5 and 26.0 s of CPU
+against 24.1 and 26.5 s before, on a shared machine.
 
 The points that no run reaches are listed in the following table, with the
 reason.
