@@ -389,6 +389,9 @@ module pdwc (
   logic [1:0]   lookup_slice;
   logic         lookup_pending;
   logic [1:0]   pending_slice;
+  logic         index_request;
+  logic [11:0]  index_bucket;
+  logic [30:0]  index_number;
   logic         newest_start;
   logic [11:0]  newest_bucket;
   logic         newest_stop;
@@ -432,6 +435,9 @@ module pdwc (
     .newest_resolved   (newest_resolved),
     .newest_valid      (newest_valid),
     .newest_number     (newest_number),
+    .record_request    (index_request),
+    .record_bucket     (index_bucket),
+    .record_number     (index_number),
     .response_valid    (response_valid),
     .response_hit      (line_hit),
     .response_status   (line_status),
@@ -826,9 +832,6 @@ module pdwc (
   // Log appender, write data and staging memories
   // ===========================================================================
 
-  logic         index_request;
-  logic [11:0]  index_bucket;
-  logic [30:0]  index_number;
   logic [1:0]   index_tag;
   logic         index_result_valid;
   logic [1:0]   index_result_tag;

@@ -140,18 +140,6 @@ module pdwc_log_index (
     return select;
   endfunction
 
-  function automatic logic [RING-1:0] lowest_set(input logic [RING-1:0] slots);
-    return slots & (~slots + RING'(1));
-  endfunction
-
-  function automatic logic [RING-1:0] highest_set(input logic [RING-1:0] slots);
-    logic [RING-1:0] reversed;
-    logic [RING-1:0] first;
-    reversed = {<<{slots}};
-    first    = reversed & (~reversed + RING'(1));
-    return {<<{first}};
-  endfunction
-
   function automatic logic [6:0] slot_of(input logic [RING-1:0] select);
     logic [6:0] slot;
     slot = '0;
@@ -167,6 +155,27 @@ module pdwc_log_index (
   function automatic logic [30:0] slot_number(input logic [30:0] after, input logic [6:0] slot);
     return {after[30:7] - 24'(slot >= after[6:0]), slot};
   endfunction
+
+  // ===========================================================================
+  // Arrival register
+  // ===========================================================================
+
+  // A copy of the record numbered in the previous cycle, for the ring's
+  // count, which is then off the long wires from the appender.
+  logic         arrival;
+  logic [30:0]  arrival_number;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival <= 1'b0;
+    end else begin
+      arrival <= record_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_number <= record_number;
+  end
 
   // ===========================================================================
   // Record slots
@@ -233,7 +242,6 @@ module pdwc_log_index (
   logic [RING-1:0]        look_select;
   logic [11:0]            head_bucket;
   logic [1:0]             head_tag;
-  logic [11:0]            next_bucket;
 
   assign look_select     = slot_decode(look_number[6:0]);
   assign register_select = slot_decode(number_q[6:0]) & {RING{request_q}};
@@ -299,33 +307,33 @@ module pdwc_log_index (
     end
   end
 
-  assign next_bucket = dequeue ? head_bucket : direct ? record_bucket : bucket_q;
 
   // ===========================================================================
   // Bucket compare
   // ===========================================================================
 
-  // Every slot's bucket is compared with the bucket that the record register
-  // will hold, and the result is registered. In the cycle in which a merge
-  // starts, the compare takes the merge's bucket instead, and the record
-  // register waits one cycle.
+  // Every slot's bucket is compared with the record register's. In the
+  // cycle after a merge starts the compare takes the merge's bucket
+  // instead, and the record register waits.
   logic [RING-1:0]  slot_same;
+  logic             merge_compare;
   logic             same_for_record;
   logic [11:0]      compare_bucket;
 
-  assign compare_bucket = newest_start ? newest_bucket : next_bucket;
-
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < RING; slot++) begin
-      slot_same[slot] <= slot_bucket[slot] == compare_bucket;
+    if (!rst_n) begin
+      merge_compare <= 1'b0;
+    end else begin
+      merge_compare <= newest_start;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      same_for_record <= 1'b0;
-    end else begin
-      same_for_record <= !newest_start;
+  assign same_for_record = !merge_compare;
+  assign compare_bucket  = merge_compare ? trk_bucket : bucket_q;
+
+  always_comb begin
+    for (int slot = 0; slot < RING; slot++) begin
+      slot_same[slot] = slot_bucket[slot] == compare_bucket;
     end
   end
 
@@ -347,13 +355,12 @@ module pdwc_log_index (
 
   assign hit_slot = slot_of(record_match);
 
-  // the merge's read goes ahead of a record's
-  assign record_read[0] = request_q && same_for_record && !record_hit && !bucket_q[0]
-                       && !newest_read[0] && !clear_active;
-  assign record_read[1] = request_q && same_for_record && !record_hit && bucket_q[0]
-                       && !newest_read[1] && !clear_active;
+  // The merge's read goes ahead of a record's. A record reads its macro
+  // whether it hits or not, so that no port control waits for the hit.
+  assign record_read[0] = request_q && same_for_record && !bucket_q[0] && !newest_read[0] && !clear_active;
+  assign record_read[1] = request_q && same_for_record && bucket_q[0] && !newest_read[1] && !clear_active;
 
-  assign fire = request_q && same_for_record && !clear_active && (record_hit || record_read != 2'd0);
+  assign fire = record_read != 2'd0;
 
   // A record that goes becomes pending, and the slot that it hit is
   // replaced.
@@ -378,143 +385,73 @@ module pdwc_log_index (
   // REC_NEXT write does not move. After such a write, grants wait until
   // every slot is free, so that the new numbers find the ring empty.
   logic [30:0]  ring_next;
-  logic [23:0]  ring_block_before;
   logic [30:0]  oldest;
-  logic         oldest_busy;
+  logic         ring_empty;
   logic [7:0]   ring_used;
   logic [7:0]   queue_used;
+  logic [7:0]   used_base;
 
-  assign ring_block_before = ring_next[30:7] - 24'd1;
-  assign ring_used         = 8'(ring_next - oldest) + 8'(record_request);
-  assign queue_used        = 8'(queue_count) + 8'(record_request) + 8'(RING - QUEUE);
+  assign ring_used         = 8'(ring_next - oldest) + 8'(arrival);
+  assign queue_used        = 8'(queue_count) + 8'(arrival) + 8'(RING - QUEUE);
+  assign used_base         = ring_used > queue_used ? ring_used : queue_used;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_next     <= 31'd0;
       renumber_hold <= 1'b0;
     end else begin
-      if (record_request) begin
-        ring_next <= record_number + 31'd1;
+      if (arrival) begin
+        ring_next <= arrival_number + 31'd1;
       end
-      if (next_write && (slot_busy != '0 || record_request)) begin
+      if (next_write && (slot_busy != '0 || arrival || record_request)) begin
         renumber_hold <= 1'b1;
-      end else if (slot_busy == '0 && !record_request) begin
+      end else if (slot_busy == '0 && !arrival && !record_request) begin
         renumber_hold <= 1'b0;
       end
     end
   end
 
-  // The oldest number still in a slot moves on one a cycle. The count of
-  // slots from it to the next number is registered with the record being
-  // numbered, so it is never below the slots that are taken. The queue
-  // reports its entries as the top 16 of the 128, so that the arbiter's one
-  // bound keeps both.
+  // ===========================================================================
+  // Drain pointer
+  // ===========================================================================
 
-  always_comb begin
-    oldest_busy = 1'b0;
-    for (int slot = 0; slot < RING; slot++) begin
-      oldest_busy = oldest_busy | (slot_busy[slot] && oldest[6:0] == 7'(slot));
-    end
-  end
+  // Slots drain in number order from the oldest in use. The oldest slot is
+  // passed over when it is free, held while its record waits for its
+  // lookup, and drained when it is pending and its macro has no read. It is
+  // also the start of the slots in use, whose count is registered with the
+  // record being numbered, so it is never below the slots that are taken.
+  // The queue reports its entries as the top 16 of the 128, so that the
+  // arbiter's one bound keeps both.
+  logic [RING-1:0]  oldest_select;
+  logic             oldest_busy;
+  logic             oldest_pending;
+  logic             drain_any;
+  logic [11:0]      drain_bucket;
+  logic [30:0]      drain_number;
+
+  assign oldest_select = slot_decode(oldest[6:0]);
+  assign oldest_busy    = (slot_busy & oldest_select) != '0;
+  assign oldest_pending = (slot_pending & oldest_select) != '0;
+  assign drain_bucket   = slot_bucket[oldest[6:0]];
+  assign drain_number   = slot_number(ring_next, oldest[6:0]);
+  assign drain_any      = drain != 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest     <= 31'd0;
+      ring_empty <= 1'b1;
       index_used <= 8'd0;
     end else begin
+      ring_empty <= slot_busy == '0;
       if (slot_busy == '0) begin
-        oldest <= record_request ? record_number : ring_next;
-      end else if (!oldest_busy && oldest != ring_next) begin
+        oldest <= ring_next;
+      end else if (ring_empty && arrival) begin
+        oldest <= arrival_number;
+      end else if ((!oldest_busy && oldest != ring_next) || drain_any) begin
         oldest <= oldest + 31'd1;
       end
-      index_used <= ring_used > queue_used ? ring_used : queue_used;
+      index_used <= used_base + 8'(record_request);
     end
-  end
-
-  // ===========================================================================
-  // Drain selection
-  // ===========================================================================
-
-  // One pending slot is chosen a cycle ahead, the oldest of the memory that
-  // the next record will not read, or of either memory in turn when no
-  // record comes. It drains in the next cycle if its memory is free and the
-  // slot is still pending, and is chosen again otherwise.
-  logic                    drain_valid;
-  logic                    drain_macro;
-  logic [6:0]              drain_slot;
-  logic [11:0]             drain_bucket;
-  logic [30:0]             drain_number;
-  logic                    drain_still;
-  logic                    drain_last;
-  logic [1:0]              pending_any;
-  logic [RING-1:0]         older_half;
-  logic [RING-1:0]         waiting;
-  logic [1:0][RING-1:0]    macro_chosen;
-  logic [1:0]              macro_older;
-  logic [1:0]              macro_found;
-  logic                    prefer;
-  logic                    target;
-  logic [RING-1:0]         chosen;
-  logic [11:0]             chosen_bucket;
-
-  // slots at and above the next number's slot hold the older numbers
-  always_comb begin
-    for (int slot = 0; slot < RING; slot++) begin
-      older_half[slot] = 7'(slot) >= ring_next[6:0];
-    end
-  end
-
-  assign waiting = slot_decode(drain_slot) & {RING{drain_valid}};
-
-  for (genvar macro = 0; macro < 2; macro++) begin : gen_drain
-    logic [RING-1:0] candidates;
-    logic [RING-1:0] older;
-    logic [RING-1:0] newer;
-
-    always_comb begin
-      for (int slot = 0; slot < RING; slot++) begin
-        candidates[slot] = slot_pending[slot] && slot_bucket[slot][0] == 1'(macro);
-      end
-      older = candidates & ~waiting & older_half;
-      newer = candidates & ~waiting & ~older_half;
-    end
-
-    assign pending_any[macro]  = candidates != '0;
-    assign macro_found[macro]  = (older | newer) != '0;
-    assign macro_older[macro]  = older != '0;
-    assign macro_chosen[macro] = older != '0 ? lowest_set(older) : lowest_set(newer);
-  end
-
-  assign prefer = (direct || dequeue || !register_free) ? !next_bucket[0] : !drain_last;
-  assign target = macro_found[prefer] ? prefer : !prefer;
-  assign chosen = macro_chosen[target];
-
-  always_comb begin
-    chosen_bucket = '0;
-    for (int slot = 0; slot < RING; slot++) begin
-      chosen_bucket = chosen_bucket | (slot_bucket[slot] & {12{chosen[slot]}});
-    end
-  end
-
-  assign drain_still = (slot_pending & waiting) != '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_valid <= 1'b0;
-      drain_last  <= 1'b0;
-    end else begin
-      drain_valid <= macro_found != 2'd0;
-      if (drain != 2'd0) begin
-        drain_last <= drain_macro;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    drain_macro  <= target;
-    drain_slot   <= slot_of(chosen);
-    drain_bucket <= chosen_bucket;
-    drain_number <= {macro_older[target] ? ring_block_before : ring_next[30:7], slot_of(chosen)};
   end
 
   // ===========================================================================
@@ -525,56 +462,66 @@ module pdwc_log_index (
   logic [11:0]  trk_bucket;
   logic         trk_need_read;
   logic         trk_reading;
-  logic         trk_overridden;
-  logic [30:0]  trk_override_number;
-  logic         trk_override;
   logic         read_done;
   logic         read_valid;
   logic [30:0]  read_number;
 
-  // a record of the bucket numbered in or after the start cycle is the newest
-  assign trk_override = record_request
-                     && (newest_start ? record_bucket == newest_bucket
-                                      : trk_active && record_bucket == trk_bucket);
-
   assign newest_read[0] = trk_need_read && !trk_bucket[0];
   assign newest_read[1] = trk_need_read && trk_bucket[0];
 
-  // The slots in use as the merge starts, queued, in the register or
-  // pending, hold records newer than every entry of the memories. The
-  // newest of them in the merge's bucket is found in two registered steps
-  // after the compare.
-  logic [RING-1:0]  scan_busy;
-  logic [30:0]      scan_next;
-  logic [RING-1:0]  scan_match;
-  logic [RING-1:0]  scan_newer;
-  logic [RING-1:0]  scan_older;
-  logic [6:0]       scan_newer_slot;
-  logic [6:0]       scan_older_slot;
-  logic             scan_found;
-  logic             scan_in_older;
-  logic [6:0]       scan_slot;
-  logic [1:0]       scan_step;
-  logic             queue_found;
-  logic [30:0]      queue_number;
-  logic             queue_done;
+  // Records numbered before the start and not yet drained are newer than
+  // every entry of the memories: those in the queue, newest first, the one
+  // in the record register, and the one pending slot of the bucket, in that
+  // order. They are found in two
+  // registered steps after the start.
+  logic [QUEUE-1:0]  scan_queue_match;
+  logic [3:0]        scan_head;
+  logic [4:0]        scan_count;
+  logic [30:0]       scan_look_number;
+  logic              scan_register_match;
+  logic [30:0]       scan_register_number;
+  logic [QUEUE-1:0]  scan_rotated;
+  logic [QUEUE-1:0]  scan_live;
+  logic [3:0]        scan_offset;
+  logic [RING-1:0]   scan_pending;
+  logic              scan_queue_found;
+  logic [30:0]       scan_queue_number;
+  logic              scan_pending_found;
+  logic [30:0]       scan_pending_number;
+  logic [1:0]        scan_step;
+  logic              queue_found;
+  logic [30:0]       queue_number;
+  logic              queue_done;
 
   always_ff @(posedge clk) begin
     if (newest_start) begin
-      scan_busy <= slot_busy;
-      scan_next <= ring_next;
+      for (int entry = 0; entry < QUEUE; entry++) begin
+        scan_queue_match[entry] <= queue_bucket[entry] == newest_bucket;
+      end
+      scan_head            <= queue_head;
+      scan_count           <= queue_count;
+      scan_look_number     <= look_number;
+      scan_register_match  <= request_q && bucket_q == newest_bucket;
+      scan_register_number <= number_q;
     end
   end
 
+  // queue entries in order from the head, only those that were in use
   always_comb begin
-    scan_match = slot_same & scan_busy;
-    for (int slot = 0; slot < RING; slot++) begin
-      scan_newer[slot] = scan_match[slot] && 7'(slot) < scan_next[6:0];
-      scan_older[slot] = scan_match[slot] && 7'(slot) >= scan_next[6:0];
+    for (int offset = 0; offset < QUEUE; offset++) begin
+      scan_rotated[offset] = scan_queue_match[4'(scan_head + 4'(offset))];
+      scan_live[offset]    = scan_rotated[offset] && 5'(offset) < scan_count;
     end
-    scan_newer_slot = slot_of(highest_set(scan_newer));
-    scan_older_slot = slot_of(highest_set(scan_older));
+    scan_offset = '0;
+    for (int offset = 0; offset < QUEUE; offset++) begin
+      if (scan_live[offset]) begin
+        scan_offset = 4'(offset);
+      end
+    end
   end
+
+  // the compare of the cycle after the start holds the merge's bucket
+  assign scan_pending = slot_same & slot_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -595,13 +542,15 @@ module pdwc_log_index (
 
   always_ff @(posedge clk) begin
     if (scan_step == 2'd1) begin
-      scan_found    <= scan_match != '0;
-      scan_in_older <= scan_newer == '0;
-      scan_slot     <= scan_newer != '0 ? scan_newer_slot : scan_older_slot;
+      scan_queue_found    <= scan_live != '0;
+      scan_queue_number   <= scan_look_number + 31'(scan_offset);
+      scan_pending_found  <= scan_pending != '0;
+      scan_pending_number <= slot_number(ring_next, slot_of(scan_pending));
     end
     if (scan_step == 2'd2) begin
-      queue_found  <= scan_found;
-      queue_number <= {scan_next[30:7] - 24'(scan_in_older), scan_slot};
+      queue_found  <= scan_queue_found || scan_register_match || scan_pending_found;
+      queue_number <= scan_queue_found    ? scan_queue_number
+                    : scan_register_match ? scan_register_number : scan_pending_number;
     end
   end
 
@@ -628,18 +577,16 @@ module pdwc_log_index (
 
   for (genvar macro = 0; macro < 2; macro++) begin : gen_port
     assign busy_high[macro]   = clear_active || record_read[macro] || newest_read[macro];
-    assign drain[macro]       = drain_valid && drain_macro == 1'(macro) && drain_still && !busy_high[macro];
+    assign drain[macro]       = oldest_pending && drain_bucket[0] == 1'(macro) && !busy_high[macro];
     assign sweep_read[macro]  = sweep_state == SWEEP_IDLE && !clear_active && sweep_bucket[0] == 1'(macro)
-                             && !busy_high[macro] && !pending_any[macro] && newest_read == 2'd0;
+                             && !busy_high[macro] && slot_pending == '0 && newest_read == 2'd0;
     assign sweep_write[macro] = sweep_state == SWEEP_WRITE && !sweep_conflict && sweep_bucket[0] == 1'(macro)
-                             && !busy_high[macro] && !pending_any[macro]
-                             && !(drain_valid && drain_macro == 1'(macro));
+                             && !busy_high[macro] && slot_pending == '0;
     assign sweep_drained[macro] = drain[macro] && drain_bucket == sweep_bucket;
 
-    // The check bits are made as the slot drains. The word is 0 when no
-    // slot was chosen. A sweep writes only then, and 0 is the invalid entry
-    // it writes.
-    assign write_word[macro] = drain_valid && drain_macro == 1'(macro) ? encode({1'b1, drain_number}) : 39'd0;
+    // The check bits are made as the slot drains. A sweep writes 0, the
+    // invalid entry.
+    assign write_word[macro] = sweep_write[macro] ? 39'd0 : encode({1'b1, drain_number});
 
     always_comb begin
       mem_enable[macro] = clear_active || record_read[macro] || newest_read[macro]
@@ -662,7 +609,7 @@ module pdwc_log_index (
     end
   end
 
-  assign drained = waiting & {RING{drain != 2'd0}};
+  assign drained = oldest_select & {RING{drain_any}};
 
   // the flip goes to the first write after the request, macro 0 first
   assign inject_here[0] = (inject_single || inject_double) && !clear_active && (drain[0] || sweep_write[0]);
@@ -713,7 +660,7 @@ module pdwc_log_index (
       for (int macro = 0; macro < 2; macro++) begin
         if (newest_read[macro]) begin
           owner[macro] <= OWNER_NEWEST;
-        end else if (record_read[macro]) begin
+        end else if (record_read[macro] && !record_hit) begin
           owner[macro] <= OWNER_RECORD;
         end else if (sweep_read[macro]) begin
           owner[macro] <= OWNER_SWEEP;
@@ -859,36 +806,29 @@ module pdwc_log_index (
 
   assign late_live = late_wraps ? above_tail || below_newest : above_tail && below_newest;
 
-  // An override decides at once. Otherwise the search of the slots decides
-  // when it found a record, and the memory read when it did not.
+  // The search of the slots decides when it found a record, and the memory
+  // read when it did not. Records numbered after the start are the merge
+  // unit's to take.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      trk_active     <= 1'b0;
-      trk_need_read  <= 1'b0;
-      trk_reading    <= 1'b0;
-      trk_overridden <= 1'b0;
-      read_done      <= 1'b0;
+      trk_active    <= 1'b0;
+      trk_need_read <= 1'b0;
+      trk_reading   <= 1'b0;
+      read_done     <= 1'b0;
     end else begin
       if (newest_start) begin
-        trk_active     <= 1'b1;
-        trk_need_read  <= !trk_override;
-        trk_reading    <= 1'b0;
-        trk_overridden <= trk_override;
-        read_done      <= 1'b0;
+        trk_active    <= 1'b1;
+        trk_need_read <= 1'b1;
+        trk_reading   <= 1'b0;
+        read_done     <= 1'b0;
       end else if (newest_stop) begin
-        trk_active     <= 1'b0;
-        trk_need_read  <= 1'b0;
-        trk_reading    <= 1'b0;
-        trk_overridden <= 1'b0;
+        trk_active    <= 1'b0;
+        trk_need_read <= 1'b0;
+        trk_reading   <= 1'b0;
       end else begin
-        if (trk_override) begin
-          trk_overridden <= 1'b1;
-        end
-        if (trk_override || newest_read != 2'd0) begin
-          trk_need_read <= 1'b0;
-        end
         if (newest_read != 2'd0) begin
-          trk_reading <= 1'b1;
+          trk_need_read <= 1'b0;
+          trk_reading   <= 1'b1;
         end
         if (trk_reading && late_valid && late_owner == OWNER_NEWEST) begin
           trk_reading <= 1'b0;
@@ -902,19 +842,15 @@ module pdwc_log_index (
     if (newest_start) begin
       trk_bucket <= newest_bucket;
     end
-    if (trk_override) begin
-      trk_override_number <= record_number;
-    end
     if (trk_reading && late_valid && late_owner == OWNER_NEWEST) begin
       read_valid  <= late_data[31] && late_live;
       read_number <= late_data[30:0];
     end
   end
 
-  assign newest_resolved = trk_active && (trk_overridden || (queue_done && (queue_found || read_done)));
-  assign newest_valid    = trk_overridden || queue_found || read_valid;
-  assign newest_number   = trk_overridden ? trk_override_number
-                         : queue_found    ? queue_number : read_number;
+  assign newest_resolved = trk_active && queue_done && (queue_found || read_done);
+  assign newest_valid    = queue_found || read_valid;
+  assign newest_number   = queue_found ? queue_number : read_number;
 
   // the sweep skips its write if the bucket was numbered or drained meanwhile
   assign sweep_result = late_valid && late_owner == OWNER_SWEEP;

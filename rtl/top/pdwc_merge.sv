@@ -28,6 +28,11 @@ module pdwc_merge (
   input  logic         newest_valid,
   input  logic [30:0]  newest_number,
 
+  // record being numbered by the log appender
+  input  logic         record_request,
+  input  logic [11:0]  record_bucket,
+  input  logic [30:0]  record_number,
+
   // response line from the line-out arbiter
   input  logic         response_valid,
   input  logic         response_hit,
@@ -112,6 +117,34 @@ module pdwc_merge (
   assign lookup_pending = active && !response_done;
   assign pending_slice  = slice;
 
+  // A record of the bucket numbered in the start cycle or later is the
+  // newest, whatever the log index finds. It is taken here, beside the
+  // appender, in the cycle in which it is numbered.
+  logic         override_valid;
+  logic [30:0]  override_number;
+  logic [11:0]  bucket;
+  logic         override;
+
+  assign bucket   = key[17:6] ^ key[29:18];
+  assign override = record_request && (start ? record_bucket == newest_bucket
+                                             : active && record_bucket == bucket);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      override_valid <= 1'b0;
+    end else if (override) begin
+      override_valid <= 1'b1;
+    end else if (start || new_q_pushed) begin
+      override_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (override) begin
+      override_number <= record_number;
+    end
+  end
+
   // ===========================================================================
   // State
   // ===========================================================================
@@ -159,7 +192,7 @@ module pdwc_merge (
       status <= response_status;
     end
     if (new_p_pushed) begin
-      reported_valid <= newest_valid;
+      reported_valid <= override_valid || newest_valid;
     end
   end
 
@@ -180,9 +213,11 @@ module pdwc_merge (
   logic [30:0] reported_number;
 
   assign line_hit        = response_valid ? response_hit : hit;
-  assign reported_number = newest_valid ? newest_number : 31'd0;
+  assign reported_number = override_valid ? override_number
+                         : newest_valid   ? newest_number : 31'd0;
 
-  assign new_p_request = active && !new_p_done && newest_resolved && (response_done || response_valid);
+  assign new_p_request = active && !new_p_done && (override_valid || newest_resolved)
+                      && (response_done || response_valid);
   assign new_p_meta    = {reported_number, line_hit, key, 2'd2};
 
   assign new_q_request = active && new_p_done && old_q_done && response_done;
