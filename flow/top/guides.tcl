@@ -12,15 +12,14 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
+# The log index logic goes east, where the datapath leaves room. Its 128
+# record slots are about 15,000 cells, and unguided they took the west half
+# in front of the low staging macros, where global routing overflowed.
 set side_patterns {
     west {u_west_*}
-    east {u_east_*}
+    east {u_east_* u_index.*}
 }
 
-# The log index logic takes no side. Its pending buffer of 48 entries is
-# about 16,500 cells, and held in the west region with the appender it
-# overflowed global routing in front of the slices' pin edges. Unguided, the
-# placer still puts it beside the appender, but takes the room it needs.
 set control_patterns {u_reset.* u_bridge.* u_config.* u_pairing.* u_merge.* u_dispatch.* u_arbiter.*
                       u_appender.*}
 
