@@ -140,40 +140,38 @@ proc split_slow_clock_leaves {limit} {
     return $split
 }
 
-# Gives each register whose name matches a regular expression a clock buffer
-# of its own between its leaf and its clock pin; returns the number of
-# buffers
-proc delay_register_clocks {pattern master_name} {
+# Gives the clock buffers that a clock gate drives a larger master; returns
+# the number of buffers changed
+proc upsize_gate_clock_buffers {pattern master_name} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
-        utl::error FLW 974 "No cell $master_name for the clock delays."
+        utl::error FLW 978 "No cell $master_name for the gate clock buffers."
     }
-    set added 0
+    set changed 0
+    set gates   0
     foreach inst [$block getInsts] {
         if {![regexp $pattern [$inst getName]]} {
             continue
         }
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-            utl::error FLW 975 "Register [$inst getName] has no clock net to delay."
+        incr gates
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} {
+            utl::error FLW 979 "Clock gate [$inst getName] drives no net."
         }
-        set leaf [$clock_pin getNet]
-        incr added
-        set buffer [odb::dbInst_create $block $master clock_delay_$added]
-        lassign [$inst getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clock_delay_net_$added]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $leaf
-        [$buffer findITerm Y] connect $net
-        $clock_pin disconnect
-        $clock_pin connect $net
-        utl::info FLW 976 "Clock of [$inst getName] delayed through clock_delay_$added on [$leaf getName]."
+        foreach iterm [$gated getITerms] {
+            set buffer [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]
+                || [[$buffer getMaster] getName] eq $master_name} {
+                continue
+            }
+            utl::info FLW 980 "Clock buffer [$buffer getName] below [$inst getName]: [[$buffer getMaster] getName] to $master_name."
+            $buffer swapMaster $master
+            incr changed
+        }
     }
-    if {$added == 0} {
-        utl::error FLW 977 "No register matches $pattern for a clock delay."
+    if {$gates == 0} {
+        utl::error FLW 981 "No clock gate matches $pattern."
     }
-    return $added
+    return $changed
 }
