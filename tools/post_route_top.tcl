@@ -26,17 +26,35 @@ set design_args {-case_ports -slew_margin 10}
 # aims 2 ps over it: sign-off read run R16's top 7.6 ps better than the flow
 # and run R17a's 8.2 ps worse (-0.5 ps on a path from the east line output
 # to the west write data), on its own extraction.
-# The arbiter's grant registers clocked about 471 ps at the slow corner in
-# the layout of 90b7905, against up to 516 ps at the line-out registers that
-# their out_credit pins load: 45 ps of skew against the 42 ps that each side
-# of a slice port may take (flow/common/flat.mk).  One buffer on the clock
-# pin of each grant register moves it about 25 ps later, and the repair's
-# routing takes the new nets.  u_slice2's registers clock 12 to 15 ps
-# earlier than the other slices', so its grant register keeps its leaf: with
-# a buffer its skew went to -46.1 ps.
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read.  Read after the clock tree,
+# they kept a register that is not at the mean of the routed tree, and
+# sign-off, which picks it on the extracted layout, read an input port's
+# hold 1.2 ps short where the flow read it 8.9 ps clear (run R23, first
+# layout).  The constraints are therefore read again on the routed tree's
+# extracted parasitics.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_2_route_tree.spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_2_route_tree.spef
+}
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+puts "Port budgets count from [lindex $core_clock end]"
+
+# The gated tree of each slice's command registers clocked them up to 512 ps
+# at the slow corner, 45.6 ps after the earliest registers of u_slice0 that
+# they feed, against the 42 ps that each side of a slice port may take (run
+# R23, clock report of the second layout).  A larger buffer below each of
+# their clock gates moves the whole tree earlier.  It gained 3 ps (42.5 ps);
+# larger buffers throughout those trees loaded their parents and took the
+# skew to 49.7 ps.
 source flow/top/clock_leaves.tcl
 global_route -start_incremental
-delay_register_clocks {^u_arbiter\.out_credit\\?\[[013]\\?\]} $::env(CTS_DELAY_BUFFER)
+upsize_gate_clock_buffers {^u_(west|east)_command_data\.gen_command\\?\[[01]\\?\]\.u_gate\.u_icg$} \
+  BUFx12f_ASAP7_75t_L
 detailed_placement
 global_route -end_incremental
 
