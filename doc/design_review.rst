@@ -155,32 +155,33 @@ The pending buffer of the log index was enlarged to 48 entries (40 since
 commit 90b7905), and the ready outputs became registers that take the reset one edge ahead of the
 logic behind them (commit c150c6b). Both changes were reviewed from the
 requirements and the plan alone, before the layout that carries them. The
-findings are listed in the following table. D3 and D4 remain open (README).
+findings are listed in the following table. D1, D3 and D4 were mended later
+by the record queue of the log index, which section 5 reviews.
 
 ====  ========  ====================================  ======================================  ========================
 ID    Severity  Failing case                          Fix                                     Covered by
 ====  ========  ====================================  ======================================  ========================
-D1    High      Records of one index macro decided    The index flags a merge read held back  merge (eight evictions
-                in every cycle from -3 to 8 hold the  in cycles 2 and 3, the arbiter grants   into one macro before
-                merge's read of the newest record     no line in cycle 4, and the read        old P, evictions to one
-                back until cycle 13, so new P comes   issues by cycle 8. No record starts     set and one macro), 14
-                in cycle 17.                          after the gap until the response has    cycles at most
-                                                      landed (commit 043588d).
+D1    High      Records of one index macro decided    The merge's read goes ahead of record   merge (eight evictions
+                in every cycle from -3 to 8 hold the  reads and issues in cycle 2; records    into one macro before
+                merge's read of the newest record     wait in the index's queue meanwhile     old P, evictions to one
+                back until cycle 13, so new P comes   (commit b58fef8).                       set and one macro, a
+                in cycle 17.                                                                  one-macro burst), 14
+                                                                                              cycles at most
 D2    High      A sweep reads bucket B, a record of   None needed in the RTL: the sweep       not reached by a bench
                 B then reads and drains, and the      skips its write when a record of the    run; RTL read
                 sweep write erases the live entry.    bucket reaches the record register or
                                                       the bucket drains after its read. The
                                                       plan now says so.
-D3    Medium    A burst into one macro fills the      None. The latency limit holds when the  open
-                buffer to 47 entries; the response    index's pending buffer has room for
-                of a merge of that slice waits for    the slice's evictions, as for staging
-                drains and new P comes in cycle 17    (interface, section 5.3).
+D3    Medium    A burst into one macro fills the      Records wait for their lookup in a      merge (merges during a
+                buffer to 47 entries; the response    queue in number order, and the          one-macro burst), 14
+                of a merge of that slice waits for    arbiter no longer waits for the index   cycles at most
+                drains and new P comes in cycle 17    (commit b58fef8).
                 or later.
-D4    Medium    Victims whose buckets all fall in     None within single-port index macros,   open
-                one macro need a read and a drain     which serve one access a cycle. The
-                each; a round of 64 misses and 64     rate assumes buckets spread over both
-                hits takes at least 144 cycles, at    macros. With 40 entries the bound is
-                most 68.3 GB/s.                       about 65 GB/s (specification 7.3).
+D4    Medium    Victims whose buckets all fall in     Records of one macro are looked up one  workload (full stripes
+                one macro need a read and a drain     every other cycle from the queue, the   into warm lines of one
+                each; a round of 64 misses and 64     write port's record rate, and wait in   macro), one beat a
+                hits takes at least 144 cycles, at    staging meanwhile (commit b58fef8).     cycle
+                most 68.3 GB/s.
 D5    Low       A core reset of 1 or 2 edges of clk   The reset must stay low for 2 edges of  not simulated
                 releases the top before the slices    apb_pclk. Shorter pulses are not
                 take it, leaving stale credits.       allowed (interface, section 6).
@@ -195,4 +196,80 @@ D8    Low       apb_presetn falling between the       Either way for a fall betw
                 first and second enable edges races   first and second enable edges
                 the hand-over, so the write may be    (interface, section 6.2).
                 made.
+====  ========  ====================================  ======================================  ========================
+
+5 Review of the record slots of the log index
+=============================================
+
+The log index was changed in two steps, each reviewed from the requirements
+and the plan alone. The first step looked records up in number order from
+a queue, with a pending buffer of 16 entries, the merge's read ahead of
+record reads and no grant gap (commit b58fef8). Its findings E1 to E9 led
+to the second step, in which every record holds one of 128 slots until its
+entry has drained, so that lookups keep pace with the records
+(specification 3.6). The findings F1 to F9 are those of the second step.
+
+====  ========  ====================================  ======================================  ========================
+ID    Severity  Failing case                          Fix                                     Covered by
+====  ========  ====================================  ======================================  ========================
+E1    High      Repeated rounds of 64 misses and 64   Records are looked up as they are       workload (eight rounds
+                hits of one slice, every bucket in    numbered. A run of records of one       in one memory, and a
+                one macro: lookups fall behind, both  macro fills slots and drains after      3:1 skew), one beat a
+                holding registers wait, every line    it, up to about 120 records.            cycle
+                lands in staging, staging is never
+                read, and the port idles. 0.864
+                beats a cycle sustained.
+E2    High      A record of the merge's bucket        The merge unit takes such a record      merge (old P swept over
+                numbered in the start cycle is        from the start cycle on. The plan now   the key's own eviction)
+                covered by no rule of the plan.       says so.
+E3    Medium    A hit on a pending entry in the       The slot is written with its own        workload (runs of one
+                cycle in which it drains could lose   number and freed, and the replacing     bucket)
+                the update.                           slot drains later.
+E4    Low       The plan does not say in which cycle  The slots are compared in the cycle     RTL read
+                the merge checks the pending          after the start, and the macro is
+                buffer.                               read in the same cycle.
+E5    Low       No ordering rule for a LOG_TAIL       Interface section 8 now gives it as     log (tail moves)
+                write while a record is on its way.   free.
+E6    Low       Interface and plan differ on which    Both now say the first index write      ecc
+                index write an injected error         after the clear, macro 0 first.
+                takes.
+E7    Low       The queue bound of 65 rests on when   The queue of the second step holds 16   RTL read
+                a staging slot frees.                 and is bounded by the arbiter.
+E8    Low       Under E1, staging is not nearly       Holds again with E1 mended.             merge (early rule)
+                empty when ``wr_valid`` is low.
+E9    Low       The latency condition of interface    Interface 5.3 now counts room from      merge
+                5.3 names no cycle, and the plan      old P to the response's grant, and
+                overstated what the reserve of two    the plan no longer claims more for
+                records protects.                     the reserve.
+F1    Medium    Drains that take the macros in turn   Drains now go in number order by one    workload (eight rounds
+                would waste half the idle cycles of   pointer, which waits only for its own   in one memory)
+                one-macro rounds, and the slots       macro.
+                would fill by the third round.
+F2    Medium    With every beat evicting, staging is  None. The limit holds when staging has  backpressure (merges
+                full, the slice has 7 evictions       room (interface, section 5.3), as       while every beat
+                ahead of the response, and new P      before this change. Open in the         evicts, 25 cycles, not
+                comes in cycle 19 or 20.              README.                                 asserted)
+F3    Low       Text of the first step left in the    Rewritten from specification 3.6.       review of the documents
+                plan (rates, ordering table, units,
+                register estimate).
+F4    Low       The rates rest on staging reading     The plan now says so (specification     workload
+                its next record in the cycle in       3.4).
+                which the held record's Q half
+                leaves.
+F5    Low       The reason given for the queue bound  The plan now gives the reason: one      RTL read
+                did not follow.                       lookup cycle lost per merge, merges
+                                                      15 cycles apart.
+F6    Low       The slot bound and the wait after a   None needed: the arbiter cannot tell    merge
+                REC_NEXT write also hold back merge   a line's kind before it lands. The
+                responses, which take no slot.        plan now says so.
+F7    Low       The plan did not say when a match is  A match counts with a slot pending in   workload (runs of one
+                qualified as pending; if at the       the lookup's cycle. The plan now says   bucket)
+                compare, a pair of one bucket would   so.
+                break the chain.
+F8    Low       The sweep has no progress guarantee   None in this change. The plan states    not simulated
+                when every beat evicts into one       it (specification 3.6). Open in the
+                macro: a dead entry may look live     README.
+                again after 2^31 records.
+F9    Low       ERR_INJECT bits 12 and 13 together    The double error wins and both bits     ecc
+                have no stated outcome.               clear. The interface now says so.
 ====  ========  ====================================  ======================================  ========================

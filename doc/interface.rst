@@ -211,10 +211,8 @@ queue of its slice, and the slice folds it into a line. With one host beat and
 one old-data beat each cycle, the block takes one host beat each cycle,
 76.8 GB/s, provided that lines average two deltas, that the old data of a host
 beat arrives after the host beat is accepted and within 12 cycles of it,
-that the write port is ready, and that the log buckets of the evicted lines
-spread over both log index memories (section 8). When every beat evicts a
-line, the write port carries two beats for each host beat and the rate
-halves.
+and that the write port is ready. When every beat evicts a line, the write
+port carries two beats for each host beat and the rate halves.
 
 Evicted lines are numbered in the order in which the log appender takes them,
 starting from the record number register and wrapping modulo 2^31. A record
@@ -232,10 +230,8 @@ is granted at most 12 lines in that time: at most 8 ahead of the response in
 the slice's in-order line-out queue, the response, and at most 3 behind it.
 The round robin starts again after each of these grants, so each can let 2
 further grants to other slices pass a waiting slice, and each lookup adds at
-most 36 grants to the wait. Once in each lookup, the arbiter may grant no
-line for one cycle, to let the log index read the newest record of the
-merge's bucket. Records of the slices are numbered in the order of their
-grants.
+most 36 grants to the wait. Records of the slices are numbered in the order
+of their grants.
 
 Each record carries the number of the previous record of the same bucket
 (section 4.2) in its Q half, or previous valid 0 when the bucket has no live
@@ -297,8 +293,8 @@ the Q half of a record always follows its P half.
 
 New P is valid on the write port at most 15 cycles after the cycle in which
 the old P beat was accepted, counted with ``wr_ready`` high, when the staging
-buffer and the log index's pending buffer have room for the key's slice's
-pending evictions. New Q follows when
+buffer has room, from the old P beat until the response is granted, for the
+evictions that the key's slice has ahead of the response. New Q follows when
 the old Q beat has been accepted. The block accepts the next old P beat only
 after new Q has left, because it holds ``rd_ready`` low from the acceptance
 of the old Q beat until then.
@@ -530,7 +526,9 @@ Bit   Name          Event
 ERR_INJECT tests the SEC-DED codes from the ports. With bit 8 or 9 set, the
 next line write in each slice selected by bits [3:0] flips bit 0 (single) or
 bits 0 and 1 (double) of P word 0 as stored. With bit 12 or 13 set, the next
-log index write flips bit 0 or bits 0 and 1 of the stored entry. Bits 8, 9,
+log index write after the index clear flips bit 0 or bits 0 and 1 of the
+stored entry, memory 0 first when both are written in one cycle. With bits
+12 and 13 both set, bits 0 and 1 are flipped and both bits clear. Bits 8, 9,
 12 and 13 each clear themselves once applied, and bits [3:0] keep their
 value. A line error shows at the next read
 of that line, also when that read takes the line from the pipeline's bypass
@@ -561,17 +559,17 @@ Eviction and merge of one key          If the eviction's delta was folded
                                        reported newest record or older than it
 Two records in one bucket              The later one names the earlier as
                                        previous, if it is live
+LOG_TAIL written while a record is     Free whether the record names a
+on its way to the log                  previous record that the write moves
+                                       the tail past
 Staging full                           The appender stops taking lines. The
                                        slices stall, then ``host_ready``
                                        falls. Nothing is lost
 Records of one log index memory        Each record needs a read and a write
-                                       of its bucket's memory. When about
-                                       34 more records have gone to one
-                                       memory than to the other, faster than
-                                       it drains, line-out grants wait as for
-                                       staging full, and a burst of 64
-                                       records of one memory takes at least
-                                       87 cycles
+                                       of its bucket's memory. The writes
+                                       wait for the cycles after the run, and
+                                       a run of up to about 120 such records
+                                       keeps one record a cycle
 ``wr_ready`` low                       The beat on the port is held. Work
                                        backs up as for staging full
 Order of records on the write port     Free within the grant order of

@@ -206,7 +206,8 @@ Line-out arbiter    One grant a cycle over the four slices from their
                     ``sts_lines`` pins, the slice with an open lookup first
 Log appender        Record numbers, two holding registers, staging, staging
                     metadata, log space
-Log index           Two index macros, pending buffer, sweep
+Log index           Two index macros, 128 record slots, record queue,
+                    drain pointer, sweep
 Write-port arbiter  Priority order of section 3.5, output register pair
 Flush               One flush command for every line of every slice
 Configuration       APB bridge, registers, counters, interrupt, error injection
@@ -265,11 +266,12 @@ From the dispatch of the lookup on, the line-out arbiter grants the slice of
 the lookup first. Its earlier evictions are ahead of the merge response in
 its in-order line-out queue, so they are numbered before the response
 arrives. While the lookup is open, the other slices are granted only while
-two staging records and two entries of the index's pending buffer stay free,
-so their evictions can never fill the pending buffer and hold back the
-response's grant. The merge unit reads the index entry of the key's bucket, and every
-record of that bucket that the appender numbers after the merge started
-replaces the number read (section 3.6). New P therefore reports the newest
+two staging records and two index slots stay free, which keeps room for
+the slice of the lookup when staging is nearly full. The latency limit holds
+when staging has room for that slice's evictions (Parity-delta write cache
+interface, section 5.3). The index finds the newest record of the
+key's bucket, and every record of that bucket that the appender numbers
+after the merge started replaces it (section 3.6). New P therefore reports the newest
 record of the bucket, which may still be staged. Its number field is 0 when
 the bucket has no live record.
 
@@ -291,23 +293,26 @@ new Q has left the merge unit.
 The appender takes one line a cycle from the line-out arbiter. A victim or a
 flushed line becomes a record. The record is numbered when the appender
 takes the line, which is always the cycle in which the line lands, because
-the arbiter reserves room in staging and in the pending buffer of the log
-index when it grants the line. The record gets the next record number
-(REC_NEXT, modulo 2^31) and the number of the previous record of its bucket
-from the log index, and the index entry of the bucket is written with its
-own number (section 3.6).
+the arbiter reserves room in staging when it grants the line. The record
+gets the next record number (REC_NEXT, modulo 2^31) and the number of the
+previous record of its bucket from the log index, and the index entry of the
+bucket is written with its own number (section 3.6).
 
 A new record goes to one of two holding registers when one is free, and to
 staging otherwise, so records may leave out of number order. The P half of a
-record in a holding register can go to the write port 4 cycles after the
-line landed at the earliest. Staging holds 64 records in four single-port
+record can go to the write port once the index has returned its previous
+record, 4 cycles after the line landed at the earliest. Staging holds 64 records in four single-port
 macros, which take the low and the high 256 bits of the P half and of the Q
 half. A whole record is written into all four macros in one cycle and read
 from them in one cycle, and a write has priority over a read.
 The output registers of the macros hold the record read until both of its
-halves have left. The key, status, record number and previous record of each
+halves have left, and the next record is read in the cycle in which the Q
+half of the held one is pushed. The key, status, record number and previous record of each
 staged record (96 bits) are kept in a flop FIFO of 64 entries beside the
-macros.
+macros. The first three are written as the record is staged, and the
+previous record when the index returns it. The index returns the previous
+records in number order, so the staged ones arrive in FIFO order, and each
+result names its holding register or staging.
 
 The appender also keeps the log space rule of Parity-delta write cache
 interface, section 5.5. While fewer than 256 records are free, ``host_ready``
@@ -338,10 +343,7 @@ The port has a pair of output registers, the one that drives the port and a
 spare that takes a beat pushed while the port holds. ``wr_ready`` therefore
 drives only the enables of their clock gates and no arbiter logic. The merge
 latency is 13 cycles (section 7.4), and 14 when the P half of a record was
-pushed in the cycle before new P, because its Q half must go first. After a
-grant gap for the merge's index read (section 3.6) no record P half starts
-until the merge's response has landed, so that case cannot add to the
-cycle that the gap may cost.
+pushed in the cycle before new P, because its Q half must go first.
 
 3.6 Log index
 -------------
@@ -356,52 +358,99 @@ which makes the parity of the word even. After a core reset a clear of 2,048
 cycles, over both macros at once, writes every entry invalid, because the
 content of an SRAM is undefined after power-up.
 
-A record reaches the index in a register, one cycle after it is numbered,
-and its previous record is known 4 cycles after it was numbered. New entries
-wait in a pending buffer of 40 entries, which combines writes to one bucket.
-An entry holds the bucket and the record number on a clock gated by its load
-or update, and its check bits are made as it drains. A read of a bucket that hits the buffer takes its value from there and needs
-no macro read. Each macro serves one access a cycle, in the priority order of
-the following table.
+Every record takes one of 128 slots, the one given by the low 7 bits of its
+number, from the cycle in which it is numbered until its entry has been
+written into its macro or a newer record of its bucket has replaced it. A
+slot stores the bucket. Its record number follows from its place and is not
+stored. A slot is queued until its record is looked up, and pending after
+that.
+
+Records are looked up in number order from a record register, which a
+record enters as it is numbered when no earlier record waits, and a queue
+of 16 behind it otherwise. The register and the queue hold the bucket and
+the place that waits for the previous record (a holding register or
+staging). In the register, the record's bucket is compared with every
+slot's, and a match counts only with a slot that is pending in that cycle,
+so the record just before it, which became pending at the cycle's start,
+is matched. At most one slot of a bucket is pending. A record that matches
+takes that slot's number as its previous record and replaces the slot.
+Otherwise its previous record comes from its bucket's macro. The macro is
+read for every record, match or not, so that no port control waits for the
+compare, and a read whose record matched is not counted by the ECC
+counters. The record's own slot becomes pending, and its previous record
+is known 3 cycles later, so 4 cycles after it was numbered. The record
+waits in the register only in the cycle after a merge starts, when the
+compare takes the merge's bucket and the merge reads a macro, so each
+merge puts lookups at most one record behind the numbering, and they catch
+up in the first cycle without a record. Merges are at least 15 cycles
+apart, and staging limits a run of records one a cycle to about 130
+cycles, so the queue holds no more than about 10 records.
+
+Pending slots are written into their macros (drained) in number order, by
+a pointer at the oldest slot in use. The pointer passes over a free slot,
+waits at a slot whose record waits for its lookup, and drains a pending
+slot in a cycle in which its macro has no read, one slot a cycle. The check
+bits are made from the slot's number as it drains. A slot that is replaced
+in the cycle in which it drains is written with its own number and freed,
+and the replacing slot drains later, so the macro ends with the newer
+number. Each macro serves one access a cycle, in the priority order of the
+following table.
 
 ========  =====================================================================
 Priority  Access
 ========  =====================================================================
-1         Read of a new record's bucket, for its previous record
-2         Read of the merge's bucket, for the newest record
-3         Write of an entry from the pending buffer (drain)
+1         Read of the merge's bucket, for the newest record
+2         Read of a new record's bucket, for its previous record
+3         Write of a pending slot (drain)
 4         Sweep read of one bucket, and its write when the entry is no
           longer live
 ========  =====================================================================
 
-A record that misses the buffer needs two accesses of its macro, the read
-and later the drain, and a macro drains only in a cycle in which no record or
-merge reads it. Records that land one a cycle therefore fill the buffer by
-about the number of records that one macro takes beyond the other. The
-line-out arbiter grants a line only while the entries in use and the lines
-on their way stay below 40 (below 38 for the other slices while a lookup is
-open), so grants go on while the surplus of one macro stays within about 34
-records (section 7.3). The count of entries in use includes the
-record register and the record being numbered. It is registered, so it
-frees a drained entry one cycle late.
+A record that replaces no pending slot needs two accesses of its macro, the
+read and later the drain. When a run of such records falls in one macro,
+every cycle of the run is a read, and the drains wait for the cycles after
+it, so the slots hold the run. A run of up to about 120 records therefore
+keeps one lookup a cycle, which covers what staging can take (section
+7.3).
 
-The merge's newest-record value is replaced by every record of its bucket
-that is numbered after the merge starts, in the cycle in which it is
-numbered. A merge read that record reads have held back in two cycles in a
-row raises a request, and the line-out arbiter then grants no line for one
-cycle, once a lookup. That gap reaches the index four cycles later as a
-cycle without a record read, so the merge read issues by cycle 8 of the
-merge (section 7.4).
+The line-out arbiter grants a line only while the slots from the drain
+pointer to the next number, with the lines in flight, stay below 128
+(below 126 for the other slices while a lookup is open), so a number never
+finds its slot taken. The queue's entries count in the same bound as the
+top 16 of the 128. The bound also holds back merge responses, which take
+no slot, since the arbiter does not know a line's kind before it lands.
+The numbers of the slots count back from the number after the last record,
+which a REC_NEXT write does not move. After such a write the arbiter grants
+no line until every slot is free, so the new numbers find the ring empty.
+
+The merge's newest record is decided in the following order.
+
+* A record of the bucket numbered in the start cycle or later, which the
+  merge unit takes in the cycle in which it is numbered. A later such
+  record replaces it.
+* Otherwise the newest record of the bucket among the records numbered
+  before the start and not yet drained: those in the queue, newest first,
+  the one in the record register, and the one pending slot of the bucket.
+  These records are newer than every entry of the macros. The queue and
+  the register are compared in the start cycle, and the slots in the next,
+  and the result is known 3 cycles after the start.
+* Otherwise the macro's entry, which the merge reads in the cycle after the
+  start, ahead of every record read.
 
 The sweep takes one bucket at a time and writes the entry invalid when its
-record is no longer live. It skips the write when a record of the bucket
+record is no longer live. It uses only cycles in which no slot is pending
+and its macro has no other access, so traffic that keeps a macro busy
+holds it back (Parity-delta write cache design review, section 5, F8). It skips the write when a record of the bucket
 reaches the record register, or the bucket drains, between its read and its
-write. It does not correct a single-bit error in place.
+write. A record looked up after the sweep's write reads the invalid entry,
+which changes nothing, because the entry that it replaces is older than the
+tail for that record too. The sweep does not correct a single-bit error in
+place.
 
-The liveness of a record's previous record is checked against the record's
-own number and LOG_TAIL, and that of the merge's newest record and of a
-swept entry against REC_NEXT and LOG_TAIL as they were one cycle earlier. Every number field of a beat is 0
-whenever its valid bit is 0.
+The liveness of a record's previous record is checked against the record's own
+number and LOG_TAIL, and that of the merge's newest record and of a swept entry
+against REC_NEXT and LOG_TAIL as they were one cycle earlier. Every number
+field of a beat is 0 whenever its valid bit is 0.
 
 An injected index error flips stored bit 0 (single) or bits 0 and 1
 (double) of the first drain or sweep write, macro 0 first. ECC_CORR_COUNT
@@ -861,9 +910,9 @@ Staging           1 record in or  Up to 0.5     32 of 64 records held
                   out             record in
                                   and out
 Write port        1 beat          1 beat
-Log index         1 access a      0.5 read,     1 read a cycle, drains in the
-                  macro           0.5 write     other macro, up to 34 entries
-                                                pending
+Log index         1 access a      0.5 read,     1 record a cycle, in one
+                  macro           0.5 write     macro or both, drains after
+                                                the run
 ================  ==============  ============  ===============================
 
 Two deltas a line means one eviction every two cycles, and each record is two
@@ -873,25 +922,21 @@ put a bubble into the log path.
 
 The burst is a full-stripe write over two data disks into a warm cache. The
 64 beats of the first disk miss and evict, and the 64 beats of the second hit
-the same lines. During the misses the appender takes one record a cycle, half
-of which go to the write port through the holding registers and half into
-staging, so staging
-holds at most 32 records and drains during the 64 hits. One slice can evict
-a line a cycle only with the slot rule of section 4.3.
+the same lines. During the misses the appender takes one record a cycle.
+Records go to the write port through the holding registers and staging, and
+staging reads its next record in the cycle in which the Q half of the record
+in its output registers is pushed, so staging holds at most about 32 records
+and drains during the 64 hits. One slice can evict a line a cycle only with
+the slot rule of section 4.3.
 
-Each record of the burst reads its bucket's index macro, and a macro drains
-only in a cycle in which no record reads it, so the pending buffer grows by
-the records that one macro takes beyond the other (section 3.6). With
-buckets that fall on either macro with equal chance, that surplus is a
-random walk. In a model of 2,000,000 bursts of 64 records it exceeded 32 in
-8 in 100,000 bursts and 34 in 2.4 in 100,000, against the about 34 that the
-arbiter's bound leaves for it. The buffer drains during the 64 hits. The
-rate therefore assumes that the buckets of the evicted lines spread over
-both macros. When most of them fall in one macro, that macro must serve a
-read and a drain for each record. A burst of 64 misses whose buckets all
-fall in one macro then takes at least 87 cycles to be granted, since at
-most 39 of its records can be outstanding when the last is granted, and two
-deltas a line give at most about 65 GB/s.
+Each record of the burst reads its bucket's index macro and later drains
+into it. When the buckets of the burst all fall in one macro, every cycle of
+the misses reads that macro, and the 64 drains wait for the hits, during
+which the macro is free. The slots hold the 64 records meanwhile, and each
+record's previous record is known 4 cycles after it lands, so the holding
+registers turn over as they do for spread buckets. In run R23 eight such
+rounds in one macro, and eight with three buckets in four in one macro,
+took one host beat a cycle in the workload run.
 
 7.4 Merge latency
 -----------------
@@ -923,29 +968,28 @@ Cycle   Step
 
 New P is valid 13 cycles after the old P beat was accepted, against the limit
 of 15. It takes 14 cycles when the P half of a record was pushed in cycle
-12, because its Q half must go first. The count holds when the appender and
-the log index can take the earlier evictions of the slice as they are
-granted, which is the condition of Parity-delta write cache interface,
-section 5.3. Those evictions do not delay the response, because they
-reserved their slots in C1 before it and are granted one a cycle from the
-dispatch of the lookup on.
+12, because its Q half must go first. The count holds when staging can
+take the earlier evictions of the slice as they are granted, which is the
+condition of Parity-delta write cache interface, section 5.3. Those
+evictions do not delay the response, because they reserved their slots in
+C1 before it and are granted one a cycle from the dispatch of the lookup
+on. With staging full, each of them waits for a record to leave, two cycles
+a record, and new P came 25 cycles after old P in the bench's merges while
+every beat evicts (run R23).
 
-The index reads the newest record of the merge's bucket from cycle 2. When
-record reads of its macro hold that read back in cycles 2 and 3, the
-arbiter grants no line in cycle 4 (section 3.6), the read issues in cycle 8
-at the latest, and its value is known in cycle 12. The gap puts the response
-one cycle later when the slice has a line for every grant up to it, and new
-P then takes 14 cycles. A record's Q half cannot add a further cycle, since
-no record starts after the gap until the response has landed. The largest
-latency over the bench runs of R22 (commit 349bd38) was 14 cycles, in the
-runs with records of one index macro landing every cycle.
+The index compares the merge's bucket with its queue and record register
+in cycle 1 and with its slots in cycle 2, and reads the macro in cycle 2,
+ahead of record reads, so the value is known in cycle 6 at the latest, well
+before the response lands. A record of the bucket numbered from cycle 1 on
+is taken by the merge unit in the cycle in which it is numbered. The
+largest latency over the bench runs of R23 was 14 cycles.
 
 When C1 holds a delta or flush stalled for a line-out slot as the lookup
 reaches C0 in cycle 3 (during a flush, for example), the lookup waits in the
 lookup slot (section 4.1). The grant of cycle 3 to the slice frees a slot,
 the stalled command leaves C1 at the end of cycle 4, and the lookup is in C1
 in cycle 5. Such a merge takes one cycle more, 14 cycles, or 15 when the Q
-half of a record goes first or a grant gap delays the response.
+half of a record goes first.
 
 Three steps of the top share a cycle with a wire crossing: the stripe hash on
 the way to the dispatch register, the arbiter decision from the
@@ -1304,8 +1348,9 @@ valid bit of their stage through ``pdwc_clock_gate``, which instantiates the
 kit cell ``ICGx1_ASAP7_75t_R`` and whose test enable is tied to ``scan_en``,
 so every gated register shifts in the mode ``shift``. In a slice the
 internal banks of C3 to C6, the history of the fold bypass and the queues
-are gated. At the top, each of the 40 entries of the log index's pending
-buffer has a gate of its own. Registers that drive or capture slice ports have plain enables
+are gated. At the top, each of the 128 record slots of the log index and
+each staging record's metadata (twice: as it is staged, and as its
+previous record returns) has a gate of its own. Registers that drive or capture slice ports have plain enables
 and no clock gate, because a gated clock arrives after the mean clock
 arrival from which the port budgets count (70 ps late in run R02).
 ``apb_pclk`` has a small tree of its own for the APB bridge and the interrupt
@@ -1326,15 +1371,17 @@ corner on the routed layout (a timing session of the project on the final
 database and the flow's parasitics).
 
 Each side of a slice port may take 42 ps of skew from the mean arrival (5%
-of the period). The arbiter's grant registers drive ``out_credit``, which
-loads every line-out register of a slice, so their pairs reach the slice's
-latest registers. In the layout of commit 90b7905 those of ``u_slice1`` and
-``u_slice3`` clocked at 471 ps at the slow corner against up to 516 ps, 43.1
-and 44.8 ps of skew. The routed ECO of the top therefore gives the grant
-registers of ``u_slice0``, ``u_slice1`` and ``u_slice3`` a clock buffer of
-their own, about 25 ps later. That of ``u_slice2`` keeps its leaf, because
-that slice's registers clock 12 to 15 ps earlier and a buffer took its skew
-to -46.1 ps.
+of the period). The command registers of each slice sit below a clock gate,
+whose tree clocked those of ``u_slice0`` up to 512 ps at the slow corner in
+R23's layout, 45.6 ps after the earliest slice register that one of them
+feeds. The routed ECO of the top gives the buffer below each of the west
+command gates a larger master (BUFx12f), which moves those registers about
+3 ps earlier, to 42.5 ps, still 0.5 ps over the budget (README, open items).
+Larger buffers throughout those trees loaded their parents and took the
+skew to 49.7 ps. R22's routed ECO gave the grant registers of ``u_slice0``,
+``u_slice1`` and ``u_slice3`` a clock buffer of their own, about 25 ps later;
+in R23's layout that put them 45 to 49 ps after the slice registers they
+feed, and the flow no longer applies it.
 
 11 Scan
 =======
@@ -1537,7 +1584,7 @@ Bump plan               28 um along the rows and 25.9 um across them for each
                         rail (section 9, runs R16 and R17)
 ======================  =======================================================
 
-Since the freeze the RTL of the top has changed twice. In commit 70e7acd the
+Since the freeze the RTL of the top has changed three times. In commit 70e7acd the
 reset synchronizer asserts from its second stage only, because sign-off's
 crossing report of R15 found the raw reset pins at the data pins of
 registers with a synchronous reset, through the gate by which the
@@ -1547,7 +1594,14 @@ with it. Commits c150c6b to 90b7905 enlarge the log index's pending buffer
 outputs from registers, because bench runs of a one-slice stream, a
 full-stripe burst and merges behind evictions into one index macro, and a
 reset pin falling between clock edges, failed on the RTL of release 1.0. Run
-R22 is the first layout with them. The slice's RTL has not changed.
+R22 is the first layout with them. Commits b58fef8 to 1ac1712 replace the
+pending buffer and the grant gap by the record slots of section 3.6,
+because bench runs of merges while every beat evicts (the block stopped),
+full stripes into warm lines of one index macro (0.883 beats a cycle) and
+merges during them (19 to 26 cycles) failed on the RTL of R22, and two
+design reviews of the change found the cases of Parity-delta write cache
+design review, section 5. Run R23 is the first layout with them. The
+slice's RTL has not changed.
 
 The items that were open after R15 are closed in R16: the reset crossing,
 the unbounded path of the constrained check through ``scan_in[39]``, M4.W.3

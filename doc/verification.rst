@@ -579,10 +579,19 @@ lookup for every command                may then take the eighth slot. A lookup 
                                         for the grant that the eighth delta would have waited for in the
                                         unmutated design, and the same line stands ahead of its response
                                         either way.
-Earlier top draw, ``newest_resolved``   Open, from the draw before commit b76670a. The newest record is
-not set by a pending index entry        then read from the index memory after the pending entry drains,
-(log index)                             with the same number, so only the time of new P changes. No run
-                                        yet finds the merge's bucket in the pending buffer (section 6).
+Earlier top draw, ``newest_resolved``   From the draw before commit b76670a, on a pending buffer that
+not set by a pending index entry        commit 1ac1712 replaced by the record slots. The mutated code is
+(log index)                             no longer in the RTL.
+Top 0 (draw on commit 1ac1712),         Argued equivalent at the ports, not proven. The hold is then also
+``renumber_hold`` set by every          set by a REC_NEXT write into an empty ring, and it clears in the
+REC_NEXT write                          next cycle, so grants wait one cycle after the write. Software
+                                        writes REC_NEXT only while no line is on its way to the log
+                                        (interface, section 7), so no grant is asked for in that cycle.
+Top 106 (draw on commit 1ac1712),       Argued equivalent at the ports, not proven. The newest record
+``newest_resolved`` without waiting     then counts as known from the start of a merge with the last
+for the search of the slots             merge's result, for at most 3 cycles. New P waits for the
+                                        response, which lands in cycle 12 at the earliest (specification
+                                        7.4), when the search has long ended.
 ======================================  ===============================================================
 
 6 Mutant and coverage figures
@@ -639,8 +648,13 @@ CPU against 3.33 s for ``workload``, and 2.85 s against 2.42 s for
 ``merge``. Run one after another, the twelve runs took 25.5 and 26.0 s of CPU
 against 24.1 and 26.5 s before, on a shared machine.
 
+On the RTL of commit 1ac1712, with the record slots of the log index, the
+top's mutation check (``--only mutants``, ``-j 4``) passed both items with
+survivors 0 and 106 (section 5), and the top's coverage check in R23's
+whole sign-off run passed all three items.
+
 The points that no run reaches are listed in the following table, with the
-reason.
+reason. The log index's points are those of the coverage report of R23.
 
 =================================  ==================================================================
 Point                              Reason
@@ -651,9 +665,14 @@ Slice tag stage, line 320, key     A command in C1 that reads the way that the a
 bits forwarded from C2             writing, in the same set. No run was seen to make that pair.
 Counter saturation at 0xFFFF       It needs 65,535 events of one counter, more than the 40,000
                                    cycles of the watchdog.
-Log index, merge's bucket found    A merge whose bucket has an entry waiting to drain when the
-in the pending buffer              lookup reads. The ``merge`` phase of 12 offsets aims at it, but
-                                   the entry had always drained or the record overrode the read.
-Log index, sweep write held and    A sweep write that waits for its memory, and a record or drain
-sweep conflict                     of the swept bucket while the sweep is in flight.
+Log index, slots in use above the  The slots in use never reached the 112 at which the queue's
+queue's count (``used_base``)      share of the arbiter's bound starts. The longest runs of one
+                                   macro hold about 64 slots.
+Log index, ``renumber_hold`` set   A REC_NEXT write while a slot is in use. Software writes REC_NEXT
+                                   only while no line is on its way to the log.
+Log index, merge's bucket in the   A merge that starts while a record of its bucket waits in the
+queue                              queue. The queue holds records only in the cycle after a merge
+                                   starts, behind a record of that merge's macro.
+Log index, sweep conflict          A record or drain of the swept bucket while the sweep is in
+                                   flight.
 =================================  ==================================================================
