@@ -1321,6 +1321,11 @@ Top, its own cells                  1.5%    0.86%    1.00%
 Slice, sign-off                     1.0%    0.849%   0.801%
 ==================================  ======  =======  =======
 
+In R23 the top's own cells read 1.76% on VDD and 1.38% on VSS, at cells of
+the log index logic beside the east index macro, where its 128 record slots
+and their bucket compare draw their current. The slice points read 1.36%
+and 1.42%.
+
 10 Clock structure
 ==================
 
@@ -1619,4 +1624,7 @@ SIGNOFF PASS on the slice and SIGNOFF OPEN on the top, whose one open item is
 the ir check's row with a reason that starts with ``tool:`` (section 9).
 Release 1.0 is tagged on the commit that records R18. R22, the layout of the
 top from commit 349bd38, gave the same verdicts: SIGNOFF PASS on the slice
-and SIGNOFF OPEN on the top, open only on that row.
+and SIGNOFF OPEN on the top, open only on that row. R23, the layout of the
+top from commit 8a0202d, gave them again, and two of the project's own
+checks miss in it: the drop stand-in on VDD (1.76% against 1.5%, section 9)
+and the skew into ``u_slice0`` (42.5 ps against 42 ps, section 10).

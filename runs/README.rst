@@ -84,6 +84,11 @@ R22   pdwc        routed ECO       +24.32    0         +2.58      --        0   
 R22   pdwc        flat timing      +4.5      --        +2.6 FF    --        --   --          r22_index_reset
 R22   pdwc_slice  whole sign-off   +14.3     0         +10.2      --        0    15,381      r22_index_reset
 R22   pdwc        whole sign-off   +29.3     0         +3.1       --        0    21,146      r22_index_reset
+R23   pdwc        global route     -41.5     -0.36     +11.37     --        --   --          r23_index_slots
+R23   pdwc        routed ECO       +14.78    0         +2.13      --        0    --          r23_index_slots
+R23   pdwc        flat timing      +4.5      --        +1.8 FF    --        --   --          r23_index_slots
+R23   pdwc_slice  whole sign-off   +14.3     0         +10.2      --        0    15,381      r23_index_slots
+R23   pdwc        whole sign-off   +18.0     0         +1.2       --        0    21,410      r23_index_slots
 ====  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================
 
 2 Records without a row

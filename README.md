@@ -11,45 +11,48 @@ of one hardened slice partition (`pdwc_slice`, 128 lines each) around a top
 level (`pdwc`) that holds pairing, dispatch, merge, the log appender and
 index, and the APB configuration, with 86 SRAM macros in all.
 
-![The top after routing, run R22: the four slices as abstracts in the corners, the log index column and the staging macros in the centre, the west half denser with the control and the log index logic](runs/pdwc_final_r22.png)
+![The top after routing, run R23: the four slices as abstracts in the corners, the log index column and the staging macros in the centre, the log index logic in the east half](runs/pdwc_final_r23.png)
 
 **Status: the slice is signed off (SIGNOFF PASS); the top is open on one
 row whose reason starts with `tool:` (SIGNOFF OPEN), for which the project's
-own drop check stands in.** The figures below come from run R22 (runs/r22_index_reset.rst): the top
-laid out from commit `349bd38`, with a log index whose pending buffer holds
-40 entries, a cycle without a grant for a merge's held index read, and
-ready outputs that come from registers. The slice's RTL and flow are those
-of release 1.0; its layout was built again from them on this machine and its
-whole sign-off run repeated (SIGNOFF PASS, 29 checks). The commits after
-`349bd38` change documents and records. Every figure below names the run
-that made it, and runs/README.rst lists the runs. Release 1.0, whose top
-still has the faults that R22 mends, is described at the end of this file.
+own drop check stands in. That stand-in reads 1.76% on VDD against 1.5%,
+and the clock report misses its skew budget into `u_slice0` by 0.5 ps.**
+The figures below come from run R23 (runs/r23_index_slots.rst): the top
+laid out from commit `8a0202d`, whose
+log index gives every record one of 128 slots until its entry drains, with
+the index logic placed in the east half. The slice's RTL and flow are those
+of release 1.0, its layout is the one built on this machine for R22, and
+its whole sign-off run was repeated with the present bench. The commits
+after `8a0202d` change documents, records and the `signoff/pending` rows.
+Every figure below names the run that made it, and runs/README.rst lists
+the runs. Release 1.0, whose top still has the faults that R22 and R23
+mend, is described at the end of this file.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps and top +29.3 ps by sign-off; flat across both levels +4.5 ps | R22 (`349bd38`) |
-| Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps and top +3.1 ps by sign-off; flat +6.4 ps at SS and +2.6 ps at FF | R22 (`349bd38`) |
-| Power | none set | 209.1 mW a slice, 919.4 mW for the block (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views) | R22 (`349bd38`) |
-| Throughput | at least 76.8 GB/s | 76.83 GB/s, one host beat every cycle in each timed window of the workload run, among them a one-slice stream of two deltas a line and full stripes over lines of distinct buckets (bench); 28 further seeds of that run gave the same | R22 (`349bd38`) |
-| Merge latency | at most 15 cycles | 14 cycles, largest over all bench runs, with records of one index memory landing every cycle; 13 without them | R22 (`349bd38`) |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels; the answers to survivors are in doc/verification.rst | R22 (`349bd38`) |
-| Coverage | 90% of lines and branches | pass at both levels | R22 (`349bd38`) |
-| Cells | planned 65,000 a slice and 71,003 at the top | 65,574 a slice after synthesis, 85,246 placed with taps and buffers; the top 76,463 after synthesis (70,941 in release 1.0), 111,322 placed | R22 (`349bd38`) |
-| SRAMs | 86 | 20 a slice and 6 at the top | R22 (`349bd38`) |
-| Slice start utilization | 63% with macros | 63%, outline 361.152 x 82.08 um; 66.9% after placement | R02, R22 (floorplan check) |
-| Die | about four times as long as tall | 1016.064 x 178.2 um (5.7 : 1), the outline fixed at freeze and locked as die area goals. At the plan's 178.2 um height the four slices alone span 722 um (4.05 : 1); a 4 : 1 outline of this area would be 851 x 213 um (doc/spec.rst, section 8) | R06, R22 (floorplan check) |
-| Channels between slices | at most 12 um | 11.88 um | R22 (floorplan check) |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M6 (floorplan checks) | R22 (`349bd38`) |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% (sign-off); top 1.36% VDD and 1.45% VSS with each slice's current at its supply points (`make top-ir`); sign-off's top figure takes each slice as one point load, 4.06% and 3.60% at the slices' centres (tool row) | R22 (`349bd38`) |
-| Clock slew | 60 ps at the typical corner at register clock pins (sign-off's ASAP7 limit) | slowest register clock pin 36.95 ps (sign-off) | R22 (`349bd38`) |
-| SLVT share | at most 32% of cells | slice 8.0%, top 14.9% of the cells with logic (`make vt-share`) | R22 (`349bd38`) |
-| Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops; top chains 32 to 38 of 4,775 or 4,776 and chain 39 (apb_pclk) of 94; every chain shifts in simulation | R22 (`349bd38`) (floorplan check, scan shift) |
-| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | at most 36.2 ps at SS and 37.6 ps at FF, after the routed ECO gave three grant registers a clock buffer (43.1 and 44.8 ps at SS without it, layout of `90b7905`) | R22 (`349bd38`) (`make clock-report`) |
-| Routing | no router violation, no overflow | 0 violations at both levels | R22 (`349bd38`) |
-| DRC | no class of error beyond a stock block's | no marker at either level (the top on its default draw of 368 of 1,836 windows, R22; the slice on its default draw in R22 and on further seeds in R20 and R21) | R22 (`349bd38`) |
-| CI | well inside 180 minutes | 17 passed, 0 failed, 42 minutes from a clean clone, beside the top's whole sign-off run; its top routes with hold 2.58 ps as R22's | CI trial of `7199715` |
+| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps and top +18.0 ps by sign-off; flat across both levels +4.5 ps | R23 (`8a0202d`) |
+| Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps and top +1.2 ps by sign-off; flat +25.9 ps at SS and +1.8 ps at FF | R23 (`8a0202d`) |
+| Power | none set | 210.3 mW a slice, 922.9 mW for the block (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views) | R23 (`8a0202d`) |
+| Throughput | at least 76.8 GB/s | 76.83 GB/s, one host beat every cycle in each timed window of the workload run, among them a one-slice stream of two deltas a line, full stripes over lines of distinct buckets, eight rounds of 64 misses and 64 hits in one index memory, and a 3:1 skew between the memories (bench); seeds 2 to 9 of that run gave the same | R23 (`8a0202d`) |
+| Merge latency | at most 15 cycles | 14 cycles, largest over all bench runs (sign-off's goal figure), among them merges during the one-memory rounds; 25 cycles with staging full while every beat evicts, where the limit's condition of staging room does not hold | R23 (`8a0202d`) |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels; survivors 0 and 106 of the top are answered in doc/verification.rst | R23 (`8a0202d`) |
+| Coverage | 90% of lines and branches | pass at both levels | R23 (`8a0202d`) |
+| Cells | planned 65,000 a slice and 71,003 at the top | 65,574 a slice after synthesis, 85,246 placed with taps and buffers; the top 77,693 in sign-off's synthesis (76,463 in R22), 114,139 placed with taps, fill and macros aside | R23 (`8a0202d`) |
+| SRAMs | 86 | 20 a slice and 6 at the top | R23 (`8a0202d`) |
+| Slice start utilization | 63% with macros | 63%, outline 361.152 x 82.08 um; 66.9% after placement | R02, R23 (floorplan check) |
+| Die | about four times as long as tall | 1016.064 x 178.2 um (5.7 : 1), the outline fixed at freeze and locked as die area goals. At the plan's 178.2 um height the four slices alone span 722 um (4.05 : 1); a 4 : 1 outline of this area would be 851 x 213 um (doc/spec.rst, section 8) | R06, R23 (floorplan check) |
+| Channels between slices | at most 12 um | 11.88 um | R23 (floorplan check) |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M6 (floorplan checks) | R23 (`8a0202d`) |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% (sign-off); top 1.76% VDD (open) and 1.42% VSS with each slice's current at its supply points (`make top-ir`), the VDD figure at a cell of the log index logic beside the east index macro, the slices' points 1.36%; sign-off's top figure takes each slice as one point load, 4.06% and 3.60% at the slices' centres (tool row) | R23 (`8a0202d`) |
+| Clock slew | 60 ps at the typical corner at register clock pins (sign-off's ASAP7 limit) | slowest register clock pin 38.87 ps (sign-off) | R23 (`8a0202d`) |
+| SLVT share | at most 32% of cells | slice 8.0%, top 16.0% of the cells with logic (`make vt-share`) | R23 (`8a0202d`) |
+| Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops; top chains 32 to 38 of 4,826 or 4,827 and chain 39 (apb_pclk) of 94; every chain shifts in simulation | R23 (`8a0202d`) (floorplan check, scan shift) |
+| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | 42.5 ps into `u_slice0` at SS, on its command registers below a clock gate; every other side at most 39.8 ps at SS and 23.7 ps at FF (open) | R23 (`8a0202d`) (`make clock-report`) |
+| Routing | no router violation, no overflow | 0 violations at both levels | R23 (`8a0202d`) |
+| DRC | no class of error beyond a stock block's | no marker at either level (the top on its default draw of 368 of 1,836 windows, R23; the slice on its default draw in R23 and on further seeds in R20 and R21) | R23 (`8a0202d`) |
+| CI | well inside 180 minutes | 17 passed, 0 failed, 36 minutes from a clean clone, one step at a time, beside the top's whole sign-off run; its top routes with R23's setup +14.78 ps and hold +2.13 ps (flow) | CI trial of `3d4bbf6` |
 
 ## What is closed and what is open
 
@@ -57,55 +60,68 @@ Closed: the interface specification, the specification with its review
 tables, the reference model and both protocol models, the RTL of both
 levels at full size, the self-checking testbench, both levels' layouts to
 GDS with no router violation, the slice's whole sign-off run (SIGNOFF
-PASS), the top's whole sign-off run with every check passed but ir (SIGNOFF OPEN on its `tool:` row), flat timing across the hierarchy with extracted
-parasitics, the clock report, the top's drop stand-in, scan shift of every
-chain, the four-state check, the floorplan checks, the SLVT share,
-equivalence of the top's netlist with the RTL and the hand-off views (`make
-handoff`, 18 views, run R22).
+PASS), the top's whole sign-off run with every check passed but ir (SIGNOFF
+OPEN on its `tool:` row), flat timing across the hierarchy with extracted
+parasitics, scan shift of every chain, the four-state check, the floorplan
+checks, the SLVT share, equivalence of the top's netlist with the RTL and the hand-off views (`make handoff`, 18
+views, run R23).
 
-Closed in R22 (runs/r22_index_reset.rst), each at its cause:
+Closed in R23 (runs/r23_index_slots.rst), each at its cause:
 
-- Line-out grants no longer stop while index records land one a cycle over
-  both memories: the pending buffer holds 40 entries, each on a gated clock,
-  and the host port takes a beat every cycle in the one-slice stream of two
-  deltas a line and the full-stripe burst (0.978 and 0.958 a cycle on the
-  RTL of release 1.0).
-- A merge's read of its bucket's newest record gets a cycle without a grant
-  when record reads hold it back, so new P comes within 14 cycles behind
-  evictions into one memory (16 to 20 before).
-- `host_ready` and `rd_ready` come from registers, which take the reset one
-  edge ahead of the logic behind them, so they change only after clock
-  edges. The constraints lost the maximum delay from `rst_n` to them.
-- The skew across the slice boundaries: the arbiter's grant registers of
-  three slices get a clock buffer of their own in the routed ECO.
+- With every host beat evicting, a merge no longer stops the block: no
+  record start waits for a merge response, and the grant gap is gone.
+- Records whose buckets all fall in one index memory keep one host beat a
+  cycle: every record holds one of 128 slots from its numbering until its
+  entry drains, so it is looked up as it is numbered, and a run's drains
+  wait for the cycles after it (0.883 beats a cycle for two full stripes on
+  R22's RTL, 0.889 for eight rounds on the first mend's).
+- Merges during such bursts take at most 14 cycles (19 to 26 on R22's RTL).
+- The conditions on the buckets (interface 5.1) and on the index's pending
+  buffer (interface 5.3) are gone; design review findings D1, D3 and D4 are
+  mended.
+- The routed ECO reads the constraints again on the extracted routed tree,
+  so the port budgets count from the register that sign-off takes (an input
+  port's hold was 1.2 ps short before).
 
 Open:
 
 - The top's IR check (row pdwc:ir, reason `tool:`): the command takes each
-  hardened slice's whole power at one node, 4.06% on VDD and 3.60% on VSS at
-  the slices' centres (R22), and a run of `--only ir` gives the slices no
-  power. `make top-ir` stands in for it (1.36% and 1.45% against 1.5%, R22).
-  This is why the top is SIGNOFF OPEN and not PASS.
-- Index memories are single-port, so each record needs a read and a write
-  of its bucket's memory. When the evicted lines' buckets fall mostly in
-  one memory, line-out grants wait: a burst of 64 records of one memory
-  takes at least 87 cycles, and two deltas a line then give at most about
-  65 GB/s (design review D4, specification 7.3). The requirements set no
-  condition on the buckets.
-- A merge of a slice whose evictions have filled the index's pending buffer
-  waits for its drains, as for a full staging buffer (design review D3,
-  interface 5.3).
-- Hold at FF at the top is thin: +3.1 ps by sign-off and +2.6 ps in flat
-  timing, on a scan input of the appender's staging metadata.
+  hardened slice's whole power at one node, 4.06% on VDD and 3.60% on VSS
+  at the slices' centres (R23), and a run of `--only ir` gives the slices no
+  power. `make top-ir` stands in for it, with each slice's current at its
+  supply points. This is why the top is SIGNOFF OPEN and not PASS.
+- The drop stand-in reads 1.76% on VDD against 1.5% (row top-ir), at a cell
+  of the log index logic in the pin channel of the east index macro; VSS
+  reads 1.42%, and the slices' points 1.36% on VDD. The index's 128 record
+  slots and their bucket compare draw their current there, on the grid
+  that was sized for R22's load (1.36% and 1.45% in R22).
+- The clock report's skew into `u_slice0` is 42.5 ps at SS against the
+  project's 42 ps (row clock-report in `signoff/pending`): the slice's
+  command registers sit below a clock gate whose tree clocks them up to
+  509 ps. A larger buffer below the gate gained 3 ps; larger buffers
+  throughout the tree lost 7. Flat timing passes across the boundary.
+- With staging full, as when every beat evicts, a merge whose slice has
+  evictions ahead of its response waits two cycles for each, and new P came
+  25 cycles after old P in the bench; the 15-cycle limit holds when staging
+  has room (interface 5.3, design review F2). The requirements state the
+  limit without that condition.
+- The index's sweep uses only cycles in which no slot is pending and its
+  memory is free, so traffic that keeps one memory busy holds it back
+  (design review F8).
+- Hold at FF at the top is thin: +1.2 ps by sign-off and +1.8 ps in flat
+  timing, on the read-return port registers.
 - The slices' clock pins read 60 to 67 ps of slew at TT in the project's
   timing session (R18); sign-off's slew item judges register clock pins
-  only. Not measured again in R22.
+  only. Not measured again in R23.
 - The nearest bumps of the two rails stand 16.1 um apart, centre to centre,
   with 16 um pads. The package's rules were not read.
-- The drc check judges a draw of windows, not the whole layout (R22's drc
+- The drc check judges a draw of windows, not the whole layout (R23's drc
   note). The slice's drc ran on further seeds in R20 and R21 (runs/r20_r21_rerun.rst).
-- The changes of R22 were not released: no tag was set after `v1.0`, and
-  `make signoff` from a clean checkout of the present commit was not run.
+- doc/budgets.rst gives the port budgets' figures of R17.
+- The changes of R22 and R23 were not released: no tag was set after
+  `v1.0`, and `make signoff` from a clean checkout of the present commit was
+  not run; the layouts were built by make targets in the working checkout,
+  and the top's flow from a clean clone in the CI trial gave the same slack.
 
 ## Using the repository
 
@@ -117,11 +133,11 @@ placed designs, equivalence of the last netlist of each level with the RTL,
 the floorplan checks, the four-state check, the tests of the project's own
 checks and the reference model's tests. It ends with a count of passed and
 failed steps, and a miss passes only where `signoff/pending` lists it.
-A run from a clean clone of commit `7199715`, in a bare environment as CI
-runs, ended with 17 passed and 0 failed in 42 minutes, beside the
-top's whole sign-off run (the top's flow took 23 minutes of it). The later
-commits change documents, records and the `signoff/pending` rows, which
-CI's steps do not judge.
+A run from a clean clone of commit `3d4bbf6`, in a bare environment as CI
+runs and with one step at a time (`CI_JOBS=1`), ended with 17 passed and 0
+failed in 36 minutes, beside the top's whole sign-off run (the top's flow
+took 9.5 minutes of it). Its top routed with R23's slack. The later commits
+change documents and records, which CI's steps do not judge.
 
 | Command | What it does |
 |---|---|
