@@ -144,7 +144,20 @@ output::
     figures: ... setup_slack_ns=0.018035 hold_slack_ns=0.001243 power_mw=922.87
       cell_area_um2=21410 wire_length_um=2.1196e+06
 
-@@FINAL_SIGNOFF@@
+The slice's whole run (``signoff run signoff/pdwc_slice.toml --record -j
+8``) then gave SIGNOFF PASS, 28 checks, setup +14.3 ps, hold +10.2 ps and
+210.3 mW from the present bench (runs/excerpts/r23_pdwc_slice_signoff.txt).
+The top's whole run after it, on the same layout, gave SIGNOFF OPEN, 28
+checks passed and ir open on its ``tool:`` row
+(runs/excerpts/r23_pdwc_signoff.txt)::
+
+    SIGNOFF OPEN pdwc (not signed off): 28 passed; open: ir; not applicable:
+      frozen, antenna, rebuilt, faults, record
+    OPEN  ir           0 of 2 items passed, 2045 s
+            fail drop/VDD: 4.0793 % (at most 1.5), 28.6 mV at u_slice3 (833.204, 42.228)
+            fail drop/VSS: 3.6229 % (at most 1.5), 25.4 mV at u_slice1 (176.723, 42.257)
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... setup_slack_ns=0.018035 hold_slack_ns=0.001243 power_mw=927.56
 
 5 The project's own checks
 ==========================
@@ -191,7 +204,7 @@ Flat setup / hold SS / hold FF  +4.5 / +6.4 /       +4.5 / +25.9 /
                                 +2.6 ps             +1.8 ps
 Skew across slice boundaries,   36.2 ps             42.5 ps
 largest at SS
-Power of the block              919.4 mW            922.9 mW
+Power of the block              919.4 mW            927.6 mW
 Drop stand-in VDD / VSS         1.36% / 1.45%       1.76% / 1.42%
 Cells after synthesis           76,463              77,693
 Log index cells, synthesis      10,562              12,391
@@ -216,7 +229,7 @@ added after the first mend, and failed on its RTL (0.889 beats a cycle).
 
 - The top stays SIGNOFF OPEN on the ir row whose reason starts with
   ``tool:``, and ``--release`` was not applied. The command still takes each
-  slice's power at one node (4.06% and 3.60%, as in R22).
+  slice's power at one node (4.08% and 3.62%; 4.06% and 3.60% in R22).
 - The clock report misses its skew budget into ``u_slice0`` by 0.5 ps.
 - The drop stand-in fails on VDD, 1.76% against 1.5%, at the log index
   logic beside the east index macro, where the 128 record slots and their

@@ -1,19 +1,19 @@
 name,figure,value
 pdwc,bench_merge_latency_cycles,13
 pdwc,bench_write_gbps,76.83
-pdwc,cell_area_um2,21146.4
+pdwc,cell_area_um2,21409.7
 pdwc,core_area_um2,178488
 pdwc,die_area_um2,181063
-pdwc,excepted_endpoints,2218
+pdwc,excepted_endpoints,3058
 pdwc,exceptions,22
-pdwc,hold_slack_ns,0.003065
+pdwc,hold_slack_ns,0.001243
 pdwc,max_delays_ns,10.833
 pdwc,period_ns,0.833
-pdwc,power_mw,919.382
-pdwc,setup_slack_ns,0.029293
-pdwc,synth_cells,76463
-pdwc,timed_endpoints,142562
-pdwc,wire_length_um,2.06623e+06
+pdwc,power_mw,927.563
+pdwc,setup_slack_ns,0.018035
+pdwc,synth_cells,77693
+pdwc,timed_endpoints,144279
+pdwc,wire_length_um,2.11958e+06
 pdwc_slice,bench_merge_latency_cycles,13
 pdwc_slice,bench_write_gbps,76.83
 pdwc_slice,cell_area_um2,15380.6
@@ -23,7 +23,7 @@ pdwc_slice,excepted_endpoints,0
 pdwc_slice,exceptions,4
 pdwc_slice,hold_slack_ns,0.010245
 pdwc_slice,period_ns,0.833
-pdwc_slice,power_mw,208.731
+pdwc_slice,power_mw,210.257
 pdwc_slice,setup_slack_ns,0.014264
 pdwc_slice,synth_cells,65574
 pdwc_slice,timed_endpoints,107870

@@ -34,7 +34,7 @@ mend, is described at the end of this file.
 |---|---|---|---|
 | Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps and top +18.0 ps by sign-off; flat across both levels +4.5 ps | R23 (`8a0202d`) |
 | Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps and top +1.2 ps by sign-off; flat +25.9 ps at SS and +1.8 ps at FF | R23 (`8a0202d`) |
-| Power | none set | 210.3 mW a slice, 922.9 mW for the block (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views) | R23 (`8a0202d`) |
+| Power | none set | 210.3 mW a slice, 927.6 mW for the block (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views) | R23 (`8a0202d`) |
 | Throughput | at least 76.8 GB/s | 76.83 GB/s, one host beat every cycle in each timed window of the workload run, among them a one-slice stream of two deltas a line, full stripes over lines of distinct buckets, eight rounds of 64 misses and 64 hits in one index memory, and a 3:1 skew between the memories (bench); seeds 2 to 9 of that run gave the same | R23 (`8a0202d`) |
 | Merge latency | at most 15 cycles | 14 cycles, largest over all bench runs (sign-off's goal figure), among them merges during the one-memory rounds; 25 cycles with staging full while every beat evicts, where the limit's condition of staging room does not hold | R23 (`8a0202d`) |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels; survivors 0 and 106 of the top are answered in doc/verification.rst | R23 (`8a0202d`) |
@@ -45,7 +45,7 @@ mend, is described at the end of this file.
 | Die | about four times as long as tall | 1016.064 x 178.2 um (5.7 : 1), the outline fixed at freeze and locked as die area goals. At the plan's 178.2 um height the four slices alone span 722 um (4.05 : 1); a 4 : 1 outline of this area would be 851 x 213 um (doc/spec.rst, section 8) | R06, R23 (floorplan check) |
 | Channels between slices | at most 12 um | 11.88 um | R23 (floorplan check) |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M6 (floorplan checks) | R23 (`8a0202d`) |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% (sign-off); top 1.76% VDD (open) and 1.42% VSS with each slice's current at its supply points (`make top-ir`), the VDD figure at a cell of the log index logic beside the east index macro, the slices' points 1.36%; sign-off's top figure takes each slice as one point load, 4.06% and 3.60% at the slices' centres (tool row) | R23 (`8a0202d`) |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% (sign-off); top 1.76% VDD (open) and 1.42% VSS with each slice's current at its supply points (`make top-ir`), the VDD figure at a cell of the log index logic beside the east index macro, the slices' points 1.36%; sign-off's top figure takes each slice as one point load, 4.08% and 3.62% at the slices' centres (tool row) | R23 (`8a0202d`) |
 | Clock slew | 60 ps at the typical corner at register clock pins (sign-off's ASAP7 limit) | slowest register clock pin 38.87 ps (sign-off) | R23 (`8a0202d`) |
 | SLVT share | at most 32% of cells | slice 8.0%, top 16.0% of the cells with logic (`make vt-share`) | R23 (`8a0202d`) |
 | Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops; top chains 32 to 38 of 4,826 or 4,827 and chain 39 (apb_pclk) of 94; every chain shifts in simulation | R23 (`8a0202d`) (floorplan check, scan shift) |
@@ -86,7 +86,7 @@ Closed in R23 (runs/r23_index_slots.rst), each at its cause:
 Open:
 
 - The top's IR check (row pdwc:ir, reason `tool:`): the command takes each
-  hardened slice's whole power at one node, 4.06% on VDD and 3.60% on VSS
+  hardened slice's whole power at one node, 4.08% on VDD and 3.62% on VSS
   at the slices' centres (R23), and a run of `--only ir` gives the slices no
   power. `make top-ir` stands in for it, with each slice's current at its
   supply points. This is why the top is SIGNOFF OPEN and not PASS.
@@ -149,6 +149,11 @@ change documents and records, which CI's steps do not judge.
 | `make top-ir` | the top's static drop with each slice's current at its supply points, from the bumps |
 | `make vt-share`, `make added-cells` | the SLVT share of each level's final layout, and the top's cells added after synthesis by cause |
 | `make model` | the two protocol models (rumur, not installed on this machine), outside CI |
+
+flow/top/grant_clock_eco.tcl holds the routed ECO that gave three grant
+registers of the line-out arbiter a clock buffer of their own. The top's
+routed ECO ran it from commit `349bd38` to `c6c7683` (R22 and R23's first
+layout); R23's layout does not need it, and the flow no longer sources it.
 
 The installed `signoff` command is the project's sign-off, and only its
 SIGNOFF PASS counts as signed off. The tools that run each step, with their
