@@ -44,17 +44,27 @@ source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 puts "Port budgets count from [lindex $core_clock end]"
 
-# The gated tree of each slice's command registers clocked them up to 512 ps
-# at the slow corner, 45.6 ps after the earliest registers of u_slice0 that
-# they feed, against the 42 ps that each side of a slice port may take (run
-# R23, clock report of the second layout).  A larger buffer below each of
-# their clock gates moves the whole tree earlier.  It gained 3 ps (42.5 ps);
-# larger buffers throughout those trees loaded their parents and took the
-# skew to 49.7 ps.
+# The west command registers' clock gates stand late in the tree, and their
+# registers are clocked later than the slice registers that they feed by
+# close to the 42 ps that each side of a slice port may take.  A larger
+# buffer below each command gate, and an LVT ICGx2 in place of the RVT
+# ICGx1 at the west gates (22 ps against 35 ps into that buffer at the slow
+# corner), move the registers earlier.
 source flow/top/clock_leaves.tcl
 global_route -start_incremental
 upsize_gate_clock_buffers {^u_(west|east)_command_data\.gen_command\\?\[[01]\\?\]\.u_gate\.u_icg$} \
   BUFx12f_ASAP7_75t_L
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_west_command_data\.gen_command\\?\[[01]\\?\]\.u_gate\.u_icg$} [$inst getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+if {$gates != 2} {
+  utl::error FLW 982 "$gates west command clock gates found, 2 expected."
+}
 detailed_placement
 global_route -end_incremental
 
