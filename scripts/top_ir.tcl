@@ -160,6 +160,74 @@ if {$supply eq "NULL"} {
 }
 
 # ===========================================================================
+# Power of the top's own cells
+# ===========================================================================
+
+# The top's cells and macros draw the power of the top's sign-off power run,
+# whose activity comes from the workload, as the sign-off drop check takes
+# it.  Each instance of that run must be in this layout with its master,
+# and each placed cell of the layout in that run.  With "vectorless" the
+# timer's default activity stands instead, which made the index's ECC
+# parity trees draw up to 240 times their workload power.
+set cell_power $::env(IR_CELL_POWER)
+if {$cell_power ne "vectorless"} {
+    if {![file readable $cell_power]} {
+        fail_inputs "no power run $cell_power"
+    }
+    set handle [open $cell_power]
+    gets $handle header
+    if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+        fail_inputs "unknown header in $cell_power: $header"
+    }
+    # Each SRAM draws the limits' estimate on top of its model's power, as
+    # sign-off adds it
+    set limits [open $::env(IR_LIMITS)]
+    set text [read $limits]
+    close $limits
+    if {![regexp {\nmacro_mw\s*=\s*\{([^\}]*)\}} $text -> pairs]} {
+        fail_inputs "no macro_mw in $::env(IR_LIMITS)"
+    }
+    set macro_watts [dict create]
+    foreach pair [split $pairs ,] {
+        if {![regexp {^\s*([A-Za-z0-9_]+)\s*=\s*([0-9.]+)\s*$} $pair -> macro milliwatts]} {
+            fail_inputs "unparsed macro_mw entry in $::env(IR_LIMITS): $pair"
+        }
+        dict set macro_watts $macro [expr {$milliwatts / 1000.0}]
+    }
+
+    set powered [dict create]
+    set cell_watts 0.0
+    while {[gets $handle line] >= 0} {
+        set fields [split $line \t]
+        lassign $fields name master - - - watts
+        if {[llength $fields] != 6 || ![string is double -strict $watts]} {
+            fail_inputs "unparsed line in $cell_power: $line"
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+            fail_inputs "$name ($master) of $cell_power is not in the layout as such"
+        }
+        if {$master eq "pdwc_slice"} continue
+        if {[dict exists $macro_watts $master]} {
+            set watts [expr {$watts + [dict get $macro_watts $master]}]
+        }
+        dict set powered [$inst getName] 1
+        set_pdnsim_inst_power -inst [$inst getName] -power $watts
+        set cell_watts [expr {$cell_watts + $watts}]
+    }
+    close $handle
+    set missing 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "pdwc_slice" && ![dict exists $powered [$inst getName]]} {
+            incr missing
+        }
+    }
+    if {$missing} {
+        fail_inputs "$missing instances of the layout have no power in $cell_power"
+    }
+}
+
+# ===========================================================================
 # Vias into the slices
 # ===========================================================================
 
@@ -367,6 +435,9 @@ lassign $slice load_name
 lassign $::load_at($load_name) slice_name local_x local_y
 say [format "NOTE  %s      slices %.1f mW at %d points (%s spread), drawn as the slices' sign-off gives" \
          $net [expr {1000 * $load_watts}] [array size ::load_at] [expr {$spread eq "even" ? "even" : "own run's"}]]
+say [format "NOTE  %s      top's own cells: %s" $net \
+         [expr {$cell_power eq "vectorless" ? "the timer's default activity" : \
+                [format "%.1f mW of the power run %s" [expr {1000 * $cell_watts}] $cell_power]}]]
 say [format "NOTE  %s      top's own cells: %.2f %% (%.1f mV) at %s (%s, %s)" \
          $net [percent [lindex $own 3]] [expr {1000 * [lindex $own 3]}] {*}[lrange $own 0 2]]
 say [format "NOTE  %s      slice points:    %.2f %% (%.1f mV) at %s (%s, %s), its point (%s, %s)" \

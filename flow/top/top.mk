@@ -152,17 +152,20 @@ $(BUILD)/pdwc/stamps/%: DONT_USE_CELLS := $(filter-out DFFASRHQN%,$(DONT_USE_CEL
 
 # Sign-off's drop check takes each slice as one point load (pending row
 # pdwc:ir), so this run stands in for the top's share of the drop.  The
-# bumps of sign-off feed the grid, the top's cells and macros draw their own
-# power and each slice draws the power of its own sign-off run at its supply
-# points, spread as its own drop run draws it (TOP_IR_SPREAD=even spreads it
-# evenly).  Every cell of the top and every slice point is held to 1.5%.
-TOP_IR_DIR     ?= $(BUILD)/top_ir
-TOP_IR_BUMPS   ?= signoff/pdwc_bumps.toml
-TOP_IR_POINTS  ?= signoff/pdwc_slice_supply.toml
-TOP_IR_SPREAD  ?= $(BUILD)/signoff/pdwc_slice/ir
-TOP_IR_DB      ?= $(pdwc_RESULTS)/6_final.odb
-TOP_IR_LIMIT   ?= 1.5
-TOP_IR_SLICE   ?= $(shell awk -F, '$$1 == "pdwc_slice" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
+# bumps of sign-off feed the grid, the top's cells and macros draw their
+# power of the top's sign-off run (TOP_IR_CELL_POWER=vectorless takes the
+# timer's default activity), and each slice draws the power of its own
+# sign-off run at its supply points, spread as its own drop run draws it
+# (TOP_IR_SPREAD=even spreads it evenly).  Every cell of the top and every
+# slice point is held to 1.5%.
+TOP_IR_DIR        ?= $(BUILD)/top_ir
+TOP_IR_BUMPS      ?= signoff/pdwc_bumps.toml
+TOP_IR_POINTS     ?= signoff/pdwc_slice_supply.toml
+TOP_IR_SPREAD     ?= $(BUILD)/signoff/pdwc_slice/ir
+TOP_IR_CELL_POWER ?= $(BUILD)/signoff/pdwc/power/instances.tsv
+TOP_IR_DB         ?= $(pdwc_RESULTS)/6_final.odb
+TOP_IR_LIMIT      ?= 1.5
+TOP_IR_SLICE      ?= $(shell awk -F, '$$1 == "pdwc_slice" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
 
 # $(call top_ir_net,NET,VOLTS,DIR)  in a subshell, so that a failed session
 # leaves the other net to run
@@ -170,7 +173,8 @@ define top_ir_net
 python3 scripts/bump_sources.py --bumps $(TOP_IR_BUMPS) --net $(1) --volts $(2) --output $(3)/$(1).vsrc \
   && ( IR_NET=$(1) IR_VOLTS=0.7 IR_LIMIT_PCT=$(TOP_IR_LIMIT) IR_WORK=$(3) IR_SOURCES=$(3)/$(1).vsrc \
        IR_DB=$(TOP_IR_DB) IR_SDC=$(pdwc_SDC) IR_SLICE_MW=$(TOP_IR_SLICE) \
-       IR_SLICE_POINTS=$(TOP_IR_POINTS) IR_SPREAD=$(TOP_IR_SPREAD) \
+       IR_SLICE_POINTS=$(TOP_IR_POINTS) IR_SPREAD=$(TOP_IR_SPREAD) IR_CELL_POWER=$(TOP_IR_CELL_POWER) \
+       IR_LIMITS=signoff/pdwc.limits.toml \
        IR_LIBS='$(call corner_libs,TT) $(foreach m,$(pdwc_MACROS),$(call macro_lib,$(m))) $(SLICE_VIEWS)/pdwc_slice_TT.lib' \
        $(call pnr_session,scripts/top_ir.tcl,$(3)/$(1).log) ) \
   || { grep -E '^(FAIL|Error)' $(3)/$(1).log; status=1; };
@@ -187,8 +191,9 @@ top-ir:
 
 # Two bump plans must fail at the slices' points on both rails: a single
 # bump at the die's corner, and the bumps over the centre column alone,
-# which the drop of the top's cells by themselves passes.
-TOP_IR_BAD_DIR ?= $(BUILD)/top_ir_bad
+# which the drop of the top's cells by themselves passes.  A power run
+# without cells must fail on its inputs.
+TOP_IR_BAD_DIR    ?= $(BUILD)/top_ir_bad
 top-ir-fails:
 	@mkdir -p $(TOP_IR_BAD_DIR)
 	@for plan in one_bump centre_bumps; do \
@@ -201,7 +206,13 @@ top-ir-fails:
 	      || { cat $(TOP_IR_BAD_DIR)/$$plan.txt; echo "top-ir missed the slices' drop on $$net with $$plan"; exit 1; }; \
 	  done; \
 	done
-	@echo "top-ir failed both bad bump plans at the slices' points as expected"
+	@if $(MAKE) --no-print-directory top-ir TOP_IR_DIR=$(TOP_IR_BAD_DIR)/no_cells \
+	     TOP_IR_CELL_POWER=tests/cases/top_ir_bad/no_cells.tsv > $(TOP_IR_BAD_DIR)/no_cells.txt 2>&1; then \
+	  cat $(TOP_IR_BAD_DIR)/no_cells.txt; echo "top-ir passed a power run without cells"; exit 1; \
+	fi; \
+	grep -q "^FAIL  VDD .*inputs: .* have no power in" $(TOP_IR_BAD_DIR)/no_cells.txt \
+	  || { cat $(TOP_IR_BAD_DIR)/no_cells.txt; echo "top-ir missed the cells without power"; exit 1; }
+	@echo "top-ir failed both bad bump plans at the slices' points and the power run without cells as expected"
 
 # ===========================================================================
 # Threshold voltage share
