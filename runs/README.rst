@@ -89,6 +89,9 @@ R23   pdwc        routed ECO       +14.78    0         +2.13      --        0   
 R23   pdwc        flat timing      +4.5      --        +1.8 FF    --        --   --          r23_index_slots
 R23   pdwc_slice  whole sign-off   +14.3     0         +10.2      --        0    15,381      r23_index_slots
 R23   pdwc        whole sign-off   +18.0     0         +1.2       --        0    21,410      r23_index_slots
+R24   pdwc        routed ECO       +10.56    0         +2.22      --        0    --          r24_command_gates
+R24   pdwc        flat timing      +4.5      --        +1.9 FF    --        --   --          r24_command_gates
+R24   pdwc        whole sign-off   +15.4     0         +0.4       --        0    21,410      r24_command_gates
 ====  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================
 
 2 Records without a row
