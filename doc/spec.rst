@@ -1284,8 +1284,9 @@ and the pitch is then set to the trial pitch x sqrt(1.5% / d), rounded down
 to the bump grid, with the rows closed up in proportion. Sign-off's own drop
 check takes each slice as one point load, so the run is the project's
 stand-in, which draws each slice's sign-off power at the slice's supply
-points and the top's cells at their own power. M9 is thin, so each bump
-feeds the straps under its whole pad rather than at one point.
+points, and each cell and macro of the top at its power in the top's
+sign-off run, with 3 mW on each SRAM. M9 is thin, so each bump feeds the
+straps under its whole pad rather than at one point.
 
 The first plan had each rail's bumps 48 um apart along the rows and
 44.4 um between its rows. On the layout of run R14 the stand-in read 4.28%
@@ -1303,28 +1304,21 @@ Bumps                  252 on VDD, 216 on VSS
 =====================  ====================================================
 
 The drop of each level on this plan is given in the following table, from
-the closing run R17. Over each slice the top draws its M7 straps twice as
-dense as over its own cells, every 2.7 um: no signal of the top runs on M7
-over a slice but for short ways into pins at its edges. The ground strap
-that would lie on a slice's pin edge is left out, because it took the
-tracks and vias by which the router reaches the slices' M6 pins, so a
-ground strap of its own lies 2.7 um inside that edge. Each slice then takes
-its current at 1,913 supply points. With the core grid's M7 alone over the
-slices the top's stand-in read 1.55% on VSS (R16), and with the strap inside
-the pin edge added 1.52% (R17a).
+run R24 at the top and R17 in the slice. Over each slice the top draws its
+M7 straps twice as dense as over its own cells, every 2.7 um: no signal of
+the top runs on M7 over a slice but for short ways into pins at its edges.
+The ground strap that would lie on a slice's pin edge is left out, because
+it took the tracks and vias by which the router reaches the slices' M6
+pins, so a ground strap of its own lies 2.7 um inside that edge. Each slice
+then takes its current at 1,913 supply points.
 
 ==================================  ======  =======  =======
 Level                               Share   VDD      VSS
 ==================================  ======  =======  =======
 Top, stand-in, at the slice points  1.5%    1.36%    1.42%
-Top, its own cells                  1.5%    0.86%    1.00%
+Top, its own cells                  1.5%    1.19%    0.81%
 Slice, sign-off                     1.0%    0.849%   0.801%
 ==================================  ======  =======  =======
-
-In R23 the top's own cells read 1.76% on VDD and 1.38% on VSS, at cells of
-the log index logic beside the east index macro, where its 128 record slots
-and their bucket compare draw their current. The slice points read 1.36%
-and 1.42%.
 
 10 Clock structure
 ==================
@@ -1351,13 +1345,16 @@ register tree afterwards, so each macro is clocked with the registers around
 it and not on a separate macro tree. Pipeline registers are gated by the
 valid bit of their stage through ``pdwc_clock_gate``, which instantiates the
 kit cell ``ICGx1_ASAP7_75t_R`` and whose test enable is tied to ``scan_en``,
-so every gated register shifts in the mode ``shift``. In a slice the
+so every gated register shifts in the mode ``shift``. The routed ECO of the
+top gives two of these gates a larger cell (below). In a slice the
 internal banks of C3 to C6, the history of the fold bypass and the queues
 are gated. At the top, each of the 128 record slots of the log index and
 each staging record's metadata (twice: as it is staged, and as its
-previous record returns) has a gate of its own. Registers that drive or capture slice ports have plain enables
-and no clock gate, because a gated clock arrives after the mean clock
-arrival from which the port budgets count (70 ps late in run R02).
+previous record returns) has a gate of its own. Registers that drive or
+capture slice ports have plain enables and no clock gate, because a gated
+clock arrives after the mean clock arrival from which the port budgets count
+(70 ps late in run R02). The 512-bit command data registers of each slice
+are the exception, and their trees are sped up as described below.
 ``apb_pclk`` has a small tree of its own for the APB bridge and the interrupt
 register.
 
@@ -1376,17 +1373,15 @@ corner on the routed layout (a timing session of the project on the final
 database and the flow's parasitics).
 
 Each side of a slice port may take 42 ps of skew from the mean arrival (5%
-of the period). The command registers of each slice sit below a clock gate,
-whose tree clocked those of ``u_slice0`` up to 512 ps at the slow corner in
-R23's layout, 45.6 ps after the earliest slice register that one of them
-feeds. The routed ECO of the top gives the buffer below each of the west
-command gates a larger master (BUFx12f), which moves those registers about
-3 ps earlier, to 42.5 ps, still 0.5 ps over the budget (README, open items).
-Larger buffers throughout those trees loaded their parents and took the
-skew to 49.7 ps. R22's routed ECO gave the grant registers of ``u_slice0``,
-``u_slice1`` and ``u_slice3`` a clock buffer of their own, about 25 ps later;
-in R23's layout that put them 45 to 49 ps after the slice registers they
-feed, and the flow no longer applies it.
+of the period). The command data registers load through a clock gate of
+their own for each slice, so their gated trees clock them later than the
+registers around them. The routed ECO of the top gives the buffer below
+each command gate a BUFx12f, and the two west command gates, which stand
+latest in the tree, an LVT ``ICGx2_ASAP7_75t_L`` in place of the ICGx1,
+which drives that buffer in 22 ps instead of 35 ps at the slow corner. The
+largest skew across a slice boundary is then 41.6 ps at the slow corner,
+out of ``u_slice0``, and 27.5 ps at the fast corner (run R24, ``make
+clock-report``).
 
 11 Scan
 =======
@@ -1589,42 +1584,23 @@ Bump plan               28 um along the rows and 25.9 um across them for each
                         rail (section 9, runs R16 and R17)
 ======================  =======================================================
 
-Since the freeze the RTL of the top has changed three times. In commit 70e7acd the
-reset synchronizer asserts from its second stage only, because sign-off's
-crossing report of R15 found the raw reset pins at the data pins of
-registers with a synchronous reset, through the gate by which the
-synchronizer asserted at the pin (section 2.3). Run R16 is the first layout
-with it. Commits c150c6b to 90b7905 enlarge the log index's pending buffer
-(section 3.6), add the grant gap for a held merge read, and take the ready
-outputs from registers, because bench runs of a one-slice stream, a
-full-stripe burst and merges behind evictions into one index macro, and a
-reset pin falling between clock edges, failed on the RTL of release 1.0. Run
-R22 is the first layout with them. Commits b58fef8 to 1ac1712 replace the
-pending buffer and the grant gap by the record slots of section 3.6,
-because bench runs of merges while every beat evicts (the block stopped),
-full stripes into warm lines of one index macro (0.883 beats a cycle) and
-merges during them (19 to 26 cycles) failed on the RTL of R22, and two
-design reviews of the change found the cases of Parity-delta write cache
-design review, section 5. Run R23 is the first layout with them. The
-slice's RTL has not changed.
+Since the freeze the RTL of the top has changed in the commits of the
+following table, each for a reason from a report, a review or a failing
+test that its commit message names. The run records give the failing
+figures. The slice's RTL has not changed.
 
-The items that were open after R15 are closed in R16: the reset crossing,
-the unbounded path of the constrained check through ``scan_in[39]``, M4.W.3
-at the slice grid's via pads over the tag macros, the endpoints that the
-layout's constraints left unconstrained, the scan chain length (section 11)
-and the cell limits (section 7.2). The two items that were open after R16
-are closed in R17 without RTL change: the top's drop, which the stand-in of
-section 9 reads at 1.42% on VSS against the top's share of 1.5%, and the
-clock slew at the registers of the top, where the flow now splits the clock
-leaves that the global routes lead round crowded rows (section 10).
+===================  ==========================================  ============
+Commits              Change                                      First layout
+===================  ==========================================  ============
+70e7acd              The reset synchronizer asserts from its     R16
+                     second stage only (section 2.3)
+c150c6b to 90b7905   The log index's pending buffer, the grant   R22
+                     gap for a held merge read, and ready
+                     outputs taken from registers
+b58fef8 to 1ac1712   The record slots of the log index in        R23
+                     place of the pending buffer and the grant
+                     gap (section 3.6)
+===================  ==========================================  ============
 
-The closing run R18, ``make signoff`` from a clean checkout of commit
-``1b2dc6e``, rebuilt R17's layouts bit for bit. Its whole sign-off runs gave
-SIGNOFF PASS on the slice and SIGNOFF OPEN on the top, whose one open item is
-the ir check's row with a reason that starts with ``tool:`` (section 9).
-Release 1.0 is tagged on the commit that records R18. R22, the layout of the
-top from commit 349bd38, gave the same verdicts: SIGNOFF PASS on the slice
-and SIGNOFF OPEN on the top, open only on that row. R23, the layout of the
-top from commit 8a0202d, gave them again, and two of the project's own
-checks miss in it: the drop stand-in on VDD (1.76% against 1.5%, section 9)
-and the skew into ``u_slice0`` (42.5 ps against 42 ps, section 10).
+The present layouts are R24's top, from commit 21ce140, and the slice of
+release 1.0. Their sign-off verdicts and open items are given in the README.

@@ -11,47 +11,46 @@ of one hardened slice partition (`pdwc_slice`, 128 lines each) around a top
 level (`pdwc`) that holds pairing, dispatch, merge, the log appender and
 index, and the APB configuration, with 86 SRAM macros in all.
 
-![The top after routing, run R23: the four slices as abstracts in the corners, the log index column and the staging macros in the centre, the log index logic in the east half](runs/pdwc_final_r23.png)
+![The top after routing, run R24: the four slices as abstracts in the corners, the log index column and the staging macros in the centre, the log index logic in the east half](runs/pdwc_final_r24.png)
 
 **Status: the slice is signed off (SIGNOFF PASS); the top is open on one
 row whose reason starts with `tool:` (SIGNOFF OPEN), for which the project's
-own drop check stands in. That stand-in reads 1.76% on VDD against 1.5%,
-and the clock report misses its skew budget into `u_slice0` by 0.5 ps.**
-The figures below come from run R23 (runs/r23_index_slots.rst): the top
-laid out from commit `8a0202d`, whose
-log index gives every record one of 128 slots until its entry drains, with
-the index logic placed in the east half. The slice's RTL and flow are those
-of release 1.0, its layout is the one built on this machine for R22, and
-its whole sign-off run was repeated with the present bench. The commits
-after `8a0202d` change documents, records and the `signoff/pending` rows.
-Every figure below names the run that made it, and runs/README.rst lists
-the runs. Release 1.0, whose top still has the faults that R22 and R23
-mend, is described at the end of this file.
+own drop check stands in and passes. Every own check passes.**
+The figures below come from run R24 (runs/r24_command_gates.rst): the top
+laid out from commit `21ce140`, whose log index gives every record one of
+128 slots until its entry drains, with the index logic placed in the east
+half. The slice's RTL and flow are those of release 1.0, its layout is the
+one built on this machine for R22, and its whole sign-off run of R23 was
+made with the present bench. The commits after `21ce140` change the drop
+stand-in's power basis, documents and records. Every figure below names the
+run that made it, and runs/README.rst lists the runs. Release 1.0, whose top
+still has the faults that R22 and R23 mend, is described at the end of this
+file.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps and top +18.0 ps by sign-off; flat across both levels +4.5 ps | R23 (`8a0202d`) |
-| Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps and top +1.2 ps by sign-off; flat +25.9 ps at SS and +1.8 ps at FF | R23 (`8a0202d`) |
-| Power | none set | 210.3 mW a slice, 927.6 mW for the block (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views) | R23 (`8a0202d`) |
-| Throughput | at least 76.8 GB/s | 76.83 GB/s, one host beat every cycle in each timed window of the workload run, among them a one-slice stream of two deltas a line, full stripes over lines of distinct buckets, eight rounds of 64 misses and 64 hits in one index memory, and a 3:1 skew between the memories (bench); seeds 2 to 9 of that run gave the same | R23 (`8a0202d`) |
-| Merge latency | at most 15 cycles | 14 cycles, largest over all bench runs (sign-off's goal figure), among them merges during the one-memory rounds; 25 cycles with staging full while every beat evicts, where the limit's condition of staging room does not hold | R23 (`8a0202d`) |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels; survivors 0 and 106 of the top are answered in doc/verification.rst | R23 (`8a0202d`) |
-| Coverage | 90% of lines and branches | pass at both levels | R23 (`8a0202d`) |
+| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps (R23) and top +15.4 ps (R24) by sign-off; flat across both levels +4.5 ps (R24) | R23 (`8a0202d`), R24 (`21ce140`) |
+| Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps (R23) and top +0.4 ps at FF (R24) by sign-off; flat +25.9 ps at SS and +1.9 ps at FF (R24) | R23 (`8a0202d`), R24 (`21ce140`) |
+| Power | none set | 210.3 mW a slice (R23), 927.6 mW for the block (R24) (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views and 3 mW each) | R23 (`8a0202d`), R24 (`21ce140`) |
+| Throughput | at least 76.8 GB/s | 76.83 GB/s, one host beat every cycle in each timed window of the workload run, among them a one-slice stream of two deltas a line, full stripes over lines of distinct buckets, eight rounds of 64 misses and 64 hits in one index memory, and a 3:1 skew between the memories (bench); seeds 2 to 9 of that run gave the same (R23) | R24 (`21ce140`) |
+| Merge latency | at most 15 cycles | 14 cycles, largest over all bench runs (sign-off's goal figure), among them merges during the one-memory rounds; 25 cycles with staging full while every beat evicts, where the limit's condition of staging room does not hold | R24 (`21ce140`) |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels; survivors 0 and 106 of the top are answered in doc/verification.rst | R23 (`8a0202d`), R24 (`21ce140`) |
+| Coverage | 90% of lines and branches | pass at both levels | R23 (`8a0202d`), R24 (`21ce140`) |
 | Cells | planned 65,000 a slice and 71,003 at the top | 65,574 a slice after synthesis, 85,246 placed with taps and buffers; the top 77,693 in sign-off's synthesis (76,463 in R22), 114,139 placed with taps, fill and macros aside | R23 (`8a0202d`) |
-| SRAMs | 86 | 20 a slice and 6 at the top | R23 (`8a0202d`) |
+| SRAMs | 86 | 20 a slice and 6 at the top | R24 (`21ce140`) |
 | Slice start utilization | 63% with macros | 63%, outline 361.152 x 82.08 um; 66.9% after placement | R02, R23 (floorplan check) |
 | Die | about four times as long as tall | 1016.064 x 178.2 um (5.7 : 1), the outline fixed at freeze and locked as die area goals. At the plan's 178.2 um height the four slices alone span 722 um (4.05 : 1); a 4 : 1 outline of this area would be 851 x 213 um (doc/spec.rst, section 8) | R06, R23 (floorplan check) |
 | Channels between slices | at most 12 um | 11.88 um | R23 (floorplan check) |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M6 (floorplan checks) | R23 (`8a0202d`) |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% (sign-off); top 1.76% VDD (open) and 1.42% VSS with each slice's current at its supply points (`make top-ir`), the VDD figure at a cell of the log index logic beside the east index macro, the slices' points 1.36%; sign-off's top figure takes each slice as one point load, 4.08% and 3.62% at the slices' centres (tool row) | R23 (`8a0202d`) |
-| Clock slew | 60 ps at the typical corner at register clock pins (sign-off's ASAP7 limit) | slowest register clock pin 38.87 ps (sign-off) | R23 (`8a0202d`) |
-| SLVT share | at most 32% of cells | slice 8.0%, top 16.0% of the cells with logic (`make vt-share`) | R23 (`8a0202d`) |
-| Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops; top chains 32 to 38 of 4,826 or 4,827 and chain 39 (apb_pclk) of 94; every chain shifts in simulation | R23 (`8a0202d`) (floorplan check, scan shift) |
-| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | 42.5 ps into `u_slice0` at SS, on its command registers below a clock gate; every other side at most 39.8 ps at SS and 23.7 ps at FF (open) | R23 (`8a0202d`) (`make clock-report`) |
-| Routing | no router violation, no overflow | 0 violations at both levels | R23 (`8a0202d`) |
-| DRC | no class of error beyond a stock block's | no marker at either level (the top on its default draw of 368 of 1,836 windows, R23; the slice on its default draw in R23 and on further seeds in R20 and R21) | R23 (`8a0202d`) |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M6 (floorplan checks) | R24 (`21ce140`) |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% (sign-off, R17); top 1.36% on VDD and 1.42% on VSS at the slices' supply points, its own cells 1.19% and 0.81% (`make top-ir`, each slice's current at its supply points, the top's cells at their sign-off power); sign-off's top figure takes each slice as one point load, 4.08% and 3.62% at the slices' centres (tool row) | R24 (`21ce140`) |
+| Clock slew | 60 ps at the typical corner at register clock pins (sign-off's ASAP7 limit) | slowest register clock pin 38.87 ps (sign-off) | R24 (`21ce140`) |
+| SLVT share | at most 32% of cells | slice 8.0%, top 16.0% of the cells with logic (`make vt-share`) | R24 (`21ce140`) |
+| Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops; top chains 32 to 38 of 4,826 or 4,827 and chain 39 (apb_pclk) of 94; every chain shifts in simulation | R23 (`8a0202d`), R24 (`21ce140`) (floorplan check, scan shift) |
+| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | at most 41.6 ps at SS (out of `u_slice0`) and 27.5 ps at FF; 27.2 ps into `u_slice0` | R24 (`21ce140`) (`make clock-report`) |
+| Routing | no router violation, no overflow | 0 violations at both levels | R24 (`21ce140`) |
+| DRC | no class of error beyond a stock block's | no marker at either level (the top on its default draw of 368 of 1,836 windows, R24; the slice on its default draw in R23 and on further seeds in R20 and R21) | R24 (`21ce140`) |
 | CI | well inside 180 minutes | 17 passed, 0 failed, 36 minutes from a clean clone, one step at a time, beside the top's whole sign-off run; its top routes with R23's setup +14.78 ps and hold +2.13 ps (flow) | CI trial of `3d4bbf6` |
 
 ## What is closed and what is open
@@ -62,44 +61,24 @@ levels at full size, the self-checking testbench, both levels' layouts to
 GDS with no router violation, the slice's whole sign-off run (SIGNOFF
 PASS), the top's whole sign-off run with every check passed but ir (SIGNOFF
 OPEN on its `tool:` row), flat timing across the hierarchy with extracted
-parasitics, scan shift of every chain, the four-state check, the floorplan
-checks, the SLVT share, equivalence of the top's netlist with the RTL and the hand-off views (`make handoff`, 18
-views, run R23).
-
-Closed in R23 (runs/r23_index_slots.rst), each at its cause:
-
-- With every host beat evicting, a merge no longer stops the block: no
-  record start waits for a merge response, and the grant gap is gone.
-- Records whose buckets all fall in one index memory keep one host beat a
-  cycle: every record holds one of 128 slots from its numbering until its
-  entry drains, so it is looked up as it is numbered, and a run's drains
-  wait for the cycles after it (0.883 beats a cycle for two full stripes on
-  R22's RTL, 0.889 for eight rounds on the first mend's).
-- Merges during such bursts take at most 14 cycles (19 to 26 on R22's RTL).
-- The conditions on the buckets (interface 5.1) and on the index's pending
-  buffer (interface 5.3) are gone; design review findings D1, D3 and D4 are
-  mended.
-- The routed ECO reads the constraints again on the extracted routed tree,
-  so the port budgets count from the register that sign-off takes (an input
-  port's hold was 1.2 ps short before).
+parasitics, the clock report's skew at the slice boundaries and port
+registers, the drop stand-in, scan shift of every chain, the four-state
+check, the floorplan checks, the SLVT share, equivalence of the top's
+netlist with the RTL and the hand-off views (`make handoff`, 18 views).
 
 Open:
 
 - The top's IR check (row pdwc:ir, reason `tool:`): the command takes each
-  hardened slice's whole power at one node, 4.08% on VDD and 3.62% on VSS
-  at the slices' centres (R23), and a run of `--only ir` gives the slices no
+  hardened slice's whole power at one node, 4.08% on VDD and 3.62% on VSS at
+  the slices' centres (R24), and a run of `--only ir` gives the slices no
   power. `make top-ir` stands in for it, with each slice's current at its
-  supply points. This is why the top is SIGNOFF OPEN and not PASS.
-- The drop stand-in reads 1.76% on VDD against 1.5% (row top-ir), at a cell
-  of the log index logic in the pin channel of the east index macro; VSS
-  reads 1.42%, and the slices' points 1.36% on VDD. The index's 128 record
-  slots and their bucket compare draw their current there, on the grid
-  that was sized for R22's load (1.36% and 1.45% in R22).
-- The clock report's skew into `u_slice0` is 42.5 ps at SS against the
-  project's 42 ps (row clock-report in `signoff/pending`): the slice's
-  command registers sit below a clock gate whose tree clocks them up to
-  509 ps. A larger buffer below the gate gained 3 ps; larger buffers
-  throughout the tree lost 7. Flat timing passes across the boundary.
+  supply points and the top's cells at their power of the top's sign-off
+  run. This is why the top is SIGNOFF OPEN and not PASS.
+- With the timer's default activity in place of the workload's
+  (`TOP_IR_CELL_POWER=vectorless`), the stand-in reads 1.76% on VDD at an
+  XOR tree of the log index's check bits beside the east index macro, whose
+  cells draw 18 to 80 uW each so and at most 1.2 uW on the workload. The
+  grid there was not strengthened.
 - With staging full, as when every beat evicts, a merge whose slice has
   evictions ahead of its response waits two cycles for each, and new P came
   25 cycles after old P in the bench; the 15-cycle limit holds when staging
@@ -108,17 +87,19 @@ Open:
 - The index's sweep uses only cycles in which no slot is pending and its
   memory is free, so traffic that keeps one memory busy holds it back
   (design review F8).
-- Hold at FF at the top is thin: +1.2 ps by sign-off and +1.8 ps in flat
-  timing, on the read-return port registers.
+- Thin margins at the top: hold at FF is +0.4 ps by sign-off and +1.9 ps in
+  flat timing, on the read-return port registers, and the skew out of
+  `u_slice0` is 41.6 ps against 42 ps at SS, into the top registers that
+  capture the slice's line output.
 - The slices' clock pins read 60 to 67 ps of slew at TT in the project's
   timing session (R18); sign-off's slew item judges register clock pins
-  only. Not measured again in R23.
+  only. Not measured again since.
 - The nearest bumps of the two rails stand 16.1 um apart, centre to centre,
   with 16 um pads. The package's rules were not read.
-- The drc check judges a draw of windows, not the whole layout (R23's drc
+- The drc check judges a draw of windows, not the whole layout (R24's drc
   note). The slice's drc ran on further seeds in R20 and R21 (runs/r20_r21_rerun.rst).
 - doc/budgets.rst gives the port budgets' figures of R17.
-- The changes of R22 and R23 were not released: no tag was set after
+- The changes since release 1.0 were not released: no tag was set after
   `v1.0`, and `make signoff` from a clean checkout of the present commit was
   not run; the layouts were built by make targets in the working checkout,
   and the top's flow from a clean clone in the CI trial gave the same slack.
@@ -150,10 +131,10 @@ change documents and records, which CI's steps do not judge.
 | `make vt-share`, `make added-cells` | the SLVT share of each level's final layout, and the top's cells added after synthesis by cause |
 | `make model` | the two protocol models (rumur, not installed on this machine), outside CI |
 
-flow/top/grant_clock_eco.tcl holds the routed ECO that gave three grant
+flow/top/grant_clock_eco.tcl holds a routed ECO that gave three grant
 registers of the line-out arbiter a clock buffer of their own. The top's
-routed ECO ran it from commit `349bd38` to `c6c7683` (R22 and R23's first
-layout); R23's layout does not need it, and the flow no longer sources it.
+routed ECO ran it from commit `349bd38` to `c6c7683`; the present layout
+does not need it, and neither the flow nor CI sources it.
 
 The installed `signoff` command is the project's sign-off, and only its
 SIGNOFF PASS counts as signed off. The tools that run each step, with their
