@@ -25,7 +25,9 @@ set design_args {-case_ports -slew_margin 10}
 # The repair aims 10 ps over the period, where the slice's (tools/post_route.tcl)
 # aims 2 ps over it: sign-off read run R16's top 7.6 ps better than the flow
 # and run R17a's 8.2 ps worse (-0.5 ps on a path from the east line output
-# to the west write data), on its own extraction.
+# to the west write data), on its own extraction.  Its hold margin is 5 ps:
+# with 2 ps, sign-off read the hold of the input port rd_data[222] at the
+# fast corner +0.38 ps where the flow read +2.22 ps (run R24).
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which the constraints pick when they are read.  Read after the clock tree,
@@ -69,7 +71,7 @@ detailed_placement
 global_route -end_incremental
 
 unset_case_analysis [get_ports scan_mode]
-repair_routed_timing -setup_margin 10 -hold_margin 2 -design_args $design_args \
+repair_routed_timing -setup_margin 10 -hold_margin 5 -design_args $design_args \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # Markers that the router left after the ECO's routing
