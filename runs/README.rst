@@ -92,6 +92,9 @@ R23   pdwc        whole sign-off   +18.0     0         +1.2       --        0   
 R24   pdwc        routed ECO       +10.56    0         +2.22      --        0    --          r24_command_gates
 R24   pdwc        flat timing      +4.5      --        +1.9 FF    --        --   --          r24_command_gates
 R24   pdwc        whole sign-off   +15.4     0         +0.4       --        0    21,410      r24_command_gates
+R25   pdwc        routed ECO       +10.57    0         +5.25      --        0    --          r25_hold_margin
+R25   pdwc        flat timing      +4.5      --        +4.4 FF    --        --   --          r25_hold_margin
+R25   pdwc        whole sign-off   +15.1     0         +3.6       --        0    21,410      r25_hold_margin
 ====  ==========  ===============  ========  ========  =========  ========  ===  ==========  ===================
 
 2 Records without a row

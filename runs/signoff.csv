@@ -1,19 +1,19 @@
 name,figure,value
 pdwc,bench_merge_latency_cycles,13
 pdwc,bench_write_gbps,76.83
-pdwc,cell_area_um2,21410.1
+pdwc,cell_area_um2,21409.7
 pdwc,core_area_um2,178488
 pdwc,die_area_um2,181063
 pdwc,excepted_endpoints,3058
 pdwc,exceptions,22
-pdwc,hold_slack_ns,0.000377
+pdwc,hold_slack_ns,0.003631
 pdwc,max_delays_ns,10.833
 pdwc,period_ns,0.833
-pdwc,power_mw,927.563
-pdwc,setup_slack_ns,0.015359
+pdwc,power_mw,927.558
+pdwc,setup_slack_ns,0.015092
 pdwc,synth_cells,77693
 pdwc,timed_endpoints,144279
-pdwc,wire_length_um,2.11959e+06
+pdwc,wire_length_um,2.11957e+06
 pdwc_slice,bench_merge_latency_cycles,13
 pdwc_slice,bench_write_gbps,76.83
 pdwc_slice,cell_area_um2,15380.6
