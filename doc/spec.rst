@@ -1304,7 +1304,7 @@ Bumps                  252 on VDD, 216 on VSS
 =====================  ====================================================
 
 The drop of each level on this plan is given in the following table, from
-run R24 at the top and R17 in the slice. Over each slice the top draws its
+run R25 at the top and R17 in the slice. Over each slice the top draws its
 M7 straps twice as dense as over its own cells, every 2.7 um: no signal of
 the top runs on M7 over a slice but for short ways into pins at its edges.
 The ground strap that would lie on a slice's pin edge is left out, because
@@ -1380,8 +1380,8 @@ each command gate a BUFx12f, and the two west command gates, which stand
 latest in the tree, an LVT ``ICGx2_ASAP7_75t_L`` in place of the ICGx1,
 which drives that buffer in 22 ps instead of 35 ps at the slow corner. The
 largest skew across a slice boundary is then 41.6 ps at the slow corner,
-out of ``u_slice0``, and 27.5 ps at the fast corner (run R24, ``make
-clock-report``).
+out of ``u_slice0``, and 27.5 ps at the fast corner (runs R24 and R25,
+``make clock-report``).
 
 11 Scan
 =======
@@ -1602,5 +1602,5 @@ b58fef8 to 1ac1712   The record slots of the log index in        R23
                      gap (section 3.6)
 ===================  ==========================================  ============
 
-The present layouts are R24's top, from commit 21ce140, and the slice of
+The present layouts are R25's top, from commit f9980de, and the slice of
 release 1.0. Their sign-off verdicts and open items are given in the README.

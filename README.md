@@ -11,18 +11,18 @@ of one hardened slice partition (`pdwc_slice`, 128 lines each) around a top
 level (`pdwc`) that holds pairing, dispatch, merge, the log appender and
 index, and the APB configuration, with 86 SRAM macros in all.
 
-![The top after routing, run R24: the four slices as abstracts in the corners, the log index column and the staging macros in the centre, the log index logic in the east half](runs/pdwc_final_r24.png)
+![The top after routing, run R25: the four slices as abstracts in the corners, the log index column and the staging macros in the centre, the log index logic in the east half](runs/pdwc_final_r25.png)
 
 **Status: the slice is signed off (SIGNOFF PASS); the top is open on one
 row whose reason starts with `tool:` (SIGNOFF OPEN), for which the project's
 own drop check stands in and passes. Every own check passes.**
-The figures below come from run R24 (runs/r24_command_gates.rst): the top
-laid out from commit `21ce140`, whose log index gives every record one of
-128 slots until its entry drains, with the index logic placed in the east
-half. The slice's RTL and flow are those of release 1.0, its layout is the
-one built on this machine for R22, and its whole sign-off run of R23 was
-made with the present bench. The commits after `21ce140` change the drop
-stand-in's power basis, documents and records. Every figure below names the
+The figures below come from run R25 (runs/r25_hold_margin.rst, after
+runs/r24_command_gates.rst): the top laid out from commit `f9980de`, whose
+log index gives every record one of 128 slots until its entry drains, with
+the index logic placed in the east half. The slice's RTL and flow are those
+of release 1.0, its layout is the one built on this machine for R22, and
+its whole sign-off run of R23 was made with the present bench. The commits
+after `f9980de` change documents and records. Every figure below names the
 run that made it, and runs/README.rst lists the runs. Release 1.0, whose top
 still has the faults that R22 and R23 mend, is described at the end of this
 file.
@@ -31,27 +31,27 @@ file.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps (R23) and top +15.4 ps (R24) by sign-off; flat across both levels +4.5 ps (R24) | R23 (`8a0202d`), R24 (`21ce140`) |
-| Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps (R23) and top +0.4 ps at FF (R24) by sign-off; flat +25.9 ps at SS and +1.9 ps at FF (R24) | R23 (`8a0202d`), R24 (`21ce140`) |
-| Power | none set | 210.3 mW a slice (R23), 927.6 mW for the block (R24) (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views and 3 mW each) | R23 (`8a0202d`), R24 (`21ce140`) |
-| Throughput | at least 76.8 GB/s | 76.83 GB/s, one host beat every cycle in each timed window of the workload run, among them a one-slice stream of two deltas a line, full stripes over lines of distinct buckets, eight rounds of 64 misses and 64 hits in one index memory, and a 3:1 skew between the memories (bench); seeds 2 to 9 of that run gave the same (R23) | R24 (`21ce140`) |
-| Merge latency | at most 15 cycles | 14 cycles, largest over all bench runs (sign-off's goal figure), among them merges during the one-memory rounds; 25 cycles with staging full while every beat evicts, where the limit's condition of staging room does not hold | R24 (`21ce140`) |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels; survivors 0 and 106 of the top are answered in doc/verification.rst | R23 (`8a0202d`), R24 (`21ce140`) |
-| Coverage | 90% of lines and branches | pass at both levels | R23 (`8a0202d`), R24 (`21ce140`) |
+| Core clock, setup at SS | 0.833 ns, 25 ps uncertainty, 5% OCV | slice +14.3 ps (R23) and top +15.1 ps (R25) by sign-off; flat across both levels +4.5 ps (R25) | R23 (`8a0202d`), R25 (`f9980de`) |
+| Hold at SS and FF | 8 ps uncertainty | slice +10.2 ps (R23) and top +3.6 ps at FF (R25) by sign-off; flat +25.9 ps at SS and +4.4 ps at FF (R25) | R23 (`8a0202d`), R25 (`f9980de`) |
+| Power | none set | 210.3 mW a slice (R23), 927.6 mW for the block (R25) (sign-off, typical corner, bench workload; the SRAMs' share rests on their typical views and 3 mW each) | R23 (`8a0202d`), R25 (`f9980de`) |
+| Throughput | at least 76.8 GB/s | 76.83 GB/s, one host beat every cycle in each timed window of the workload run, among them a one-slice stream of two deltas a line, full stripes over lines of distinct buckets, eight rounds of 64 misses and 64 hits in one index memory, and a 3:1 skew between the memories (bench); seeds 2 to 9 of that run gave the same (R23) | R25 (`f9980de`) |
+| Merge latency | at most 15 cycles | 14 cycles, largest over all bench runs (sign-off's goal figure), among them merges during the one-memory rounds; 25 cycles with staging full while every beat evicts, where the limit's condition of staging room does not hold | R25 (`f9980de`) |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels; survivors 0 and 106 of the top are answered in doc/verification.rst | R23 (`8a0202d`), R25 (`f9980de`) |
+| Coverage | 90% of lines and branches | pass at both levels | R23 (`8a0202d`), R25 (`f9980de`) |
 | Cells | planned 65,000 a slice and 71,003 at the top | 65,574 a slice after synthesis, 85,246 placed with taps and buffers; the top 77,693 in sign-off's synthesis (76,463 in R22), 114,139 placed with taps, fill and macros aside | R23 (`8a0202d`) |
-| SRAMs | 86 | 20 a slice and 6 at the top | R24 (`21ce140`) |
+| SRAMs | 86 | 20 a slice and 6 at the top | R25 (`f9980de`) |
 | Slice start utilization | 63% with macros | 63%, outline 361.152 x 82.08 um; 66.9% after placement | R02, R23 (floorplan check) |
 | Die | about four times as long as tall | 1016.064 x 178.2 um (5.7 : 1), the outline fixed at freeze and locked as die area goals. At the plan's 178.2 um height the four slices alone span 722 um (4.05 : 1); a 4 : 1 outline of this area would be 851 x 213 um (doc/spec.rst, section 8) | R06, R23 (floorplan check) |
 | Channels between slices | at most 12 um | 11.88 um | R23 (floorplan check) |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M6 (floorplan checks) | R24 (`21ce140`) |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% (sign-off, R17); top 1.36% on VDD and 1.42% on VSS at the slices' supply points, its own cells 1.19% and 0.81% (`make top-ir`, each slice's current at its supply points, the top's cells at their sign-off power); sign-off's top figure takes each slice as one point load, 4.08% and 3.62% at the slices' centres (tool row) | R24 (`21ce140`) |
-| Clock slew | 60 ps at the typical corner at register clock pins (sign-off's ASAP7 limit) | slowest register clock pin 38.87 ps (sign-off) | R24 (`21ce140`) |
-| SLVT share | at most 32% of cells | slice 8.0%, top 16.0% of the cells with logic (`make vt-share`) | R24 (`21ce140`) |
-| Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops; top chains 32 to 38 of 4,826 or 4,827 and chain 39 (apb_pclk) of 94; every chain shifts in simulation | R23 (`8a0202d`), R24 (`21ce140`) (floorplan check, scan shift) |
-| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | at most 41.6 ps at SS (out of `u_slice0`) and 27.5 ps at FF; 27.2 ps into `u_slice0` | R24 (`21ce140`) (`make clock-report`) |
-| Routing | no router violation, no overflow | 0 violations at both levels | R24 (`21ce140`) |
-| DRC | no class of error beyond a stock block's | no marker at either level (the top on its default draw of 368 of 1,836 windows, R24; the slice on its default draw in R23 and on further seeds in R20 and R21) | R24 (`21ce140`) |
-| CI | well inside 180 minutes | 17 passed, 0 failed, 36 minutes from a clean clone, one step at a time, beside the top's whole sign-off run; its top routes with R23's setup +14.78 ps and hold +2.13 ps (flow) | CI trial of `3d4bbf6` |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M6 (floorplan checks) | R25 (`f9980de`) |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.849% (sign-off, R17); top 1.36% on VDD and 1.42% on VSS at the slices' supply points, its own cells 1.19% and 0.81% (`make top-ir`, each slice's current at its supply points, the top's cells at their sign-off power); sign-off's top figure takes each slice as one point load, 4.08% and 3.62% at the slices' centres (tool row) | R25 (`f9980de`) |
+| Clock slew | 60 ps at the typical corner at register clock pins (sign-off's ASAP7 limit) | slowest register clock pin 38.87 ps (sign-off) | R25 (`f9980de`) |
+| SLVT share | at most 32% of cells | slice 8.0%, top 16.0% of the cells with logic (`make vt-share`) | R25 (`f9980de`) |
+| Scan | full scan; a level's chains within one flop of each other (the apb_pclk chain apart), one clock and edge a chain, none ending on a synchronizer's first stage | slice 8 chains of 3,186 or 3,187 flops; top chains 32 to 38 of 4,826 or 4,827 and chain 39 (apb_pclk) of 94; every chain shifts in simulation | R23 (`8a0202d`), R25 (`f9980de`) (floorplan check, scan shift) |
+| Skew across the slice boundaries | at most 42 ps (the project's share of the period) | at most 41.6 ps at SS (out of `u_slice0`) and 27.5 ps at FF; 27.2 ps into `u_slice0` | R25 (`f9980de`) (`make clock-report`) |
+| Routing | no router violation, no overflow | 0 violations at both levels | R25 (`f9980de`) |
+| DRC | no class of error beyond a stock block's | no marker at either level (the top on its default draw of 368 of 1,836 windows, R25; the slice on its default draw in R23 and on further seeds in R20 and R21) | R25 (`f9980de`) |
+| CI | well inside 180 minutes | 17 passed, 0 failed, 33 minutes from a clean clone, one step at a time, beside the top's whole sign-off run; its top routes with R25's setup +10.57 ps and hold +5.25 ps (flow) | CI trial of `f9980de` |
 
 ## What is closed and what is open
 
@@ -70,15 +70,15 @@ Open:
 
 - The top's IR check (row pdwc:ir, reason `tool:`): the command takes each
   hardened slice's whole power at one node, 4.08% on VDD and 3.62% on VSS at
-  the slices' centres (R24), and a run of `--only ir` gives the slices no
+  the slices' centres (R25), and a run of `--only ir` gives the slices no
   power. `make top-ir` stands in for it, with each slice's current at its
   supply points and the top's cells at their power of the top's sign-off
   run. This is why the top is SIGNOFF OPEN and not PASS.
 - With the timer's default activity in place of the workload's
   (`TOP_IR_CELL_POWER=vectorless`), the stand-in reads 1.76% on VDD at an
   XOR tree of the log index's check bits beside the east index macro, whose
-  cells draw 18 to 80 uW each so and at most 1.2 uW on the workload. The
-  grid there was not strengthened.
+  cells draw 18 to 80 uW each on that activity and at most 1.2 uW on the
+  workload. The grid there was not strengthened.
 - With staging full, as when every beat evicts, a merge whose slice has
   evictions ahead of its response waits two cycles for each, and new P came
   25 cycles after old P in the bench; the 15-cycle limit holds when staging
@@ -87,16 +87,15 @@ Open:
 - The index's sweep uses only cycles in which no slot is pending and its
   memory is free, so traffic that keeps one memory busy holds it back
   (design review F8).
-- Thin margins at the top: hold at FF is +0.4 ps by sign-off and +1.9 ps in
-  flat timing, on the read-return port registers, and the skew out of
-  `u_slice0` is 41.6 ps against 42 ps at SS, into the top registers that
-  capture the slice's line output.
+- The skew out of `u_slice0` is 41.6 ps against 42 ps at SS, into the top
+  registers that capture the slice's line output: a pass with little
+  margin.
 - The slices' clock pins read 60 to 67 ps of slew at TT in the project's
   timing session (R18); sign-off's slew item judges register clock pins
   only. Not measured again since.
 - The nearest bumps of the two rails stand 16.1 um apart, centre to centre,
   with 16 um pads. The package's rules were not read.
-- The drc check judges a draw of windows, not the whole layout (R24's drc
+- The drc check judges a draw of windows, not the whole layout (R25's drc
   note). The slice's drc ran on further seeds in R20 and R21 (runs/r20_r21_rerun.rst).
 - doc/budgets.rst gives the port budgets' figures of R17.
 - The changes since release 1.0 were not released: no tag was set after
@@ -114,10 +113,10 @@ placed designs, equivalence of the last netlist of each level with the RTL,
 the floorplan checks, the four-state check, the tests of the project's own
 checks and the reference model's tests. It ends with a count of passed and
 failed steps, and a miss passes only where `signoff/pending` lists it.
-A run from a clean clone of commit `3d4bbf6`, in a bare environment as CI
+A run from a clean clone of commit `f9980de`, in a bare environment as CI
 runs and with one step at a time (`CI_JOBS=1`), ended with 17 passed and 0
-failed in 36 minutes, beside the top's whole sign-off run (the top's flow
-took 9.5 minutes of it). Its top routed with R23's slack. The later commits
+failed in 33 minutes, beside the top's whole sign-off run (the top's flow
+took 8.2 minutes of it). Its top routed with R25's slack. The later commits
 change documents and records, which CI's steps do not judge.
 
 | Command | What it does |
